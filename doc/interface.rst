@@ -1,0 +1,126 @@
+============================
+Talca-VE interface reference
+============================
+
+1. Ports
+========
+
+All ports are listed below. Inputs are driven by ``sg13g2_buf_4`` and
+every port is loaded with 20 fF.
+
+====================  ===  =====  ======  =====================================
+Port                  Dir  Width  Clock   Function
+====================  ===  =====  ======  =====================================
+``clk``               in   1              core clock, 8.47 ns
+``rst_n``             in   1              core reset, active low
+``pclk``              in   1              APB clock, 20 ns
+``presetn``           in   1              APB reset, active low
+``smp_valid``         in   1      clk     sample valid
+``smp_sos``           in   1      clk     start of shot, with ``smp_valid``
+``smp_i``             in   10     clk     in-phase sample, two's complement
+``smp_q``             in   10     clk     quadrature sample, two's complement
+``res_valid``         out  1      clk     result valid
+``res_ready``         in   1      clk     host ready
+``res_data``          out  64     clk     result word
+``apb_psel``          in   1      pclk    APB select
+``apb_penable``       in   1      pclk    APB enable
+``apb_pwrite``        in   1      pclk    APB write
+``apb_paddr``         in   12     pclk    APB byte address
+``apb_pwdata``        in   32     pclk    APB write data
+``apb_prdata``        out  32     pclk    APB read data
+``apb_pready``        out  1      pclk    APB ready
+``apb_pslverr``       out  1      pclk    APB error
+``test_mode``         in   1              test mode, 0 in use
+``scan_en``           in   1              scan enable, 0 in use
+``scan_in``           in   8              scan chain inputs
+``scan_out``          out  8              scan chain outputs
+====================  ===  =====  ======  =====================================
+
+Samples enter on the north edge. Results, APB, clocks, resets and test
+ports leave on the south edge.
+
+2. Sample input
+===============
+
+A sample is taken in a cycle with ``smp_valid`` high, at most one every
+second cycle (section 2.2 of the block specification). ``smp_sos`` is read
+only with ``smp_valid``. No sample is taken while ``rst_n`` is asserted or
+in the first cycle after its release (block specification, section 6.3).
+
+3. Result output
+================
+
+``res_valid`` and ``res_data`` follow the valid and ready rules of the
+block specification, section 4.2. The result word is defined in its
+section 4.1.
+
+4. APB
+======
+
+4.1 Transfers
+-------------
+
+The APB slave follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. The
+setup phase has ``apb_psel`` high and ``apb_penable`` low. The bridge
+captures ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` at the end of the
+setup phase. Every access is passed to the core, so ``apb_pready`` stays
+low for several ``pclk`` cycles. ``apb_pready`` is high for one cycle at
+the end of each access, with ``apb_prdata`` valid for a read.
+``apb_pslverr`` is high in that cycle in these cases:
+
+* the address is not in the register map below; nothing changes and a
+  read returns 0;
+* the core was in reset at any time between the setup phase and the end of
+  the access; nothing changes and a read returns 0.
+
+Byte strobes are not used, and the two lowest address bits are ignored.
+
+4.2 Accesses that meet
+----------------------
+
+==============================================  ================================
+Case                                            Outcome
+==============================================  ================================
+APB access while ``rst_n`` is asserted          ``apb_pslverr``, no effect
+``rst_n`` asserted during an APB access         ``apb_pslverr``, no effect
+``presetn`` asserted during an APB access       access abandoned; a write that
+                                                the core had taken stays
+APB access in the first cycle after a reset     completes normally once the
+ends                                            core is out of reset
+``GATES`` or ``BATCH`` written during a batch   takes effect at the next batch
+``GATES`` written during a fit                  no effect on that fit
+Batch ends while the fit engine is busy         batch lost, ``OVERRUN`` + 1
+Start of shot before a shot is complete         shot ends early, ``EARLY`` + 1
+Sample in the cycle after a sample              not taken, ``DROPPED`` + 1
+``res_ready`` low with the FIFO full            fit engine stalls at ``SEND``
+Write to a counter                              counter cleared; a count in
+                                                the same cycle is lost
+==============================================  ================================
+
+5. Registers
+============
+
+The registers are in the ``clk`` domain. All are 32 bits wide. Bits not
+listed read 0 and ignore writes.
+
+=========  ======  ======  ===========  =========================================
+Offset     Name    Access  Reset        Fields
+=========  ======  ======  ===========  =========================================
+0x000      CTRL    RW      0x0000_0000  [0] ENABLE; [1] reserved, reads 0
+0x004      GATES   RW      0x0000_00FF  [7:0] gate count minus 1 (1 to 256)
+0x008      BATCH   RW      0x0000_00FF  [11:0] batch length minus 1 (1 to 4,096
+                                        shots)
+0x00C      STATUS  RO      0x0000_0000  [0] fit busy; [1] fit set (0 = A,
+                                        1 = B); [2] batch open
+0x010      EARLY   RW      0x0000_0000  shots ended early; a write clears it
+0x014      OVERRUN RW      0x0000_0000  batches lost to a busy fit engine; a
+                                        write clears it
+0x018      DROPPED RW      0x0000_0000  samples not taken; a write clears it
+0x01C      BATCHES RW      0x0000_0000  batches handed to the fit engine; a
+                                        write clears it
+0x020      ID      RO      0x5456_0008  [7:0] LAGS, [31:8] block identifier
+=========  ======  ======  ===========  =========================================
+
+Counters saturate at 2^32 - 1. The specified batch length is 256 to 4,096
+shots. Shorter batches are accepted, and the throughput of section 5 of
+the block specification then no longer holds.

@@ -1,0 +1,605 @@
+==============================
+Talca-VE block specification
+==============================
+
+1. Overview
+===========
+
+Talca-VE estimates the radial wind velocity of a coherent Doppler lidar
+from complex baseband samples. It accumulates the autocorrelation of the
+samples over range gates and shots, and fits a Gaussian spectral model to
+each gate's lags. For each gate it returns velocity, spectral width, SNR,
+iteration count and a converged flag as one 64-bit result.
+
+The block is one flat level, ``talca_ve``, in IHP SG13G2. The core clock
+``clk`` runs at 118 MHz (8.47 ns) at the slow corner (1.08 V, 125 C), and
+the APB clock ``pclk`` at 50 MHz, asynchronous to ``clk``. The block holds
+about 32,000 standard cells and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+SRAMs.
+
+The parameter ``LAGS`` sets the number of lags. It is 8 in this revision.
+``LAGS`` / 2 multipliers, lanes and SRAMs per set follow from it.
+
+2. Data flow
+============
+
+2.1 Units
+---------
+
+The units are listed below for ``LAGS`` = 8.
+
+========================  ======  ================================================
+Unit                      Copies  Function
+========================  ======  ================================================
+``sample_frontend``       1       input registers, delay line, gate, shot and
+                                  batch control
+``lag_multiplier``        4       complex lag products for two lags each
+``gate_accumulator``      8       16-sample complex sum, rounded to 20 bits
+``lane``                  4       read-modify-write of two lags into the active
+                                  set, read registers of both SRAMs
+``sram_512x64``           8       wrapper of the SRAM macro
+``fit_engine``            1       Levenberg-Marquardt fit, one gate at a time
+``result_fifo``           1       4-entry result queue, registered ``res_*``
+``apb_bridge``            1       APB slave in ``pclk``
+``csr``                   1       control and status registers in ``clk``
+``clock_gate``            many    wrapper of ``sg13g2_slgcp_1``
+``sync_2ff``              several two-flop synchronizer
+``reset_sync``            3       reset synchronizer with test bypass
+========================  ======  ================================================
+
+2.2 Samples and shots
+---------------------
+
+A sample is a complex value x[n] = I + jQ with 10-bit two's complement I
+and Q. It is taken from ``smp_i`` and ``smp_q`` in a cycle in which
+``smp_valid`` is high. That cycle is the sample's arrival cycle. Samples
+must be at least two cycles apart. A sample whose arrival cycle directly
+follows that of the previous taken sample is not taken, and is counted in
+``DROPPED``. Every other sample is taken, and is then used or ignored by
+the shot rules below.
+
+A sample with ``smp_sos`` high starts a shot and is its sample n = 0. The
+following samples of the shot are n = 1, 2 and so on. Gate g of a shot
+holds samples n = 16g to 16g + 15, for g from 0 to G - 1, where G is the
+gate count. A gate is complete when its sample 16g + 15 has arrived. A shot
+is complete when its gate G - 1 is complete. Samples after that, up to the
+next start of shot, are ignored. Samples before the first start of shot
+after reset are ignored as well.
+
+2.3 Lag products and gate sums
+------------------------------
+
+For lag l (0 to ``LAGS`` - 1) and sample n the lag product is
+
+    p_l[n] = x[n] * conj(x[n - l])
+
+where x[n - l] is taken as zero when n - l < 0, so products never reach
+into the previous shot. The real part is I[n]I[n-l] + Q[n]Q[n-l] and the
+imaginary part is Q[n]I[n-l] - I[n]Q[n-l], each exact in 21 bits.
+
+Multiplier k forms the products of lags 2k and 2k + 1 on alternate cycles,
+so one sample every second cycle keeps every multiplier busy.
+
+The gate sum of gate g and lag l is the exact 25-bit sum
+S = sum of p_l[n] for n = 16g to 16g + 15, formed separately for the real
+and the imaginary part. It is rounded to 20 bits as
+floor((S + 16) / 32), which is an arithmetic shift right by 5 after adding
+16.
+
+2.4 Shot accumulation
+---------------------
+
+Two SRAM sets, A and B, take turns. One is active and accumulates, the
+other feeds the fit engine. Each set holds one SRAM in each lane. Lane k
+owns lags 2k and 2k + 1. The word of gate g and lag l is at address
+{l[0], g[7:0]} of lane l/2's SRAM. Bits 31:0 hold the real sum and bits
+63:32 the imaginary sum, both 32-bit two's complement.
+
+A batch is a run of B consecutive shots, where B is the batch length. The
+first shot of a batch writes each gate sum into its word. Every later shot
+of the batch reads the word, adds the gate sum, and writes the word back.
+A batch adds at most 4,096 sums of at most 2^19 in magnitude, so a word
+cannot overflow, and no set is ever cleared.
+
+2.5 Batches, early ends and covered gates
+-----------------------------------------
+
+The gate count G and batch length B are read from ``GATES`` and ``BATCH``
+at the start of shot that begins a batch, and hold for the whole batch.
+
+A shot ends when it is complete, or at the next start of shot, whichever
+comes first. A shot that ends at a start of shot before it is complete has
+ended early, and ``EARLY`` counts it. The start of shot that ends a shot
+also begins the next one.
+
+Each set keeps a covered-gate count C. The first shot of a batch sets C to
+the number of gates that it completed, and each later shot that completes
+fewer gates lowers C to its own number. Every gate below C has therefore
+been written by the first shot and accumulated by every later one. Words
+of gates at or above C may hold sums from an earlier batch, and are never
+fitted.
+
+A batch ends when its B-th shot ends. If that shot is complete, the next
+batch begins at the next start of shot. If it ended early, the start of
+shot that ended it begins the next batch.
+
+When ``CTRL.ENABLE`` is 0, a start of shot ends the current shot as usual
+but begins no shot, and the batch in progress is discarded without being
+counted. The next batch begins at the first start of shot with
+``CTRL.ENABLE`` at 1.
+
+2.6 Change of roles and overrun
+-------------------------------
+
+Let t be the arrival cycle of the sample that ends a batch: the last sample
+of its last shot's last gate, or the start of shot that ended that shot
+early. In cycle t + 16 the block checks the fit engine.
+
+* If the fit engine is idle, the sets change roles at the end of cycle
+  t + 16. The set that has just accumulated, with its covered-gate count,
+  goes to the fit engine, and ``BATCHES`` counts it. If its count is at
+  least 1, the fit engine issues its first instruction in cycle t + 17 and
+  is busy from then on. A set with a covered-gate count of 0 gives no
+  result.
+* If the fit engine is busy, the batch is lost and ``OVERRUN`` counts it.
+  The roles stay as they are, and the next batch accumulates into the same
+  set, starting with a first shot that writes.
+
+The fit engine keeps its own copy of the covered-gate count, taken at the
+change of roles. Writes to ``GATES`` during a fit do not change it.
+
+3. Fit engine
+=============
+
+3.1 Model
+---------
+
+For each gate the fit engine fits
+
+    R(l) = A exp(-b l^2) exp(j w l),    l = 1 to ``LAGS`` - 1
+
+to the gate's lag words by Levenberg-Marquardt, minimizing the sum of the
+squared real and imaginary residuals. Lag 0 is left out of the fit because
+it carries the detector noise. Lag 0 gives the noise power as
+Re R(0) - A.
+
+The model's lag terms are formed by recurrence. With q = exp(-b) and
+r = exp(jw), exp(-b (l+1)^2) = exp(-b l^2) q^(2l+1) and
+exp(jw(l+1)) = exp(jwl) r. Only one exponential and one sine and cosine
+evaluation are needed for each model evaluation.
+
+The w column of the Jacobian is orthogonal to the A and b columns, because
+exp(jwl) has unit magnitude. The damped normal equations therefore split
+into a 2x2 system for A and b and a scalar equation for w.
+
+The algorithm, its initial estimates and its convergence test are given
+by the fit program (section 3.5). The reference model runs the same
+program, so every result is defined bit for bit.
+
+3.2 Arithmetic
+--------------
+
+The arithmetic is one pipelined FP32 fused multiply-add and small integer
+helpers. There is no divider and no second multiplier.
+
+The multiply-add computes d = (+/-) a b (+/-) c with a single rounding.
+
+* Subnormal inputs are taken as zero of the same sign.
+* A NaN input, infinity times zero, and the sum of opposite infinities give
+  the canonical NaN 0x7FC00000. Other infinite operands give the infinity
+  that IEEE 754 gives.
+* The exact result is rounded to 24 significant bits, to nearest with ties
+  to even, with an unbounded exponent. A rounded magnitude of 2^128 or more
+  gives infinity of the result's sign. A rounded magnitude below 2^-126
+  gives zero of the result's sign.
+* An exact zero result is -0 only when the product and the addend are both
+  zero and both negative. Otherwise it is +0.
+
+3.3 Registers of the fit engine
+-------------------------------
+
+The register file ``fit_regfile`` holds 32 words of 32 bits in flip-flops,
+R0 to R31. The damping unit ``fit_damping`` holds the parameter and cost
+registers listed below. All are readable or writable by instructions
+through the operand codes in section 3.4.
+
+=========  ====================================================
+Register   Use
+=========  ====================================================
+SA SB SW   saved parameters A, b, w
+TA TB TW   trial parameters A, b, w
+SCOST      saved cost
+TCOST      trial cost
+LAMBDA     damping factor, always a power of two
+ACCF       result of the last accept decision
+RVEL       velocity field of the result (16 bits)
+RWID       width field of the result (16 bits)
+RSNR       SNR field of the result (16 bits)
+FLAG       compare flag
+CONV       converged flag of the gate
+ITER       iteration count of the gate (4 bits)
+=========  ====================================================
+
+3.4 Instruction set
+-------------------
+
+The sequencer ``fit_sequencer`` issues at most one instruction per cycle
+from a fixed program. There are no interrupts and no data-dependent
+branches other than ``LOOP``, so a gate's time depends only on its
+iteration count and on result back-pressure at ``SEND``.
+
+An instruction issued in cycle t reads its operands in cycle t. The
+operands are registered at the end of cycle t in the multiply-add's input
+registers. Every instruction that writes a register writes it at the end
+of cycle t + 4, whatever its kind, so a dependent instruction may issue in
+cycle t + 5 at the earliest. There is no bypass and no interlock: the
+program is scheduled for these latencies. Writes in flight at the end of a
+gate still land.
+
+Instruction word (48 bits).
+
+==========  =======  ===============================================
+Bits        Field    Meaning
+==========  =======  ===============================================
+47:44       op       operation
+43:37       dst      destination code
+36:30       a        operand code a
+29:23       b        operand code b
+22:16       c        operand code c
+15          np       negate the product (``FMA``)
+14          nc       negate the addend (``FMA``)
+13          acc      form the accept decision in this cycle
+12:0        imm      immediate
+==========  =======  ===============================================
+
+Operand and destination codes (7 bits).
+
+=========  =================================  ==========================
+Code       Read                               Write
+=========  =================================  ==========================
+0-31       R0 to R31                          R0 to R31
+32-95      constants K0 to K63 of the program  not writable
+96         PA (see below)                     TA
+97         PB                                 TB
+98         PW                                 TW
+99         LAMBDA                             LAMBDA
+100        SCOST                              SCOST
+101        TCOST                              TCOST
+102        reads 0                            SA
+103        reads 0                            SB
+104        reads 0                            SW
+105        reads 0                            RVEL (bits 15:0)
+106        reads 0                            RWID (bits 15:0)
+107        reads 0                            RSNR (bits 15:0)
+127        reads 0                            no write
+=========  =================================  ==========================
+
+PA reads SA, except in a cycle whose instruction has acc set and whose
+accept decision is true, where it reads TA. PB and PW read SB and SW, or
+TB and TW, alike. This is the one-cycle damping loop of section 3.6.
+
+Operations.
+
+====  ======  =====================================================
+op    Name    Action
+====  ======  =====================================================
+0     NOP     nothing
+1     FMA     d = (np ? -1 : 1) a b + (nc ? -1 : 1) c, section 3.2
+2     LD      read the word of lag imm[2:0] of the current gate from
+              the fit set; the lane's read register holds it from cycle
+              t + 3 until the next ``LD`` to that lane
+3     CVT     d = FP32 of the signed 32-bit real (imm[3] = 0) or
+              imaginary (imm[3] = 1) half of the read register of the
+              lane of lag imm[2:0], rounded to nearest even
+4     CMP     FLAG = a < b in IEEE order (false if either is NaN; zeros
+              and subnormals compare as zero); FLAG is written at the
+              end of t + 4
+5     SEL     d = FLAG ? a : b, FLAG as it stands in cycle t
+6     SCL     d = a 2^n, where n is bits 8:0 of b as a signed number;
+              zero and subnormal a give zero, infinity stays, NaN gives
+              the canonical NaN, an exponent above 254 gives infinity
+              and one below 1 gives zero, all with a's sign
+7     ISUB    d = b - (imm[0] ? a >> 1 : a), on the 32-bit encodings,
+              modulo 2^32 (reciprocal and square-root seeds)
+8     F2I     d = a rounded to the nearest integer, ties to even, as a
+              32-bit two's complement integer; saturates at -2^31 and
+              2^31 - 1; NaN gives 0
+9     GEXP    d = FP32 of (e - 127) for a normal a with exponent field e;
+              -127.0 for zero and subnormal a; 128.0 for infinity and
+              NaN
+10    GMAN    d = {0, 127, a[22:0]}, the significand of a in [1, 2)
+11    ABS     d = a with its sign bit cleared
+12    CONV    CONV = FLAG (imm[0] = 0) or FLAG and ACCF (imm[0] = 1),
+              FLAG as it stands in cycle t
+13    WAIT    issue nothing for imm cycles in all, this one included
+              (imm from 1 to 8191)
+14    LOOP    ITER = ITER + 1; if the new ITER is below 10 and CONV is
+              0, continue at address imm, else at the next address
+15    SEND    push the result (section 4.3) into the result FIFO and end
+              the gate; the cycle repeats while the FIFO is full
+====  ======  =====================================================
+
+A field that an operation does not use is zero. A ``SEND`` holds until the
+FIFO has a free entry at the start of a cycle, and pushes at the end of
+that cycle.
+
+At the start of each gate the sequencer sets its address to 0 and clears
+ITER, CONV and FLAG. The cycle after a ``SEND`` issues address 0 of the
+next gate, or the fit engine becomes idle after the set's last covered
+gate.
+
+3.5 Fit program
+---------------
+
+The fit program and its constant table are written in the project's own
+assembly language. The assembler checks every latency of section 3.4 and
+writes the program ROM of the RTL and the program of the reference model
+from the same source. The program's phases are below. Cycle counts are
+those of the current program, from the reference model.
+
+========================================  ================
+Phase                                     Cycles
+========================================  ================
+Load the lag words and convert them       see model
+Initial estimate of A, b and w            see model
+One LM iteration                          see model
+Output conversion and hand-off            see model
+========================================  ================
+
+3.6 Damping loop
+----------------
+
+One path is closed in a single cycle. It starts at the registered trial
+cost TCOST and the saved cost SCOST, compares them, forms the accept
+decision and the damping update, selects between the trial and the saved
+parameters, and ends at the multiply-add's input registers through the PA,
+PB and PW operand codes.
+
+The compare is an unsigned compare of the 32-bit encodings, formed as a
+33-bit subtraction whose borrow is the decision. Costs are never negative,
+so the encodings order as the values do, and a NaN or infinite trial cost
+is never accepted.
+
+At the end of a cycle whose instruction has acc set:
+
+* if TCOST < SCOST: SA, SB, SW take TA, TB, TW; SCOST takes TCOST; the
+  exponent field of LAMBDA falls by 3, but not below 87 (2^-40); ACCF is
+  set;
+* otherwise: the exponent field of LAMBDA rises by 2, but not above 147
+  (2^20); ACCF is cleared.
+
+The decision drives about 160 flops of parameters, cost and damping, and
+about 100 operand flops through the operand select. The design duplicates
+it near its loads, forms both operand candidates before it arrives, and
+keeps the damping unit and the operand registers in one placement region.
+The base revision closes this loop with at least 1.0 ns of slack at the
+slow corner, which leaves room for the later improvement rule.
+
+The control register keeps bit 1 free for that rule. The trial and saved
+costs stay in registers named ``trial_cost_q`` and ``saved_cost_q``, and the
+decision in a net named ``accept``, inside ``fit_damping``.
+
+4. Results
+==========
+
+4.1 Result word
+---------------
+
+Each fitted gate gives one 64-bit word.
+
+======  ===========  ============================================
+Bits    Field        Meaning
+======  ===========  ============================================
+15:0    velocity     round(w 2^15 / pi), signed, saturated
+31:16   width        round(sqrt(2b) 2^15 / pi), unsigned,
+                     saturated at 65535
+47:32   snr          round(256 log2(A / N)), signed, saturated,
+                     where N = Re R(0) - A; 32767 if N <= 0
+55:48   gate         gate index
+59:56   iterations   LM iterations done (1 to 10)
+60      converged    the convergence test passed
+63:61   zero
+======  ===========  ============================================
+
+The velocity is w in radians per sample, so a field of 2^15 stands for pi.
+The host scales it by the laser wavelength and the sample rate. The
+fields are formed by the fit program with the helper instructions, so
+their rounding is the program's and the reference model's.
+
+4.2 Result interface
+--------------------
+
+``res_valid`` and ``res_data`` come from registers. A result moves at the
+rising edge of ``clk`` at which ``res_valid`` and ``res_ready`` are both
+high. ``res_data`` holds while ``res_valid`` is high and ``res_ready`` is
+low. ``res_valid`` is low while ``rst_n`` is asserted and in the cycles
+after reset until the first result.
+
+4.3 Result FIFO and back-pressure
+---------------------------------
+
+The result FIFO holds 4 results. A ``SEND`` in cycle s pushes at the end of
+s, and ``res_valid`` is high from cycle s + 1 if the FIFO was empty. A
+result leaves in a cycle with ``res_valid`` and ``res_ready`` high. A push
+and a pop can meet in one cycle. The fit engine stalls at ``SEND`` while
+the FIFO holds 4 results at the start of a cycle, so results are never
+lost. A host that holds ``res_ready`` low long enough stalls the fit
+engine, and later batches then overrun.
+
+5. Throughput
+=============
+
+At one sample every second cycle a gate takes 32 cycles, and each lane
+makes four SRAM accesses in that time. No sample is dropped at that rate.
+
+A gate's fit, with 10 iterations, takes at most 11,000 cycles, so 256
+gates take at most 2,816,000 cycles (23.9 ms), less than the shortest
+batch of 256 shots at 10 kHz (25.6 ms).
+
+6. Clocks and resets
+====================
+
+6.1 Clocks
+----------
+
+===========  ==========  =============================================
+Clock        Period      Domain
+===========  ==========  =============================================
+``clk``      8.47 ns     everything except the APB bridge
+``pclk``     20 ns       ``apb_bridge``; asynchronous to ``clk``
+===========  ==========  =============================================
+
+In scan shift both clocks run at 40 ns.
+
+6.2 Crossings
+-------------
+
+The bridge loads address, direction and write data into its own ``pclk``
+registers when it raises its request, and holds them until the request
+falls. The request and the acknowledge cross through ``sync_2ff`` in a
+4-phase handshake. The ``csr`` reads only the bridge's registers, from the
+cycle after it sees the request rise, and loads read data into a ``clk``
+holding register before it raises the acknowledge. The bridge loads that
+value into its ``pclk`` read register when it sees the acknowledge rise.
+The data registers on both sides have no reset, so a reset of one side
+cannot change data that the other side is sampling.
+
+6.3 Resets
+----------
+
+``rst_n`` and ``presetn`` are active low, asserted asynchronously, and
+released through a ``reset_sync`` in each domain. The bridge also senses
+``rst_n`` through a ``reset_sync`` of its own in ``pclk``, which asserts
+at once, so even a short core reset is seen by the bridge.
+
+=============  ==========================================  ============
+Reset          Clears                                      Minimum
+=============  ==========================================  ============
+``rst_n``      all ``clk`` logic: registers, batch and     60 ns
+               shot state, fit engine, result FIFO,
+               counters, the acknowledge
+``presetn``    the bridge's control: request, state,      60 ns
+               ``apb_pready``, ``apb_pslverr``
+=============  ==========================================  ============
+
+Each minimum is three periods of ``pclk``, the slower clock that the reset
+must reach. SRAM contents and the data registers of the crossing are not
+cleared.
+
+A reset of one domain alone behaves as follows.
+
+* ``rst_n`` alone: an APB access that is in progress, or that starts,
+  while the core is in reset completes with ``apb_pslverr`` high and has
+  no effect. A request that is still high when the core leaves reset is
+  ignored until it falls. Cycle 0 is the ``clk`` cycle that begins at the
+  first rising edge with ``rst_n`` high. While ``rst_n`` is asserted and
+  in cycle 0, ``res_valid`` is low and no sample is taken. A sample in
+  cycle 1 is taken.
+* ``presetn`` alone: the access in progress is abandoned. The core
+  completes or drops its side of the handshake, and the bridge accepts no
+  new access until the acknowledge has fallen. Core registers keep their
+  values, so a write that the core had already taken stays.
+
+7. Modes and test
+=================
+
+===========  =======================================================
+Mode         Setting
+===========  =======================================================
+``func``     ``test_mode`` = 0, ``scan_en`` = 0
+``shift``    ``test_mode`` = 1, ``scan_en`` = 1, both clocks 40 ns,
+             resets held inactive by the tester
+===========  =======================================================
+
+Every flop is a scan flop. There are 8 chains, ``scan_in[i]`` to
+``scan_out[i]``. The ``pclk`` flops form chain 7 alone, so no chain crosses
+a clock domain. The ``clk`` flops form chains 0 to 6, stitched by location
+after global placement. No chain ends on a synchronizer's first stage.
+Every clock gate takes ``test_mode`` on its test enable, so all registers
+shift. Inside ``reset_sync`` the reset input is selected when
+``test_mode`` is 1, so a value shifted through a synchronizer never resets
+its domain.
+
+8. Memories
+===========
+
+Each of the eight SRAMs is a ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 by
+191.34 um, with its pins on one long edge. Its clock-to-output at the slow
+corner is 6.4 to 6.7 ns, so its read data is registered in flops at its
+pins. Its BIST inputs are tied off, ``A_DLY`` is tied high and the bit mask
+``A_BM`` is all ones, all from one tie cell per SRAM.
+
+Each lane reads its active-set SRAM only for the read-modify-write of its
+own lags, and its fit-set SRAM only for the fit engine's ``LD``. The two
+never meet on one SRAM.
+
+9. Floorplan and clocking
+=========================
+
+The floorplan, power grid and clock tree are derived in the implementation
+sections that follow the first placement.
+
+10. Unit interfaces
+===================
+
+The signals between the units are listed below. All are in the ``clk``
+domain unless marked. Pulses last one cycle.
+
+10.1 Front end and csr
+----------------------
+
+=====================  =======  =============================================
+Signal                 Width    Meaning
+=====================  =======  =============================================
+``cfg_enable``         1        CTRL.ENABLE
+``cfg_gates_m1``       8        GATES field
+``cfg_batch_m1``       12       BATCH field
+``early_pulse``        1        a shot ended early
+``overrun_pulse``      1        a batch was lost
+``dropped_pulse``      1        a sample was not taken
+``batch_pulse``        1        a set was handed to the fit engine
+``batch_open``         1        a batch is accumulating
+``fit_set``            1        set read by the fit engine (0 = A, 1 = B)
+=====================  =======  =============================================
+
+10.2 Front end, lanes and fit engine
+------------------------------------
+
+=====================  ===========  =========================================
+Signal                 Width        Meaning
+=====================  ===========  =========================================
+``fit_start``          1            pulse in cycle t + 16 of section 2.6 when
+                                    the roles change and the count is not 0
+``fit_gates``          9            covered-gate count, with ``fit_start``
+``fit_busy``           1            from the fit engine, section 2.6
+``fit_rd_en``          1            registered ``LD`` request, in cycle t + 1
+``fit_rd_lag``         4            lag of the request
+``fit_rd_gate``        8            gate of the request
+``fit_rd_data``        64 x lanes   each lane's fit-set read register
+=====================  ===========  =========================================
+
+An ``LD`` issued in cycle t drives ``fit_rd_en`` in cycle t + 1. Lane
+``fit_rd_lag`` / 2 presents address {``fit_rd_lag[0]``, ``fit_rd_gate``} to
+its fit-set SRAM in that cycle, the SRAM is clocked at its end, and the
+lane's read register takes the data at the end of cycle t + 2.
+
+10.3 Fit engine and result FIFO
+-------------------------------
+
+=====================  =======  =============================================
+Signal                 Width    Meaning
+=====================  =======  =============================================
+``res_push``           1        ``SEND`` pushes in this cycle
+``res_word``           64       result word, with ``res_push``
+``res_full``           1        the FIFO holds 4 results
+``fit_busy``           1        status, also to the csr
+=====================  =======  =============================================
+
+10.4 Program ROM
+----------------
+
+The program and constant ROMs are generated from the fit program. They
+are combinational.
+
+* ``fit_program_rom``: input ``addr`` (13 bits), output ``word`` (48 bits).
+* ``fit_constant_rom``: input ``index`` (6 bits), output ``value`` (32 bits).
