@@ -124,9 +124,11 @@ batch begins at the next start of shot. If it ended early, the start of
 shot that ended it begins the next batch.
 
 When ``CTRL.ENABLE`` is 0, a start of shot ends the current shot as usual
-but begins no shot, and the batch in progress is discarded without being
-counted. The next batch begins at the first start of shot with
-``CTRL.ENABLE`` at 1.
+but begins no shot. If that shot was the batch's last, the batch ends and
+is handed over as above. Otherwise the batch in progress is discarded
+without being counted. The next batch begins at the first start of shot
+with ``CTRL.ENABLE`` at 1. ``CTRL.ENABLE``, ``GATES`` and ``BATCH`` are read
+in the cycle after the start of shot's arrival cycle.
 
 2.6 Change of roles and overrun
 -------------------------------
@@ -328,23 +330,94 @@ ITER, CONV and FLAG. The cycle after a ``SEND`` issues address 0 of the
 next gate, or the fit engine becomes idle after the set's last covered
 gate.
 
+The rules below complete the table for the cases the program meets.
+
+* The acc bit may be set on any operation. The writes of the accept
+  decision (section 3.6) land at the end of cycle t itself, and are the
+  one exception to the write at the end of t + 4. They use TA, TB, TW,
+  TCOST, SCOST and LAMBDA as they stand in cycle t. No other write to SA,
+  SB, SW, SCOST or LAMBDA may land at the end of a cycle with acc set.
+* The dst field is used by ``FMA``, ``CVT``, ``SEL``, ``SCL``, ``ISUB``,
+  ``F2I``, ``GEXP``, ``GMAN`` and ``ABS``. An ``FMA`` whose result is not
+  kept has dst 127. Operand codes 108 to 126 are not used.
+* A write to RVEL, RWID or RSNR keeps bits 15:0 of the value.
+* ``CVT`` reads the read register of the lane of lag imm[2:0], whichever of
+  the lane's two lags it holds, so the program issues the matching ``LD``
+  at least 3 cycles earlier and no other ``LD`` to that lane in between
+  whose data arrives before the ``CVT`` reads.
+* ``LOOP`` decides with the incremented count and CONV as they stand in
+  cycle t. The program never reads ITER within 4 cycles after a ``LOOP``,
+  so it cannot tell whether ITER itself changes at the end of t or of
+  t + 4.
+* At a ``SEND`` no write to FLAG, CONV or ITER is in flight, so the clear
+  at the start of the next gate is never overtaken. Other writes may still
+  be in flight and land in the next gate.
+
+The core reset clears the sequencer (address, busy, gate counter), the
+write enables of every instruction in flight, ITER, CONV, FLAG and ACCF.
+R0 to R31, SA, SB, SW, TA, TB, TW, SCOST, TCOST, LAMBDA, RVEL, RWID, RSNR,
+the multiply-add's data stages and the lanes' read registers have no
+reset. The program writes each of them in every gate before it reads it,
+so their contents at reset never reach a result.
+
 3.5 Fit program
 ---------------
 
 The fit program and its constant table are written in the project's own
-assembly language. The assembler checks every latency of section 3.4 and
-writes the program ROM of the RTL and the program of the reference model
-from the same source. The program's phases are below. Cycle counts are
-those of the current program, from the reference model.
+assembly language. The assembler places every instruction as early as its
+operands allow, fills the gaps with ``WAIT``, checks every latency of
+section 3.4 and allocates the register file. It writes the program ROM and
+the constant ROM of the RTL and the program image of the reference model
+from the same source. The current program uses 61 constants and 29
+registers.
+
+The program runs in three blocks. The gate start loads the lag words,
+forms the initial estimate, evaluates its cost and solves the first damped
+step. The iteration block evaluates the trial parameters, forms the accept
+decision and the convergence flag, solves the next step and ends in
+``LOOP``. The last block forms the result fields and ends in ``SEND``. Loads
+and conversions overlap the arithmetic of each block. The block lengths are
+listed below, as printed by ``python3 model/fit_asm.py`` and confirmed
+cycle by cycle by the reference model.
 
 ========================================  ================
-Phase                                     Cycles
+Block                                     Cycles
 ========================================  ================
-Load the lag words and convert them       see model
-Initial estimate of A, b and w            see model
-One LM iteration                          see model
-Output conversion and hand-off            see model
+Gate start, to the first trial            508
+One LM iteration                          318
+Result fields and ``SEND``                138
+Gate with 10 iterations                   3,826
 ========================================  ================
+
+The initial estimate takes w from the phase of the sum of R(l + 1)
+conj(R(l)) over l = 1 to ``LAGS`` - 2, by an octant-reduced arctangent
+polynomial. It takes b from the magnitudes of R(1) and R(2) as
+(log2 |R(1)|^2 - log2 |R(2)|^2) ln 2 / 6, raised to at least 0.001, and A
+as |R(1)| exp(b). Logarithms use ``GEXP`` and ``GMAN`` with a polynomial,
+and 2^x uses a rounding constant, a polynomial and ``SCL``. Reciprocals and
+inverse square roots start from an ``ISUB`` seed and take three Newton
+steps.
+
+Each model evaluation forms exp(-b) and the cosine and sine of w, the
+latter from w reduced to [-pi, pi], quartered and doubled twice. The lag
+terms follow by the recurrences of section 3.1. The residuals are turned
+back by exp(-jwl), which leaves the cost and the sums of the split normal
+equations in real products. The A and b step is solved in the relative
+amplitude A'/A, with Marquardt damping of both diagonal terms by
+(1 + LAMBDA). LAMBDA starts at 2^-6, and the first SCOST is the cost of the
+initial estimate.
+
+A gate has converged when the trial cost differs from the saved cost by
+less than 2^-12 of the saved cost plus 2^-36 of the lag energy, the sum of
+|R(l)|^2 over the fitted lags. The second term ends fits of clean data,
+whose cost falls to rounding noise. The normal-equation sums of the saved
+point are kept and replaced by those of the trial when it is accepted, so
+each iteration evaluates the model once.
+
+The result fields use the saved parameters. The velocity wraps w into
+[-pi, pi] before scaling, because the model does not change when w moves
+by 2 pi. The width uses b raised to at least 0, and the SNR uses |A| in
+the logarithm.
 
 3.6 Damping loop
 ----------------
