@@ -1,0 +1,19 @@
+# ============================================================================
+# picture.tcl    Small image of the placed layout
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def [file join $results_dir place.def]
+
+# Supply straps and the TopMetal layers hide the cells at this scale.
+set hidden {Layers/Metal5 Layers/TopMetal1 Layers/TopMetal2}
+set options {}
+foreach control $hidden {
+    lappend options -display_option [list $control false]
+}
+
+save_image -width 1200 {*}$options [file join $results_dir place.png]

@@ -1,0 +1,61 @@
+# ============================================================================
+# pins.tcl    Port placement on the north and south edges
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_checkpoint floorplan
+
+# ----------------------------------------------------------------------------
+# Centre column between the lane groups
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+lassign [centre_column] column_lx column_ux
+set middle    [expr {($column_lx + $column_ux) / 2}]
+puts [format "Centre column %.2f to %.2f um" $column_lx $column_ux]
+
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+
+set north  {}
+set centre {}
+set south  {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set placed 0
+    foreach pattern $north_ports {
+        if {[string match $pattern $name]} {
+            lappend north $name
+            set placed 1
+        }
+    }
+    if {!$placed && $name in $middle_ports} {
+        lappend centre $name
+        set placed 1
+    }
+    if {!$placed} {
+        lappend south $name
+    }
+}
+puts "Ports: [llength $north] north, [llength $centre] at the middle of the south edge, [llength $south] south"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set centre_half [expr {[llength $centre] * 4 * $pin_spacing}]
+
+set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" $column_lx $column_ux]
+set_io_pin_constraint -pin_names $centre -region [format "bottom:%.2f-%.2f" \
+    [expr {$middle - $centre_half}] [expr {$middle + $centre_half}]]
+set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $column_lx $column_ux]
+
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
+    -min_distance $pin_spacing -exclude left:* -exclude right:*
+
+write_checkpoint pins

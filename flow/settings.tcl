@@ -1,0 +1,432 @@
+# ============================================================================
+# settings.tcl    Physical flow settings by stage
+# ============================================================================
+
+# Environment
+#   RESULTS_DIR   checkpoints and reports, default build/talca_ve
+#   NETLIST       synthesized netlist, default RESULTS_DIR/synth.v
+#   SDC_FUNC      functional constraints, default constraints/func.sdc
+#   PLATFORM_DIR  kit platform folder, default FLOW_HOME/platforms/ihp-sg13g2
+#   THREADS       thread count, default 4
+
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set results_dir  [file normalize [env_or RESULTS_DIR [file join $project_root build talca_ve]]]
+set netlist      [env_or NETLIST [file join $results_dir synth.v]]
+set sdc_func     [env_or SDC_FUNC [file join $project_root constraints func.sdc]]
+set platform_dir [env_or PLATFORM_DIR [file join [env_or FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2]]
+set threads      [env_or THREADS 4]
+set top_module   talca_ve
+
+file mkdir $results_dir
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set sram_master   RM_IHPSG13_1P_512x64_c2_bm_bist
+set tech_lef      $platform_dir/lef/sg13g2_tech.lef
+set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef      $platform_dir/lef/$sram_master.lef
+set slow_libs     [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs     [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $platform_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization  0.54
+set core_aspect       3.0
+set core_margin_x     10.08
+set core_margin_y     11.34
+set site_name         CoreSite
+set site_width        0.48
+set row_height        3.78
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Set A's wrapper must sort ahead of set B's within a lane (g_set[0] before
+# g_set[1]), because the set is taken from that order.
+set lane_pattern      {lane[^0-9]*([0-9]+)}
+set lane_channel      110.0
+set lane_gap          30.0
+set macro_halo        10.0
+set set_a_orientation R90
+set set_b_orientation MXR90
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_hor_layer     Metal3
+set pin_ver_layer     Metal2
+set north_ports       {smp_*}
+set middle_ports      {clk pclk rst_n presetn}
+set pin_spacing       2.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.44
+set m5_strap_width      2.0
+set m5_strap_pitch      37.8
+set tm1_strap_width     6.0
+set tm1_strap_pitch     75.0
+set sram_strap_width    2.0
+set sram_strap_pitch    11.24
+set sram_strap_spacing  3.62
+
+# Supply bars of the SRAM keep an 11.24 um pitch in each half, but the two
+# halves are out of step, so each half gets its own straps: offset from the
+# SRAM's south edge, first net and strap count.
+set sram_strap_sets {
+    4.665    POWER    64
+    423.755  GROUND   64
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_cells {
+    sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+set scan_chain_count    8
+set scan_pclk_chain     7
+set scan_column_width   120.0
+set scan_chain_file     [file join $results_dir scan_chains.txt]
+
+# Both stages of sync_2ff and reset_sync, which is stricter than needed: a
+# chain must not end on a first stage.
+set synchronizer_flops  {*.stage1_q* *.stage2_q*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density        0.62
+set damping_cost_regs    {*trial_cost_q* *saved_cost_q*}
+set damping_depth        24
+set damping_utilization  0.55
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_cluster_size     8
+set cts_max_skew         0.15
+set sram_clock_pin       A_CLK
+set sram_clock_buffer    sg13g2_buf_8
+set sram_clock_lead      1.0
+set setup_margin         0.1
+set hold_margin          0.1
+set damping_slack_goal   1.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_signal_layer  Metal2
+set max_signal_layer  Metal5
+
+# Share of each layer's capacity held back at global route. Metal2 carries
+# most pin access here, so it is held back hardest to keep detailed routing
+# short.
+set layer_adjustments {
+    Metal2  0.65
+    Metal3  0.5
+    Metal4  0.15
+    Metal5  0.15
+}
+set antenna_diode     sg13g2_antennanp
+set antenna_margin    10
+set route_threads     [expr {min(8, [env_or ROUTE_THREADS 8])}]
+set extraction_rules  $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Plain fill only, because the kit's decap cells break rule M1.b.
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set view_corners      {slow typical fast}
+set typical_libs      [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                            $platform_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+
+# ----------------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------------
+
+proc read_libraries {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    read_lef $::sram_lef
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc read_checkpoint {stage} {
+    read_libraries
+    read_db [file join $::results_dir $stage.odb]
+    read_sdc $::sdc_func
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use
+}
+
+proc write_checkpoint {stage} {
+    write_db [file join $::results_dir $stage.odb]
+}
+
+proc to_microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc is_flop {inst} {
+    return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+# Widest stretch of core between two SRAMs, less the halos: {west east}.
+proc centre_column {} {
+    set block [ord::get_db_block]
+    set edges {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::sram_master} {
+            set box [$inst getBBox]
+            lappend edges [list [to_microns [$box xMin]] [to_microns [$box xMax]]]
+        }
+    }
+    set edges [lsort -real -index 0 $edges]
+    set west 0.0
+    set east 0.0
+    for {set i 1} {$i < [llength $edges]} {incr i} {
+        set west_end   [lindex $edges [expr {$i - 1}] 1]
+        set east_start [lindex $edges $i 0]
+        if {$east_start - $west_end > $east - $west} {
+            set west $west_end
+            set east $east_start
+        }
+    }
+    return [list [expr {$west + $::macro_halo}] [expr {$east - $::macro_halo}]]
+}
+
+# Damping loop: the cost registers, the flops that they reach through logic
+# alone within damping_depth levels, and the logic on the way.
+proc damping_loop {} {
+    set block [ord::get_db_block]
+    set sources {}
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst]} {
+            continue
+        }
+        foreach pattern $::damping_cost_regs {
+            if {[string match $pattern [$inst getName]]} {
+                lappend sources $inst
+                break
+            }
+        }
+    }
+    if {[llength $sources] == 0} {
+        error "no cost registers match $::damping_cost_regs"
+    }
+
+    set seen  [dict create]
+    set sinks [dict create]
+    set logic [dict create]
+    set front {}
+    foreach inst $sources {
+        lappend front [[$inst findITerm Q] getNet]
+    }
+    for {set level 0} {$level < $::damping_depth && [llength $front] > 0} {incr level} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_flop $inst]} {
+                    dict set sinks [$inst getName] $inst
+                } elseif {![[$inst getMaster] isBlock]} {
+                    dict set logic [$inst getName] $inst
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal]} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [list $sources [dict values $sinks] [dict values $logic]]
+}
+
+# ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+
+proc sram_instances {} {
+    set srams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::sram_master} {
+            lappend srams $inst
+        }
+    }
+    return $srams
+}
+
+# Clock pins of the lane registers that launch into an SRAM or capture its
+# read data.
+proc sram_lane_clock_pins {sram} {
+    set name [$sram getName]
+    set inputs [get_pins [list $name/A_ADDR* $name/A_DIN* $name/A_WEN $name/A_MEN $name/A_REN]]
+    set pins [dict create]
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && [get_property $pin direction] eq "input"} {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    foreach pin [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only] {
+        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        if {$clock_pin ne ""} {
+            dict set pins [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    return [dict values $pins]
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# SRAM clock arrival against its lane registers at the slow corner; returns
+# the smallest lead.
+proc report_sram_clocks {file} {
+    set channel [open $file w]
+    puts $channel [format "%-44s %8s %8s %8s %6s" SRAM sram_clk lane_clk lead regs]
+    set least ""
+    foreach sram [sram_instances] {
+        set lane_pins [sram_lane_clock_pins $sram]
+        set lane [mean_arrival $lane_pins]
+        set sram_clock [get_property [get_pins [$sram getName]/$::sram_clock_pin] arrival_max_rise]
+        set lead [expr {$lane - $sram_clock}]
+        puts $channel [format "%-44s %8.3f %8.3f %8.3f %6d" [$sram getName] $sram_clock $lane $lead [llength $lane_pins]]
+        if {$least eq "" || $lead < $least} {
+            set least $lead
+        }
+    }
+    close $channel
+    return $least
+}
+
+# Damping loop ends, as the placed report counts them: the cost registers
+# and the operand registers outside the damping unit.
+proc damping_loop_ends {} {
+    lassign [damping_loop] sources sinks logic
+    set unit [regsub {[^.]*$} [[lindex $sources 0] getName] ""]
+    set operands {}
+    foreach inst $sinks {
+        if {[string first $unit [$inst getName]] != 0} {
+            lappend operands [get_cells -quiet [$inst getName]]
+        }
+    }
+    return [list [get_cells [lmap inst $sources {$inst getName}]] $operands]
+}
+
+proc damping_loop_slack {file} {
+    lassign [damping_loop_ends] from operands
+    report_checks -path_delay max -corner slow -from $from -to $operands -digits 3 > $file
+    set slack ""
+    foreach path [find_timing_paths -path_delay max -from $from -to $operands -group_path_count 1] {
+        set slack [get_property $path slack]
+    }
+    return $slack
+}
+
+# Repair sees the damping loop's slack goal as a shorter path delay, which
+# clear_damping_budget takes back before the reports.
+proc set_damping_budget {} {
+    lassign [damping_loop_ends] from operands
+    set period [get_property [get_clocks clk] period]
+    set_max_delay [expr {$period - $::damping_slack_goal}] -from $from -to $operands
+}
+
+proc clear_damping_budget {} {
+    lassign [damping_loop_ends] from operands
+    unset_path_exceptions -setup -from $from -to $operands
+}
+
+# Register clock arrivals at the slow corner: {earliest latest}. Macros and
+# clock gates are left out, as the port budgets leave them out.
+proc register_clock_spread {clock} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [string match *lgcp* [get_property $cell ref_name]]} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    return [list [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+proc report_stage {stage} {
+    set prefix [file join $::results_dir $stage]
+    set report ${prefix}_timing.rpt
+    report_worst_slack -max -digits 3 > $report
+    report_tns -max -digits 3 >> $report
+    report_worst_slack -min -digits 3 >> $report
+    report_tns -min -digits 3 >> $report
+    report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_clock_latency -digits 3 >> $report
+    report_clock_skew -digits 3 >> $report
+
+    set damping [damping_loop_slack ${prefix}_damping.rpt]
+    set lead [report_sram_clocks ${prefix}_sram_clock.rpt]
+    puts [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $stage \
+              [sta::worst_slack -max] [sta::total_negative_slack -max] \
+              [sta::worst_slack -min] [sta::total_negative_slack -min]]
+    foreach clock {clk pclk} {
+        lassign [register_clock_spread $clock] earliest latest
+        puts [format "%s: %s register arrival %.3f to %.3f ns, spread %.3f ns" $stage $clock \
+                  $earliest $latest [expr {$latest - $earliest}]]
+    }
+    puts [format "%s: damping loop slack %.3f ns, least SRAM clock lead %.3f ns" $stage $damping $lead]
+    report_design_area
+}
