@@ -368,7 +368,7 @@ assembly language. The assembler places every instruction as early as its
 operands allow, fills the gaps with ``WAIT``, checks every latency of
 section 3.4 and allocates the register file. It writes the program ROM and
 the constant ROM of the RTL and the program image of the reference model
-from the same source. The current program uses 61 constants and 29
+from the same source. The current program uses 62 constants and 29
 registers.
 
 The program runs in three blocks. The gate start loads the lag words,
@@ -384,9 +384,9 @@ cycle by cycle by the reference model.
 Block                                     Cycles
 ========================================  ================
 Gate start, to the first trial            508
-One LM iteration                          318
+One LM iteration                          323
 Result fields and ``SEND``                138
-Gate with 10 iterations                   3,826
+Gate with 10 iterations                   3,876
 ========================================  ================
 
 The initial estimate takes w from the phase of the sum of R(l + 1)
@@ -403,16 +403,18 @@ latter from w reduced to [-pi, pi], quartered and doubled twice. The lag
 terms follow by the recurrences of section 3.1. The residuals are turned
 back by exp(-jwl), which leaves the cost and the sums of the split normal
 equations in real products. The A and b step is solved in the relative
-amplitude A'/A, with Marquardt damping of both diagonal terms by
+amplitude step dA/A, with Marquardt damping of both diagonal terms by
 (1 + LAMBDA). LAMBDA starts at 2^-6, and the first SCOST is the cost of the
 initial estimate.
 
 A gate has converged when the trial cost differs from the saved cost by
-less than 2^-12 of the saved cost plus 2^-36 of the lag energy, the sum of
-|R(l)|^2 over the fitted lags. The second term ends fits of clean data,
-whose cost falls to rounding noise. The normal-equation sums of the saved
-point are kept and replaced by those of the trial when it is accepted, so
-each iteration evaluates the model once.
+less than a part of the saved cost plus 2^-28 of the lag energy, the sum of
+|R(l)|^2 over the fitted lags. The part is 2^-12 for an accepted trial and
+2^-20 for a rejected one, because a step that overshoots the minimum can
+land on almost the same cost. The energy term covers the rounding noise of
+the cost itself, which ends fits of clean data. The normal-equation sums
+of the saved point are kept and replaced by those of the trial when it is
+accepted, so each iteration evaluates the model once.
 
 The result fields use the saved parameters. The velocity wraps w into
 [-pi, pi] before scaling, because the model does not change when w moves
