@@ -130,11 +130,18 @@ set damping_utilization  0.55
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The cells' fanout limit of 8 holds on clock nets too.
 set cts_cluster_size     8
 set cts_max_skew         0.15
+
+# SRAMs are clocked this far ahead of their lane registers.
 set sram_clock_pin       A_CLK
 set sram_clock_buffer    sg13g2_buf_8
 set sram_clock_lead      1.0
+
+# Hold into the SRAM inputs wants 0.1 ns in hand at the fast corner. The
+# damping loop keeps 1.0 ns at the slow corner (block specification,
+# section 3.6).
 set setup_margin         0.1
 set hold_margin          0.1
 set damping_slack_goal   1.0
@@ -159,6 +166,7 @@ set antenna_diode     sg13g2_antennanp
 set antenna_margin    10
 set route_threads     [expr {min(8, [env_or ROUTE_THREADS 8])}]
 set extraction_rules  $platform_dir/rcx_patterns.rules
+set eco_rounds        3
 
 # ----------------------------------------------------------------------------
 # Finishing
@@ -193,6 +201,28 @@ proc read_checkpoint {stage} {
     read_sdc $::sdc_func
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use
+    keep_sram_ties
+}
+
+# The SRAM wrappers share each tie cell among up to eight neighbouring
+# pins. Repair would give every pin a tie cell of its own, over 1,600 in
+# the lane channels, so these cells and nets are kept as they are.
+proc keep_sram_ties {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]] &&
+            [string match *u_sram.* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                    $net setDoNotTouch 1
+                }
+            }
+            incr count
+        }
+    }
+    puts "SRAM tie cells kept: $count"
 }
 
 proc write_checkpoint {stage} {
@@ -322,6 +352,7 @@ proc sram_lane_clock_pins {sram} {
     return [dict values $pins]
 }
 
+# Mean slow-corner arrival of a set of pins
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -393,7 +424,8 @@ proc register_clock_spread {clock} {
     set arrivals {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [string match *lgcp* [get_property $cell ref_name]]} {
+        set master [get_property $cell ref_name]
+        if {$master eq $::sram_master || [string match *lgcp* $master]} {
             continue
         }
         lappend arrivals [get_property $pin arrival_max_rise]
@@ -402,6 +434,21 @@ proc register_clock_spread {clock} {
     return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
+# Router's rule check over the whole die; returns the violation count.
+proc check_routed_rules {report} {
+    drt::check_drc -output_file $report
+    set count 0
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+# Timing, clocks and damping loop of one stage
 proc report_stage {stage} {
     set prefix [file join $::results_dir $stage]
     set report ${prefix}_timing.rpt
