@@ -103,25 +103,39 @@ proc is_synchronizer {name} {
     return 0
 }
 
-# A synchronizer flop at the end of a chain would give scan_out a path from
-# a crossing, so the last other flop of the chain moves to the end.
+# A flop whose reset pin is tied high holds an unknown value after reset.
+proc has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tiehi* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Each chain ends on a flop that reset clears and that is no synchronizer.
+# A synchronizer would give scan_out a path from a crossing, and a flop
+# without reset would leave scan_out unknown in functional mode.
 dict for {chain flops} $chains {
     if {[llength $flops] == 0} {
         error "scan chain $chain is empty"
     }
-    if {[is_synchronizer [lindex $flops end]]} {
-        for {set i [expr {[llength $flops] - 2}]} {$i >= 0} {incr i -1} {
-            if {![is_synchronizer [lindex $flops $i]]} {
-                break
-            }
+    for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+        set inst [$block findInst [lindex $flops $i]]
+        if {![is_synchronizer [lindex $flops $i]] && [has_reset $inst]} {
+            break
         }
-        if {$i < 0} {
-            error "scan chain $chain holds only synchronizer flops"
-        }
-        set last [lindex $flops $i]
-        set flops [concat [lreplace $flops $i $i] [list $last]]
-        dict set chains $chain $flops
     }
+    if {$i < 0} {
+        error "scan chain $chain has no flop with a reset that is not a synchronizer"
+    }
+    set last [lindex $flops $i]
+    set flops [concat [lreplace $flops $i $i] [list $last]]
+    dict set chains $chain $flops
 }
 
 # ----------------------------------------------------------------------------
