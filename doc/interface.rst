@@ -70,8 +70,14 @@ the end of each access, with ``apb_prdata`` valid for a read.
 
 * the address is not in the register map below; nothing changes and a
   read returns 0;
-* the core was in reset at any time between the setup phase and the end of
-  the access; nothing changes and a read returns 0.
+* the core was in reset at any time from the end of the setup phase up to
+  the ``pclk`` edge that raises ``apb_pready``; nothing changes and a read
+  returns 0.
+
+A core reset that is asserted after that edge, while ``apb_pready`` is
+high, cannot change the response, which comes from a register. That access
+ends with OKAY and the read data of the core before its reset, and the
+reset then clears the core's registers.
 
 Byte strobes are not used, and the two lowest address bits are ignored.
 

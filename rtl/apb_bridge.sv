@@ -50,6 +50,8 @@ module apb_bridge (
     logic        pslverr_q;
     logic        pslverr_next;
     logic        start;
+    logic        load_request;
+    logic        reset_error;
     logic        complete;
     logic        request_clk;
     logic        read_clk;
@@ -150,7 +152,7 @@ module apb_bridge (
                 end else if (ack_sync) begin
                     req_next     = 1'b0;
                     pready_next  = 1'b1;
-                    pslverr_next = ack_error;
+                    pslverr_next = ack_error | ~core_rst_sync_n;
                     complete     = 1'b1;
                     state_next   = RESPOND;
                 end
@@ -182,11 +184,15 @@ module apb_bridge (
     // Crossing data registers
     // ------------------------------------------------------------------------
 
-    // Request registers. Only the low 12 bits of write data reach any
-    // register, so only those are held.
+    // Request registers, loaded only at the edge that raises the request.
+    // Loading them at every idle edge let a presetn during an access refill
+    // them while the csr was still reading them. Only the low 12 bits of
+    // write data reach any register, so only those are held.
+    assign load_request = req_next & ~req_q;
+
     clock_gate u_request_gate (
         .clk         (pclk),
-        .enable      (start),
+        .enable      (load_request),
         .test_enable (test_mode),
         .gated_clk   (request_clk)
     );
@@ -197,7 +203,10 @@ module apb_bridge (
         wdata_q <= apb_pwdata;
     end
 
-    // Read register, cleared on a core reset error
+    // Read register, cleared on a core reset error. A reset whose sense
+    // falls just before the completing edge counts as well.
+    assign reset_error = core_reset_seen_q | ~core_rst_sync_n;
+
     clock_gate u_read_gate (
         .clk         (pclk),
         .enable      (complete),
@@ -206,7 +215,7 @@ module apb_bridge (
     );
 
     always_ff @(posedge read_clk) begin
-        rdata_q <= ack_rdata & {32{~core_reset_seen_q}};
+        rdata_q <= ack_rdata & {32{~reset_error}};
     end
 
     // Master holds the access phase
