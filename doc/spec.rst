@@ -287,12 +287,12 @@ op    Name    Action
 ====  ======  =====================================================
 0     NOP     nothing
 1     FMA     d = (np ? -1 : 1) a b + (nc ? -1 : 1) c, section 3.2
-2     LD      read the word of lag imm[2:0] of the current gate from
+2     LD      read the word of lag imm[3:0] of the current gate from
               the fit set; the lane's read register holds it from cycle
               t + 3 until the next ``LD`` to that lane
-3     CVT     d = FP32 of the signed 32-bit real (imm[3] = 0) or
-              imaginary (imm[3] = 1) half of the read register of the
-              lane of lag imm[2:0], rounded to nearest even
+3     CVT     d = FP32 of the signed 32-bit real (imm[4] = 0) or
+              imaginary (imm[4] = 1) half of the read register of the
+              lane of lag imm[3:0], rounded to nearest even
 4     CMP     FLAG = a < b in IEEE order (false if either is NaN; zeros
               and subnormals compare as zero); FLAG is written at the
               end of t + 4
@@ -341,7 +341,7 @@ The rules below complete the table for the cases the program meets.
   ``F2I``, ``GEXP``, ``GMAN`` and ``ABS``. An ``FMA`` whose result is not
   kept has dst 127. Operand codes 108 to 126 are not used.
 * A write to RVEL, RWID or RSNR keeps bits 15:0 of the value.
-* ``CVT`` reads the read register of the lane of lag imm[2:0], whichever of
+* ``CVT`` reads the read register of the lane of lag imm[3:0], whichever of
   the lane's two lags it holds, so the program issues the matching ``LD``
   at least 3 cycles earlier and no other ``LD`` to that lane in between
   whose data arrives before the ``CVT`` reads.

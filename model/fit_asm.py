@@ -261,7 +261,7 @@ def parse_instruction(number, text):
         if arguments[1] not in ("re", "im"):
             raise AssemblyError(f"line {number}: cvt takes re or im")
         instruction.destination = arguments[0]
-        instruction.immediate = int(arguments[2]) | (8 if arguments[1] == "im" else 0)
+        instruction.immediate = int(arguments[2]) | (16 if arguments[1] == "im" else 0)
     elif operation == "conv":
         expect(0)
         instruction.immediate = int("accf" in modifiers)
@@ -270,7 +270,7 @@ def parse_instruction(number, text):
         instruction.target = arguments[0]
     elif operation in ("send", "nop"):
         expect(0)
-    if operation == "ld" and not 0 <= instruction.immediate < 8:
+    if operation == "ld" and not 0 <= instruction.immediate < 16:
         raise AssemblyError(f"line {number}: lag out of range")
     return instruction
 
@@ -439,7 +439,7 @@ class Program:
             writes = []
             operation = instruction.operation
             if operation == "cvt":
-                lag = instruction.immediate & 7
+                lag = instruction.immediate & 15
                 lane = lag >> 1
                 if lane_holds.get(lane) != lag:
                     raise AssemblyError(f"line {line}: lane {lane} does not hold lag {lag} here")

@@ -208,15 +208,15 @@ class FitEngine:
             if name == "fma":
                 written = fp32.fma(operand("a"), operand("b"), operand("c"), fields["np"], fields["nc"])
             elif name == "ld":
-                lag = fields["imm"] & 7
+                lag = fields["imm"] & 15
                 if lag >= self.lags:
                     raise ProgramFault(f"lag {lag} does not exist")
                 real, imaginary = words[lag]
                 self.schedule_write(cycle + 2, ("lane", lag >> 1),
                                     (real & fp32.MASK32, imaginary & fp32.MASK32))
             elif name == "cvt":
-                lag = fields["imm"] & 7
-                half = self.lanes[lag >> 1][fields["imm"] >> 3 & 1]
+                lag = fields["imm"] & 15
+                half = self.lanes[lag >> 1][fields["imm"] >> 4 & 1]
                 written = fp32.from_int32(half)
             elif name == "cmp":
                 self.schedule_write(cycle + 4, ("flag", None), int(fp32.less_than(operand("a"), operand("b"))))

@@ -41,7 +41,7 @@ module fit_engine #(
 
     logic [3:0]   operation;
     logic [43:13] fields;
-    logic [3:0]   immediate_low;
+    logic [4:0]   immediate_low;
     logic         first_cycle;
     logic         flag;
     logic         flag_write;
@@ -87,7 +87,7 @@ module fit_engine #(
     logic       field_np;
     logic       field_nc;
     logic       field_acc;
-    logic [3:0] field_imm;
+    logic [4:0] field_imm;
 
     assign field_dst = fields[43:37];
     assign field_a = fields[36:30];
@@ -184,7 +184,7 @@ module fit_engine #(
         .decide         (decide),
         .accept         (accept),
         .convert        (operation == OP_CVT),
-        .convert_source (field_imm[3:1]),
+        .convert_source (field_imm[4:1]),
         .read_words     (fit_rd_data),
         .register_a     (register_a),
         .register_b     (register_b),

@@ -15,7 +15,7 @@ module fit_operand #(
     input  logic                   decide,
     input  logic                   accept,
     input  logic                   convert,
-    input  logic [3:1]             convert_source,
+    input  logic [4:1]             convert_source,
     input  logic [LANES-1:0][63:0] read_words,
     input  logic [31:0]            register_a,
     input  logic [31:0]            register_b,
@@ -61,12 +61,12 @@ module fit_operand #(
     // Lane read word for CVT
     // ========================================================================
 
-    // Lag imm[2:0] sits in lane imm[2:1], and imm[3] picks the imaginary half
+    // Lag imm[3:0] sits in lane imm[3:1], and imm[4] picks the imaginary half
     logic [63:0] lane_word;
     logic [31:0] lane_half;
 
-    assign lane_word = read_words[convert_source[2:1]];
-    assign lane_half = convert_source[3] ? lane_word[63:32] : lane_word[31:0];
+    assign lane_word = read_words[convert_source[3:1]];
+    assign lane_half = convert_source[4] ? lane_word[63:32] : lane_word[31:0];
 
     // ========================================================================
     // Candidates

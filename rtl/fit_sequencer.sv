@@ -18,7 +18,7 @@ module fit_sequencer (
     input  logic         res_full,
     output logic [3:0]   operation,
     output logic [43:13] fields,
-    output logic [3:0]   immediate_low,
+    output logic [4:0]   immediate_low,
     output logic         first_cycle,
     output logic         flag,
     input  logic         flag_write,
@@ -136,7 +136,7 @@ module fit_sequencer (
 
     assign operation = busy_q ? op_q : OP_NOP;
     assign fields = fields_q[43:13];
-    assign immediate_low = fields_q[3:0];
+    assign immediate_low = fields_q[4:0];
 
     // A held WAIT or a stalled SEND forms its accept decision only once
     always_ff @(posedge clk or negedge rst_n) begin
@@ -238,7 +238,7 @@ module fit_sequencer (
     );
 
     always_ff @(posedge request_clk) begin
-        fit_rd_lag <= {1'b0, immediate[2:0]};
+        fit_rd_lag <= immediate[3:0];
         fit_rd_gate <= gate_q;
     end
 
