@@ -598,8 +598,8 @@ def run_in_source_order(program, words, gate):
             elif operation == "ld":
                 lanes[instruction.immediate >> 1] = words[instruction.immediate]
             elif operation == "cvt":
-                lag = instruction.immediate & 7
-                result = fp32.from_int32(lanes[lag >> 1][instruction.immediate >> 3])
+                lag = instruction.immediate & 15
+                result = fp32.from_int32(lanes[lag >> 1][instruction.immediate >> 4])
             elif operation == "cmp":
                 new_flag = int(fp32.less_than(*operands))
             elif operation == "sel":
