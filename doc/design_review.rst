@@ -1,6 +1,6 @@
-=====================
+======================
 Talca-VE design review
-=====================
+======================
 
 1. Findings
 ===========

@@ -109,23 +109,26 @@ Write to a counter                              counter cleared; a count in
 The registers are in the ``clk`` domain. All are 32 bits wide. Bits not
 listed read 0 and ignore writes.
 
-=========  ======  ======  ===========  =========================================
-Offset     Name    Access  Reset        Fields
-=========  ======  ======  ===========  =========================================
-0x000      CTRL    RW      0x0000_0000  [0] ENABLE; [1] reserved, reads 0
-0x004      GATES   RW      0x0000_00FF  [7:0] gate count minus 1 (1 to 256)
-0x008      BATCH   RW      0x0000_00FF  [11:0] batch length minus 1 (1 to 4,096
-                                        shots)
-0x00C      STATUS  RO      0x0000_0000  [0] fit busy; [1] fit set (0 = A,
-                                        1 = B); [2] batch open
-0x010      EARLY   RW      0x0000_0000  shots ended early; a write clears it
-0x014      OVERRUN RW      0x0000_0000  batches lost to a busy fit engine; a
-                                        write clears it
-0x018      DROPPED RW      0x0000_0000  samples not taken; a write clears it
-0x01C      BATCHES RW      0x0000_0000  batches handed to the fit engine; a
-                                        write clears it
-0x020      ID      RO      0x5456_0008  [7:0] LAGS, [31:8] block identifier
-=========  ======  ======  ===========  =========================================
+=========  =======  ======  ===========  =========================================
+Offset     Name     Access  Reset        Fields
+=========  =======  ======  ===========  =========================================
+0x000      CTRL     RW      0x0000_0000  [0] ENABLE; [1] reserved, reads 0
+0x004      GATES    RW      0x0000_00FF  [7:0] gate count minus 1 (1 to 256)
+0x008      BATCH    RW      0x0000_00FF  [11:0] batch length minus 1 (1 to 4,096
+                                         shots)
+0x00C      STATUS   RO      0x0000_0000  [0] fit busy; [1] fit set (0 = A,
+                                         1 = B); [2] batch open, set at the
+                                         start of shot that opens a batch and
+                                         cleared when the batch ends or is
+                                         discarded
+0x010      EARLY    RW      0x0000_0000  shots ended early; a write clears it
+0x014      OVERRUN  RW      0x0000_0000  batches lost to a busy fit engine; a
+                                         write clears it
+0x018      DROPPED  RW      0x0000_0000  samples not taken; a write clears it
+0x01C      BATCHES  RW      0x0000_0000  batches handed to the fit engine; a
+                                         write clears it
+0x020      ID       RO      0x5456_0008  [7:0] LAGS, [31:8] block identifier
+=========  =======  ======  ===========  =========================================
 
 Counters saturate at 2^32 - 1. The specified batch length is 256 to 4,096
 shots. Shorter batches are accepted, and the throughput of section 5 of

@@ -42,8 +42,8 @@ Unit                      Copies  Function
 ``result_fifo``           1       4-entry result queue, registered ``res_*``
 ``apb_bridge``            1       APB slave in ``pclk``
 ``csr``                   1       control and status registers in ``clk``
-``clock_gate``            many    wrapper of ``sg13g2_slgcp_1``
-``sync_2ff``              several two-flop synchronizer
+``clock_gate``            100     wrapper of ``sg13g2_slgcp_1``
+``sync_2ff``              4       two-flop synchronizer
 ``reset_sync``            3       reset synchronizer with test bypass
 ========================  ======  ================================================
 
@@ -256,25 +256,25 @@ Bits        Field    Meaning
 
 Operand and destination codes (7 bits).
 
-=========  =================================  ==========================
-Code       Read                               Write
-=========  =================================  ==========================
-0-31       R0 to R31                          R0 to R31
-32-95      constants K0 to K63 of the program  not writable
-96         PA (see below)                     TA
-97         PB                                 TB
-98         PW                                 TW
-99         LAMBDA                             LAMBDA
-100        SCOST                              SCOST
-101        TCOST                              TCOST
-102        reads 0                            SA
-103        reads 0                            SB
-104        reads 0                            SW
-105        reads 0                            RVEL (bits 15:0)
-106        reads 0                            RWID (bits 15:0)
-107        reads 0                            RSNR (bits 15:0)
-127        reads 0                            no write
-=========  =================================  ==========================
+=========  ====================================  ==========================
+Code       Read                                  Write
+=========  ====================================  ==========================
+0-31       R0 to R31                             R0 to R31
+32-95      constants K0 to K63 of the program     not writable
+96         PA (see below)                        TA
+97         PB                                    TB
+98         PW                                    TW
+99         LAMBDA                                LAMBDA
+100        SCOST                                 SCOST
+101        TCOST                                 TCOST
+102        reads 0                               SA
+103        reads 0                               SB
+104        reads 0                               SW
+105        reads 0                               RVEL (bits 15:0)
+106        reads 0                               RWID (bits 15:0)
+107        reads 0                               RSNR (bits 15:0)
+127        reads 0                               no write
+=========  ====================================  ==========================
 
 PA reads SA, except in a cycle whose instruction has acc set and whose
 accept decision is true, where it reads TA. PB and PW read SB and SW, or
@@ -317,7 +317,7 @@ op    Name    Action
               (imm from 1 to 8191)
 14    LOOP    ITER = ITER + 1; if the new ITER is below 10 and CONV is
               0, continue at address imm, else at the next address
-15    SEND    push the result (section 4.3) into the result FIFO and end
+15    SEND    push the result (section 4.1) into the result FIFO and end
               the gate; the cycle repeats while the FIFO is full
 ====  ======  =====================================================
 
@@ -392,8 +392,8 @@ Gate with 10 iterations                   3,876
 The initial estimate takes w from the phase of the sum of R(l + 1)
 conj(R(l)) over l = 1 to ``LAGS`` - 2, by an octant-reduced arctangent
 polynomial. It takes b from the magnitudes of R(1) and R(2) as
-(log2 |R(1)|^2 - log2 |R(2)|^2) ln 2 / 6, raised to at least 0.001, and A
-as |R(1)| exp(b). Logarithms use ``GEXP`` and ``GMAN`` with a polynomial,
+(log2 ``|R(1)|^2`` - log2 ``|R(2)|^2``) ln 2 / 6, raised to at least 0.001, and A
+as ``|R(1)|`` exp(b). Logarithms use ``GEXP`` and ``GMAN`` with a polynomial,
 and 2^x uses a rounding constant, a polynomial and ``SCL``. Reciprocals and
 inverse square roots start from an ``ISUB`` seed and take three Newton
 steps.
@@ -409,7 +409,7 @@ initial estimate.
 
 A gate has converged when the trial cost differs from the saved cost by
 less than a part of the saved cost plus 2^-28 of the lag energy, the sum of
-|R(l)|^2 over the fitted lags. The part is 2^-12 for an accepted trial and
+``|R(l)|^2`` over the fitted lags. The part is 2^-12 for an accepted trial and
 2^-20 for a rejected one, because a step that overshoots the minimum can
 land on almost the same cost. The energy term covers the rounding noise of
 the cost itself, which ends fits of clean data. The normal-equation sums
@@ -418,7 +418,7 @@ accepted, so each iteration evaluates the model once.
 
 The result fields use the saved parameters. The velocity wraps w into
 [-pi, pi] before scaling, because the model does not change when w moves
-by 2 pi. The width uses b raised to at least 0, and the SNR uses |A| in
+by 2 pi. The width uses b raised to at least 0, and the SNR uses ``|A|`` in
 the logarithm.
 
 3.6 Damping loop
@@ -438,15 +438,20 @@ is never accepted.
 At the end of a cycle whose instruction has acc set:
 
 * if TCOST < SCOST: SA, SB, SW take TA, TB, TW; SCOST takes TCOST; the
-  exponent field of LAMBDA falls by 3, but not below 87 (2^-40); ACCF is
-  set;
-* otherwise: the exponent field of LAMBDA rises by 2, but not above 147
-  (2^20); ACCF is cleared.
+  exponent field e of LAMBDA becomes max(e - 3, 87), so 2^-40 is the
+  floor; ACCF is set;
+* otherwise: e becomes min(e + 2, 147), so 2^20 is the ceiling; ACCF is
+  cleared.
 
-The decision drives about 160 flops of parameters, cost and damping, and
-about 100 operand flops through the operand select. The design duplicates
-it near its loads, forms both operand candidates before it arrives, and
-keeps the damping unit and the operand registers in one placement region.
+An acc on a ``WAIT`` that lasts several cycles, or on a ``SEND`` that
+stalls, forms its decision once, in its first cycle.
+
+The decision is a 33-bit borrow formed by a prefix tree. It drives the
+clock-gate enables of SA, SB, SW and SCOST, the exponent select of LAMBDA,
+ACCF and the last 2:1 select in front of the 96 operand flops of PA, PB
+and PW. Every other input of the operand registers is formed before the
+decision arrives, so the decision passes only that select. The damping
+unit and the operand registers are kept together in placement.
 The base revision closes this loop with at least 1.0 ns of slack at the
 slow corner, which leaves room for the later improvement rule.
 
@@ -493,8 +498,8 @@ after reset until the first result.
 4.3 Result FIFO and back-pressure
 ---------------------------------
 
-The result FIFO holds 4 results. A ``SEND`` in cycle s pushes at the end of
-s, and ``res_valid`` is high from cycle s + 1 if the FIFO was empty. A
+The result FIFO holds 4 results, the one on ``res_data`` included. A
+``SEND`` in cycle s pushes at the end of s, and ``res_valid`` is high from cycle s + 1 if the FIFO was empty. A
 result leaves in a cycle with ``res_valid`` and ``res_ready`` high. A push
 and a pop can meet in one cycle. The fit engine stalls at ``SEND`` while
 the FIFO holds 4 results at the start of a cycle, so results are never
@@ -537,7 +542,14 @@ cycle after it sees the request rise, and loads read data into a ``clk``
 holding register before it raises the acknowledge. The bridge loads that
 value into its ``pclk`` read register when it sees the acknowledge rise.
 The data registers on both sides have no reset, so a reset of one side
-cannot change data that the other side is sampling.
+cannot change data that the other side is sampling. The bridge loads its
+request registers only at the edge that raises the request.
+
+Both request synchronizer stages in the ``csr`` and its edge register
+reset to 1, so a request that is high when the core leaves reset shows no
+rise. The bridge's acknowledge synchronizer also resets to 1, so after
+``presetn`` the bridge waits for the real acknowledge before it raises a
+new request.
 
 6.3 Resets
 ----------
@@ -547,19 +559,22 @@ released through a ``reset_sync`` in each domain. The bridge also senses
 ``rst_n`` through a ``reset_sync`` of its own in ``pclk``, which asserts
 at once, so even a short core reset is seen by the bridge.
 
-=============  ==========================================  ============
-Reset          Clears                                      Minimum
-=============  ==========================================  ============
-``rst_n``      all ``clk`` logic: registers, batch and     60 ns
-               shot state, fit engine, result FIFO,
-               counters, the acknowledge
-``presetn``    the bridge's control: request, state,      60 ns
+=============  ==============================================  ========
+Reset          Clears                                          Minimum
+=============  ==============================================  ========
+``rst_n``      the control registers of all ``clk`` logic:     60 ns
+               batch and shot state, fit engine sequencer
+               and flags, result FIFO state, counters, CSR
+               fields, the acknowledge
+``presetn``    the bridge's control: request, state,           60 ns
                ``apb_pready``, ``apb_pslverr``
-=============  ==========================================  ============
+=============  ==============================================  ========
 
 Each minimum is three periods of ``pclk``, the slower clock that the reset
-must reach. SRAM contents and the data registers of the crossing are not
-cleared.
+must reach. SRAM contents, data registers of the datapath (the fit
+register file and parameter registers among them, section 3.4) and the
+data registers of the crossing are not cleared. No output depends on them
+before they are written.
 
 A reset of one domain alone behaves as follows.
 
@@ -568,8 +583,8 @@ A reset of one domain alone behaves as follows.
   no effect. A request that is still high when the core leaves reset is
   ignored until it falls. Cycle 0 is the ``clk`` cycle that begins at the
   first rising edge with ``rst_n`` high. While ``rst_n`` is asserted and
-  in cycle 0, ``res_valid`` is low and no sample is taken. A sample in
-  cycle 1 is taken.
+  in cycle 0, ``res_valid`` is low and no sample is taken, nor counted in
+  ``DROPPED``. A sample in cycle 1 is taken.
 * ``presetn`` alone: the access in progress is abandoned. The core
   completes or drops its side of the handshake, and the bridge accepts no
   new access until the acknowledge has fallen. Core registers keep their
@@ -602,7 +617,10 @@ Each of the eight SRAMs is a ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 by
 191.34 um, with its pins on one long edge. Its clock-to-output at the slow
 corner is 6.4 to 6.7 ns, so its read data is registered in flops at its
 pins. Its BIST inputs are tied off, ``A_DLY`` is tied high and the bit mask
-``A_BM`` is all ones, all from one tie cell per SRAM.
+``A_BM`` is all ones. The kit limits every output to a fanout of 8, so one
+tie cell per SRAM cannot drive its 207 constant pins. Each wrapper holds 9
+tie-high and 18 tie-low cells, each serving up to eight neighbouring pins,
+216 in all, and layout keeps them as they are.
 
 Each lane reads its active-set SRAM only for the read-modify-write of its
 own lags, and its fit-set SRAM only for the fit engine's ``LD``. The two
