@@ -39,7 +39,7 @@
     "seconds": 11,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=cases +cases=early_shots +seed=2",
+      "+test=cases +cases=early_shots,special +seed=2",
       "+test=cases +cases=config_change,enable +seed=3",
       "+test=cases +cases=backpressure +seed=4",
       "+test=cases +cases=overrun,drop +seed=5",

@@ -432,8 +432,11 @@ PB and PW operand codes.
 
 The compare is an unsigned compare of the 32-bit encodings, formed as a
 33-bit subtraction whose borrow is the decision. Costs are never negative,
-so the encodings order as the values do, and a NaN or infinite trial cost
-is never accepted.
+so the encodings order as the values do. A NaN or infinite trial cost is
+never accepted against a finite saved cost. An infinite trial cost would be
+accepted against a NaN saved cost, which orders above it, but a NaN saved
+cost comes only from a NaN initial w, and every trial of that gate is then
+NaN as well.
 
 At the end of a cycle whose instruction has acc set:
 

@@ -585,6 +585,86 @@ def enable_toggle(factory):
     return case
 
 
+def damping_decisions(events):
+    """Every accept decision of a case as (gate, TCOST, SCOST, LAMBDA, accepted)."""
+    from fit_engine import FitEngine
+
+    class RecordingEngine(FitEngine):
+
+        def run_gate(self, words, gate):
+            self.gate = gate
+            return super().run_gate(words, gate)
+
+        def accept_writes(self):
+            writes = super().accept_writes()
+            accepted = dict(writes)[("accepted", None)]
+            self.decisions.append((self.gate, self.special["TCOST"], self.special["SCOST"],
+                                   self.special["LAMBDA"], bool(accepted)))
+            return writes
+
+    engine = RecordingEngine(lags=LAGS)
+    engine.decisions = []
+    run_case(events, engine)
+    return engine.decisions
+
+
+def sparse_gate(samples):
+    gate = np.zeros(SAMPLES_PER_GATE, dtype=complex)
+    for position, value in samples.items():
+        gate[position] = value
+    return gate
+
+
+def special_data(factory):
+    case = Case("special", "Zero, full-scale DC and alternating, one-LSB and saturated gates, "
+                "non-finite costs in the damping loop.", 111, factory)
+
+    # Each gate's lag products reach seven samples into the gate before, so
+    # the order of the gates is part of the data.
+    full_scale_signs = case.rng.choice([-512, 511], (2, SAMPLES_PER_GATE))
+    gates = [
+        # DC and alternating full scale
+        np.full(SAMPLES_PER_GATE, -512 - 512j),
+        np.array([511 if n % 2 == 0 else -512 for n in range(SAMPLES_PER_GATE)], dtype=complex),
+
+        # Zero lag words
+        np.zeros(SAMPLES_PER_GATE, dtype=complex),
+
+        # Infinite trial costs
+        sparse_gate({4: -512j, 5: 100, 9: 300 + 200j, 11: 511, 14: 100}),
+
+        # One LSB
+        np.ones(SAMPLES_PER_GATE, dtype=complex),
+        np.ones(SAMPLES_PER_GATE, dtype=complex),
+
+        # Saturated and long rejection runs
+        full_scale_signs[0] + 1j * full_scale_signs[1],
+        np.resize([500, 500, 500, -500, 500, -500, -500], SAMPLES_PER_GATE).astype(complex),
+        sparse_gate({3: 511, 6: -1, 13: -1, 15: -512}),
+
+        # Only lag 1 is nonzero here, so w is NaN, every trial is rejected and
+        # the width comes from the initial b. This b puts the width on a
+        # rounding edge that moves with bit 6 of the square-root seed.
+        sparse_gate({8: -58 + 384j, 9: 503 - 35j}),
+    ]
+    case.configure(len(gates), 2)
+    shot = np.concatenate(gates)
+    case.shots([shot, shot], gap=20)
+
+    case.finish()
+    case.expect(EARLY=0, OVERRUN=0, DROPPED=0, BATCHES=1)
+
+    def finite(cost):
+        return cost >> 23 & 0xFF != 0xFF
+
+    decisions = damping_decisions(case.events)
+    trial_only = [accepted for _, trial, saved, _, accepted in decisions if not finite(trial) and finite(saved)]
+    saved_too = [accepted for _, _, saved, _, accepted in decisions if not finite(saved)]
+    assert trial_only and saved_too and not any(trial_only + saved_too), (
+        "special: non-finite costs missing or accepted")
+    return case
+
+
 CASES = (
     workload,
     early_shots,
@@ -596,6 +676,7 @@ CASES = (
     batch_length_max,
     dropped_samples,
     enable_toggle,
+    special_data,
 )
 
 

@@ -471,5 +471,80 @@ class CommittedCases(unittest.TestCase):
         self.assertEqual(committed - set(names), set())
 
 
+class SpecialCase(unittest.TestCase):
+
+    path = Path(__file__).resolve().parent.parent / "tests" / "cases" / "special.stim"
+
+    @classmethod
+    def setUpClass(cls):
+        cls.events = [tm.Event.from_word(word) for word in read_words(cls.path)]
+
+    def test_damping_decisions_with_non_finite_costs(self):
+        import make_cases
+
+        def kind(cost):
+            if cost >> 23 & 0xFF != 0xFF:
+                return "finite"
+            return "infinity" if cost & 0x7FFF_FFFF == 0x7F80_0000 else "nan"
+
+        counts = {}
+        for _, trial, saved, _, accepted in make_cases.damping_decisions(self.events):
+            key = (kind(trial), kind(saved), accepted)
+            counts[key] = counts.get(key, 0) + 1
+        self.assertEqual(counts, {
+            ("finite", "finite", True): 19,
+            ("finite", "finite", False): 11,
+            ("infinity", "finite", False): 8,
+            ("nan", "finite", False): 10,
+            ("nan", "nan", False): 20,
+        })
+
+    def test_lambda_stays_inside_its_limits(self):
+        import make_cases
+
+        # Ten decisions per gate from 2^-6 can reach neither 2^20 nor 2^-40.
+        decisions = make_cases.damping_decisions(self.events)
+        exponents = [damping >> 23 & 0xFF for _, _, _, damping, _ in decisions]
+        self.assertEqual((min(exponents), max(exponents)), (111, 139))
+        firsts = {gate: damping >> 23 & 0xFF for gate, _, _, damping, _ in reversed(decisions)}
+        self.assertEqual(set(firsts.values()), {121})
+        gates = {}
+        for gate, _, _, _, accepted in decisions:
+            gates[gate] = gates.get(gate, "") + ("a" if accepted else "r")
+        self.assertIn("r" * 10, gates.values())
+
+    def test_edge_operands_in_trace(self):
+        from fit_engine import FitEngine, decode_result
+
+        trace = []
+        outcome = tm.run_case(self.events, FitEngine(lags=tm.LAGS, trace=trace))
+        written = {(line.split()[3], line.split()[5]) for line in trace}
+        self.assertIn(("isub", "7ef311c3"), written, "reciprocal seed of zero")
+        self.assertIn(("isub", "5f3759df"), written, "square-root seed of zero")
+        self.assertIn(("gexp", "c2fe0000"), written, "logarithm of zero")
+
+        fields = [decode_result(word) for _, word in outcome.handshakes]
+        self.assertEqual(len(fields), 10)
+        self.assertEqual(fields[0]["velocity"], 0)
+        self.assertGreater(abs(fields[1]["velocity"]), 32000)
+        self.assertEqual([f["iterations"] for f in fields], [4, 6, 10, 10, 10, 3, 3, 10, 2, 10])
+
+    def test_square_root_seed_reaches_width(self):
+        from unittest import mock
+
+        import fp32
+
+        # Bit 6 of the seed survives three Newton steps in the last gate's
+        # width, which makes that bit of the integer subtract visible at
+        # the result port.
+        exact = fp32.integer_subtract
+        clean = tm.run_case(self.events).handshakes
+        with mock.patch.object(fp32, "integer_subtract",
+                               lambda a, b, halve: exact(a, b, halve) & ~0x40):
+            changed = tm.run_case(self.events).handshakes
+        differing = [gate for gate, (a, b) in enumerate(zip(clean, changed)) if a != b]
+        self.assertEqual(differing, [9])
+
+
 if __name__ == "__main__":
     unittest.main()
