@@ -134,6 +134,10 @@ set damping_utilization  0.55
 set cts_cluster_size     8
 set cts_max_skew         0.15
 
+# Port buffer, and the cells that already count as one
+set port_buffer_cell     sg13g2_buf_4
+set port_buffer_pattern  {^sg13g2_(buf|dlygate)}
+
 # SRAMs are clocked this far ahead of their lane registers.
 set sram_clock_pin       A_CLK
 set sram_clock_buffer    sg13g2_buf_8
@@ -153,9 +157,8 @@ set damping_slack_goal   1.0
 set min_signal_layer  Metal2
 set max_signal_layer  Metal5
 
-# Share of each layer's capacity held back at global route. Metal2 carries
-# most pin access here, so it is held back hardest to keep detailed routing
-# short.
+# Share of each layer's capacity held back at global route. Detailed routing
+# slows most where Metal2 is crowded, so Metal2 is held back hardest.
 set layer_adjustments {
     Metal2  0.65
     Metal3  0.5
@@ -165,8 +168,34 @@ set layer_adjustments {
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    10
 set route_threads     [expr {min(8, [env_or ROUTE_THREADS 8])}]
-set extraction_rules  $platform_dir/rcx_patterns.rules
 set eco_rounds        3
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+set extraction_rules  $platform_dir/rcx_patterns.rules
+
+# Via resistance per cut as the technology LEF gives it. The platform's
+# setRC.tcl sets a tenth of it for estimates, which routed timing must not
+# keep.
+set via_resistances {
+    Cont     22.0
+    Via1     20.0
+    Via2     20.0
+    Via3     20.0
+    Via4     20.0
+    TopVia1   4.0
+    TopVia2   2.2
+}
+
+# The rules hold one nominal model. The slow and fast corners take its
+# capacitance 12% higher and lower, as sign-off does, since a nominal
+# extraction read 0.7 ns of slack that sign-off did not find.
+set corner_capacitance {
+    slow  1.12
+    fast  0.88
+}
 
 # ----------------------------------------------------------------------------
 # Finishing
@@ -432,6 +461,30 @@ proc register_clock_spread {clock} {
     }
     set arrivals [lsort -real $arrivals]
     return [list [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# Extraction of the routed design, written as a nominal SPEF and one per
+# corner, and read back for timing.
+proc extract_corners {name} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $::via_resistances {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::extraction_rules
+
+    set nominal [file join $::results_dir $name.spef]
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+
+    foreach {corner scale} $::corner_capacitance {
+        set spef [file join $::results_dir ${name}_$corner.spef]
+        set channel [open $spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $channel
+        read_spef -corner $corner $spef
+    }
 }
 
 # Router's rule check over the whole die; returns the violation count.

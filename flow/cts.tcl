@@ -1,0 +1,215 @@
+# ============================================================================
+# cts.tcl    Clock trees, early SRAM clocks and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_checkpoint place
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port that switches must meet a buffer, not logic. Ports that the
+# placed netlist still joins to logic (register outputs, scan inputs) get
+# one here, ahead of the tree and the repairs that time them.
+set port_buffers 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term getName] in {clk pclk}} {
+        continue
+    }
+    set buffered 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$term getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+            incr loads
+            if {![regexp $port_buffer_pattern [$master getName]]} {
+                set buffered 0
+            }
+        }
+    }
+    if {$loads > 0 && !$buffered} {
+        insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+        incr port_buffers
+    }
+}
+puts "Port buffers: $port_buffers added"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would balance the SRAMs with the lane registers. They are
+# taken off clk here and hung on an earlier tree net below, because their
+# 6.4 to 6.7 ns clock-to-output and the 1.16 ns hold at their inputs both
+# want the SRAM clocked ahead of the lane.
+foreach sram [sram_instances] {
+    [$sram findITerm $sram_clock_pin] disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Tree build
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tree nets of clk
+# ----------------------------------------------------------------------------
+
+# Nets in phase with the clock, each as net, driver x and y in um, arrival
+# at the driver and load count.
+set root_term [$block findBTerm clk]
+set root_box  [[lindex [$root_term getBPins] 0] getBBox]
+set tree_nets {}
+set front [list [list [$root_term getNet] [to_microns [$root_box xCenter]] [to_microns [$root_box yCenter]] 0.0 1]]
+while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+        lassign $entry net x y arrival polarity
+        set loads 0
+        foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
+        if {$polarity} {
+            lappend tree_nets [list $net $x $y $arrival $loads]
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $master -> kind]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    set pin [get_pins [$inst getName]/[[$out getMTerm] getName]]
+                    lassign [$inst getLocation] inst_x inst_y
+                    set out_polarity [expr {$kind eq "inv" ? !$polarity : $polarity}]
+                    set out_arrival [get_property $pin [expr {$out_polarity ? "arrival_max_rise" : "arrival_max_fall"}]]
+                    lappend next [list [$out getNet] [to_microns $inst_x] [to_microns $inst_y] $out_arrival $out_polarity]
+                }
+            }
+        }
+    }
+    set front $next
+}
+puts "clk tree: [llength $tree_nets] nets in phase with the clock"
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on earlier tree nets
+# ----------------------------------------------------------------------------
+
+# Each SRAM goes on the tree net whose arrival, plus a buffer and its wire,
+# comes nearest to sram_clock_lead before the mean of its lane registers.
+# Distance is charged at 0.5 ns per mm, and nets already at the fanout limit
+# are passed over.
+set buffer_delay  0.18
+set wire_delay    0.0003
+set distance_cost 0.0005
+
+foreach sram [sram_instances] {
+    set name    [$sram getName]
+    set iterm   [$sram findITerm $sram_clock_pin]
+    set target  [expr {[mean_arrival [sram_lane_clock_pins $sram]] - $sram_clock_lead}]
+    set pin_box [$iterm getBBox]
+    set pin_x   [to_microns [$pin_box xCenter]]
+    set pin_y   [to_microns [$pin_box yCenter]]
+
+    set best ""
+    set best_cost 1e9
+    foreach entry $tree_nets {
+        lassign $entry net x y arrival loads
+        if {$loads >= $cts_cluster_size} {
+            continue
+        }
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
+        set cost [expr {abs($estimate - $target) + $distance_cost * $distance}]
+        if {$cost < $best_cost} {
+            set best $entry
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "no tree net can take the clock of $name"
+    }
+
+    lassign $best net x y arrival loads
+    $iterm connect $net
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
+                    -location [list $x $y] -buffer_name sram_clock -net_name sram_clock]
+    set_dont_touch $buffer
+    puts [format "%s: on %s (%.3f ns, %.0f um away), aim %.3f ns" $name [$net getName] $arrival \
+              [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $target]
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_sram_clocks [file join $results_dir cts_sram_clock_built.rpt]
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+
+set_damping_budget
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+clear_damping_budget
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+set front [list [[$block findBTerm scan_en] getNet]]
+set tree_cells 0
+set widest 0
+while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+        set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                incr tree_cells
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    set front $next
+}
+puts "scan_en tree: $tree_cells buffers and inverters, widest fanout $widest"
+if {$tree_cells == 0 || $widest > $cts_cluster_size} {
+    error "scan_en lost its buffer tree"
+}
+
+# ----------------------------------------------------------------------------
+# Reports and outputs
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_cts -out_file [file join $results_dir cts_tree.rpt]
+report_stage cts
+
+write_checkpoint cts

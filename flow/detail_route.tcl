@@ -1,0 +1,39 @@
+# ============================================================================
+# detail_route.tcl    Detailed routing and routed checks
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+read_checkpoint global_route
+read_guides [file join $results_dir global_route.guide]
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set_thread_count $route_threads
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+set route_start [clock seconds]
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc [file join $results_dir detail_route_drc.rpt] -verbose 1
+puts "detailed_route: [expr {[clock seconds] - $route_start}] s on $route_threads threads"
+
+# ----------------------------------------------------------------------------
+# Routed checks
+# ----------------------------------------------------------------------------
+
+set drc_report [file join $results_dir route_drc.rpt]
+set drc_count [check_routed_rules $drc_report]
+
+set antenna_count [check_antennas -report_file [file join $results_dir route_antenna.rpt]]
+set open_count [check_wiring]
+puts "Routed: $drc_count DRC violations, $antenna_count antenna violations, $open_count wiring faults"
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+write_checkpoint route
+write_def [file join $results_dir route.def]
