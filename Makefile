@@ -16,6 +16,7 @@ LOGS    := $(BUILD)/logs
 SIGNOFF := signoff/talca_ve.toml
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 # Environment of the synthesis and layout scripts
 export LAGS THREADS
@@ -27,9 +28,10 @@ export RTL_FILES    := $(sort $(wildcard rtl/*.sv))
 
 include tools/flow.mk
 
-.PHONY: all model synth floorplan place picture equivalence early bench ci clean FORCE
+.PHONY: all model synth floorplan place route gds views picture equivalence early bench \
+        checks scan-sim xprop measure floorplan-check signoff record ci clean FORCE
 
-all: place
+all: gds views picture
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -85,7 +87,12 @@ LAYOUT_STAGES := floorplan:floorplan \
                  power:power \
                  global_place:global_place \
                  scan_stitch:scan_stitch \
-                 place:detail_place
+                 place:detail_place \
+                 cts:cts \
+                 global_route:global_route \
+                 detail_route:detail_route \
+                 eco_timing:eco_timing \
+                 final:finish
 
 stage_name   = $(word 1,$(subst :, ,$(1)))
 stage_script = flow/$(word 2,$(subst :, ,$(1))).tcl
@@ -112,26 +119,87 @@ floorplan: $(BUILD)/floorplan.odb
 # Detailed placement also writes place.def and the placed timing report.
 place: $(BUILD)/place.odb
 
-picture: $(BUILD)/place.png
+# The last stage also writes final.def, final.v and a SPEF for each corner.
+route: $(BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS := slow typical fast
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ 2>&1 | tee $(LOGS)/gds.log
+
+# Each corner's timing view is written in a session of its own, so that
+# the fast view cannot take the slow corner's delays.
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/talca_ve_$(corner).lib)
+
+$(BUILD)/views/talca_ve_%.lib: $(BUILD)/final.odb flow/views.tcl
+	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
+
+picture: $(BUILD)/place.png $(BUILD)/final.png
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
-	$(call draw,flow/picture.tcl,$(LOGS)/picture.log)
+	PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(LOGS)/picture_place.log)
+
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
+	PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(LOGS)/picture_final.log)
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-equivalence: $(NETLIST)
-	$(call prove_equal,$(NETLIST),$(BUILD)/synth_stages,$(BUILD)/equivalence)
+# The placed netlist is the last of the flow that CI runs: scan flops,
+# chains, repair buffers and all.
+equivalence: $(BUILD)/place.odb
+	$(call prove_equal,$(BUILD)/place.v,$(BUILD)/synth_stages,$(BUILD)/equivalence)
 
 early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF) --early $(BUILD)/place.def --out $(BUILD)/signoff_early
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
-# Continuous integration: testbench first, then the flow through placement
-ci: bench synth equivalence place early
+# Own tests of the model and of the project's checks, each of which is
+# also seen to fail on a bad input
+checks:
+	python3 -m pytest -q model checks
+
+floorplan-check: $(BUILD)/place.odb
+	python3 checks/floorplan_check.py --def $(BUILD)/place.def
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+scan-sim: $(BUILD)/final.odb
+	python3 checks/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --out $(BUILD)/scan_shift --threads $(THREADS)
+
+xprop: $(BUILD)/final.odb
+	python3 checks/xprop.py --out $(BUILD)/xprop
+	python3 checks/xprop.py --netlist $(BUILD)/final.v --out $(BUILD)/xprop_netlist
+
+measure: $(BUILD)/final.gds
+	$(PYTHON_EXE) checks/measure.py $(BUILD)/final.def $(BUILD)/final.gds --floorplan-log $(LOGS)/floorplan.log \
+	    --timing-report $(BUILD)/final_timing.rpt --damping-report $(BUILD)/final_damping.rpt
+
+# Every level from a clean checkout to GDS, then the sign-off command and
+# the project's own scripts. A failing own script fails the target.
+signoff: gds views picture
+	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
+	$(MAKE) scan-sim xprop measure
+
+# Renews runs/signoff.csv after a change that moves the main figures
+record: gds
+	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
+
+# Continuous integration: model and checks, the testbench with coverage and
+# mutants, the flow through placement with its own checks, equivalence of
+# the placed netlist and the early sign-off of its constraints
+ci: checks bench place floorplan-check equivalence early
 
 clean:
 	rm -rf $(BUILD)
