@@ -9,12 +9,13 @@ synthesize = gatesyn tools/synth.tcl
 # Equivalence of a netlist to the RTL: $(call prove_equal,NETLIST,STAGES,WORK)
 prove_equal = python3 tools/equivalence.py $(1) $(2) $(3)
 
-# One layout stage: $(call layout,SCRIPT,LOG)
-layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+# One layout stage: $(call layout,SCRIPT,LOG). The log check fails the stage
+# on a constraint that matches nothing.
+layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) && python3 tools/check_log.py $(2)
 
 # Picture of a layout from its DEF, which the layout tool cannot draw
 draw = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
 # Scripts whose content a stage depends on beside its own
 SYNTHESIS_SCRIPTS := tools/flow.mk tools/synth.tcl
-LAYOUT_SCRIPTS    := tools/flow.mk
+LAYOUT_SCRIPTS    := tools/flow.mk tools/check_log.py
