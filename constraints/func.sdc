@@ -55,20 +55,19 @@ set_output_delay {*}$outside -min 0.0  [get_ports {apb_prdata* apb_pready apb_ps
 # Scan ports
 # ----------------------------------------------------------------------------
 
+# Outside test the chip holds the scan inputs low, so the first flop of
+# each chain sees a constant on its scan data pin in this mode.
+set_case_analysis 0 [get_ports scan_in*]
+
 # Tester budgets as in shift mode, chain 7 on pclk
 set outside [at_mean_arrival clk]
-set_input_delay  {*}$outside -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 set outside [at_mean_arrival pclk]
-set_input_delay  {*}$outside -max 10.0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[7]}]
 set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[7]}]
 
 # The chains carry data only while scan_en is high, which the shift mode
-# times at 40 ns, so the scan ports are cut from functional timing.
-set_false_path -from [get_ports scan_in*]
+# times at 40 ns, so the scan outputs are cut from functional timing.
 set_false_path -to [get_ports scan_out*]

@@ -168,6 +168,11 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 set_damping_budget
+
+# Placement legalization can leave a net of the scan_en tree one load over
+# the kit's fanout limit of 8, so the electrical repair runs again here.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 clear_damping_budget

@@ -85,6 +85,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "Placed utilization %.1f%% (%d instances)" [expr {100.0 * $cell_area / $core_area}] [llength [$block getInsts]]]
 
+check_constraints place
+check_macros
+check_supplies
+
 write_checkpoint place
 write_def [file join $results_dir place.def]
 write_verilog [file join $results_dir place.v]

@@ -62,10 +62,22 @@ puts [format "Damping region at (%.2f %.2f), %.2f x %.2f um" $region_lx $region_
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+set rom_cells [fanin_logic $rom_registers]
+puts "Program ROM: [llength $rom_cells] cells padded by $rom_padding sites"
+set_placement_padding -instances [get_cells [lmap inst $rom_cells {$inst getName}]] \
+    -left $rom_padding -right $rom_padding
+
+# Pins are placed already, so the placer keeps its timing and routability
+# aims, which -skip_io would turn off.
+global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+# Scan data pins stay open until the stitch, so the constraints are
+# checked after detailed placement.
+check_macros
+check_supplies
 
 write_checkpoint global_place

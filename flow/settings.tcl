@@ -122,6 +122,12 @@ set synchronizer_flops  {*.stage1_q* *.stage2_q*}
 # ----------------------------------------------------------------------------
 
 set place_density        0.62
+
+# The program ROM of the fit sequencer is a wide decoder whose address
+# lines reach hundreds of gates, and packed at the placer's density it
+# overflowed global routing by half. Its cells keep free sites beside them.
+set rom_registers        {*u_sequencer.fields_q* *u_sequencer.op_q*}
+set rom_padding          5
 set damping_cost_regs    {*trial_cost_q* *saved_cost_q*}
 set damping_depth        24
 set damping_utilization  0.55
@@ -529,4 +535,126 @@ proc report_stage {stage} {
     }
     puts [format "%s: damping loop slack %.3f ns, least SRAM clock lead %.3f ns" $stage $damping $lead]
     report_design_area
+}
+
+# ----------------------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------------------
+
+# Every endpoint timed, every register clocked, no combinational loop.
+proc check_constraints {stage} {
+    set report [file join $::results_dir ${stage}_check_setup.rpt]
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
+    set channel [open $report]
+    set text [string trim [read $channel]]
+    close $channel
+    if {$text ne ""} {
+        puts $text
+        error "$stage: the constraints leave gaps, see $report"
+    }
+}
+
+# Macros placed and fixed, inside the core, on the manufacturing grid and
+# clear of each other.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid  [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+    set core  [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            error "macro $name is [$inst getPlacementStatus], not fixed"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid != 0 || $y % $grid != 0} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach other $boxes {
+            lassign $other other_name lx ly ux uy
+            if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
+                error "macros $name and $other_name overlap"
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts "Macros legal: [llength $boxes]"
+}
+
+# Every supply pin of every cell and macro on a supply net.
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                incr open
+                if {$open <= 10} {
+                    puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$open > 0} {
+        error "$open supply pins are on no net"
+    }
+    puts "Supply pins connected"
+}
+
+# Logic in the fan-in of the flops whose names match a pattern, back to
+# the first flops, macros or ports.
+proc fanin_logic {patterns} {
+    set block [ord::get_db_block]
+    set logic [dict create]
+    set front {}
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+                        lappend front [$iterm getNet]
+                    }
+                }
+                break
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_flop $inst] || [[$inst getMaster] isBlock] || [dict exists $logic [$inst getName]]} {
+                    continue
+                }
+                dict set logic [$inst getName] $inst
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return [dict values $logic]
 }
