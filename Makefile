@@ -90,8 +90,8 @@ LAYOUT_STAGES := floorplan:floorplan \
                  place:detail_place \
                  cts:cts \
                  global_route:global_route \
-                 detail_route:detail_route \
-                 eco_timing:eco_timing \
+                 route:detail_route \
+                 eco:eco_timing \
                  final:finish
 
 stage_name   = $(word 1,$(subst :, ,$(1)))
