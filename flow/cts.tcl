@@ -143,6 +143,10 @@ foreach sram [sram_instances] {
 
     lassign $best net x y arrival loads
     $iterm connect $net
+
+    # The buffer is one more load on that net, for the SRAMs still to come.
+    set index [lsearch -exact $tree_nets $best]
+    lset tree_nets $index 4 [expr {$loads + 1}]
     set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $name/$sram_clock_pin] \
                     -location [list $x $y] -buffer_name sram_clock -net_name sram_clock]
     set_dont_touch $buffer

@@ -17,4 +17,4 @@ foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 
-save_image -width 1200 {*}$options [file join $results_dir $stage.png]
+save_image -width [env_or PICTURE_WIDTH 1200] {*}$options [file join $results_dir $stage.png]

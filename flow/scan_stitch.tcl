@@ -104,15 +104,30 @@ proc is_synchronizer {name} {
 }
 
 # A flop whose reset pin is tied high holds an unknown value after reset.
+# The tie may sit behind buffers that placement added.
 proc has_reset {inst} {
     set iterm [$inst findITerm RESET_B]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        return 0
-    }
-    foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal] && [string match sg13g2_tiehi* [[[$driver getInst] getMaster] getName]]} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             return 0
         }
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 1
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 1
+        }
+        set iterm [$driver findITerm A]
     }
     return 1
 }
