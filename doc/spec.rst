@@ -632,8 +632,78 @@ never meet on one SRAM.
 9. Floorplan and clocking
 =========================
 
-The floorplan, power grid and clock tree are derived in the implementation
-sections that follow the first placement.
+9.1 Outline
+-----------
+
+The block is a strip three times as wide as it is tall. The receiver front
+end lies to the north and the host subsystem to the south, so samples
+enter on the north edge and everything else leaves on the south edge. The
+short edges carry no pins.
+
+The core is sized from the first synthesis at LAGS = 8 for a starting
+utilization of 54%, counted as standard cells and SRAMs over the core
+area. The figures below come from the floorplan stage of commit 8c29c58.
+
+========================================  ====================
+Item                                      Value
+========================================  ====================
+Standard-cell area at synthesis           518,234 um2
+SRAM area, 8 x 784.48 x 191.34 um         1,200,819 um2
+Core, rounded to rows and sites           3,096.00 x 1,031.94 um
+Utilization at the floorplan              53.8%
+Die, with a 10.08 um and 11.34 um margin  3,116.16 x 1,054.62 um
+========================================  ====================
+
+9.2 SRAMs and lanes
+-------------------
+
+The SRAMs stand upright (784.48 um tall), because four unrotated ones in
+a row would be wider than the core. Each lane holds its set A SRAM, a
+110 um lane channel and its set B SRAM, mirrored so that both pin edges
+face the channel with bit 0 at the same end. Lanes 0 and 1 sit at the west
+end and lanes 2 and 3 at the east end, 30 um apart, and every SRAM keeps a
+10 um halo. The SRAMs are centred vertically, which leaves bands of about
+125 um to the north and south for the gate sums going out to the lanes
+and the read data coming back to the fit engine. The centre column
+between the lanes, about 1,065 um wide, holds the front end and
+multipliers near the north edge and the fit engine, csr, result FIFO and
+bridge near the south edge.
+
+The damping unit, the multiply-add's operand registers and the logic
+between them are kept in one exclusive placement region of about
+340 x 180 um in the south half of the centre column, so that the
+one-cycle damping loop stays short. The fit sequencer's program ROM, a
+decoder of about 3,600 cells whose address lines reach hundreds of gates,
+keeps five free sites on each side of every cell. Packed at the density
+of the datapath it overflowed global routing by up to 13 tracks on an
+edge.
+
+9.3 Power grid
+--------------
+
+Standard-cell rails run on Metal1. Metal5 straps 2 um wide run east to
+west, one VDD and VSS pair every 37.8 um (ten rows), centred in a row so
+that no rail lies between two straps of one net. TopMetal1 straps 6 um
+wide run north to south, one pair every 75 um, with the VDD and VSS straps
+31.5 um apart. They are the block's supply pins, joined to the Metal5
+straps by via stacks. TopMetal2 is left to the chip. Over each SRAM, whose
+supply bars run on Metal4 across its width once it is upright, Metal5
+straps 2 um wide lie along the bars at their 11.24 um pitch and join them
+with Via4. The SRAMs' ``VDD!`` and ``VDDARRAY!`` join ``VDD`` and ``VSS!``
+joins ``VSS``.
+
+9.4 Clock trees
+---------------
+
+Each clock gets its own tree with a fanout of at most 8, the kit's limit,
+and a skew target of 0.15 ns. The SRAM clock pins are taken off the tree
+before it is built and then hung on an earlier net of the ``clk`` tree,
+each through its own buffer, so that the SRAMs are clocked ahead of the
+lane registers that drive and capture them. This closes hold into the
+SRAM inputs and adds to the read path. The SRAM lead and the tree's
+insertion delay and skew are reported for each stage and recorded in the
+run records. Every register group with an enable is clocked through an
+instantiated clock gate, which takes ``test_mode`` on its test enable.
 
 10. Unit interfaces
 ===================

@@ -71,3 +71,26 @@ reason = "loaded when the request rises and held until it falls; the csr reads t
 scheme = "qualified"
 from   = ["u_csr.rdata_hold_q", "u_csr.error_hold_q"]
 reason = "loaded before the acknowledge rises and held until the request falls; the bridge loads them on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+#  Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the two lowest byte-address bits are ignored (interface reference, section 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+          "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+          "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+          "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds a writable bit above bit 11, so only the low 12 bits cross to the core"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the bridge starts an access at its setup phase and raises apb_pready only after the crossing, several pclk cycles into the access phase, so the access phase needs no separate strobe"
