@@ -33,8 +33,14 @@ foreach term [$block getBTerms] {
         }
     }
     if {$loads > 0 && !$buffered} {
-        insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+        set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net]
         incr port_buffers
+
+        # scan_in is constant in functional mode, and repair would take its
+        # buffer away again as one that drives a constant.
+        if {[string match scan_in* [$term getName]]} {
+            set_dont_touch $buffer
+        }
     }
 }
 puts "Port buffers: $port_buffers added"
