@@ -10,17 +10,18 @@ each given only the requirements and the plan. Each pass worked concrete
 cases through the plan and reported faults that it could show. The table
 below keeps every finding with its fix and the test or run that covers
 it. The status column says whether that test or run exists and passes in
-the current tree.
+the current tree, and names the run record that shows it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 9 30 30 25
+   :widths: 6 8 26 26 22 12
 
    * - ID
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Status
    * - DR-1
      - serious
      - A first shot that ends early at gate 17 of 256 leaves gates 18 to
@@ -29,17 +30,21 @@ the current tree.
      - A batch ends when its last shot ends, complete or early. Each set
        keeps a covered-gate count, and only covered gates are fitted
        (block specification, section 2.5).
-     - Testbench case ``early``: short first shot, every shot short, a
+     - Testbench case ``early_shots``: short first shot, every shot short, a
        shot with no complete gate, with results and ``EARLY`` matched to
        the reference model.
+     - passes (run 04)
+
    * - DR-2
      - moderate
      - A gate count written for batch N+1 while batch N is being fitted
        makes the fit engine fit stale gates.
      - The covered-gate count belongs to the set and is copied at the
        change of roles (section 2.6).
-     - Testbench case ``config``: ``GATES`` written during a batch and
+     - Testbench case ``config_change``: ``GATES`` written during a batch and
        during a fit.
+     - passes (run 04)
+
    * - DR-3
      - serious
      - ``presetn`` during a core write lets the master change address and
@@ -49,9 +54,12 @@ the current tree.
        returns read data from a ``pclk`` register, crossing data
        registers have no reset, and an access overlapped by a core reset
        ends with ``apb_pslverr`` (section 6).
-     - Testbench run ``resets``: each reset alone in each ``pclk`` cycle
-       of an access, from a random start state, and an access in the
-       first cycle after each reset.
+     - Testbench runs ``core_reset_phases``, ``bridge_reset_phases`` and
+       ``both_resets``: each reset in each ``pclk`` cycle of an access, from
+       a random start state, and an access in the first cycle after each
+       reset.
+     - passes (run 04)
+
    * - DR-4
      - serious
      - In scan shift a 0 shifted into the core reset synchronizer clears
@@ -60,6 +68,8 @@ the current tree.
        (section 7).
      - Scan shift simulation through every chain with 0 and 1 in every
        synchronizer flop (``make scan-sim``).
+     - passes on the final netlist (run 04)
+
    * - DR-5
      - moderate
      - A 15 ns ``rst_n`` pulse between two ``pclk`` edges resets the core
@@ -67,8 +77,11 @@ the current tree.
      - The bridge senses ``rst_n`` through its own asynchronously
        asserted ``reset_sync``. Each reset has a minimum length (section
        6.3).
-     - Testbench run ``resets``: a 15 ns ``rst_n`` pulse during an
-       access, and resets at their minimum length alone and together.
+     - Testbench runs ``core_reset_phases`` and ``both_resets``: a 15 ns
+       ``rst_n`` pulse in every cycle of an access, and resets at their
+       minimum length alone and together.
+     - passes (run 04)
+
    * - DR-6
      - moderate
      - APB outputs from ``clk`` flops and inputs read by ``clk`` flops
@@ -77,6 +90,8 @@ the current tree.
        is captured in ``pclk``.
      - Sign-off timing of the ``apb_*`` budgets in ``func`` and the
        crossings check.
+     - passes (run 04)
+
    * - DR-7
      - moderate
      - An improvement rule built from the base subtraction adds four gates
@@ -86,6 +101,8 @@ the current tree.
        last. The base closes the damping loop with 1.0 ns of slack.
      - Damping loop slack in the placed and signed-off timing reports of
        both revisions, and an ECO testbench case with a saved cost of +0.
+     - base: 2.08 ns in the flow's final timing (run 04); ECO case not yet written
+
    * - DR-8
      - moderate
      - The cell estimate leaves out SRAM tie cells, hold delay cells at
@@ -94,6 +111,8 @@ the current tree.
        trees counted in the estimate.
      - Cell counts at first synthesis and after routing, with ties,
        delay cells and buffers apart; hold at both corners.
+     - run 01; hold met at every corner (run 04)
+
    * - DR-9
      - moderate
      - The normal equations keep about 36 values live, more than 32
@@ -102,6 +121,8 @@ the current tree.
        a 2x2 system and a scalar (section 3.1).
      - The assembler fails on a program that needs more than 32
        registers. Fit-cycle figure of the workload run.
+     - passes; 29 registers, 3,876 cycles
+
    * - DR-10
      - moderate
      - The grid had no strap widths or pitches, so the 3% drop could not
@@ -109,3 +130,91 @@ the current tree.
      - Starting grid of TopMetal1 and Metal5 straps with Metal5 along
        the SRAMs' supply pins.
      - Sign-off ``ir`` at the workload's power.
+     - passes, 0.04% (run 04)
+
+2. Faults found during implementation
+=====================================
+
+The faults below were found after the review, by tests, by sign-off or
+while the units were written. None changed the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 26 26 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-11
+     - moderate
+     - ``LD`` and ``CVT`` named the lag in three bits, so at LAGS = 10 lags
+       8 and 9 could not be read and synthesis removed the fifth lane.
+     - The lag is imm[3:0] and the half select imm[4] (block
+       specification, section 3.4).
+     - Fit engine unit tests against the model; LAGS = 10 trial
+       synthesis.
+     - passes (run 01)
+   * - DR-12
+     - minor
+     - One tie cell per SRAM cannot drive 207 constant pins within the
+       kit's fanout limit of 8. Layout repair then gave every pin its own
+       tie cell, 2,219 in all, most in the lane channels.
+     - 9 tie-high and 18 tie-low cells per SRAM, each serving up to eight
+       neighbouring pins, kept by layout (section 8).
+     - Cell counts after placement; sign-off electrical check.
+     - passes (run 04)
+   * - DR-13
+     - serious
+     - ``presetn`` in the setup phase of a write left GATES at 0: the idle
+       bridge reloaded its request registers at every edge, in reset too,
+       while the csr was still reading them.
+     - The request registers load only at the edge that raises the
+       request (section 6.2).
+     - Testbench run ``bridge_reset_phases``.
+     - passes (run 04)
+   * - DR-14
+     - moderate
+     - A core reset a few ns before the edge that completes an APB access
+       ended it with OKAY and pre-reset data.
+     - The completing edge takes the core reset sense directly. A reset
+       after that edge cannot change a registered response, and the
+       interface reference states that window.
+     - Testbench run ``core_reset_phases``.
+     - passes (run 04)
+   * - DR-15
+     - moderate
+     - The csr's request synchronizer reset to 0, so a request that was
+       high when the core left reset showed a rise and was served.
+     - Both stages and the edge register reset to 1 (section 6.2).
+     - Unit test of the bridge and csr; testbench reset runs.
+     - passes (run 04)
+   * - DR-16
+     - minor
+     - Chains ended on data flops without reset, so ``scan_out`` stayed
+       unknown after reset in functional mode.
+     - Each chain ends on a flop with a live reset. ``scan_out`` is not a
+       control output in functional mode and is left out of the
+       four-state rule.
+     - Four-state run on the final netlist; scan shift simulation.
+     - passes (run 04)
+   * - DR-17
+     - minor
+     - With a NaN saved cost, an infinite trial cost would be accepted,
+       because the unsigned compare orders NaN above infinity.
+     - None needed: a NaN saved cost arises only from a NaN initial w,
+       and every trial of that gate is then NaN too (section 3.6).
+     - Model trace of the special-data case: 20 NaN against NaN
+       decisions, none accepted.
+     - passes (run 04)
+   * - DR-18
+     - moderate
+     - The sequencer's program ROM, placed at the datapath's density,
+       overflowed global routing by up to 13 tracks and left 3,061 router
+       violations.
+     - Routability-driven placement and five free sites beside each ROM
+       cell (section 9.2).
+     - Global route overflow and router violations of each run.
+     - passes (runs 02 and 04)

@@ -769,3 +769,22 @@ are combinational.
 
 * ``fit_program_rom``: input ``addr`` (13 bits), output ``word`` (48 bits).
 * ``fit_constant_rom``: input ``index`` (6 bits), output ``value`` (32 bits).
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit 1302863, the last change to ``rtl/``. Later
+RTL changes need a reason from a report, a review or a failing test, and
+a functional ECO is applied as a patch to a copy of the RTL, so that the
+frozen revision still builds. The figures below are those on which the outline is
+based, from the floorplan stage of the frozen RTL.
+
+==============================================  =======================
+Item                                            Value
+==============================================  =======================
+Standard-cell area at synthesis (LAGS = 8)      518,878 um2
+Standard cells at synthesis                     34,858
+SRAM area (8 macros)                            1,200,819 um2
+Core outline at 54% starting utilization        3,096.00 x 1,031.94 um
+Die outline                                     3,116.16 x 1,054.62 um
+==============================================  =======================
