@@ -182,9 +182,13 @@ xprop: $(BUILD)/final.odb
 	python3 checks/xprop.py --out $(BUILD)/xprop
 	python3 checks/xprop.py --netlist $(BUILD)/final.v --out $(BUILD)/xprop_netlist
 
+# The damping loop is timed again on the parasitics that sign-off
+# extracted, which a sign-off run must have left in build/signoff.
 measure: $(BUILD)/final.gds
+	REPORT=$(BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    -log $(LOGS)/signoff_damping.log checks/damping_signoff.tcl
 	$(PYTHON_EXE) checks/measure.py $(BUILD)/final.def $(BUILD)/final.gds --floorplan-log $(LOGS)/floorplan.log \
-	    --timing-report $(BUILD)/final_timing.rpt --damping-report $(BUILD)/final_damping.rpt
+	    --timing-report $(BUILD)/final_timing.rpt --damping-report $(BUILD)/signoff_damping.rpt
 
 # Every level from a clean checkout to GDS, then the sign-off command and
 # the project's own scripts. A failing own script fails the target.
