@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run 02: router violations at the program ROM
-===========================================
+============================================
 
 The first routing of the full netlist on the planned floorplan (commit
 7a0a7c0) left 3,061 router violations after nine rounds, and the router

@@ -1,6 +1,6 @@
-=================================
+===================================
 Run 03: first sign-off of the block
-=================================
+===================================
 
 The first whole sign-off ran on the layout of commit 66e1523 (routed with
 no router or antenna violation, setup +0.111 ns and hold +0.063 ns in the

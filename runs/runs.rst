@@ -1,0 +1,28 @@
+=============
+Talca-VE runs
+=============
+
+Every run that decided something is listed below, with the stage it
+reached and its main figures. Timing is at the slow corner with OCV and
+uncertainty: from the flow's own reports up to routing, and from the
+sign-off command for runs 03 and 04. Hold is the worst over the fast and
+slow corners. Overflow is the global router's count of tracks over the
+adjusted capacity. Area is the standard-cell area without fill. A record
+of each run follows the table.
+
+=====  ========  ===================  =======  =====  =======  ========  =====  ===========
+Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    Cell area
+                                      (ns)     (ns)   (ns)     (tracks)         (um2)
+=====  ========  ===================  =======  =====  =======  ========  =====  ===========
+01     297b9e9   synthesis            +0.14    0      n/a      n/a       n/a    518,234
+02     7a0a7c0   detailed route       +0.139   0      +0.100   9,088     3,061  n/a
+02     8c29c58   global route         +0.891   0      +0.100   1,172     n/a    n/a
+03     66e1523   sign-off, FAIL       +0.121   0      +0.020   n/a       0      636,120
+04     3218c42   sign-off, OPEN       +0.484   0      +0.054   2,138     0      634,630
+=====  ========  ===================  =======  =====  =======  ========  =====  ===========
+
+The records are ``01-trial-synthesis.rst`` (lag count and cell counts),
+``02-route-congestion.rst`` (router violations at the program ROM),
+``03-first-signoff.rst`` and ``04-recorded-signoff.rst``. The sign-off
+figures of the recorded run are in ``signoff.csv``, written by the
+sign-off command.
