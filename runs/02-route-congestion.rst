@@ -7,11 +7,9 @@ The first routing of the full netlist on the planned floorplan (commit
 stopped without closing. The violations sat in one patch of the centre
 column around (1,900 um, 420 um).
 
-.. code-block:: text
-
-   Violations left: 944 Short on Metal2, 569 Short on Metal3, 488 Metal Spacing on Metal2,
-   348 Short on Metal4, 249 Short on Metal5, ...
-   [WARNING DRT-9910] 3065 violations are left after 9 rounds; this call does not close the route.
+Most were shorts on Metal2 (944) and Metal3 (569) and spacing faults on
+Metal2 (488). The router's own lines are kept in
+``tools/log_excerpts.rst``.
 
 Global routing had passed with 9,088 tracks of overflow on the adjusted
 capacity, and its congestion report showed edges up to 13 tracks over
