@@ -672,7 +672,9 @@ bridge near the south edge.
 The damping unit, the multiply-add's operand registers and the logic
 between them are kept in one exclusive placement region of about
 340 x 180 um in the south half of the centre column, so that the
-one-cycle damping loop stays short. The fit sequencer's program ROM, a
+one-cycle damping loop stays short. The region is sized for 55%
+utilization, which leaves about 27,000 um2 free inside it for the later
+improvement rule, far above the 2,000 um2 that rule needs. The fit sequencer's program ROM, a
 decoder of about 3,600 cells whose address lines reach hundreds of gates,
 keeps five free sites on each side of every cell. Packed at the density
 of the datapath it overflowed global routing by up to 13 tracks on an

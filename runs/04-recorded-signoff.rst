@@ -53,3 +53,8 @@ its TopMetal1 supply pins, so it leaves out the chip's own grid. The RTL
 check proves 16,447 of 16,633 compare points and rests the other 186, all
 multiplier product bits, on 20,000 random cycles; the project's own
 equivalence job proves the placed netlist against the RTL in full.
+
+``make signoff`` was then run in a clean clone of commit 6efd9bf, from
+synthesis to GDS and views. It gave the same verdict with 29 checks
+passed, the record check among them (every figure equal to
+``signoff.csv``), and the project's own scripts passed.
