@@ -28,7 +28,7 @@ export RTL_FILES    := $(sort $(wildcard rtl/*.sv))
 
 include tools/flow.mk
 
-.PHONY: all model synth floorplan place route gds views picture equivalence early bench \
+.PHONY: all model synth floorplan place route gds views picture equivalence early bench unit \
         checks scan-sim xprop measure floorplan-check signoff record ci clean FORCE
 
 all: gds views picture
@@ -168,6 +168,11 @@ bench:
 checks:
 	python3 -m pytest -q model checks
 
+# Unit testbenches of every RTL unit
+unit:
+	$(MAKE) -f tb/unit/fit_unit.mk fit-unit UNIT_BUILD=$(abspath $(BUILD))/fit_unit
+	$(MAKE) -f tb/unit/units.mk units UNIT_BUILD=$(abspath $(BUILD))/units
+
 floorplan-check: $(BUILD)/place.odb
 	python3 checks/floorplan_check.py --def $(BUILD)/place.def
 
@@ -200,10 +205,10 @@ signoff: gds views picture
 record: gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
 
-# Continuous integration: model and checks, the testbench with coverage and
-# mutants, the flow through placement with its own checks, equivalence of
+# Continuous integration: model and checks, the unit testbenches, the
+# testbench with coverage and mutants, the flow through placement with its own checks, equivalence of
 # the placed netlist and the early sign-off of its constraints
-ci: checks bench place floorplan-check equivalence early
+ci: checks unit bench place floorplan-check equivalence early
 
 clean:
 	rm -rf $(BUILD)
