@@ -39,6 +39,10 @@ Port                  Dir  Width  Clock   Function
 Samples enter on the north edge. Results, APB, clocks, resets and test
 ports leave on the south edge.
 
+``scan_out`` is defined only in the ``shift`` mode. In use it shows the
+last flop of each chain, carries no meaning and is not timed, and
+``test_mode``, ``scan_en`` and ``scan_in`` must be held at 0.
+
 2. Sample input
 ===============
 
