@@ -101,7 +101,7 @@ the current tree, and names the run record that shows it.
        last. The base closes the damping loop with 1.0 ns of slack.
      - Damping loop slack in the placed and signed-off timing reports of
        both revisions, and an ECO testbench case with a saved cost of +0.
-     - base: 2.08 ns in the flow's final timing (run 04); ECO case not yet written
+     - base: +2.118 ns on sign-off's parasitics (run 04); ECO case not yet written
 
    * - DR-8
      - moderate
