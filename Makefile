@@ -205,10 +205,12 @@ signoff: gds views picture
 record: gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
 
-# Continuous integration: model and checks, the unit testbenches, the
-# testbench with coverage and mutants, the flow through placement with its own checks, equivalence of
-# the placed netlist and the early sign-off of its constraints
-ci: checks unit bench place floorplan-check equivalence early
+# Continuous integration: the unit testbenches, the testbench with
+# coverage and mutants, the flow through placement with its own checks,
+# equivalence of the placed netlist, the early sign-off of its
+# constraints, and last the model and check tests, whose scan shift test
+# then also runs on the placed netlist
+ci: unit bench place floorplan-check equivalence early checks
 
 clean:
 	rm -rf $(BUILD)
