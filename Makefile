@@ -29,7 +29,7 @@ export RTL_FILES    := $(sort $(wildcard rtl/*.sv))
 include tools/flow.mk
 
 .PHONY: all model synth floorplan place route gds views picture equivalence early bench unit \
-        checks scan-sim xprop measure floorplan-check signoff record ci clean FORCE
+        checks scan-sim xprop measure unreset floorplan-check signoff record ci clean FORCE
 
 all: gds views picture
 
@@ -183,6 +183,11 @@ floorplan-check: $(BUILD)/place.odb
 scan-sim: $(BUILD)/final.odb
 	python3 checks/scan_shift.py $(BUILD)/final.v $(BUILD)/scan_chains.txt --out $(BUILD)/scan_shift --threads $(THREADS)
 
+# Stands in for the mutant check's decision on the sequencer's opcode
+# register, which the sign-off command reaches in some runs only.
+unreset:
+	python3 checks/unreset_register.py --register op_q --out $(BUILD)/unreset
+
 xprop: $(BUILD)/final.odb
 	python3 checks/xprop.py --out $(BUILD)/xprop
 	python3 checks/xprop.py --netlist $(BUILD)/final.v --out $(BUILD)/xprop_netlist
@@ -199,7 +204,7 @@ measure: $(BUILD)/final.gds
 # the project's own scripts. A failing own script fails the target.
 signoff: gds views picture
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
-	$(MAKE) scan-sim xprop measure
+	$(MAKE) scan-sim xprop measure unreset
 
 # Renews runs/signoff.csv after a change that moves the main figures
 record: gds
@@ -210,7 +215,7 @@ record: gds
 # equivalence of the placed netlist, the early sign-off of its
 # constraints, and last the model and check tests, whose scan shift test
 # then also runs on the placed netlist
-ci: unit bench place floorplan-check equivalence early checks
+ci: unit bench unreset place floorplan-check equivalence early checks
 
 clean:
 	rm -rf $(BUILD)
