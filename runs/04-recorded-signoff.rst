@@ -60,3 +60,10 @@ equivalence job proves the placed netlist against the RTL in full.
 synthesis to GDS and views. It gave the same verdict with 29 checks
 passed, the record check among them (every figure equal to
 ``signoff.csv``), and the project's own scripts passed.
+
+Later runs of the mutant check alone on the same tree showed that its
+verdict changes from run to run. Mutant 24 (the sequencer's opcode
+register without its reset) was set aside in 3 of 12 runs, when the
+command's own proof of it finished within its CPU limit, and the draw
+then passed at 26 of 30. The pending row became a ``tool:`` row, with
+``checks/unreset_register.py`` standing in for that proof.
