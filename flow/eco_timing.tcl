@@ -48,6 +48,11 @@ set failing [routed_violations eco_before]
 if {!$failing} {
     puts "ECO: nothing fails, the routed database is passed on unchanged"
     file copy -force [file join $results_dir route.odb] [file join $results_dir eco.odb]
+
+    # The copy keeps the routed database's date, which would leave the
+    # checkpoint older than this stage's stamp and rerun the stage at every
+    # make.
+    file mtime [file join $results_dir eco.odb] [clock seconds]
     report_stage eco
     exit
 }
