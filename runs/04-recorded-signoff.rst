@@ -67,3 +67,8 @@ register without its reset) was set aside in 3 of 12 runs, when the
 command's own proof of it finished within its CPU limit, and the draw
 then passed at 26 of 30. The pending row became a ``tool:`` row, with
 ``checks/unreset_register.py`` standing in for that proof.
+
+A last ``make signoff`` at commit 23ec22e, with the ``tool:`` row, gave
+SIGNOFF OPEN with 29 checks passed (the record check among them, every
+figure as in ``signoff.csv``) and the mutant check open at 25 of 30. The
+scan shift, four-state, measurement and unreset-register scripts passed.
