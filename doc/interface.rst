@@ -99,6 +99,8 @@ APB access in the first cycle after a reset     completes normally once the
 ends                                            core is out of reset
 ``GATES`` or ``BATCH`` written during a batch   takes effect at the next batch
 ``GATES`` written during a fit                  no effect on that fit
+``CTRL.IMPROVE`` written during a fit (ECO)     takes effect at the fit's next
+                                                decision
 Batch ends while the fit engine is busy         batch lost, ``OVERRUN`` + 1
 Start of shot before a shot is complete         shot ends early, ``EARLY`` + 1
 Sample in the cycle after a sample              not taken, ``DROPPED`` + 1
@@ -117,6 +119,10 @@ listed read 0 and ignore writes.
 Offset     Name     Access  Reset        Fields
 =========  =======  ======  ===========  =========================================
 0x000      CTRL     RW      0x0000_0000  [0] ENABLE; [1] reserved, reads 0
+                            (base)       in the base revision
+                            0x0000_0002  [0] ENABLE; [1] IMPROVE, the
+                            (ECO)        improvement rule of the ECO
+                                         revision
 0x004      GATES    RW      0x0000_00FF  [7:0] gate count minus 1 (1 to 256)
 0x008      BATCH    RW      0x0000_00FF  [11:0] batch length minus 1 (1 to 4,096
                                          shots)

@@ -790,3 +790,83 @@ SRAM area (8 macros)                            1,200,819 um2
 Core outline at 54% starting utilization        3,096.00 x 1,031.94 um
 Die outline                                     3,116.16 x 1,054.62 um
 ==============================================  =======================
+
+12. ECO revision: improvement rule
+==================================
+
+12.1 Rule
+---------
+
+The ECO revision adds one accept rule to the damping loop of section 3.6.
+With the rule enabled, a trial is accepted only when its cost improves on
+the saved cost by more than 2^13 units of the encoding, about 0.1% of the
+saved cost. The rule is enabled by ``CTRL.IMPROVE`` (bit 1), which resets
+to 1. With ``CTRL.IMPROVE`` at 0 the ECO revision decides exactly as the
+base revision does.
+
+The decision at an instruction with acc set is computed from the 32-bit
+encodings T of TCOST and S of SCOST as 33-bit unsigned values:
+
+==========================  ============================================
+``CTRL.IMPROVE``            Trial accepted when
+==========================  ============================================
+0                           T < S
+1                           T + 2^13 < S
+==========================  ============================================
+
+The sum is formed in 33 bits, so it never wraps. A saved cost whose
+encoding is below 2^13 + 1 (a zero cost or a cost below about 1.1e-41)
+accepts no trial. An accepted trial updates SA, SB, SW, SCOST, LAMBDA and
+ACCF as in section 3.6, and a rejected one raises LAMBDA and clears ACCF.
+
+Non-finite costs follow from the encodings, as in the base revision. An
+infinite or NaN trial cost is never accepted against a finite saved cost,
+because the encoding of infinity (0x7F80_0000) exceeds that of the largest
+finite cost by one. Against a NaN saved cost of encoding 0x7FC0_0000 or
+above, a trial of encoding below 0x7FBF_E000 is accepted, an infinite
+trial cost among them. As in the base revision, a NaN saved cost comes
+only from a NaN initial w, and every trial of that gate is then NaN.
+
+12.2 Convergence
+----------------
+
+The convergence test of section 3.5 is unchanged and reads the decision of
+the rule through ACCF. An accepted trial improves on the saved cost by more
+than 2^-10 of it, more than the part of 2^-12 that the test allows, so an
+accepted trial converges only through the lag-energy term. A trial that
+improves by less than the rule asks is rejected and tested with the part of
+2^-20. LAMBDA then rises by four at each such rejection, the step shrinks,
+and the fit ends when the trial cost comes within 2^-20 of the saved cost
+plus the energy term, or after 10 iterations. Fits of clean data therefore
+take at least as many iterations as in the base revision, and the schedule
+and the 3,876-cycle bound of a gate are unchanged.
+
+12.3 Changes of the enable
+--------------------------
+
+The damping unit reads ``CTRL.IMPROVE`` directly at every decision. A write
+to ``CTRL`` takes effect in the ``clk`` cycle after the csr takes the write,
+so a decision in that cycle or later uses the new value. A write during a
+fit therefore changes the rule from the fit's next decision on, and the
+gates and iterations before it keep the old rule. Software that wants one
+rule for a whole profile writes ``CTRL`` while ``STATUS`` shows the fit
+engine idle. A core reset returns ``CTRL.IMPROVE`` to 1, and a ``presetn``
+alone leaves it as it was.
+
+12.4 Implementation
+-------------------
+
+The rule adds one register bit, ``ctrl_q[1]`` in the csr, and a compare of
+TCOST + 2^13 against SCOST in ``fit_damping``. The base decision stays in a
+net named ``lower_cost``, the rule's decision is named ``improved``, and the
+enable selects between them last, in front of the existing ``accept``
+fanout. The damping loop therefore gains one 2:1 select in its critical
+path, and the rule's compare runs beside the base compare from the same
+registers.
+
+The revision is a functional ECO on the routed base layout. The outline,
+the pins, the SRAM placement and the clock tree are frozen. The new flop
+joins the clock leaf of ``ctrl_q[0]`` and its scan chain, directly after
+``ctrl_q[0]``, so that chain is one flop longer. At most 300 cells may be
+added or moved. Software tells the revisions apart by reading ``CTRL``
+after a core reset: bit 1 reads 1 in the ECO revision and 0 in the base.
