@@ -218,3 +218,103 @@ while the units were written. None changed the architecture.
        cell (section 9.2).
      - Global route overflow and router violations of each run.
      - passes (runs 02 and 04)
+
+2. ECO revision
+===============
+
+Section 12 of the block specification, the improvement rule, was reviewed
+before its patch was written, by a reviewer given only the requirements,
+that section and the sections it builds on (fit program, damping loop,
+resets, accesses that meet and the register map). Each finding below was
+worked through with the numbers given, and section 12 was then changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 26 26 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-19
+     - serious
+     - Software written for the base revision writes ``CTRL`` = 1, which
+       clears ``IMPROVE``. With S = 0x3F80_0000 and T = 0x3F7F_F000 the
+       rule rejects the trial, but after that write it is accepted.
+     - ``CTRL`` is written by read-modify-write, and a write of 0 to bit 1
+       turns the rule off (section 12.4 and the interface's accesses that
+       meet).
+     - ECO case ``eco_rule_off``: ``CTRL`` = 1 gives the base results.
+     - open
+   * - DR-20
+     - moderate
+     - The first text said that an accepted trial improves by more than
+       2^-10 of S. For S = 1.0 the largest accepted T is 0x3F7F_DFFF, an
+       improvement of 4.88e-4, just over 2^-11.
+     - Section 12.1 gives 2^-11 to 2^-10 of S, by where S lies in its
+       binade. LAMBDA is multiplied by four, not raised by four.
+     - Damping unit bench of the ECO revision: T = S - 2^13 and
+       S - 2^13 - 1 at S = 1.0, 1.5 and just below 2.0.
+     - open
+   * - DR-21
+     - serious
+     - The fit program takes FLAG from its own ``CMP`` of TCOST against
+       SCOST to keep the trial's normal-equation sums and to pick the
+       convergence part. With S = 0x3F80_0000 and T = 0x3F7F_F800 the rule
+       rejects the trial while FLAG shows it accepted: the sums of the
+       trial are kept beside the saved parameters, and the gate converges
+       on a rejected trial.
+     - That ``CMP`` takes the rule's decision when ``IMPROVE`` is set
+       (section 12.2): imm[0] of one program word, and a select in front
+       of the compare's flag register.
+     - The reference model checks at every decision that FLAG of the cost
+       compare equals the accept decision, in every ECO case.
+     - open
+   * - DR-22
+     - moderate
+     - A ``CTRL`` write that meets a decision has no defined outcome at
+       the ports, because the cycle in which the csr takes the write moves
+       by one ``clk`` cycle with the clocks' phase.
+     - Section 12.4 allows either value in that cycle. The bench drives
+       the clocks with known phases, and the model gives the exact cycle.
+     - ECO case ``eco_switch_fit``: ``IMPROVE`` written during a fit.
+     - open
+   * - DR-23
+     - minor
+     - Writing ``IMPROVE`` when ``STATUS`` shows the fit engine idle does
+       not hold the rule for a profile: a batch can end and start a fit
+       before the write lands.
+     - Section 12.4 gives a procedure: clear ``ENABLE``, wait for no open
+       batch and an idle fit engine, write, set ``ENABLE`` again.
+     - ECO case ``eco_switch_batch``: ``IMPROVE`` written between
+       batches and within a batch.
+     - open
+   * - DR-24
+     - minor
+     - Reading ``CTRL`` after a core reset does not tell the revisions
+       apart once software has written it, and the host may not own
+       ``rst_n``.
+     - Section 12.4: write 1 to bit 1 and read it back; the base reads 0.
+     - ECO case ``eco_reset_default``: ``IMPROVE`` written, read back,
+       and returned to 1 by a core reset.
+     - open
+   * - DR-25
+     - minor
+     - Encoding 2^13 is about 1.15e-41, and subnormal costs are flushed to
+       zero, so the only reachable saved cost that accepts nothing is +0.
+     - Section 12.1 says so.
+     - Damping unit bench: S = 0, S = 2^13, S = 2^13 + 1 and
+       S = 0x0080_0000.
+     - open
+   * - DR-26
+     - minor
+     - A fit whose initial estimate lies within the rule's margin of the
+       minimum rejects every trial and ends at its initial estimate,
+       flagged as converged once the shrinking trials meet the 2^-20 test.
+     - Section 12.3 states it. No change to the rule, which requirement 8
+       fixes.
+     - Iteration counts of every ECO case against the base, in the ECO
+       run record.
+     - open

@@ -100,7 +100,12 @@ ends                                            core is out of reset
 ``GATES`` or ``BATCH`` written during a batch   takes effect at the next batch
 ``GATES`` written during a fit                  no effect on that fit
 ``CTRL.IMPROVE`` written during a fit (ECO)     takes effect at the fit's next
-                                                decision
+                                                cost compare or decision; a
+                                                decision in the cycle of the
+                                                write may use either value
+``CTRL`` = 1 written by base software (ECO)     turns the improvement rule off,
+                                                so ``CTRL`` is written by
+                                                read-modify-write
 Batch ends while the fit engine is busy         batch lost, ``OVERRUN`` + 1
 Start of shot before a shot is complete         shot ends early, ``EARLY`` + 1
 Sample in the cycle after a sample              not taken, ``DROPPED`` + 1

@@ -798,11 +798,10 @@ Die outline                                     3,116.16 x 1,054.62 um
 ---------
 
 The ECO revision adds one accept rule to the damping loop of section 3.6.
-With the rule enabled, a trial is accepted only when its cost improves on
-the saved cost by more than 2^13 units of the encoding, about 0.1% of the
-saved cost. The rule is enabled by ``CTRL.IMPROVE`` (bit 1), which resets
-to 1. With ``CTRL.IMPROVE`` at 0 the ECO revision decides exactly as the
-base revision does.
+With the rule enabled, a trial is accepted only when its cost encoding lies
+below the saved cost's encoding less 2^13. The rule is enabled by
+``CTRL.IMPROVE`` (bit 1), which resets to 1. With ``CTRL.IMPROVE`` at 0 the
+ECO revision behaves exactly as the base revision.
 
 The decision at an instruction with acc set is computed from the 32-bit
 encodings T of TCOST and S of SCOST as 33-bit unsigned values:
@@ -815,58 +814,105 @@ encodings T of TCOST and S of SCOST as 33-bit unsigned values:
 ==========================  ============================================
 
 The sum is formed in 33 bits, so it never wraps. A saved cost whose
-encoding is below 2^13 + 1 (a zero cost or a cost below about 1.1e-41)
-accepts no trial. An accepted trial updates SA, SB, SW, SCOST, LAMBDA and
-ACCF as in section 3.6, and a rejected one raises LAMBDA and clears ACCF.
+encoding is 2^13 or less accepts no trial. Since results below 2^-126 are
+flushed to zero (section 3.2), the only such cost that a fit can reach is
++0, and the smallest nonzero saved cost, 0x0080_0000, accepts only a trial
+of +0. Within one binade of S, 2^13 units of the encoding are 2^-10 of the
+binade's lower bound, so an accepted trial improves on S by more than
+2^-11 to 2^-10 of it (0.05% to 0.1%), depending on where S lies in its
+binade. An accepted trial updates SA, SB, SW, SCOST, LAMBDA and ACCF as in
+section 3.6, and a rejected one multiplies LAMBDA by four and clears ACCF.
 
 Non-finite costs follow from the encodings, as in the base revision. An
 infinite or NaN trial cost is never accepted against a finite saved cost,
 because the encoding of infinity (0x7F80_0000) exceeds that of the largest
-finite cost by one. Against a NaN saved cost of encoding 0x7FC0_0000 or
-above, a trial of encoding below 0x7FBF_E000 is accepted, an infinite
-trial cost among them. As in the base revision, a NaN saved cost comes
-only from a NaN initial w, and every trial of that gate is then NaN.
+finite cost by one. Against the canonical NaN saved cost (0x7FC0_0000), a
+trial of encoding below 0x7FBF_E000 is accepted, an infinite trial cost
+among them. As in the base revision, a NaN saved cost comes only from a
+NaN initial w, and every trial of that gate is then NaN as well.
 
-12.2 Convergence
+12.2 Compare of the fit program
+-------------------------------
+
+The fit program of section 3.5 decides twice in each iteration. Its
+``CMP`` of TCOST against SCOST sets FLAG, which selects the saved
+normal-equation sums and the part of the convergence test, and the acc
+of its step instruction forms the accept decision in hardware. Both must
+follow the same rule, or an iteration keeps the trial's sums beside the
+saved parameters. The ECO revision therefore changes that ``CMP``:
+
+====  ======  =====================================================
+Op    Name    Action in the ECO revision
+====  ======  =====================================================
+4     CMP     as in section 3.4 with imm[0] = 0, or with
+              ``CTRL.IMPROVE`` at 0; with imm[0] = 1 and
+              ``CTRL.IMPROVE`` at 1, FLAG takes the rule's decision
+              T + 2^13 < S on TCOST and SCOST as they stand in cycle
+              t + 1, and is written at the end of t + 4
+====  ======  =====================================================
+
+The program's cost compare is assembled with imm[0] = 1 (``cmp.rule``),
+and the assembler accepts imm[0] = 1 only on a ``CMP`` of TCOST against
+SCOST. In the base revision that bit is ignored, so one program word
+changes.
+
+12.3 Convergence
 ----------------
 
-The convergence test of section 3.5 is unchanged and reads the decision of
-the rule through ACCF. An accepted trial improves on the saved cost by more
-than 2^-10 of it, more than the part of 2^-12 that the test allows, so an
-accepted trial converges only through the lag-energy term. A trial that
-improves by less than the rule asks is rejected and tested with the part of
-2^-20. LAMBDA then rises by four at each such rejection, the step shrinks,
-and the fit ends when the trial cost comes within 2^-20 of the saved cost
-plus the energy term, or after 10 iterations. Fits of clean data therefore
-take at least as many iterations as in the base revision, and the schedule
-and the 3,876-cycle bound of a gate are unchanged.
+The convergence test of section 3.5 is unchanged. It takes the part of
+2^-12 when FLAG shows an accepted trial and 2^-20 otherwise. An accepted
+trial improves on the saved cost by more than 2^-11 of it, more than the
+part of 2^-12, so it converges only through the lag-energy term. A trial
+that improves by less than the rule asks is rejected and tested with the
+part of 2^-20. LAMBDA is then multiplied by four at each rejection, the
+step shrinks, and the fit ends when the trial cost comes within 2^-20 of
+the saved cost plus the energy term, or after 10 iterations. A fit whose
+initial estimate lies within the rule's margin of the minimum can
+therefore end at its initial estimate, flagged as converged when the
+shrinking trials meet the test, and a fit that starts with LAMBDA near its
+floor can end unconverged after 10 rejections. The schedule and the
+3,876-cycle bound of a gate are unchanged.
 
-12.3 Changes of the enable
+12.4 Changes of the enable
 --------------------------
 
-The damping unit reads ``CTRL.IMPROVE`` directly at every decision. A write
-to ``CTRL`` takes effect in the ``clk`` cycle after the csr takes the write,
-so a decision in that cycle or later uses the new value. A write during a
-fit therefore changes the rule from the fit's next decision on, and the
-gates and iterations before it keep the old rule. Software that wants one
-rule for a whole profile writes ``CTRL`` while ``STATUS`` shows the fit
-engine idle. A core reset returns ``CTRL.IMPROVE`` to 1, and a ``presetn``
-alone leaves it as it was.
+``CTRL.IMPROVE`` is read directly by the compare and the damping unit. A
+write to ``CTRL`` takes effect in the ``clk`` cycle after the csr takes the
+write. The request reaches the csr through a two-flop synchronizer, so
+that cycle moves by one ``clk`` cycle with the phase of the two clocks,
+and a decision in that cycle can use either value. The bench drives both clocks with known
+phases, and the reference model gives the exact cycle. A write during a
+fit changes the rule from the next ``CMP`` or decision on. If it lands
+between the cost compare of an iteration and that iteration's decision,
+the iteration keeps FLAG of the old rule and the decision of the new one,
+and that gate's result is exact only in the reference model's terms.
 
-12.4 Implementation
+Because ``CTRL`` holds both ``ENABLE`` and ``IMPROVE``, software that was
+written for the base revision and writes ``CTRL`` = 1 turns the rule off.
+``CTRL`` is therefore written by read-modify-write. To change the rule for
+a whole profile, software clears ``ENABLE``, waits until ``STATUS`` shows
+no batch open and the fit engine idle, writes ``IMPROVE`` and sets
+``ENABLE`` again. No fit can start between those steps, because a fit
+starts only when a batch ends. A core reset returns ``CTRL.IMPROVE`` to 1,
+and ``presetn`` alone leaves it as it was.
+
+Software tells the revisions apart by writing 1 to ``CTRL.IMPROVE`` and
+reading it back. The bit reads 1 in the ECO revision and 0 in the base.
+
+12.5 Implementation
 -------------------
 
-The rule adds one register bit, ``ctrl_q[1]`` in the csr, and a compare of
-TCOST + 2^13 against SCOST in ``fit_damping``. The base decision stays in a
-net named ``lower_cost``, the rule's decision is named ``improved``, and the
-enable selects between them last, in front of the existing ``accept``
-fanout. The damping loop therefore gains one 2:1 select in its critical
-path, and the rule's compare runs beside the base compare from the same
-registers.
+The rule adds one register, ``improve_q`` in the csr, which holds
+``CTRL.IMPROVE`` beside ``ctrl_q``. The damping unit compares TCOST +
+2^13 against SCOST beside the base compare, from the same registers. The
+base decision stays in a net named ``lower_cost``, the rule's decision
+goes to the damping unit's select and to the compare unit, and the enable
+selects last, in front of the existing ``accept`` fanout. The damping loop
+therefore gains one 2:1 select. The compare unit gains a select in front
+of its flag register, and the program ROM changes one bit of one word.
 
 The revision is a functional ECO on the routed base layout. The outline,
 the pins, the SRAM placement and the clock tree are frozen. The new flop
-joins the clock leaf of ``ctrl_q[0]`` and its scan chain, directly after
-``ctrl_q[0]``, so that chain is one flop longer. At most 300 cells may be
-added or moved. Software tells the revisions apart by reading ``CTRL``
-after a core reset: bit 1 reads 1 in the ECO revision and 0 in the base.
+joins the clock leaf of ``ctrl_q`` and its scan chain, directly after
+``ctrl_q``, so that chain is one flop longer. At most 300 cells may be
+added or moved.
