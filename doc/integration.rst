@@ -48,10 +48,16 @@ TopMetal2 grid with vias only. The SRAM supplies ``VDD!`` and
 ``VDDARRAY!`` are joined to ``VDD`` and ``VSS!`` to ``VSS`` inside the
 block.
 
-The static drop inside the block, fed over all its TopMetal1 pins, is
-0.53 mV (0.044% of 1.2 V) at the workload's 18.1 mW. The chip's own drop
-down to those pins adds to it, and the two together must stay within the
-3% of the specification.
+The static drop inside the block and the chip's drop down to the block's
+pins add, and together they must stay within the 3% of the specification.
+The block takes 0.5% (6 mV) of that budget, and the chip's grid the other
+2.5%. The sign-off run 04 measured 0.53 mV (0.044% of 1.2 V) inside the
+block, fed over all its TopMetal1 pins at the workload's 18.1 mW.
+
+The block carries no metal fill and no density fill, only filler cells in
+its rows. The chip's fill covers the block's area on every layer, and the
+chip's density check covers it, which is why the block's sign-off leaves
+the density rules out.
 
 4. Clocks and resets
 ====================

@@ -47,10 +47,7 @@ Electrical check                    FAIL            PASS
 
 What was not checked: the kit's density rules (the block leaves fill of
 the upper layers to the chip). The DRC ran the kit's main and extra
-rules, 862 in all. The kit's antenna deck, changed so that a gate counts
-as unprotected until a diode joins it, was run once by hand with KLayout
-on this GDS (8 minutes) and reported no marker. It is not part of
-``make signoff``. The IR drop is the sign-off figure with the block fed over all of
+rules, 862 in all. The IR drop is the sign-off figure with the block fed over all of
 its TopMetal1 supply pins, so it leaves out the chip's own grid. The RTL
 check proves 16,447 of 16,633 compare points and rests the other 186, all
 multiplier product bits, on 20,000 random cycles; the project's own
