@@ -49,7 +49,8 @@ def without_port(netlist, port):
 def main():
     parser = argparse.ArgumentParser(description="Prove a gate netlist of talca_ve equal to the RTL.")
     parser.add_argument("netlist", type=Path)
-    parser.add_argument("stages", type=Path, help="stage folder of the synthesis run that made the netlist")
+    parser.add_argument("stages", type=Path, nargs="+",
+                        help="stage folders of the synthesis runs whose cells the netlist holds")
     parser.add_argument("work", type=Path, help="working folder, emptied first")
     parser.add_argument("--wall", type=int, default=3600, help="time budget in seconds")
     arguments = parser.parse_args()
@@ -86,7 +87,10 @@ def main():
     # Netlist and hints
     netlist = arguments.netlist.read_text()
     (inputs / "netlist.v").write_text(without_port(netlist, SCAN_OUTPUTS))
-    shutil.copytree(arguments.stages, inputs / "stages")
+    hints = []
+    for index, stages in enumerate(arguments.stages):
+        shutil.copytree(stages, inputs / f"stages{index}")
+        hints.append(f"inputs/stages{index}")
 
     # Job
     job = [
@@ -104,7 +108,7 @@ def main():
         # crossings check of sign-off.
         "control_rule: off",
         "constants: {scan_en: 0}",
-        "hints: ['inputs/stages']",
+        f"hints: {quoted(hints)}",
         f"budget_wall_s: {arguments.wall}",
         f"threads: {threads}",
         "report_json: 'report.json'",
