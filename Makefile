@@ -29,7 +29,9 @@ export RTL_FILES    := $(sort $(wildcard rtl/*.sv))
 include tools/flow.mk
 
 .PHONY: all model synth floorplan place route gds views picture equivalence early bench unit \
-        checks scan-sim xprop measure unreset floorplan-check signoff record ci clean FORCE
+        checks scan-sim xprop measure unreset floorplan-check signoff record ci clean FORCE \
+        eco-src eco-route eco-model eco-bench eco-equivalence eco-cells eco-scan-sim eco-xprop eco-measure \
+        eco-checks $(BUILD)-handoff $(ECO_BUILD)-handoff
 
 all: gds views picture
 
@@ -123,24 +125,125 @@ place: $(BUILD)/place.odb
 route: $(BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
+# ECO revision sources
+# ----------------------------------------------------------------------------
+
+# The ECO revision is the frozen revision with the patches of eco/ applied
+# to a copy of its RTL, model and testbenches, so the base still builds
+# unchanged.
+ECO_BUILD   := build/talca_ve_eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED  := $(RTL_FILES) $(wildcard model/*.py model/*.s) $(wildcard tb/*.sv tb/unit/* tb/xprop/* tb/scan/*)
+
+eco-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_COPIED)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/model/__pycache__
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+# ----------------------------------------------------------------------------
+# ECO revision layout
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the base's routed database, so the base's layout
+# stages come first. Its own stages are synthesis of the patched RTL, the
+# scan-ready target netlist, the change on the routed database and the
+# same finishing stage as the base.
+ECO_LOGS    := $(ECO_BUILD)/logs
+ECO_SIGNOFF := signoff/talca_ve_eco.toml
+eco_rtl      = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+eco_env      = RESULTS_DIR=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/synth.v BASE_RESULTS_DIR=$(BUILD) \
+               ECO_NETLIST=$(ECO_BUILD)/eco_target.v
+
+$(ECO_BUILD)/synth.hash: $(ECO_SRC)/patched $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS) FORCE
+	$(call content_hash,$(eco_rtl) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS),LAGS=$(LAGS))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
+	@mkdir -p $(ECO_LOGS)
+	rm -rf $(ECO_BUILD)/synth_stages
+	$(eco_env) RTL_FILES="$(eco_rtl)" $(synthesize) 2>&1 | tee $(ECO_LOGS)/synth.log
+
+# The target netlist takes the base's scan flops and chain order, with the
+# new flop behind ctrl_q in its chain.
+$(ECO_BUILD)/eco_target.v: $(ECO_BUILD)/synth.v $(BUILD)/final.odb flow/eco_netlist.py flow/settings.tcl
+	python3 flow/eco_netlist.py --netlist $(ECO_BUILD)/synth.v --base $(BUILD)/final.v \
+	    --chains $(BUILD)/scan_chains.txt --settings flow/settings.tcl \
+	    --after 'u_csr.ctrl_q$$_DFFE_PP0P_' --out $@ --chains-out $(ECO_BUILD)/scan_chains.txt
+
+$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/eco_target.v $(BUILD)/eco.odb flow/eco_function.tcl \
+        flow/settings.tcl $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),)
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.hash
+	@mkdir -p $(ECO_LOGS)
+	$(eco_env) $(call layout,flow/eco_function.tcl,$(ECO_LOGS)/eco.log)
+
+$(ECO_BUILD)/final.hash: $(ECO_BUILD)/eco.odb flow/finish.tcl flow/settings.tcl $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),)
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.hash
+	$(eco_env) $(call layout,flow/finish.tcl,$(ECO_LOGS)/final.log)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_BUILD)/final.def --out $@ 2>&1 | tee $(ECO_LOGS)/gds.log
+
+$(ECO_BUILD)/views/talca_ve_%.lib: $(ECO_BUILD)/final.odb flow/views.tcl
+	$(eco_env) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(ECO_LOGS)/views_$*.log)
+
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb flow/picture.tcl
+	$(eco_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(ECO_LOGS)/picture_final.log)
+
+eco-route: $(ECO_BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 VIEW_CORNERS := slow typical fast
 
-gds: $(BUILD)/final.gds
+gds: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ 2>&1 | tee $(LOGS)/gds.log
 
 # Each corner's timing view is written in a session of its own, so that
-# the fast view cannot take the slow corner's delays.
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/talca_ve_$(corner).lib)
+# the fast view cannot take the slow corner's delays. Each revision's
+# folder also gets its GDS, the SPEF of each corner and the SDC of each
+# mode.
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+
+define handoff
+$(1)/views/talca_ve.gds: $(1)/final.gds
+	cp $$< $$@
+
+$(1)/views/talca_ve_typical.spef: $(1)/final.odb
+	cp $(1)/final.spef $$@
+
+$(1)/views/talca_ve_%.spef: $(1)/final.odb
+	cp $(1)/final_$$*.spef $$@
+
+$(1)/views/talca_ve_%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)-handoff: $(foreach corner,$(VIEW_CORNERS),$(1)/views/talca_ve_$(corner).lib $(1)/views/talca_ve_$(corner).spef) \
+        $(1)/views/talca_ve.gds $(1)/views/talca_ve_func.sdc $(1)/views/talca_ve_shift.sdc
+endef
+
+$(eval $(call handoff,$(BUILD)))
+$(eval $(call handoff,$(ECO_BUILD)))
+
+views: $(BUILD)-handoff $(ECO_BUILD)-handoff
 
 $(BUILD)/views/talca_ve_%.lib: $(BUILD)/final.odb flow/views.tcl
 	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
 
-picture: $(BUILD)/place.png $(BUILD)/final.png
+picture: $(BUILD)/place.png $(BUILD)/final.png $(ECO_BUILD)/final.png
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 	PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(LOGS)/picture_place.log)
@@ -177,6 +280,39 @@ floorplan-check: $(BUILD)/place.odb
 	python3 checks/floorplan_check.py --def $(BUILD)/place.def
 
 # ----------------------------------------------------------------------------
+# ECO revision checks
+# ----------------------------------------------------------------------------
+
+# Generated sources and cases of the ECO revision's model
+eco-model: $(ECO_SRC)/patched
+
+eco-bench: $(ECO_SRC)/patched
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff_bench
+
+# The routed ECO netlist holds cells of both syntheses, so both give hints.
+eco-equivalence: $(ECO_BUILD)/final.odb
+	RTL_FILES="$(eco_rtl)" $(call prove_equal,$(ECO_BUILD)/final.v,$(ECO_BUILD)/synth_stages $(BUILD)/synth_stages,$(ECO_BUILD)/equivalence)
+
+# Added and moved cells against the base layout, at most 300
+eco-cells: $(ECO_BUILD)/final.odb
+	python3 checks/eco_cells.py $(BUILD)/final.def $(ECO_BUILD)/final.def --limit 300 --list $(ECO_BUILD)/eco_cells.txt
+
+eco-scan-sim: $(ECO_BUILD)/final.odb
+	python3 checks/scan_shift.py $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt --out $(ECO_BUILD)/scan_shift --threads $(THREADS)
+
+eco-xprop: $(ECO_BUILD)/final.odb
+	python3 checks/xprop.py --rtl $(ECO_SRC)/rtl --out $(ECO_BUILD)/xprop
+	python3 checks/xprop.py --rtl $(ECO_SRC)/rtl --netlist $(ECO_BUILD)/final.v --out $(ECO_BUILD)/xprop_netlist
+
+eco-measure: $(ECO_BUILD)/final.gds
+	SIGNOFF_DIR=build/signoff/talca_ve_eco REPORT=$(ECO_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(ECO_LOGS)/signoff_damping.log checks/damping_signoff.tcl
+	$(PYTHON_EXE) checks/measure.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds --floorplan-log $(LOGS)/floorplan.log \
+	    --timing-report $(ECO_BUILD)/final_timing.rpt --damping-report $(ECO_BUILD)/signoff_damping.rpt
+
+eco-checks: eco-equivalence eco-cells eco-scan-sim eco-xprop
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -202,13 +338,16 @@ measure: $(BUILD)/final.gds
 
 # Every level from a clean checkout to GDS, then the sign-off command and
 # the project's own scripts. A failing own script fails the target.
-signoff: gds views picture
+signoff: gds views picture $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
+	signoff run $(ECO_SIGNOFF) 2>&1 | tee $(ECO_LOGS)/signoff.log
 	$(MAKE) scan-sim xprop measure unreset
+	$(MAKE) eco-checks eco-measure
 
 # Renews runs/signoff.csv after a change that moves the main figures
-record: gds
+record: gds $(ECO_BUILD)/final.gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
+	signoff run $(ECO_SIGNOFF) --record 2>&1 | tee $(ECO_LOGS)/signoff_record.log
 
 # Continuous integration: the unit testbenches, the testbench with
 # coverage and mutants, the flow through placement with its own checks,
