@@ -16,6 +16,9 @@ layout = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) && 
 # Picture of a layout from its DEF, which the layout tool cannot draw
 draw = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
+# Steps of the layout that need the layout tool's own commands
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Scripts whose content a stage depends on beside its own
 SYNTHESIS_SCRIPTS := tools/flow.mk tools/synth.tcl
 LAYOUT_SCRIPTS    := tools/flow.mk tools/check_log.py
