@@ -176,7 +176,7 @@ $(ECO_BUILD)/eco_target.v: $(ECO_BUILD)/synth.v $(BUILD)/final.odb flow/eco_netl
 	    --after 'u_csr.ctrl_q$$_DFFE_PP0P_' --out $@ --chains-out $(ECO_BUILD)/scan_chains.txt
 
 $(ECO_BUILD)/eco.hash: $(ECO_BUILD)/eco_target.v $(BUILD)/eco.odb flow/eco_function.tcl \
-        flow/settings.tcl $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
+        flow/settings.tcl $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(LAYOUT_HOOKS) FORCE
 	$(call content_hash,$(filter-out FORCE,$^),)
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.hash

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 
 set base_dir    [file normalize [env_or BASE_RESULTS_DIR [file join $project_root build talca_ve]]]
 set eco_netlist [env_or ECO_NETLIST [file join $results_dir eco_target.v]]
@@ -35,7 +36,7 @@ report_stage eco_base
 # RTL patch changed differs. Cells that still serve keep their places and
 # wires.
 global_route -start_incremental
-set changed_nets [update_netlist $eco_netlist]
+set changed_nets [eco_change_netlist $eco_netlist]
 puts "ECO netlist: $changed_nets nets with other pins"
 
 # The new flop takes the clock leaf, reset net and scan enable net of
@@ -150,7 +151,7 @@ if {$antenna_count > 0} {
 }
 
 set drc_count  [check_routed_rules [file join $results_dir eco_drc.rpt]]
-set open_count [check_wiring]
+set open_count [count_wiring_faults]
 puts "ECO routed: $drc_count DRC violations, $antenna_count antenna violations, $open_count wiring faults"
 
 write_checkpoint eco
