@@ -31,7 +31,7 @@ include tools/flow.mk
 .PHONY: all model synth floorplan place route gds views picture equivalence early bench unit \
         checks scan-sim xprop measure unreset floorplan-check signoff record ci clean FORCE \
         eco-src eco-route eco-model eco-bench eco-equivalence eco-cells eco-scan-sim eco-xprop eco-measure \
-        eco-checks $(BUILD)-handoff $(ECO_BUILD)-handoff
+        eco-layout-checks eco-checks $(BUILD)-handoff $(ECO_BUILD)-handoff
 
 all: gds views picture
 
@@ -310,7 +310,7 @@ eco-measure: $(ECO_BUILD)/final.gds
 	$(PYTHON_EXE) checks/measure.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds --floorplan-log $(LOGS)/floorplan.log \
 	    --timing-report $(ECO_BUILD)/final_timing.rpt --damping-report $(ECO_BUILD)/signoff_damping.rpt
 
-eco-checks: eco-equivalence eco-cells eco-scan-sim eco-xprop
+eco-layout-checks: eco-equivalence eco-cells eco-scan-sim eco-xprop
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -342,7 +342,7 @@ signoff: gds views picture $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
 	signoff run $(ECO_SIGNOFF) 2>&1 | tee $(ECO_LOGS)/signoff.log
 	$(MAKE) scan-sim xprop measure unreset
-	$(MAKE) eco-checks eco-measure
+	$(MAKE) eco-layout-checks eco-measure
 
 # Renews runs/signoff.csv after a change that moves the main figures
 record: gds $(ECO_BUILD)/final.gds
