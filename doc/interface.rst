@@ -39,9 +39,10 @@ Port                  Dir  Width  Clock   Function
 Samples enter on the north edge. Results, APB, clocks, resets and test
 ports leave on the south edge.
 
-``scan_out`` is defined only in the ``shift`` mode. In use it shows the
-last flop of each chain, carries no meaning and is not timed, and
-``test_mode``, ``scan_en`` and ``scan_in`` must be held at 0.
+``scan_out`` is defined only in the ``shift`` mode. In the ``func`` mode
+its value is free. It shows the last flop of each chain, carries no
+meaning and is not timed, and ``test_mode``, ``scan_en`` and ``scan_in``
+must be held at 0.
 
 2. Sample input
 ===============
@@ -56,7 +57,17 @@ in the first cycle after its release (block specification, section 6.3).
 
 ``res_valid`` and ``res_data`` follow the valid and ready rules of the
 block specification, section 4.2. The result word is defined in its
-section 4.1.
+section 4.1. The table below gives ``res_data`` in the cycles without a
+valid result.
+
+==============  =====  ===================================================
+Output          Value  Rule while ``res_valid`` is low
+==============  =====  ===================================================
+``res_data``    held   Equal to its value in the previous ``clk`` cycle,
+                       which is the last result taken. A core reset does
+                       not change it. From power-up to the first result it
+                       is undefined.
+==============  =====  ===================================================
 
 4. APB
 ======
@@ -84,6 +95,22 @@ ends with OKAY and the read data of the core before its reset, and the
 reset then clears the core's registers.
 
 Byte strobes are not used, and the two lowest address bits are ignored.
+
+The response outputs in the cycles with ``apb_pready`` low, including
+those with ``presetn`` asserted and those between accesses, are listed
+below. In the cycle with ``apb_pready`` high that ends a write,
+``apb_prdata`` is free.
+
+=================  =====  ================================================
+Output             Value  Rule while ``apb_pready`` is low
+=================  =====  ================================================
+``apb_prdata``     held   Equal to its value in the previous ``pclk``
+                          cycle, so it changes only at the edge that
+                          raises ``apb_pready``. Neither reset changes it.
+                          From power-up to the first completed access it
+                          is undefined.
+``apb_pslverr``    zero   Low in every such cycle.
+=================  =====  ================================================
 
 4.2 Accesses that meet
 ----------------------

@@ -11,6 +11,7 @@ from pathlib import Path
 
 import numpy as np
 
+import fp32
 from talca_model import (
     APB_DELAY_MAX,
     APB_DELAY_MIN,
@@ -615,9 +616,104 @@ def sparse_gate(samples):
     return gate
 
 
+# --------------------------------------------------------------------------
+#  Far addend on a rounding tie
+# --------------------------------------------------------------------------
+
+# The first multiply-add of the phase estimate that takes an addend,
+# fma.np pair_im, xr2, xi1, pair_im, gets the addend xi2 xr1 = 2^14 + 1 and
+# a product -xr2 xi1 in [2^47, 2^48). The addend's lowest bit then falls
+# past the low end of the adder and reaches the result only as the sticky
+# bit, and the product is placed on a rounding tie that this bit decides.
+# R3 cancels the large part of the phase sum, so that rounding alone sets
+# the sign of the initial w. R4 to R7 are zero.
+FAR_ADDEND = (1 << 14) + 1
+BURST_SHOTS = 660
+BURST_SIDE = 399
+
+
+def burst_shot():
+    """Two bursts of four samples: lags 1 and 3 equal, lag 2 large, lags 4 to 7 zero."""
+    full = 511 + 511j
+    side = BURST_SIDE * (-1 + 1j)
+    row = np.zeros(SAMPLES_PER_GATE, dtype=complex)
+    for start in (0, 11):
+        row[start:start + 4] = [full, side, -full, side]
+    return row
+
+
+def lag_shots(lag, delta):
+    """Shots that add delta to the word of one lag and change no other lag but 0."""
+    def pair(first, value):
+        row = np.zeros(SAMPLES_PER_GATE, dtype=complex)
+        row[0] = first
+        row[lag] = value
+        return row
+
+    # A first sample of -512 adds -16 times the second, one of 32 adds it once.
+    rows = []
+    real, imaginary = int(delta.real), int(delta.imag)
+    while not (-512 <= real <= 511 and -512 <= imaginary <= 511):
+        coarse = [max(-512, min(511, -((part + 512) // 16))) for part in (real, imaginary)]
+        rows.append(pair(-512, coarse[0] + 1j * coarse[1]))
+        real += 16 * coarse[0]
+        imaginary += 16 * coarse[1]
+    rows.append(pair(32, real + 1j * imaginary))
+    return rows
+
+
+def fp32_integer(value):
+    significand, power = fp32.significand(fp32.from_int32(value))
+    return significand << power
+
+
+def tie_operands(first_q, r_low, r_high):
+    """xi1 = q and xr2 = r with -r q + 2^14 on a rounding tie whose even neighbour lies below."""
+    addend = fp32.from_int32(FAR_ADDEND)
+    without_lowest = fp32.from_int32(FAR_ADDEND - 1)
+    for q in range(first_q, 1 << 25):
+        factor = fp32_integer(q)
+        odd, twos = factor, 0
+        while odd % 2 == 0:
+            odd //= 2
+            twos += 1
+
+        # |r| q + 2^14 must lie half a place above an even significand
+        for period in (1 << 25, 1 << 26):
+            remainder = period // 4 - (1 << 14)
+            modulus = period >> twos
+            first = (remainder >> twos) * pow(odd, -1, modulus) % modulus
+            magnitude = -r_high + (first + r_high) % modulus
+            while magnitude <= -r_low:
+                if magnitude >= -r_high and (1 << 23) <= magnitude < 1 << 24:
+                    product = fp32.from_int32(-magnitude), fp32.from_int32(q)
+                    if fp32.fma(*product, addend, 1) != fp32.fma(*product, without_lowest, 1):
+                        return q, -magnitude
+                magnitude += modulus
+    raise AssertionError("special: no operands on a rounding tie")
+
+
+def far_addend_gate():
+    """Shots of one gate with R1 = (p, q), R2 = (r, 1), R3 = (-p, q), p = 2^14 + 1."""
+    rows = [burst_shot()] * BURST_SHOTS
+    words = batch_words(rows, 0)
+    q, r = tie_operands(max(words[1][1], 1 << 24), words[2][0] - 6_000, words[2][0] + 6_000)
+
+    targets = {1: FAR_ADDEND + 1j * q, 2: r + 1j, 3: -FAR_ADDEND + 1j * q}
+    for lag, target in targets.items():
+        rows += lag_shots(lag, target - complex(*words[lag]))
+    words = batch_words(rows, 0)
+    assert [complex(*words[lag]) for lag in targets] == list(targets.values())
+    assert all(word == (0, 0) for word in words[4:])
+    assert all(np.all((row.real >= -512) & (row.real <= 511)
+                      & (row.imag >= -512) & (row.imag <= 511)) for row in rows)
+    assert 1 << 24 <= q < 1 << 25 and 1 << 23 <= -r < 1 << 24
+    return rows
+
+
 def special_data(factory):
     case = Case("special", "Zero, full-scale DC and alternating, one-LSB and saturated gates, "
-                "non-finite costs in the damping loop.", 111, factory)
+                "non-finite costs in the damping loop, a far addend on a rounding tie.", 111, factory)
 
     # Each gate's lag products reach seven samples into the gate before, so
     # the order of the gates is part of the data.
@@ -650,9 +746,17 @@ def special_data(factory):
     case.configure(len(gates), 2)
     shot = np.concatenate(gates)
     case.shots([shot, shot], gap=20)
+    case.wait_for_fit()
+
+    # One gate whose rounding hangs on a far addend's sticky bit
+    rows = far_addend_gate()
+    case.write(case.cycle, REG_GATES, 1 - 1)
+    case.write(case.cycle + 10, REG_BATCH, len(rows) - 1)
+    case.cycle += 400
+    case.shots(rows)
 
     case.finish()
-    case.expect(EARLY=0, OVERRUN=0, DROPPED=0, BATCHES=1)
+    case.expect(EARLY=0, OVERRUN=0, DROPPED=0, BATCHES=2)
 
     def finite(cost):
         return cost >> 23 & 0xFF != 0xFF

@@ -492,8 +492,8 @@ class SpecialCase(unittest.TestCase):
             key = (kind(trial), kind(saved), accepted)
             counts[key] = counts.get(key, 0) + 1
         self.assertEqual(counts, {
-            ("finite", "finite", True): 19,
-            ("finite", "finite", False): 11,
+            ("finite", "finite", True): 23,
+            ("finite", "finite", False): 17,
             ("infinity", "finite", False): 8,
             ("nan", "finite", False): 10,
             ("nan", "nan", False): 20,
@@ -524,10 +524,10 @@ class SpecialCase(unittest.TestCase):
         self.assertIn(("gexp", "c2fe0000"), written, "logarithm of zero")
 
         fields = [decode_result(word) for _, word in outcome.handshakes]
-        self.assertEqual(len(fields), 10)
+        self.assertEqual(len(fields), 11)
         self.assertEqual(fields[0]["velocity"], 0)
         self.assertGreater(abs(fields[1]["velocity"]), 32000)
-        self.assertEqual([f["iterations"] for f in fields], [4, 6, 10, 10, 10, 3, 3, 10, 2, 10])
+        self.assertEqual([f["iterations"] for f in fields], [4, 6, 10, 10, 10, 3, 3, 10, 2, 10, 10])
 
     def test_square_root_seed_reaches_width(self):
         from unittest import mock
@@ -544,6 +544,29 @@ class SpecialCase(unittest.TestCase):
             changed = tm.run_case(self.events).handshakes
         differing = [gate for gate, (a, b) in enumerate(zip(clean, changed)) if a != b]
         self.assertEqual(differing, [9])
+
+    def test_far_addend_reaches_result(self):
+        from unittest import mock
+
+        import fp32
+
+        # An addend 2^33 or more below the product keeps its lowest bit only
+        # as the sticky bit. Without that bit the rounding tie of the last
+        # gate goes the other way, and so does the sign of its initial w.
+        exact = fp32.fma
+
+        def lowest_bit_lost(a, b, c, negate_product=0, negate_addend=0):
+            exponents = [fp32.exponent_of(x) for x in (a, b, c)]
+            if (all(0 < e < 255 for e in exponents) and c & 0x7FFFFF
+                    and exponents[0] + exponents[1] - exponents[2] >= 160):
+                c &= c - 1
+            return exact(a, b, c, negate_product, negate_addend)
+
+        clean = tm.run_case(self.events).handshakes
+        with mock.patch.object(fp32, "fma", lowest_bit_lost):
+            changed = tm.run_case(self.events).handshakes
+        differing = [gate for gate, (a, b) in enumerate(zip(clean, changed)) if a != b]
+        self.assertEqual(differing, [10])
 
 
 if __name__ == "__main__":
