@@ -361,9 +361,10 @@ record: gds $(ECO_BUILD)/final.gds
 # Continuous integration: the unit testbenches, the testbench with
 # coverage and mutants, the flow through placement with its own checks,
 # equivalence of the placed netlist, the early sign-off of its
-# constraints, and last the model and check tests, whose scan shift test
-# then also runs on the placed netlist
-ci: unit bench unreset place floorplan-check equivalence early checks
+# constraints, the model and check tests, whose scan shift test then also
+# runs on the placed netlist, and last the ECO revision's unit bench,
+# testbench sign-off and model tests
+ci: unit bench unreset place floorplan-check equivalence early checks eco-unit eco-bench eco-checks
 
 clean:
 	rm -rf $(BUILD)
