@@ -5,21 +5,29 @@ Talca-VE integration notes
 1. Views
 ========
 
-Talca-VE is delivered as a hard block. ``make views`` and ``make gds``
-build every view that chip integration needs into ``build/talca_ve``.
+Talca-VE is delivered as a hard block in two revisions. The base revision
+is the frozen RTL. The ECO revision adds the improvement rule of the block
+specification, section 12, as a functional ECO on the base's routed
+layout. ``make views`` builds every view that chip integration needs, for
+each revision in a folder of its own: ``build/talca_ve/views`` for the
+base and ``build/talca_ve_eco/views`` for the ECO revision. The files
+below have the same names in both folders.
 
 ========================================  ==================================
 View                                      File
 ========================================  ==================================
-Layout                                    ``final.gds``
-Abstract                                  ``views/talca_ve.lef``
-Timing, slow, typical and fast corners    ``views/talca_ve_slow.lib``,
-                                          ``views/talca_ve_typical.lib``,
-                                          ``views/talca_ve_fast.lib``
-Netlist, without fill cells               ``views/talca_ve.v``
-Constraints of the block                  ``views/talca_ve.sdc``
-Parasitics, nominal, slow and fast        ``final.spef``, ``final_slow.spef``,
-                                          ``final_fast.spef``
+Layout                                    ``talca_ve.gds``
+Abstract                                  ``talca_ve.lef``
+Timing, slow, typical and fast corners    ``talca_ve_slow.lib``,
+                                          ``talca_ve_typical.lib``,
+                                          ``talca_ve_fast.lib``
+Netlist, without fill cells               ``talca_ve.v``
+Parasitics, slow, typical and fast        ``talca_ve_slow.spef``,
+                                          ``talca_ve_typical.spef``,
+                                          ``talca_ve_fast.spef``
+Constraints of the functional mode        ``talca_ve_func.sdc``
+Constraints of the scan shift mode        ``talca_ve_shift.sdc``
+Constraints as the timing views saw them  ``talca_ve.sdc``
 ========================================  ==================================
 
 Each timing view is written in a session with its own corner alone, so the
@@ -89,5 +97,38 @@ be held at 0, which the block's constraints assume. In scan shift both
 clocks run at 40 ns with ``test_mode`` and ``scan_en`` at 1 and both
 resets held inactive. There are 8 chains. Chain 7 holds the 67 ``pclk``
 flops and chains 0 to 6 the 4,687 ``clk`` flops, 669 or 670 each. The
-order of every chain is written by the flow to
-``build/talca_ve/scan_chains.txt``.
+order of every chain is written by the flow to ``scan_chains.txt`` in
+each revision's build folder. In the ECO revision chain 1 holds 671
+flops, since ``improve_q`` follows ``ctrl_q`` there.
+
+6. Revisions
+============
+
+Both revisions have the same outline, pins, pin order, SRAM placement,
+power grid and clock tree, and the same constraints, so the chip's
+floorplan, grid and timing budgets serve either. They differ as listed
+below.
+
+=============================  ==========================  ==========================
+Item                           Base revision               ECO revision
+=============================  ==========================  ==========================
+``CTRL`` bit 1                 reserved, reads 0           ``IMPROVE``, resets to 1
+Accept rule of the fit         T < S                       T + 2^13 < S while
+                                                           ``IMPROVE`` is 1
+Fit program word 638           ``cmp``                     ``cmp.rule``
+Flops, scan chain 1            4,754, 670                  4,755, 671
+Standard cells                 39,690                      39,912
+=============================  ==========================  ==========================
+
+The ECO revision added 237 cells and removed 15, and moved no cell of the
+base. Its new cells lie in the damping region and beside the csr, the
+compare unit and the program ROM. Every view of the ECO revision replaces
+the base's as a whole. Nothing else changes at the ports: with
+``IMPROVE`` written 0 the ECO revision behaves as the base.
+
+The chip picks a revision by the GDS and views that it reads, since both
+are the same hard block, ``talca_ve``, with the same ports. Software that
+must know which revision it runs on writes 1 to ``CTRL.IMPROVE`` and
+reads it back: the base reads 0 and the ECO revision 1. Software for the
+ECO revision writes ``CTRL`` by read-modify-write, because a write of 1,
+as base software makes it, clears ``IMPROVE``.
