@@ -68,6 +68,45 @@ foreach net [$block getNets] {
 puts "Empty nets removed: $empty_nets"
 
 # ----------------------------------------------------------------------------
+# Fanout of base nets
+# ----------------------------------------------------------------------------
+
+# The new gates read base nets, and a few of those then drive more pins
+# than the cells' fanout limit of 8. Only those nets are repaired, so no
+# other base net gets a buffer.
+set max_fanout 8
+set overloaded {}
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > $max_fanout} {
+        lappend overloaded $net
+    } elseif {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+puts "Nets over the fanout limit: [llength $overloaded]"
+foreach net $overloaded {
+    puts "  [$net getName]"
+}
+if {[llength $overloaded] > 0} {
+    estimate_parasitics -placement
+    repair_design -max_utilization 100
+}
+foreach net $held {
+    $net setDoNotTouch 0
+}
+
+# ----------------------------------------------------------------------------
 # Placement of the new cells
 # ----------------------------------------------------------------------------
 
@@ -156,9 +195,24 @@ puts "ECO routed: $drc_count DRC violations, $antenna_count antenna violations, 
 
 write_checkpoint eco
 write_def [file join $results_dir eco.def]
-set failing [expr {$drc_count + $antenna_count + $open_count}]
 extract_corners eco_routed
 report_stage eco_routed
+
+# Limits on the extracted layout. The SRAMs' read data pins carry a
+# capacitance limit that no wire meets, as in the base.
+set limits_report [file join $results_dir eco_routed_limits.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits_report
+set limit_count 0
+set channel [open $limits_report]
+while {[gets $channel line] >= 0} {
+    if {[string match *VIOLATED* $line] && ![string match */A_DOUT* $line]} {
+        incr limit_count
+    }
+}
+close $channel
+puts "ECO limits: $limit_count slew, capacitance or fanout violations"
+
+set failing [expr {$drc_count + $antenna_count + $open_count + $limit_count}]
 if {$failing > 0} {
-    error "the ECO leaves $failing DRC, antenna or wiring faults"
+    error "the ECO leaves $failing DRC, antenna, wiring or limit faults"
 }
