@@ -31,7 +31,7 @@ include tools/flow.mk
 .PHONY: all model synth floorplan place route gds views picture equivalence early bench unit \
         checks scan-sim xprop measure unreset floorplan-check signoff record ci clean FORCE \
         eco-src eco-route eco-model eco-bench eco-equivalence eco-cells eco-scan-sim eco-xprop eco-measure \
-        eco-layout-checks eco-checks eco-unit $(BUILD)-handoff $(ECO_BUILD)-handoff
+        eco-layout-checks eco-checks eco-unit signoff-base signoff-eco record-base record-eco $(BUILD)-handoff $(ECO_BUILD)-handoff
 
 all: gds views picture
 
@@ -345,17 +345,27 @@ measure: $(BUILD)/final.gds
 	$(PYTHON_EXE) checks/measure.py $(BUILD)/final.def $(BUILD)/final.gds --floorplan-log $(LOGS)/floorplan.log \
 	    --timing-report $(BUILD)/final_timing.rpt --damping-report $(BUILD)/signoff_damping.rpt
 
-# Every level from a clean checkout to GDS, then the sign-off command and
-# the project's own scripts. A failing own script fails the target.
-signoff: gds views picture $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
-	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
-	signoff run $(ECO_SIGNOFF) 2>&1 | tee $(ECO_LOGS)/signoff.log
+# Every level from a clean checkout to GDS, then the sign-off command on
+# each revision and the project's own scripts. A failing own script fails
+# the target. With make -j2 the ECO's layout and its sign-off run beside
+# the base's sign-off.
+signoff: signoff-base signoff-eco
 	$(MAKE) scan-sim xprop measure unreset
 	$(MAKE) eco-layout-checks eco-measure
 
+signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/final.png
+	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
+
+signoff-eco: $(ECO_SRC)/patched $(ECO_BUILD)/final.gds $(ECO_BUILD)-handoff $(ECO_BUILD)/final.png
+	signoff run $(ECO_SIGNOFF) 2>&1 | tee $(ECO_LOGS)/signoff.log
+
 # Renews runs/signoff.csv after a change that moves the main figures
-record: gds $(ECO_BUILD)/final.gds
+record: record-base record-eco
+
+record-base: $(BUILD)/final.gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
+
+record-eco: $(ECO_SRC)/patched $(ECO_BUILD)/final.gds
 	signoff run $(ECO_SIGNOFF) --record 2>&1 | tee $(ECO_LOGS)/signoff_record.log
 
 # Continuous integration: the unit testbenches, the testbench with
