@@ -246,8 +246,9 @@ worked through with the numbers given, and section 12 was then changed.
      - ``CTRL`` is written by read-modify-write, and a write of 0 to bit 1
        turns the rule off (section 12.4 and the interface's accesses that
        meet).
-     - ECO case ``eco_rule_off``: ``CTRL`` = 1 gives the base results.
-     - open
+     - ECO case ``eco_rule_off``: ``CTRL`` = 1 gives the base model's
+       results, which a model test compares.
+     - passes (ECO bench, run 06)
    * - DR-20
      - moderate
      - The first text said that an accepted trial improves by more than
@@ -255,9 +256,9 @@ worked through with the numbers given, and section 12 was then changed.
        improvement of 4.88e-4, just over 2^-11.
      - Section 12.1 gives 2^-11 to 2^-10 of S, by where S lies in its
        binade. LAMBDA is multiplied by four, not raised by four.
-     - Damping unit bench of the ECO revision: T = S - 2^13 and
-       S - 2^13 - 1 at S = 1.0, 1.5 and just below 2.0.
-     - open
+     - Unit bench of the rule and model tests: T = S - 2^13 and
+       S - 2^13 - 1 at S = 1.0, 1.5 and 0x3FFF_FFFF.
+     - passes (``make eco-unit``, ``make eco-checks``)
    * - DR-21
      - serious
      - The fit program takes FLAG from its own ``CMP`` of TCOST against
@@ -270,8 +271,9 @@ worked through with the numbers given, and section 12 was then changed.
        (section 12.2): imm[0] of one program word, and a select in front
        of the compare's flag register.
      - The reference model checks at every decision that FLAG of the cost
-       compare equals the accept decision, in every ECO case.
-     - open
+       compare equals the accept decision, in every ECO case; the unit
+       bench checks the compare's select.
+     - passes (``make eco-checks``, ``make eco-unit``)
    * - DR-22
      - moderate
      - A ``CTRL`` write that meets a decision has no defined outcome at
@@ -279,8 +281,11 @@ worked through with the numbers given, and section 12 was then changed.
        by one ``clk`` cycle with the clocks' phase.
      - Section 12.4 allows either value in that cycle. The bench drives
        the clocks with known phases, and the model gives the exact cycle.
-     - ECO case ``eco_switch_fit``: ``IMPROVE`` written during a fit.
-     - open
+     - ECO case ``eco_switch_fit``: ``IMPROVE`` written twice during a
+       fit; the unit bench changes it between two decisions and while a
+       compare is in flight.
+     - partly: no top-level case lands a write in the cycle of a
+       decision, so the phase-dependent cycle is not exercised
    * - DR-23
      - minor
      - Writing ``IMPROVE`` when ``STATUS`` shows the fit engine idle does
@@ -288,26 +293,27 @@ worked through with the numbers given, and section 12 was then changed.
        before the write lands.
      - Section 12.4 gives a procedure: clear ``ENABLE``, wait for no open
        batch and an idle fit engine, write, set ``ENABLE`` again.
-     - ECO case ``eco_switch_batch``: ``IMPROVE`` written between
-       batches and within a batch.
-     - open
+     - ECO case ``eco_switch_batch``: the procedure once, and a write
+       within a batch once.
+     - passes (ECO bench, run 06)
    * - DR-24
      - minor
      - Reading ``CTRL`` after a core reset does not tell the revisions
        apart once software has written it, and the host may not own
        ``rst_n``.
      - Section 12.4: write 1 to bit 1 and read it back; the base reads 0.
-     - ECO case ``eco_reset_default``: ``IMPROVE`` written, read back,
-       and returned to 1 by a core reset.
-     - open
+     - ECO case ``eco_reset_default`` and a ``CTRL`` check at the start
+       of every ECO run: written, read back, kept by ``presetn``, and
+       returned to 1 by a core reset.
+     - passes (ECO bench, run 06)
    * - DR-25
      - minor
      - Encoding 2^13 is about 1.15e-41, and subnormal costs are flushed to
        zero, so the only reachable saved cost that accepts nothing is +0.
      - Section 12.1 says so.
-     - Damping unit bench: S = 0, S = 2^13, S = 2^13 + 1 and
+     - Unit bench and model tests: S = 0, S = 2^13, S = 2^13 + 1 and
        S = 0x0080_0000.
-     - open
+     - passes (``make eco-unit``, ``make eco-checks``)
    * - DR-26
      - minor
      - A fit whose initial estimate lies within the rule's margin of the
@@ -315,6 +321,9 @@ worked through with the numbers given, and section 12 was then changed.
        flagged as converged once the shrinking trials meet the 2^-20 test.
      - Section 12.3 states it. No change to the rule, which requirement 8
        fixes.
-     - Iteration counts of every ECO case against the base, in the ECO
-       run record.
-     - open
+     - Iteration counts of the ECO cases against the base, in the case
+       index: 91 of the base cases' 355 gates change, iterations rise from
+       1,280 to 1,672, converged gates fall from 343 to 276, and no gate
+       ends at its initial estimate. Noisy gates mostly end unconverged
+       after 10 iterations, which section 12.3 now states.
+     - passes (``make eco-checks``)

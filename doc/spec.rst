@@ -870,8 +870,12 @@ the saved cost plus the energy term, or after 10 iterations. A fit whose
 initial estimate lies within the rule's margin of the minimum can
 therefore end at its initial estimate, flagged as converged when the
 shrinking trials meet the test, and a fit that starts with LAMBDA near its
-floor can end unconverged after 10 rejections. The schedule and the
-3,876-cycle bound of a gate are unchanged.
+floor can end unconverged after 10 rejections. On noisy data this is the
+common end: in the bench's cases of noisy gates the rule leaves most fits
+unconverged after 10 iterations (none of the 15 gates of the early-shot
+case converge, against all 15 in the base revision), while clean tones
+converge under either rule. The schedule and the 3,876-cycle bound of a
+gate are unchanged.
 
 12.4 Changes of the enable
 --------------------------
