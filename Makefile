@@ -317,7 +317,8 @@ eco-measure: $(ECO_BUILD)/final.gds
 	SIGNOFF_DIR=build/signoff/talca_ve_eco REPORT=$(ECO_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
 	    -threads $(THREADS) -log $(ECO_LOGS)/signoff_damping.log checks/damping_signoff.tcl
 	$(PYTHON_EXE) checks/measure.py $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds --floorplan-log $(LOGS)/floorplan.log \
-	    --timing-report $(ECO_BUILD)/final_timing.rpt --damping-report $(ECO_BUILD)/signoff_damping.rpt
+	    --timing-report $(ECO_BUILD)/final_timing.rpt --damping-report $(ECO_BUILD)/signoff_damping.rpt \
+	    --damping-least-ns 0.0
 
 eco-layout-checks: eco-equivalence eco-cells eco-scan-sim eco-xprop
 

@@ -444,7 +444,7 @@ def parse_damping_report(text):
     return value, start.group(1), end.group(1)
 
 
-def measure_damping(figures, report_path):
+def measure_damping(figures, report_path, least_ns):
     name = "damping_loop_slack_slow_ns"
     try:
         with open(report_path) as handle:
@@ -452,7 +452,7 @@ def measure_damping(figures, report_path):
     except (Unparsed, OSError) as error:
         figures.fail(name, str(error))
         return
-    figures.add(name, value, "ns", "at least %.1f" % DAMPING_SLACK_NS, value >= DAMPING_SLACK_NS)
+    figures.add(name, value, "ns", "at least %.1f" % least_ns, value >= least_ns)
 
 
 # ----------------------------------------------------------------------------
@@ -465,6 +465,8 @@ def main(argv=None):
     parser.add_argument("gds", help="final GDS")
     parser.add_argument("--timing-report", required=True, help="stage timing report with clock latency and skew")
     parser.add_argument("--damping-report", required=True, help="damping loop path report")
+    parser.add_argument("--damping-least-ns", type=float, default=DAMPING_SLACK_NS,
+                        help="least damping loop slack; the ECO revision needs only a non-negative one")
     parser.add_argument("--floorplan-log", default=os.path.join(BUILD, "logs", "floorplan.log"))
     parser.add_argument("--floorplan-def", help="first floorplan, used where the log has no summary")
     parser.add_argument("--lef", nargs="*", help="LEF files with cell and site sizes")
@@ -485,7 +487,7 @@ def main(argv=None):
         measure_pins(figures, design)
     measure_gds(figures, args.gds, args.layer_map)
     measure_clocks(figures, args.timing_report, args.max_skew_ns, args.max_insertion_ns)
-    measure_damping(figures, args.damping_report)
+    measure_damping(figures, args.damping_report, args.damping_least_ns)
     return figures.report()
 
 

@@ -136,7 +136,7 @@ def write_gds(path, topmetal2=False, close_straps=False):
 
 class MeasureTest(unittest.TestCase):
 
-    def run_check(self, pins=PINS, topmetal2=False, close_straps=False, slack="1.075", met="MET"):
+    def run_check(self, pins=PINS, topmetal2=False, close_straps=False, slack="1.075", met="MET", extra=()):
         with tempfile.TemporaryDirectory() as folder:
             paths = {name: os.path.join(folder, name) for name in
                      ("final.def", "final.gds", "floorplan.log", "timing.rpt", "damping.rpt")}
@@ -152,7 +152,7 @@ class MeasureTest(unittest.TestCase):
                                    "--floorplan-log", paths["floorplan.log"],
                                    "--timing-report", paths["timing.rpt"],
                                    "--damping-report", paths["damping.rpt"],
-                                   "--max-skew-ns", "0.5", "--max-insertion-ns", "2.0"],
+                                   "--max-skew-ns", "0.5", "--max-insertion-ns", "2.0", *extra],
                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
 
     def test_good_inputs_pass(self):
@@ -186,6 +186,14 @@ class MeasureTest(unittest.TestCase):
         result = self.run_check(slack="0.512")
         self.assertNotEqual(result.returncode, 0, result.stdout)
         self.assertRegex(result.stdout, r"FAIL\s+damping_loop_slack_slow_ns\s+0\.512")
+
+    def test_eco_damping_bound(self):
+        result = self.run_check(slack="0.512", extra=("--damping-least-ns", "0.0"))
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertRegex(result.stdout, r"PASS\s+damping_loop_slack_slow_ns\s+0\.512")
+        result = self.run_check(slack="-0.012", met="VIOLATED", extra=("--damping-least-ns", "0.0"))
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertRegex(result.stdout, r"FAIL\s+damping_loop_slack_slow_ns\s+-0\.012")
 
     def test_truncated_timing_report_fails(self):
         with tempfile.TemporaryDirectory() as folder:
