@@ -14,3 +14,18 @@ talca_ve,setup_slack_ns,0.483874
 talca_ve,synth_cells,34858
 talca_ve,timed_endpoints,21007
 talca_ve,wire_length_um,2.85069e+06
+talca_ve_eco,bench_fit_cycles,3876
+talca_ve_eco,bench_samples_dropped,0
+talca_ve_eco,cell_area_um2,636637
+talca_ve_eco,core_area_um2,3.19489e+06
+talca_ve_eco,die_area_um2,3.28636e+06
+talca_ve_eco,excepted_endpoints,922
+talca_ve_eco,exceptions,14
+talca_ve_eco,hold_slack_ns,0.054422
+talca_ve_eco,max_delays_ns,48.47
+talca_ve_eco,period_ns,8.47
+talca_ve_eco,power_mw,18.8226
+talca_ve_eco,setup_slack_ns,0.374436
+talca_ve_eco,synth_cells,34935
+talca_ve_eco,timed_endpoints,21012
+talca_ve_eco,wire_length_um,2.86352e+06
