@@ -19,10 +19,20 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 02     8c29c58   global route         +0.891   0      +0.100   1,172     n/a    n/a
 03     66e1523   sign-off, FAIL       +0.121   0      +0.020   n/a       0      636,120
 04     3218c42   sign-off, OPEN       +0.484   0      +0.054   2,138     0      634,630
+05     b84d018   ECO detailed route   +0.394   0      +0.057   n/a       0      636,609
+06     2414185   ECO sign-off, FAIL   +0.373   0      +0.054   n/a       0      636,610
+07     94cb232   sign-off, PASS       +0.484   0      +0.054   n/a       0      634,630
+07     94cb232   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
-The records are ``01-trial-synthesis.rst`` (lag count and cell counts),
+Rows marked ECO are the ECO revision, laid out on the base's routed
+database, so they have no global route of their own. The records are
+``01-trial-synthesis.rst`` (lag count and cell counts),
 ``02-route-congestion.rst`` (router violations at the program ROM),
-``03-first-signoff.rst`` and ``04-recorded-signoff.rst``. The sign-off
-figures of the recorded run are in ``signoff.csv``, written by the
-sign-off command.
+``03-first-signoff.rst``, ``04-recorded-signoff.rst``,
+``05-eco-layout.rst`` (the ECO's target netlist and rule compare),
+``06-eco-first-signoff.rst`` (fanout of base nets) and
+``07-recorded-signoff.rst`` (both revisions, the base closed). The
+sign-off figures of the recorded run are in ``signoff.csv``, written by
+the sign-off command. The pictures are written by ``make picture``
+(``flow/picture.tcl``) from the placed and the final layouts.
