@@ -219,7 +219,7 @@ while the units were written. None changed the architecture.
      - Global route overflow and router violations of each run.
      - passes (runs 02 and 04)
 
-2. ECO revision
+3. ECO revision
 ===============
 
 Section 12 of the block specification, the improvement rule, was reviewed
@@ -227,6 +227,7 @@ before its patch was written, by a reviewer given only the requirements,
 that section and the sections it builds on (fit program, damping loop,
 resets, accesses that meet and the register map). Each finding below was
 worked through with the numbers given, and section 12 was then changed.
+DR-27 and DR-28 were found later, in the ECO's layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +328,22 @@ worked through with the numbers given, and section 12 was then changed.
        ends at its initial estimate. Noisy gates mostly end unconverged
        after 10 iterations, which section 12.3 now states.
      - passes (``make eco-checks``)
+   * - DR-27
+     - serious
+     - The rule written as ``{0, T} + 2^13 < {0, S}`` was synthesized as a
+       ripple of 17 gates (4.3 ns), which synthesis's 1.0 ns loop margin
+       still passed, and the routed ECO missed the damping loop by
+       0.607 ns (run 05).
+     - A carry-save layer and a prefix tree like the base compare's
+       (section 12.5).
+     - Damping loop slack on sign-off's parasitics, ``make eco-measure``.
+     - passes, +0.507 ns (run 07)
+   * - DR-28
+     - moderate
+     - The rule's new gates read base nets, and three of them then drove
+       11 to 14 pins against the cells' fanout limit of 8 (run 06).
+     - The ECO stage buffers exactly the nets over the limit and fails on
+       any limit left on the extracted layout.
+     - Electrical check of the ECO sign-off.
+     - passes (run 07)
+

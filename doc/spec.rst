@@ -911,9 +911,17 @@ The rule adds one register, ``improve_q`` in the csr, which holds
 2^13 against SCOST beside the base compare, from the same registers. The
 base decision stays in a net named ``lower_cost``, the rule's decision
 goes to the damping unit's select and to the compare unit, and the enable
-selects last, in front of the existing ``accept`` fanout. The damping loop
-therefore gains one 2:1 select. The compare unit gains a select in front
-of its flag register, and the program ROM changes one bit of one word.
+selects last, in front of the existing ``accept`` fanout. The rule's
+compare is formed like the base compare: a carry-save layer takes in the
+constant 2^13, and a prefix tree forms the sign of S - T - 1 - 2^13 in 34
+bits. A compare written as a plain sum and less-than became a ripple of 17
+gates and missed the loop. The compare unit gains a select in front of
+its flag register, and the program ROM changes one bit of one word.
+
+The rule's compare reads cost registers that are placed for the base, and
+its cells fill free sites of the damping region, so the loop is slower
+than the base's. Its slack at the slow corner is +0.507 ns on sign-off's
+parasitics, against +2.118 ns in the base revision (run 07).
 
 The revision is a functional ECO on the routed base layout. The outline,
 the pins, the SRAM placement and the clock tree are frozen. The new flop
