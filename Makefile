@@ -198,6 +198,12 @@ $(ECO_BUILD)/views/talca_ve_%.lib: $(ECO_BUILD)/final.odb flow/views.tcl
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb flow/picture.tcl
 	$(eco_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(ECO_LOGS)/picture_final.log)
 
+# The damping region with the cells that the ECO added in red
+$(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/final.odb flow/eco_picture.py checks/eco_cells.py
+	python3 checks/eco_cells.py $(BUILD)/final.def $(ECO_BUILD)/final.def --limit 300 --list $(ECO_BUILD)/eco_cells.txt
+	$(PYTHON_EXE) flow/eco_picture.py --def $(ECO_BUILD)/final.def --changes $(ECO_BUILD)/eco_cells.txt \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $@
+
 eco-route: $(ECO_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
@@ -243,7 +249,7 @@ views: $(BUILD)-handoff $(ECO_BUILD)-handoff
 $(BUILD)/views/talca_ve_%.lib: $(BUILD)/final.odb flow/views.tcl
 	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
 
-picture: $(BUILD)/place.png $(BUILD)/final.png $(ECO_BUILD)/final.png
+picture: $(BUILD)/place.png $(BUILD)/final.png $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_cells.png
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 	PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(LOGS)/picture_place.log)

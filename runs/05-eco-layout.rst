@@ -53,7 +53,10 @@ new cells alone on the routed parasitics, with every base cell kept,
 gained 7 ps, so it was not kept.
 
 Of the 237 new cells, 171 lie in the damping region, where the new cells
-join the region's group. One inverter was legalized 174 um from its
+join the region's group. ``talca_ve_eco_cells.png`` shows that region
+(blue) in the final ECO layout of run 08, with the added cells in red:
+most sit in two clusters beside the cost registers, and the rest near the
+csr, the compare unit and the program ROM outside the window. One inverter was legalized 174 um from its
 first place, since no site was free nearer. The equivalence checker
 proved the routed ECO netlist equal to the ECO RTL, and the scan shift
 simulation passed on all 8 chains, 4,755 flops, with the ``ctrl_q``

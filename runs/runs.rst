@@ -37,5 +37,7 @@ database, so they have no global route of their own. The records are
 ``07-recorded-signoff.rst`` (both revisions, the base closed) and
 ``08-release.rst`` (release 1.0 from a clean checkout). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
-the sign-off command. The pictures are written by ``make picture``
-(``flow/picture.tcl``) from the placed and the final layouts.
+the sign-off command. The pictures are written by ``make picture``:
+the placed and the final layouts by ``flow/picture.tcl``, and the damping
+region of the ECO revision with its added cells in red
+(``talca_ve_eco_cells.png``) by ``flow/eco_picture.py``.
