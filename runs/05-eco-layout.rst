@@ -55,8 +55,9 @@ gained 7 ps, so it was not kept.
 Of the 237 new cells, 171 lie in the damping region, where the new cells
 join the region's group. ``talca_ve_eco_cells.png`` shows that region
 (blue) in the final ECO layout of run 08, with the added cells in red:
-most sit in two clusters beside the cost registers, and the rest near the
-csr, the compare unit and the program ROM outside the window. One inverter was legalized 174 um from its
+182 of the 241 sit in the window, most in two clusters. Of the 59
+outside it, most lie beside the program ROM near (1,950 um, 410 um), and
+a few near the south edge. One inverter was legalized 174 um from its
 first place, since no site was free nearer. The equivalence checker
 proved the routed ECO netlist equal to the ECO RTL, and the scan shift
 simulation passed on all 8 chains, 4,755 flops, with the ``ctrl_q``
