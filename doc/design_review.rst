@@ -258,8 +258,12 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
      - Section 12.1 gives 2^-11 to 2^-10 of S, by where S lies in its
        binade. LAMBDA is multiplied by four, not raised by four.
      - Unit bench of the rule and model tests: T = S - 2^13 and
-       S - 2^13 - 1 at S = 1.0, 1.5 and 0x3FFF_FFFF.
-     - passes (``make eco-unit``, ``make eco-checks``)
+       S - 2^13 - 1 at S = 1.0, 1.5 and 0x3FFF_FFFF. At the top level,
+       ECO case ``eco_reset_default`` holds two gates whose decisions
+       meet S - T = 8192 (rejected) and 8193 (accepted) exactly, so a rule
+       constant off by one fails the bench.
+     - passes (``make eco-unit``, ``make eco-checks``, ECO bench,
+       run 09)
    * - DR-21
      - serious
      - The fit program takes FLAG from its own ``CMP`` of TCOST against
@@ -282,11 +286,15 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        by one ``clk`` cycle with the clocks' phase.
      - Section 12.4 allows either value in that cycle. The bench drives
        the clocks with known phases, and the model gives the exact cycle.
-     - ECO case ``eco_switch_fit``: ``IMPROVE`` written twice during a
-       fit; the unit bench changes it between two decisions and while a
-       compare is in flight.
-     - partly: no top-level case lands a write in the cycle of a
-       decision, so the phase-dependent cycle is not exercised
+     - ECO case ``eco_switch_fit``: ``IMPROVE`` written during a fit,
+       once inside an iteration's compare-to-decision window, where the
+       model and the bench give FLAG of the old rule and the decision of
+       the new one; the unit bench changes it between two decisions and
+       while a compare is in flight.
+     - partly: a write that lands in the very cycle of a decision is not
+       exercised at the top level, since the model has no clock phases
+       and the bench's crossing put the aimed write one cycle early or
+       late (run 09)
    * - DR-23
      - minor
      - Writing ``IMPROVE`` when ``STATUS`` shows the fit engine idle does
