@@ -1,13 +1,14 @@
-=========================================
-Run 08: release 1.0 from a clean checkout
-=========================================
+==============================================
+Run 08: sign-off of both revisions, clean clone
+==============================================
 
 ``make -j2 signoff THREADS=6`` ran in a fresh clone of commit fddb369,
 with an empty build folder. It synthesized and laid out the base, laid
 out the ECO on the base's routed database, wrote both revisions' GDS,
 views and pictures, ran the sign-off command on each revision, and then
 the project's own scripts on both. It took 34 minutes on 15 cores and
-ended with exit code 0.
+ended with exit code 0. Release 1.0 is the later commit of run 09, whose
+only changes are the ECO's edge cases and documents.
 
 .. code-block:: text
 

@@ -25,6 +25,8 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 07     94cb232   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
 08     fddb369   sign-off, PASS       +0.484   0      +0.054   n/a       0      634,630
 08     fddb369   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+09     b918842   sign-off, PASS       +0.484   0      +0.054   n/a       0      634,630
+09     b918842   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -35,7 +37,8 @@ database, so they have no global route of their own. The records are
 ``05-eco-layout.rst`` (the ECO's target netlist and rule compare),
 ``06-eco-first-signoff.rst`` (fanout of base nets) and
 ``07-recorded-signoff.rst`` (both revisions, the base closed) and
-``08-release.rst`` (release 1.0 from a clean checkout). The
+``08-release.rst`` (both revisions from a clean clone) and ``09-release.rst`` (release
+1.0 from a clean checkout, with the ECO's edge cases). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
