@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run 08: sign-off of both revisions, clean clone
-==============================================
+===============================================
 
 ``make -j2 signoff THREADS=6`` ran in a fresh clone of commit fddb369,
 with an empty build folder. It synthesized and laid out the base, laid
