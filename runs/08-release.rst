@@ -26,9 +26,9 @@ only changes are the ECO's edge cases and documents.
    PASS: 241 cells added or moved, within the limit of 300
    PASS scan shift: 8 chains, 4755 flops
    PASS  damping_loop_slack_slow_ns                0.507 ns    at least 0.0
-   eqcheck exit 0: equivalent
 
-The record check found every main figure of both revisions as in
+The equivalence checker proved the routed ECO netlist equal to the ECO
+RTL (``make eco-equivalence``). The record check found every main figure of both revisions as in
 ``signoff.csv`` (run 07). The rebuilt ``final.def`` of each revision and
 the ECO's ``final.v`` were identical byte for byte to those of run 07, so
 the flow repeats exactly with its pinned thread counts. The four-state

@@ -29,9 +29,9 @@ minutes and ended with exit code 0.
    PASS: 241 cells added or moved, within the limit of 300
    PASS scan shift: 8 chains, 4755 flops
    PASS  damping_loop_slack_slow_ns                0.507 ns    at least 0.0
-   eqcheck exit 0: equivalent
 
-Both layouts came out byte for byte as in runs 07 and 08, so every
+The equivalence checker proved the routed ECO netlist equal to the ECO
+RTL (``make eco-equivalence``). Both layouts came out byte for byte as in runs 07 and 08, so every
 layout figure is unchanged. The ECO bench's 12 runs pass with the longer
 ``eco_reset_default`` case, and catch 26 of 30 mutants and 19 of 20 in
 control logic. Coverage is 99.8% of lines and 99.4% of branches on both
