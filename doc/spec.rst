@@ -884,9 +884,10 @@ gate are unchanged.
 write to ``CTRL`` takes effect in the ``clk`` cycle after the csr takes the
 write. The request reaches the csr through a two-flop synchronizer, so
 that cycle moves by one ``clk`` cycle with the phase of the two clocks,
-and a decision in that cycle can use either value. The bench drives both clocks with known
-phases, and the reference model gives the exact cycle. A write during a
-fit changes the rule from the next ``CMP`` or decision on. If it lands
+and a decision in that cycle can use either value. The bench drives both
+clocks with known phases, and the reference model gives the exact cycle.
+A write during a fit changes the rule from the next ``CMP`` or decision
+on. If it lands
 between the cost compare of an iteration and that iteration's decision,
 the iteration keeps FLAG of the old rule and the decision of the new one,
 and that gate's result is exact only in the reference model's terms.
