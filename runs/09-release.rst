@@ -52,5 +52,15 @@ The rule constant row comes from scratch copies of the ECO RTL with
 ``RULE_OFFSET`` at 0xFFFF_E001 and 0xFFFF_DFFF: before, all 12 runs
 passed; now each fails run 5 on its own boundary gate.
 
+``make -j2 record`` then ran in the same clone. Both revisions gave
+SIGNOFF PASS again (29 and 30 checks, the record check left out while
+recording), and ``runs/signoff.csv`` came out unchanged, so the file of
+run 07 stands.
+
+.. code-block:: text
+
+   SIGNOFF PASS talca_ve: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS talca_ve_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
 What was not checked: as in run 08. A write that lands in the very cycle
 of a decision is still not exercised at the top level (DR-22).
