@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 
 set ::clock_tree_built 1
 read_checkpoint global_route
@@ -28,7 +29,7 @@ set drc_report [file join $results_dir route_drc.rpt]
 set drc_count [check_routed_rules $drc_report]
 
 set antenna_count [check_antennas -report_file [file join $results_dir route_antenna.rpt]]
-set open_count [check_wiring]
+set open_count [count_wiring_faults]
 puts "Routed: $drc_count DRC violations, $antenna_count antenna violations, $open_count wiring faults"
 
 # ----------------------------------------------------------------------------

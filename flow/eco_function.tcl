@@ -180,7 +180,19 @@ set_thread_count $threads
 set antenna_count [check_antennas -report_file [file join $results_dir eco_antenna.rpt]]
 if {$antenna_count > 0} {
     repair_antennas -iterations 3
+
+    # Diodes are legalized with every base cell locked, as above.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $base_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     set_thread_count $route_threads
     detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
@@ -198,18 +210,8 @@ write_def [file join $results_dir eco.def]
 extract_corners eco_routed
 report_stage eco_routed
 
-# Limits on the extracted layout. The SRAMs' read data pins carry a
-# capacitance limit that no wire meets, as in the base.
-set limits_report [file join $results_dir eco_routed_limits.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits_report
-set limit_count 0
-set channel [open $limits_report]
-while {[gets $channel line] >= 0} {
-    if {[string match *VIOLATED* $line] && ![string match */A_DOUT* $line]} {
-        incr limit_count
-    }
-}
-close $channel
+# Limits on the extracted layout
+set limit_count [count_limit_violations [file join $results_dir eco_routed_limits.rpt]]
 puts "ECO limits: $limit_count slew, capacitance or fanout violations"
 
 set failing [expr {$drc_count + $antenna_count + $open_count + $limit_count}]

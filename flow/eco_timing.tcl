@@ -12,22 +12,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# Capacitance violations at the SRAM outputs are left out of the count: the
-# SRAM's Liberty gives its read data a limit that no wire meets, and no
-# repair can change it.
 proc routed_violations {stage} {
     extract_corners $stage
-
-    set report [file join $::results_dir ${stage}_limits.rpt]
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-    set limits 0
-    set channel [open $report]
-    while {[gets $channel line] >= 0} {
-        if {[string match *VIOLATED* $line] && ![string match */A_DOUT* $line]} {
-            incr limits
-        }
-    }
-    close $channel
+    set limits [count_limit_violations [file join $::results_dir ${stage}_limits.rpt]]
 
     set setup [sta::worst_slack -max]
     set hold  [sta::worst_slack -min]

@@ -176,6 +176,12 @@ set antenna_margin    10
 set route_threads     [expr {min(8, [env_or ROUTE_THREADS 8])}]
 set eco_rounds        3
 
+# The flow platform's SRAM Liberty gives the read data pins a capacitance
+# limit of 6.4e-14 pF, a unit slip for the kit's 0.064 pF, so the flow
+# holds those pins to the kit's figure in its own count.
+set sram_output_pins  */A_DOUT*
+set sram_output_cap   0.064
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
@@ -491,6 +497,37 @@ proc extract_corners {name} {
         close $channel
         read_spef -corner $corner $spef
     }
+}
+
+# Slew, capacitance and fanout violations of the loaded design, with the
+# SRAM read data pins held to sram_output_cap; returns the count.
+proc count_limit_violations {report} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $report
+    set count 0
+    set section ""
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+            set section $kind
+            continue
+        }
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {$section eq "capacitance" && [string match $::sram_output_pins [lindex $line 0]]} {
+            set load [lindex $line 2]
+            if {![string is double -strict $load]} {
+                close $channel
+                error "unreadable capacitance in $report: $line"
+            }
+            if {$load <= $::sram_output_cap} {
+                continue
+            }
+        }
+        incr count
+    }
+    close $channel
+    return $count
 }
 
 # Router's rule check over the whole die; returns the violation count.
