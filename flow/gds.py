@@ -84,7 +84,10 @@ def main():
     if sram_count == 0 or sram.is_empty():
         sys.exit(f"gds: {SRAM_MASTER} is missing or empty")
 
-    layout.write(args.out)
+    # Without dates the same layout always gives the same bytes.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: wrote {args.out}, top {args.top}, {len(list(top.called_cells()))} cells below it, "
           f"{sram_count} instances of {SRAM_MASTER}")
 
