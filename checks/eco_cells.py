@@ -5,8 +5,10 @@
 """Count the cells that an ECO layout added, moved, resized and removed.
 
 Both layouts are read from DEF. Filler cells are left out, because fill is
-placed again after every change. The check fails when the added and moved
-cells together exceed the limit, or when a layout has no placed cell.
+placed again after every change. A resized cell has a new master in the
+same place, so it counts as a changed cell like an added or moved one. The
+check fails when the changed cells exceed the limit, or when a layout has
+no placed cell.
 """
 
 import argparse
@@ -46,7 +48,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("base", help="DEF of the base layout")
     parser.add_argument("eco", help="DEF of the ECO layout")
-    parser.add_argument("--limit", type=int, default=300, help="most cells added and moved together")
+    parser.add_argument("--limit", type=int, default=300, help="most cells added, moved or resized")
     parser.add_argument("--fill", default=r"sg13g2_fill_\d+", help="masters of filler cells")
     parser.add_argument("--list", help="file for the names of every changed cell")
     args = parser.parse_args()
@@ -68,11 +70,11 @@ def main():
 
     print(f"base cells {len(base)}, ECO cells {len(eco)} (fill left out)")
     print(f"added {len(added)}, moved {len(moved)}, resized {len(resized)}, removed {len(removed)}")
-    changed = len(added) + len(moved)
+    changed = len(set(added) | set(moved) | set(resized))
     if changed > args.limit:
-        print(f"FAIL: {changed} cells added or moved, above the limit of {args.limit}")
+        print(f"FAIL: {changed} cells added, moved or resized, above the limit of {args.limit}")
         sys.exit(1)
-    print(f"PASS: {changed} cells added or moved, within the limit of {args.limit}")
+    print(f"PASS: {changed} cells added, moved or resized, within the limit of {args.limit}")
 
 
 if __name__ == "__main__":

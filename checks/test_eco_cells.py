@@ -41,9 +41,22 @@ class EcoCellsTest(unittest.TestCase):
     def test_counts_within_limit(self):
         eco = [BASE[0], ("b", "sg13g2_nand2_2", 480, 0), ("d", "sg13g2_inv_1", 1440, 0),
                ("fill_2", "sg13g2_fill_1", 1920, 0)]
-        result = self.run_check(BASE, eco, 1)
+        result = self.run_check(BASE, eco, 2)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("added 1, moved 0, resized 1, removed 1", result.stdout)
+        self.assertIn("PASS: 2 cells added, moved or resized", result.stdout)
+
+    def test_resized_cell_counts(self):
+        eco = [BASE[0], ("b", "sg13g2_nand2_2", 480, 0), ("d", "sg13g2_inv_1", 1440, 0)]
+        result = self.run_check(BASE, eco, 1)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL: 2 cells added, moved or resized", result.stdout)
+
+    def test_moved_and_resized_cell_counts_once(self):
+        eco = [BASE[0], ("b", "sg13g2_nand2_2", 960, 3780), BASE[2]]
+        result = self.run_check(BASE, eco, 1)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PASS: 1 cells added, moved or resized", result.stdout)
 
     def test_fails_above_limit(self):
         eco = [("a", "sg13g2_inv_1", 480, 3780), BASE[1], BASE[2], ("d", "sg13g2_inv_1", 1440, 0)]
