@@ -7,8 +7,13 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# Core clock, 118 MHz at the slow corner
-create_clock -name clk -period 8.47 [get_ports clk]
+# Core clock, 118 MHz at the slow corner. The 133 MHz speed grade gives
+# its own period in CORE_PERIOD, so every other figure stays as it is.
+set core_period 8.47
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
