@@ -11,7 +11,7 @@ read_sdc $sdc_func
 set_dont_use $dont_use
 
 # ----------------------------------------------------------------------------
-# Core size from the netlist
+# Core size from the netlist, or as configured
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -33,9 +33,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width  [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
+if {[llength $core_size] == 2} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+    set core_width  [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
+}
 puts [format "Core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
           $core_width $core_height $cell_area $macro_area \
           [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -48,6 +48,10 @@ set dont_use      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set core_utilization  0.54
 set core_aspect       3.0
+
+# Core width and height in um. Empty sizes the core from the netlist, a
+# configuration that keeps another's outline gives it here.
+set core_size         {}
 set core_margin_x     10.08
 set core_margin_y     11.34
 set site_name         CoreSite
@@ -218,6 +222,16 @@ set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set view_corners      {slow typical fast}
 set typical_libs      [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                             $platform_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# A speed grade's own settings file replaces values above.
+set grade_settings [env_or GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+    source $grade_settings
+}
 
 # ----------------------------------------------------------------------------
 # Shared steps
