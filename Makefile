@@ -31,7 +31,9 @@ include tools/flow.mk
 .PHONY: all model synth floorplan place route gds views picture equivalence early bench unit \
         checks scan-sim xprop measure unreset floorplan-check signoff record ci clean FORCE \
         eco-src eco-route eco-model eco-bench eco-equivalence eco-cells eco-scan-sim eco-xprop eco-measure \
-        eco-layout-checks eco-checks eco-unit signoff-base signoff-eco record-base record-eco $(BUILD)-handoff $(ECO_BUILD)-handoff
+        eco-layout-checks eco-checks eco-unit signoff-base signoff-eco record-base record-eco $(BUILD)-handoff $(ECO_BUILD)-handoff \
+        budget grade-synth grade-place grade-route grade-equivalence grade-scan-sim grade-xprop grade-measure grade-unreset \
+        grade-early grade-floorplan-check grade-layout-checks grade-design grade-final-equivalence signoff-grade record-grade $(GRADE_BUILD)-handoff
 
 all: gds views picture
 
@@ -98,23 +100,29 @@ LAYOUT_STAGES := floorplan:floorplan \
 
 stage_name   = $(word 1,$(subst :, ,$(1)))
 stage_script = flow/$(word 2,$(subst :, ,$(1))).tcl
-stage_input  = $(if $(2),$(BUILD)/$(call stage_name,$(2)).odb,$(NETLIST))
+stage_input  = $(if $(3),$(1)/$(call stage_name,$(3)).odb,$(1)/synth.v)
 
-# $(1) this stage, $(2) the stage before it or empty
+# $(1) build folder, $(2) this stage, $(3) the stage before it or empty,
+# $(4) environment of the layout tool, $(5) settings files
 define layout_stage
-$(BUILD)/$(call stage_name,$(1)).hash: $(call stage_input,$(1),$(2)) $(call stage_script,$(1)) \
-        $(wildcard flow/settings.tcl) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
-	$$(call content_hash,$$(filter-out FORCE,$$^),)
+$(1)/$(call stage_name,$(2)).hash: $(call stage_input,$(1),$(2),$(3)) $(call stage_script,$(2)) \
+        $(5) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^),$(4))
 
-$(BUILD)/$(call stage_name,$(1)).odb: $(BUILD)/$(call stage_name,$(1)).hash
-	@mkdir -p $(LOGS)
-	$$(call layout,$(call stage_script,$(1)),$(LOGS)/$(call stage_name,$(1)).log)
+$(1)/$(call stage_name,$(2)).odb: $(1)/$(call stage_name,$(2)).hash
+	@mkdir -p $(1)/logs
+	$(4) $$(call layout,$(call stage_script,$(2)),$(1)/logs/$(call stage_name,$(2)).log)
 endef
 
+# $(1) build folder, $(2) environment, $(3) settings files
+define layout_stages
 previous_stage :=
-$(foreach stage,$(LAYOUT_STAGES),\
-    $(eval $(call layout_stage,$(stage),$(previous_stage)))\
-    $(eval previous_stage := $(stage)))
+$$(foreach stage,$$(LAYOUT_STAGES),\
+    $$(eval $$(call layout_stage,$(1),$$(stage),$$(previous_stage),$(2),$(3)))\
+    $$(eval previous_stage := $$(stage)))
+endef
+
+$(eval $(call layout_stages,$(BUILD),,flow/settings.tcl))
 
 floorplan: $(BUILD)/floorplan.odb
 
@@ -207,12 +215,61 @@ $(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/final.odb flow/eco_picture.py checks/ec
 eco-route: $(ECO_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
+# 133 MHz speed grade
+# ----------------------------------------------------------------------------
+
+# The grade is the base's frozen RTL, outline and pins, synthesized and
+# laid out at a 7.50 ns core clock by the same stage scripts with the
+# settings of flow/settings_133.tcl.
+GRADE_BUILD    := build/talca_ve_133
+GRADE_LOGS     := $(GRADE_BUILD)/logs
+GRADE_SIGNOFF  := signoff/talca_ve_133.toml
+GRADE_PERIOD   := 7.50
+GRADE_SETTINGS := flow/settings_133.tcl
+grade_env       = RESULTS_DIR=$(GRADE_BUILD) NETLIST=$(GRADE_BUILD)/synth.v CORE_PERIOD=$(GRADE_PERIOD) \
+                  GRADE_SETTINGS=$(GRADE_SETTINGS)
+
+$(GRADE_BUILD)/synth.hash: $(RTL_FILES) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),LAGS=$(LAGS) CORE_PERIOD=$(GRADE_PERIOD))
+
+$(GRADE_BUILD)/synth.v: $(GRADE_BUILD)/synth.hash
+	@mkdir -p $(GRADE_LOGS)
+	rm -rf $(GRADE_BUILD)/synth_stages
+	$(grade_env) $(synthesize) 2>&1 | tee $(GRADE_LOGS)/synth.log
+
+$(eval $(call layout_stages,$(GRADE_BUILD),$(grade_env),flow/settings.tcl $(GRADE_SETTINGS)))
+
+$(GRADE_BUILD)/final.gds: $(GRADE_BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(GRADE_BUILD)/final.def --out $@ 2>&1 | tee $(GRADE_LOGS)/gds.log
+
+$(GRADE_BUILD)/views/talca_ve_%.lib: $(GRADE_BUILD)/final.odb flow/views.tcl
+	$(grade_env) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(GRADE_LOGS)/views_$*.log)
+
+$(GRADE_BUILD)/place.png: $(GRADE_BUILD)/place.odb flow/picture.tcl
+	$(grade_env) PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(GRADE_LOGS)/picture_place.log)
+
+$(GRADE_BUILD)/final.png: $(GRADE_BUILD)/final.odb flow/picture.tcl
+	$(grade_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(GRADE_LOGS)/picture_final.log)
+
+# Endpoints of the base layout at the grade's period, grouped by class, on
+# the parasitics of the base's last sign-off run
+budget:
+	@mkdir -p $(GRADE_LOGS)
+	SIGNOFF_DIR=build/signoff/talca_ve CORE_PERIOD=$(GRADE_PERIOD) SLACK_MAX=1.5 PATHS=$(GRADE_BUILD)/budget_paths.tsv \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(GRADE_LOGS)/budget.log checks/endpoint_paths.tcl
+	python3 checks/endpoint_classes.py $(GRADE_BUILD)/budget_paths.tsv | tee $(GRADE_BUILD)/budget.rpt
+
+grade-synth: $(GRADE_BUILD)/synth.v
+grade-place: $(GRADE_BUILD)/place.odb
+grade-route: $(GRADE_BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 VIEW_CORNERS := slow typical fast
 
-gds: $(BUILD)/final.gds $(ECO_BUILD)/final.gds
+gds: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(GRADE_BUILD)/final.gds
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ 2>&1 | tee $(LOGS)/gds.log
@@ -235,21 +292,24 @@ $(1)/views/talca_ve_%.spef: $(1)/final.odb
 
 $(1)/views/talca_ve_%.sdc: constraints/%.sdc
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	sed 's/^set core_period 8.47$$$$/set core_period $(2)/' $$< > $$@
+	grep -q '^create_clock -name clk -period' $$@
 
 $(1)-handoff: $(foreach corner,$(VIEW_CORNERS),$(1)/views/talca_ve_$(corner).lib $(1)/views/talca_ve_$(corner).spef) \
         $(1)/views/talca_ve.gds $(1)/views/talca_ve_func.sdc $(1)/views/talca_ve_shift.sdc
 endef
 
-$(eval $(call handoff,$(BUILD)))
-$(eval $(call handoff,$(ECO_BUILD)))
+$(eval $(call handoff,$(BUILD),8.47))
+$(eval $(call handoff,$(ECO_BUILD),8.47))
+$(eval $(call handoff,$(GRADE_BUILD),$(GRADE_PERIOD)))
 
-views: $(BUILD)-handoff $(ECO_BUILD)-handoff
+views: $(BUILD)-handoff $(ECO_BUILD)-handoff $(GRADE_BUILD)-handoff
 
 $(BUILD)/views/talca_ve_%.lib: $(BUILD)/final.odb flow/views.tcl
 	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
 
-picture: $(BUILD)/place.png $(BUILD)/final.png $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_cells.png
+picture: $(BUILD)/place.png $(BUILD)/final.png $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_cells.png \
+         $(GRADE_BUILD)/place.png $(GRADE_BUILD)/final.png
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 	PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(LOGS)/picture_place.log)
@@ -329,6 +389,50 @@ eco-measure: $(ECO_BUILD)/final.gds
 eco-layout-checks: eco-equivalence eco-cells eco-scan-sim eco-xprop
 
 # ----------------------------------------------------------------------------
+# Speed grade checks
+# ----------------------------------------------------------------------------
+
+# Lock and configuration of the grade. Its bench is the base's: the same
+# RTL, testbench and cases, which the base's bench target runs.
+grade-design:
+	signoff run $(GRADE_SIGNOFF) --only lock,design --out $(GRADE_BUILD)/signoff_design
+
+grade-equivalence: $(GRADE_BUILD)/place.odb
+	$(call prove_equal,$(GRADE_BUILD)/place.v,$(GRADE_BUILD)/synth_stages,$(GRADE_BUILD)/equivalence)
+
+grade-final-equivalence: $(GRADE_BUILD)/final.odb
+	$(call prove_equal,$(GRADE_BUILD)/final.v,$(GRADE_BUILD)/synth_stages,$(GRADE_BUILD)/equivalence_final)
+
+grade-early: $(GRADE_BUILD)/place.odb $(BUILD)/final.odb
+	signoff run $(GRADE_SIGNOFF) --early $(GRADE_BUILD)/place.def --out $(GRADE_BUILD)/signoff_early
+
+grade-floorplan-check: $(GRADE_BUILD)/place.odb
+	python3 checks/floorplan_check.py --def $(GRADE_BUILD)/place.def --grade-settings $(GRADE_SETTINGS)
+
+grade-scan-sim: $(GRADE_BUILD)/final.odb
+	python3 checks/scan_shift.py $(GRADE_BUILD)/final.v $(GRADE_BUILD)/scan_chains.txt --out $(GRADE_BUILD)/scan_shift \
+	    --threads $(THREADS)
+
+# The grade's RTL is the base's, so the four-state run of the RTL is the
+# base's own, and only the grade's netlist is simulated here.
+grade-xprop: $(GRADE_BUILD)/final.odb
+	python3 checks/xprop.py --netlist $(GRADE_BUILD)/final.v --out $(GRADE_BUILD)/xprop_netlist
+
+grade-unreset:
+	python3 checks/unreset_register.py --register op_q --out $(GRADE_BUILD)/unreset
+
+# The outline is the base's, so its floorplan log gives the starting
+# utilization.
+grade-measure: $(GRADE_BUILD)/final.gds
+	SIGNOFF_DIR=build/signoff/talca_ve_133 CORE_PERIOD=$(GRADE_PERIOD) REPORT=$(GRADE_BUILD)/signoff_damping.rpt \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(GRADE_LOGS)/signoff_damping.log checks/damping_signoff.tcl
+	$(PYTHON_EXE) checks/measure.py $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.gds --floorplan-log $(LOGS)/floorplan.log \
+	    --timing-report $(GRADE_BUILD)/final_timing.rpt --damping-report $(GRADE_BUILD)/signoff_damping.rpt \
+	    --damping-least-ns 0.0
+
+grade-layout-checks: grade-final-equivalence grade-scan-sim grade-xprop grade-unreset
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -356,9 +460,10 @@ measure: $(BUILD)/final.gds
 # each revision and the project's own scripts. A failing own script fails
 # the target. With make -j2 the ECO's layout and its sign-off run beside
 # the base's sign-off.
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco signoff-grade
 	$(MAKE) scan-sim xprop measure unreset
 	$(MAKE) eco-layout-checks eco-measure
+	$(MAKE) grade-layout-checks grade-measure
 
 signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
@@ -366,8 +471,12 @@ signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/fi
 signoff-eco: $(ECO_SRC)/patched $(ECO_BUILD)/final.gds $(ECO_BUILD)-handoff $(ECO_BUILD)/final.png
 	signoff run $(ECO_SIGNOFF) 2>&1 | tee $(ECO_LOGS)/signoff.log
 
+signoff-grade: $(GRADE_BUILD)/final.gds $(GRADE_BUILD)-handoff $(GRADE_BUILD)/place.png $(GRADE_BUILD)/final.png \
+        $(BUILD)/final.odb
+	signoff run $(GRADE_SIGNOFF) 2>&1 | tee $(GRADE_LOGS)/signoff.log
+
 # Renews runs/signoff.csv after a change that moves the main figures
-record: record-base record-eco
+record: record-base record-eco record-grade
 
 record-base: $(BUILD)/final.gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
@@ -375,13 +484,19 @@ record-base: $(BUILD)/final.gds
 record-eco: $(ECO_SRC)/patched $(ECO_BUILD)/final.gds
 	signoff run $(ECO_SIGNOFF) --record 2>&1 | tee $(ECO_LOGS)/signoff_record.log
 
+record-grade: $(GRADE_BUILD)/final.gds $(BUILD)/final.odb
+	signoff run $(GRADE_SIGNOFF) --record 2>&1 | tee $(GRADE_LOGS)/signoff_record.log
+
 # Continuous integration: the unit testbenches, the testbench with
 # coverage and mutants, the flow through placement with its own checks,
 # equivalence of the placed netlist, the early sign-off of its
 # constraints, the model and check tests, whose scan shift test then also
-# runs on the placed netlist, and last the ECO revision's unit bench,
-# testbench sign-off and model tests
-ci: unit bench unreset place floorplan-check equivalence early checks eco-unit eco-bench eco-checks
+# runs on the placed netlist, the ECO revision's unit bench, testbench
+# sign-off and model tests, and last the speed grade's lock and
+# configuration, its flow through placement with the same checks, and its
+# early sign-off
+ci: unit bench unreset place floorplan-check equivalence early checks eco-unit eco-bench eco-checks \
+    grade-design grade-place grade-floorplan-check grade-equivalence grade-early
 
 clean:
 	rm -rf $(BUILD)

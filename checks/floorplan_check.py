@@ -384,10 +384,11 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", default=os.path.join(root, "build", "talca_ve", "place.def"))
     parser.add_argument("--settings", default=os.path.join(root, "flow", "settings.tcl"))
+    parser.add_argument("--grade-settings", help="settings file of a speed grade, whose values replace those of --settings")
     parser.add_argument("--lef", action="append", help="LEF files for cell sizes (default: the kit's)")
     args = parser.parse_args(argv)
 
-    for path in (args.def_file, args.settings):
+    for path in [args.def_file, args.settings] + ([args.grade_settings] if args.grade_settings else []):
         if not os.path.isfile(path):
             print("FAIL: %s is missing" % path)
             return 2
@@ -397,6 +398,8 @@ def main(argv=None):
         return 2
 
     settings = read_settings(args.settings)
+    if args.grade_settings:
+        settings.update(read_settings(args.grade_settings))
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_file)
 
