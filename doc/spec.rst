@@ -928,4 +928,82 @@ The revision is a functional ECO on the routed base layout. The outline,
 the pins, the SRAM placement and the clock tree are frozen. The new flop
 joins the clock leaf of ``ctrl_q`` and its scan chain, directly after
 ``ctrl_q``, so that chain is one flop longer. At most 300 cells may be
-added or moved.
+added or moved. A resized cell takes a new master in its place, so it is
+counted with them. The ECO changes 242 cells (241 added, 1 resized, none
+moved) and removes 15.
+
+13. Speed grade at 133 MHz
+==========================
+
+13.1 Targets
+------------
+
+``talca_ve_133`` is a faster grade of the base revision, for receivers
+whose down-converter delivers up to 66.7 Msps, one sample every second
+cycle at 133 MHz. It is the base's frozen RTL of section 11, laid out for
+a core clock of 7.50 ns. Its function, cycle timing, registers and ports
+are those of the base. Only the timing targets of ``clk`` differ, as
+listed below.
+
+==============================  ==========================  ====================
+Target                          Grade                       Base
+==============================  ==========================  ====================
+Core clock ``clk``, slow corner 7.50 ns (133 MHz)           8.47 ns (118 MHz)
+``clk`` uncertainty             0.25 ns setup, 50 ps hold   same
+APB clock ``pclk``              20 ns, 0.6 ns setup and     same
+                                50 ps hold uncertainty
+Modes                           ``func``, and ``shift`` at  same
+                                25 MHz on both clocks
+Sample input delay              3.4 ns of 7.50 ns           3.4 ns of 8.47 ns
+Result output and ready delay   3.8 ns of 7.50 ns           3.8 ns of 8.47 ns
+APB input and output delay      10 ns of 20 ns              same
+Crossing and reset bound        one ``clk`` period, 7.50 ns 8.47 ns
+Damping loop, slow corner       slack not negative          at least 1.0 ns
+Longest gate fit, 10 iterations at most 11,000 cycles       same
+Signal and grid layers          Metal1 to Metal5, grid on   same
+                                Metal5 and TopMetal1
+Static IR drop                  within 3% per rail          same
+Outline, pins and pin order     the base's                  section 9.1
+==============================  ==========================  ====================
+
+The timing targets hold at the slow corner with 5% on-chip variation, and
+hold also at the fast corner. Sign-off takes them from the grade's own
+limits, which differ from the base's in the period of ``clk`` alone.
+
+13.2 Throughput
+---------------
+
+The schedule in cycles is the base's, so every figure of section 5 scales
+with the period. At one sample every second cycle the block takes 66.7
+Msps and drops none. A gate's fit of at most 11,000 cycles takes at most
+82.5 us, and 256 gates take at most 21.1 ms, less than the shortest batch
+of 256 shots at 10 kHz (25.6 ms).
+
+13.3 Budget
+-----------
+
+At 7.50 ns a register-to-register path has 7.25 ns less its setup time
+and clock skew, 0.97 ns less than at 8.47 ns. The crossing and reset
+bound of section 6.2 follows the period, since it is taken from the
+``clk`` clock in the constraints, so a crossing has 7.50 ns for its wire
+and logic delay. Each port keeps its budget in ns, so an input from
+``smp_*`` has 4.1 ns inside the block and an output 3.7 ns.
+
+The base's final layout, timed at 7.50 ns on sign-off's parasitics,
+misses on 46 endpoints, all in the fit sequencer (run record 10). They
+are paths of 11 to 26 cells with under 5% of their delay in wires, so
+the grade is synthesized again at 7.50 ns, while the floorplan, SRAM
+placement, placement regions and clock tree stay the base's. The damping
+loop kept 1.15 ns of slack in that timing, and the grade's layout keeps
+the base's aim of 1.0 ns for it, so that most of the 1.6 ns that the
+improvement rule of section 12 cost at 8.47 ns stays available to a later
+ECO of the grade.
+
+13.4 Selection
+--------------
+
+The grade has the base's die, core, pins and pin order, so the chip can
+take either grade in the same place with the same abstract. Its timing
+views, netlist, parasitics and power are its own. The chip picks a grade
+by the GDS, netlist and timing views that it takes in, and clocks it at
+no more than that grade's ``clk`` frequency.
