@@ -227,7 +227,7 @@ GRADE_SIGNOFF  := signoff/talca_ve_133.toml
 GRADE_PERIOD   := 7.50
 GRADE_SETTINGS := flow/settings_133.tcl
 grade_env       = RESULTS_DIR=$(GRADE_BUILD) NETLIST=$(GRADE_BUILD)/synth.v CORE_PERIOD=$(GRADE_PERIOD) \
-                  GRADE_SETTINGS=$(GRADE_SETTINGS)
+                  GRADE_SETTINGS=$(GRADE_SETTINGS) BASE_RESULTS_DIR=$(BUILD)
 
 $(GRADE_BUILD)/synth.hash: $(RTL_FILES) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS) FORCE
 	$(call content_hash,$(filter-out FORCE,$^),LAGS=$(LAGS) CORE_PERIOD=$(GRADE_PERIOD))
@@ -237,7 +237,10 @@ $(GRADE_BUILD)/synth.v: $(GRADE_BUILD)/synth.hash
 	rm -rf $(GRADE_BUILD)/synth_stages
 	$(grade_env) $(synthesize) 2>&1 | tee $(GRADE_LOGS)/synth.log
 
-$(eval $(call layout_stages,$(GRADE_BUILD),$(grade_env),flow/settings.tcl $(GRADE_SETTINGS)))
+# The base's pins stage writes the pin placement that the grade replays.
+$(BUILD)/pin_placement.tcl: $(BUILD)/pins.odb
+
+$(eval $(call layout_stages,$(GRADE_BUILD),$(grade_env),flow/settings.tcl $(GRADE_SETTINGS) $(BUILD)/pin_placement.tcl))
 
 $(GRADE_BUILD)/final.gds: $(GRADE_BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(GRADE_BUILD)/final.def --out $@ 2>&1 | tee $(GRADE_LOGS)/gds.log

@@ -48,14 +48,28 @@ puts "Ports: [llength $north] north, [llength $centre] at the middle of the sout
 # Placement
 # ----------------------------------------------------------------------------
 
-set centre_half [expr {[llength $centre] * 4 * $pin_spacing}]
+# The pin placer orders pins by the cells that they reach, so another
+# netlist in the same outline would get another order. A configuration
+# that keeps the base's pins replays the base's placement instead.
+if {$pin_placement eq ""} {
+    set centre_half [expr {[llength $centre] * 4 * $pin_spacing}]
 
-set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" $column_lx $column_ux]
-set_io_pin_constraint -pin_names $centre -region [format "bottom:%.2f-%.2f" \
-    [expr {$middle - $centre_half}] [expr {$middle + $centre_half}]]
-set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $column_lx $column_ux]
+    set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" $column_lx $column_ux]
+    set_io_pin_constraint -pin_names $centre -region [format "bottom:%.2f-%.2f" \
+        [expr {$middle - $centre_half}] [expr {$middle + $centre_half}]]
+    set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $column_lx $column_ux]
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
-    -min_distance $pin_spacing -exclude left:* -exclude right:*
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
+        -min_distance $pin_spacing -exclude left:* -exclude right:*
+} else {
+    source $pin_placement
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            $bpin setPlacementStatus PLACED
+        }
+    }
+    puts "Pins replayed from $pin_placement"
+}
 
+write_pin_placement [file join $results_dir pin_placement.tcl]
 write_checkpoint pins

@@ -81,6 +81,10 @@ set north_ports       {smp_*}
 set middle_ports      {clk pclk rst_n presetn}
 set pin_spacing       2.0
 
+# Pin placement to replay, as written by the pins stage of another
+# configuration. Empty places the pins afresh.
+set pin_placement     {}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
