@@ -424,12 +424,10 @@ grade-xprop: $(GRADE_BUILD)/final.odb
 grade-unreset:
 	python3 checks/unreset_register.py --register op_q --out $(GRADE_BUILD)/unreset
 
-# The outline is the base's, so its floorplan log gives the starting
-# utilization.
 grade-measure: $(GRADE_BUILD)/final.gds
 	SIGNOFF_DIR=build/signoff/talca_ve_133 CORE_PERIOD=$(GRADE_PERIOD) REPORT=$(GRADE_BUILD)/signoff_damping.rpt \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(GRADE_LOGS)/signoff_damping.log checks/damping_signoff.tcl
-	$(PYTHON_EXE) checks/measure.py $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.gds --floorplan-log $(LOGS)/floorplan.log \
+	$(PYTHON_EXE) checks/measure.py $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.gds --floorplan-log $(GRADE_LOGS)/floorplan.log \
 	    --timing-report $(GRADE_BUILD)/final_timing.rpt --damping-report $(GRADE_BUILD)/signoff_damping.rpt \
 	    --damping-least-ns 0.0
 

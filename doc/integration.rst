@@ -5,13 +5,16 @@ Talca-VE integration notes
 1. Views
 ========
 
-Talca-VE is delivered as a hard block in two revisions. The base revision
-is the frozen RTL. The ECO revision adds the improvement rule of the block
-specification, section 12, as a functional ECO on the base's routed
-layout. ``make views`` builds every view that chip integration needs, for
-each revision in a folder of its own: ``build/talca_ve/views`` for the
-base and ``build/talca_ve_eco/views`` for the ECO revision. The files
-below have the same names in both folders.
+Talca-VE is delivered as a hard block in three configurations. The base
+revision is the frozen RTL at 118 MHz. The ECO revision adds the
+improvement rule of the block specification, section 12, as a functional
+ECO on the base's routed layout. The 133 MHz grade, ``talca_ve_133``, is
+the base's RTL laid out again for a 7.50 ns core clock (section 13).
+``make views`` builds every view that chip integration needs, for each
+configuration in a folder of its own: ``build/talca_ve/views`` for the
+base, ``build/talca_ve_eco/views`` for the ECO revision and
+``build/talca_ve_133/views`` for the grade. The files below have the same
+names in all three folders.
 
 ========================================  ==================================
 View                                      File
@@ -117,11 +120,11 @@ Accept rule of the fit         T < S                       T + 2^13 < S while
                                                            ``IMPROVE`` is 1
 Fit program word 638           ``cmp``                     ``cmp.rule``
 Flops, scan chain 1            4,754, 670                  4,755, 671
-Standard cells                 39,690                      39,912
+Standard cells                 39,690                      39,916
 =============================  ==========================  ==========================
 
-The ECO revision added 237 cells and removed 15, and moved no cell of the
-base. Its new cells lie in the damping region and beside the csr, the
+The ECO revision added 241 cells, resized 1 and removed 15, and moved no
+cell of the base, so 242 cells changed against the limit of 300. Its new cells lie in the damping region and beside the csr, the
 compare unit and the program ROM. Every view of the ECO revision replaces
 the base's as a whole. Nothing else changes at the ports: with
 ``IMPROVE`` written 0 the ECO revision behaves as the base.
@@ -132,3 +135,24 @@ must know which revision it runs on writes 1 to ``CTRL.IMPROVE`` and
 reads it back: the base reads 0 and the ECO revision 1. Software for the
 ECO revision writes ``CTRL`` by read-modify-write, because a write of 1,
 as base software makes it, clears ``IMPROVE``.
+
+7. Speed grade
+==============
+
+The 133 MHz grade has the base's die, core, pins, pin order, SRAM places,
+power grid and layers, so its abstract equals the base's and the chip's
+floorplan and grid serve it unchanged. The sign-off run of the grade
+compares its ports, pin shapes, pin order and outline with the base's
+final layout. Its netlist, clock tree, placement and routing are its own,
+since it was synthesized and laid out again at 7.50 ns, so its timing
+views, parasitics and power differ from the base's. Its function,
+registers and cycle timing are the base's, and so is its software.
+
+The chip picks the grade by the GDS, netlist and views of
+``build/talca_ve_133/views``, and may then clock ``clk`` at 7.50 ns or
+longer. The port budgets stay in ns (3.4 ns on samples, 3.8 ns on results
+and ``res_ready``), so at 7.50 ns the chip's side keeps the same budget as
+at 8.47 ns and the block's side has 0.97 ns less. The grade's functional
+SDC view sets the 7.50 ns period, and its shift SDC view is the base's.
+The clock and reset table of section 4 holds for the grade with ``clk`` at
+7.50 ns or longer. Its insertion delay is given in its ``.lib`` views.

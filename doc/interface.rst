@@ -11,7 +11,8 @@ every port is loaded with 20 fF.
 ====================  ===  =====  ======  =====================================
 Port                  Dir  Width  Clock   Function
 ====================  ===  =====  ======  =====================================
-``clk``               in   1              core clock, 8.47 ns
+``clk``               in   1              core clock, 8.47 ns (7.50 ns in
+                                              the 133 MHz grade)
 ``rst_n``             in   1              core reset, active low
 ``pclk``              in   1              APB clock, 20 ns
 ``presetn``           in   1              APB reset, active low

@@ -548,6 +548,12 @@ The data registers on both sides have no reset, so a reset of one side
 cannot change data that the other side is sampling. The bridge loads its
 request registers only at the edge that raises the request.
 
+Every path between the two clocks, and from ``rst_n`` and ``presetn``, is
+held to one ``clk`` period of wire and logic delay, with no clock-to-clock
+check. The receiving side samples the data at least two ``clk`` cycles, or
+one ``pclk`` cycle, after the synchronized request or acknowledge, so
+data that lands within one ``clk`` period is stable when it is read.
+
 Both request synchronizer stages in the ``csr`` and its edge register
 reset to 1, so a request that is high when the core leaves reset shows no
 rise. The bridge's acknowledge synchronizer also resets to 1, so after
@@ -958,7 +964,8 @@ Sample input delay              3.4 ns of 7.50 ns           3.4 ns of 8.47 ns
 Result output and ready delay   3.8 ns of 7.50 ns           3.8 ns of 8.47 ns
 APB input and output delay      10 ns of 20 ns              same
 Crossing and reset bound        one ``clk`` period, 7.50 ns 8.47 ns
-Damping loop, slow corner       slack not negative          at least 1.0 ns
+Damping loop, slow corner       slack not negative, layout  at least 1.0 ns
+                                aims at 1.7 ns
 Longest gate fit, 10 iterations at most 11,000 cycles       same
 Signal and grid layers          Metal1 to Metal5, grid on   same
                                 Metal5 and TopMetal1
@@ -983,21 +990,34 @@ of 256 shots at 10 kHz (25.6 ms).
 -----------
 
 At 7.50 ns a register-to-register path has 7.25 ns less its setup time
-and clock skew, 0.97 ns less than at 8.47 ns. The crossing and reset
-bound of section 6.2 follows the period, since it is taken from the
-``clk`` clock in the constraints, so a crossing has 7.50 ns for its wire
-and logic delay. Each port keeps its budget in ns, so an input from
-``smp_*`` has 4.1 ns inside the block and an output 3.7 ns.
+and clock skew, 0.97 ns less than at 8.47 ns. Each port keeps its budget
+in ns, so an input from ``smp_*`` has 3.85 ns inside the block and an
+output or ``res_ready`` 3.45 ns, each less the register's setup time and
+its offset from the mean clock arrival. The crossing and reset bound of
+section 6.2 follows the period, since the constraints take it from the
+``clk`` clock, so a crossing has 7.50 ns for its wire and logic delay.
+
+The SRAM read path has the least room. Its clock-to-output of up to
+6.7 ns (7.04 ns with the 5% late derate) leaves about nothing of the
+7.25 ns window, so the read data is captured in time only because the
+SRAMs are clocked ahead of their lane registers (section 9.4). Each 0.1 ns
+of that lead lost costs 0.1 ns of read slack. The write path has over
+2 ns to spare, so the lead may grow.
 
 The base's final layout, timed at 7.50 ns on sign-off's parasitics,
 misses on 46 endpoints, all in the fit sequencer (run record 10). They
 are paths of 11 to 26 cells with under 5% of their delay in wires, so
-the grade is synthesized again at 7.50 ns, while the floorplan, SRAM
-placement, placement regions and clock tree stay the base's. The damping
-loop kept 1.15 ns of slack in that timing, and the grade's layout keeps
-the base's aim of 1.0 ns for it, so that most of the 1.6 ns that the
-improvement rule of section 12 cost at 8.47 ns stays available to a later
-ECO of the grade.
+the grade is synthesized again at 7.50 ns. The floorplan, SRAM places and
+pins are the base's, and the placement regions, program ROM spacing and
+clock tree are built again from the new netlist with the base's settings.
+
+The improvement rule of section 12 cost the damping loop 1.61 ns at
+8.47 ns, a logic delay that does not shrink with the period. The grade's
+layout therefore aims at 1.7 ns of loop slack instead of the base's
+1.0 ns, so that the same rule could be added to the grade as an ECO. The
+sign-off target stays a slack that is not negative. The loop slack is
+measured by the project's own script on sign-off's parasitics, since the
+sign-off command has no figure for it.
 
 13.4 Selection
 --------------

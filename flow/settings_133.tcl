@@ -6,8 +6,8 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The base's core, so that the die, rows, SRAM places and pins are the
-# base's. The grade's netlist is larger, so the core starts fuller than 54%.
+# The base's core, so that the die, rows, SRAM places and pin edges are the
+# base's whatever the grade's netlist area.
 set core_size         {3096.00 1031.94}
 
 # ----------------------------------------------------------------------------
@@ -17,3 +17,12 @@ set core_size         {3096.00 1031.94}
 # The base's pins, replayed, because the placer would order them by this
 # netlist's cells.
 set pin_placement     [file join [env_or BASE_RESULTS_DIR [file join $project_root build talca_ve]] pin_placement.tcl]
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The improvement rule cost the damping loop 1.61 ns at 8.47 ns, and that
+# logic delay does not shrink with the period. Repair keeps 1.7 ns on the
+# loop, so the rule can still be added as an ECO.
+set damping_slack_goal   1.7

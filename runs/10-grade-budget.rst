@@ -124,12 +124,10 @@ Clock tree              The base's settings (fanout 8, skew aim 0.15 ns,
                         SRAM lead 1.0 ns). The late launch clocks of the
                         sequencer cost up to 0.50 ns, so the grade's tree
                         is read for them first. Useful skew is kept in
-                        reserve:
-                        ``iteration_q`` could launch early, since its
-                        fan-in from the multiply-add has 1.06 ns, but the
-                        operand registers can capture only 0.14 ns late
-                        before the multiply-add's inputs fail, which does
-                        not cover -0.486 ns.
+                        reserve: launching ``iteration_q`` 0.95 ns and
+                        ``fields_q`` 0.50 ns earlier would leave +0.014,
+                        +0.039 and +0.112 ns on the three paths that they
+                        join, if no other input of ``fields_q`` is near.
 Sizing and ECO          Left to the flow's repair and the routed timing
                         ECO stage, which already runs with a 0.1 ns aim.
 Ports and crossings     Nothing. Their budgets are in ns and their worst
@@ -138,9 +136,23 @@ Ports and crossings     Nothing. Their budgets are in ns and their worst
 
 The grade's settings file, ``flow/settings_133.tcl``, therefore differs
 from the base's in the core size alone, which keeps the base's outline.
+The placement regions, ROM spacing and clock tree are built again from
+the grade's netlist with the base's settings.
 If synthesis at 7.50 ns leaves the sequencer short, the next attempt is
 useful skew on ``iteration_q`` and the operand registers within the
 margins above, and then sizing on the routed database.
 
 What was not run: the fast corner and the shift mode were not timed at
 7.50 ns here, since hold and shift do not depend on the core period.
+
+Review
+======
+
+A fresh review of the requirements, section 13 of the specification and
+this plan found eight faults (DR-29 to DR-36 in the design review). Two
+changed the plan. The damping loop's aim of 1.0 ns would not leave room
+for the improvement rule, whose 1.61 ns of logic does not shrink with the
+period, so the grade's repair now keeps 1.7 ns on the loop (DR-29). The
+grade's pins were first placed afresh and then replayed from the base
+(run 11), which the plan had taken for granted. The other findings
+corrected figures and wording of section 13.
