@@ -9,7 +9,10 @@ The plan was reviewed before design work in three independent passes,
 each given only the requirements and the plan. Each pass worked concrete
 cases through the plan and reported faults that it could show. The table
 below keeps every finding with its fix and the test or run that covers
-it. The status column says whether that test or run exists and passes in
+it. Section 13 of the specification, the 133 MHz grade, and the plan of
+run record 10 were reviewed once more in the same way against their
+budgets (DR-29 to DR-36), and one fault of the grade came from its first
+layout run (DR-37). The status column says whether that test or run exists and passes in
 the current tree, and names the run record that shows it.
 
 .. list-table::
@@ -354,4 +357,94 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        any limit left on the extracted layout.
      - Electrical check of the ECO sign-off.
      - passes (run 07)
-
+   * - DR-29
+     - moderate
+     - The grade's layout kept the base's 1.0 ns aim on the damping loop.
+       The improvement rule cost the loop 1.61 ns at 8.47 ns, logic delay
+       that does not shrink with the period, so the rule added to the
+       grade by ECO would leave 1.0 - 1.61 = -0.61 ns.
+     - The grade's repair keeps 1.7 ns on the loop (``damping_slack_goal``
+       in ``flow/settings_133.tcl``), section 13.3. The sign-off target
+       stays non-negative slack.
+     - Damping loop slack on sign-off's parasitics, ``make grade-measure``.
+     - passes, +2.200 ns, 0.59 ns above the rule's 1.61 ns (run 11)
+   * - DR-30
+     - moderate
+     - The grade's measurement read the base's floorplan log, so its
+       starting utilization would read 53.8% whatever the grade's netlist.
+       A netlist 5% larger starts at 54.6% and would have passed.
+     - ``make grade-measure`` reads the grade's own floorplan log. The
+       settings comment that said the grade starts above 54% is gone.
+     - ``make grade-measure``, starting utilization within 54 +- 0.5%.
+     - passes, 53.8% (run 11)
+   * - DR-31
+     - minor
+     - Section 13.3 gave the ports 4.1 ns (samples) and 3.7 ns (results)
+       inside the block, leaving out the 0.25 ns setup uncertainty that it
+       took from register paths.
+     - 3.85 ns and 3.45 ns, each less setup and the register's offset from
+       the mean clock arrival.
+     - Port paths in the sign-off slack check of the grade.
+     - passes, +0.785 ns inputs, +2.465 ns outputs (run 11)
+   * - DR-32
+     - minor
+     - The SRAM read path was left out of the budget. Its clock-to-output
+       of up to 7.04 ns with derate fills the 7.25 ns window, so at
+       7.50 ns the read data is in time only through the SRAM clock lead,
+       which fell to about 0.5 ns in the grade's tree.
+     - Section 13.3 states the read budget and that each 0.1 ns of lead
+       costs 0.1 ns of read slack. No own fail bar on the lead was added,
+       because the sign-off setup check times the read path with the lead
+       that was built.
+     - Sign-off slack of the grade, and the SRAM read class of run 11's
+       endpoint table.
+     - passes, SRAM read +0.511 ns, least lead 0.523 ns (run 11)
+   * - DR-33
+     - minor
+     - The plan held useful skew in reserve only by capturing the operand
+       registers late (0.14 ns), which cannot cover -0.486 ns. Launching
+       ``iteration_q`` 0.95 ns and ``fields_q`` 0.50 ns early leaves
+       +0.014, +0.039 and +0.112 ns on the paths that they join.
+     - Run record 10 states both directions.
+     - Not needed: the grade closed without useful skew (run 11).
+     - text fixed (run 10)
+   * - DR-34
+     - minor
+     - Section 13.3 said the placement regions and clock tree stay the
+       base's, but a new netlist rebuilds them (damping region 347.5 x
+       173.9 um against 341.3 x 177.7 um, other SRAM leads). Only the
+       outline and pins are frozen.
+     - Section 13.3 says which parts are the base's and which are built
+       again with the base's settings.
+     - Frozen check of the grade (ports, pins, pin order, outline) and the
+       SRAM places compared in run 11.
+     - passes, 8 SRAM places equal to the base's (run 11)
+   * - DR-35
+     - minor
+     - The integration notes and the interface reference gave ``clk`` as
+       8.47 ns only, and said that all revisions share one clock tree and
+       one set of constraints.
+     - Integration notes, section 7, and the ``clk`` row of the interface
+       reference name the grade's 7.50 ns and its own views.
+     - ``make views`` for the grade, functional SDC view at 7.50 ns.
+     - passes, views built (run 11)
+   * - DR-36
+     - minor
+     - Section 13.3 cited a crossing bound from section 6.2, which gave
+       none, and section 13.1 said that sign-off takes every target from
+       the grade's limits, which hold neither that bound nor a damping
+       figure.
+     - Section 6.2 states the bound of one ``clk`` period and why it
+       holds. Section 13.3 says the damping figure is the project's own
+       measurement.
+     - Sign-off constrained and crossing checks of the grade.
+     - passes (run 11)
+   * - DR-37
+     - serious
+     - The grade's first layout placed its pins afresh, and the pin placer
+       orders pins by the cells that they reach, so 153 pins moved and
+       the frozen check failed on pins and pin order (run 11).
+     - The base's pins stage writes its placement, and the grade's pins
+       stage replays it.
+     - Frozen check of the grade.
+     - passes after the fix (run 11)

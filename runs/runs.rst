@@ -27,10 +27,19 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 08     fddb369   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
 09     b918842   sign-off, PASS       +0.484   0      +0.054   n/a       0      634,630
 09     b918842   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+10     7ec7460   base at 7.50 ns      -0.486   -9.16  n/a      n/a       0      634,630
+11     a199d47   133 sign-off, FAIL   +0.101   0      +0.131   1,307     0      652,077
+11     933ec4b   133 sign-off, part   +0.139   0      +0.103   1,826     0      647,314
+11     e7c4804   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
-database, so they have no global route of their own. The records are
+database, so they have no global route of their own. Rows marked 133 are
+the 133 MHz grade. Run 10 is timing analysis alone, of release 1.0's base
+layout at 7.50 ns on sign-off's parasitics. In run 11 the first row's
+timing is the flow's (its sign-off failed the frozen check before its
+figures were kept), the second row's setup comes from sign-off's
+parasitics and its hold from the flow, and the third row is sign-off's. The records are
 ``01-trial-synthesis.rst`` (lag count and cell counts),
 ``02-route-congestion.rst`` (router violations at the program ROM),
 ``03-first-signoff.rst``, ``04-recorded-signoff.rst``,
@@ -38,9 +47,12 @@ database, so they have no global route of their own. The records are
 ``06-eco-first-signoff.rst`` (fanout of base nets) and
 ``07-recorded-signoff.rst`` (both revisions, the base closed) and
 ``08-release.rst`` (both revisions from a clean clone) and ``09-release.rst`` (release
-1.0 from a clean checkout, with the ECO's edge cases). The
+1.0 from a clean checkout, with the ECO's edge cases),
+``10-grade-budget.rst`` (the base layout at 7.50 ns and the grade's plan)
+and ``11-grade-layout.rst`` (the grade's three layouts). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
 region of the ECO revision with its added cells in red
-(``talca_ve_eco_cells.png``) by ``flow/eco_picture.py``.
+(``talca_ve_eco_cells.png``) by ``flow/eco_picture.py``. The grade's final
+layout is ``talca_ve_133_routed.png``.

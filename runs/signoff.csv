@@ -14,6 +14,21 @@ talca_ve,setup_slack_ns,0.483874
 talca_ve,synth_cells,34858
 talca_ve,timed_endpoints,21007
 talca_ve,wire_length_um,2.85069e+06
+talca_ve_133,bench_fit_cycles,3876
+talca_ve_133,bench_samples_dropped,0
+talca_ve_133,cell_area_um2,647616
+talca_ve_133,core_area_um2,3.19489e+06
+talca_ve_133,die_area_um2,3.28636e+06
+talca_ve_133,excepted_endpoints,918
+talca_ve_133,exceptions,14
+talca_ve_133,hold_slack_ns,0.068765
+talca_ve_133,max_delays_ns,47.5
+talca_ve_133,period_ns,7.5
+talca_ve_133,power_mw,20.3859
+talca_ve_133,setup_slack_ns,0.081434
+talca_ve_133,synth_cells,34946
+talca_ve_133,timed_endpoints,21007
+talca_ve_133,wire_length_um,2.87488e+06
 talca_ve_eco,bench_fit_cycles,3876
 talca_ve_eco,bench_samples_dropped,0
 talca_ve_eco,cell_area_um2,636637
