@@ -951,27 +951,27 @@ a core clock of 7.50 ns. Its function, cycle timing, registers and ports
 are those of the base. Only the timing targets of ``clk`` differ, as
 listed below.
 
-==============================  ==========================  ====================
-Target                          Grade                       Base
-==============================  ==========================  ====================
-Core clock ``clk``, slow corner 7.50 ns (133 MHz)           8.47 ns (118 MHz)
-``clk`` uncertainty             0.25 ns setup, 50 ps hold   same
-APB clock ``pclk``              20 ns, 0.6 ns setup and     same
-                                50 ps hold uncertainty
-Modes                           ``func``, and ``shift`` at  same
-                                25 MHz on both clocks
-Sample input delay              3.4 ns of 7.50 ns           3.4 ns of 8.47 ns
-Result output and ready delay   3.8 ns of 7.50 ns           3.8 ns of 8.47 ns
-APB input and output delay      10 ns of 20 ns              same
-Crossing and reset bound        one ``clk`` period, 7.50 ns 8.47 ns
-Damping loop, slow corner       slack not negative, layout  at least 1.0 ns
-                                aims at 1.7 ns
-Longest gate fit, 10 iterations at most 11,000 cycles       same
-Signal and grid layers          Metal1 to Metal5, grid on   same
-                                Metal5 and TopMetal1
-Static IR drop                  within 3% per rail          same
-Outline, pins and pin order     the base's                  section 9.1
-==============================  ==========================  ====================
+===============================  ===========================  =================
+Target                           Grade                        Base
+===============================  ===========================  =================
+Core clock ``clk``, slow corner  7.50 ns (133 MHz)            8.47 ns (118 MHz)
+``clk`` uncertainty              0.25 ns setup, 50 ps hold    same
+APB clock ``pclk``               20 ns, 0.6 ns setup and      same
+                                 50 ps hold uncertainty
+Modes                            ``func``, and ``shift`` at   same
+                                 25 MHz on both clocks
+Sample input delay               3.4 ns of 7.50 ns            3.4 ns of 8.47 ns
+Result output and ready delay    3.8 ns of 7.50 ns            3.8 ns of 8.47 ns
+APB input and output delay       10 ns of 20 ns               same
+Crossing and reset bound         one ``clk`` period, 7.50 ns  8.47 ns
+Damping loop, slow corner        slack not negative, layout   at least 1.0 ns
+                                 aims at 1.7 ns
+Longest gate fit, 10 iterations  at most 11,000 cycles        same
+Signal and grid layers           Metal1 to Metal5, grid on    same
+                                 Metal5 and TopMetal1
+Static IR drop                   within 3% per rail           same
+Outline, pins and pin order      the base's                   section 9.1
+===============================  ===========================  =================
 
 The timing targets hold at the slow corner with 5% on-chip variation, and
 hold also at the fast corner. Sign-off takes them from the grade's own
