@@ -31,6 +31,9 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 11     a199d47   133 sign-off, FAIL   +0.101   0      +0.131   1,307     0      652,077
 11     933ec4b   133 sign-off, part   +0.139   0      +0.103   1,826     0      647,314
 11     e7c4804   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
+12     026ea35   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
+12     026ea35   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+12     026ea35   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -49,7 +52,9 @@ parasitics and its hold from the flow, and the third row is sign-off's. The reco
 ``08-release.rst`` (both revisions from a clean clone) and ``09-release.rst`` (release
 1.0 from a clean checkout, with the ECO's edge cases),
 ``10-grade-budget.rst`` (the base layout at 7.50 ns and the grade's plan)
-and ``11-grade-layout.rst`` (the grade's three layouts). The
+``11-grade-layout.rst`` (the grade's three layouts) and
+``12-release-candidate.rst`` (all three configurations from a clean
+clone, the layout sums against release 1.0). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
