@@ -94,4 +94,28 @@ The ECO cell count gave 242 changed cells (241 added, 1 resized, none
 moved) and 15 removed. ``make budget`` in the same clone, on the base's
 parasitics of this run, repeated the table of run 10 line for line.
 
+Release review
+==============
+
+Five findings of a review of release 1.0 were fixed before this run, and
+the sums above show that none moved a cell or a wire of the base or the
+ECO revision.
+
+* The ECO stages dropped every SRAM ``A_DOUT`` capacitance violation from
+  their count. The flow platform's SRAM Liberty gives those pins a limit
+  of 6.4e-14 pF, a unit slip for the kit's 0.064 pF, so the stages now
+  hold them to 0.064 pF. The count is 0 on both layouts, and 512 when the
+  same count holds them to 0.001 pF on the base's routed database.
+* The ECO cell count now counts a resized cell with the added and moved
+  ones: 242 of 300. Runs 05 to 09 quoted 241 for the same layout, which
+  left the resized cell out.
+* The ECO stage's antenna branch now legalizes its diodes with every base
+  cell locked. The branch was not taken in this run (0 antenna
+  violations after the ECO's routing).
+* The base's routing stage counts wiring faults through the layout hook,
+  so no layout script outside ``tools/`` names a command of the layout
+  tool's own.
+* The README gives each configuration's RTL-check figure and names the
+  rested points.
+
 What was not run: the lock check (run 13), and CI, which ran apart.
