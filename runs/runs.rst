@@ -34,6 +34,9 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 12     026ea35   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
 12     026ea35   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
 12     026ea35   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
+13     410d40b   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
+13     410d40b   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+13     410d40b   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -54,7 +57,8 @@ parasitics and its hold from the flow, and the third row is sign-off's. The reco
 ``10-grade-budget.rst`` (the base layout at 7.50 ns and the grade's plan)
 ``11-grade-layout.rst`` (the grade's three layouts) and
 ``12-release-candidate.rst`` (all three configurations from a clean
-clone, the layout sums against release 1.0). The
+clone, the layout sums against release 1.0) and ``13-release.rst``
+(release 1.1 from a clean checkout). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
