@@ -118,7 +118,7 @@ def layout(sram_b="FW", smp_location=(200, 110), extra_component=None, logic_cou
 
 class FloorplanCheckTest(unittest.TestCase):
 
-    def run_check(self, def_text, top_layer="Metal5"):
+    def run_check(self, def_text, top_layer="Metal5", grade_text=None):
         with tempfile.TemporaryDirectory() as folder:
             def_path = os.path.join(folder, "place.def")
             lef_path = os.path.join(folder, "cells.lef")
@@ -129,8 +129,13 @@ class FloorplanCheckTest(unittest.TestCase):
                 handle.write(LEF)
             with open(settings_path, "w") as handle:
                 handle.write(SETTINGS_TEXT % (SRAM, top_layer))
-            result = subprocess.run([sys.executable, CHECK, "--def", def_path, "--settings", settings_path,
-                                     "--lef", lef_path], capture_output=True, text=True)
+            command = [sys.executable, CHECK, "--def", def_path, "--settings", settings_path, "--lef", lef_path]
+            if grade_text is not None:
+                grade_path = os.path.join(folder, "settings_grade.tcl")
+                with open(grade_path, "w") as handle:
+                    handle.write(grade_text)
+                command += ["--grade-settings", grade_path]
+            result = subprocess.run(command, capture_output=True, text=True)
         return result.returncode, result.stdout
 
     def assert_fails(self, def_text, fault, top_layer="Metal5"):
@@ -171,6 +176,13 @@ class FloorplanCheckTest(unittest.TestCase):
 
     def test_top_layer_above_metal5_fails(self):
         self.assert_fails(layout(), "max_signal_layer is TopMetal1", top_layer="TopMetal1")
+
+    def test_grade_settings_replace_base_values(self):
+        code, output = self.run_check(layout(), grade_text="set core_size {280.0 100.0}\n")
+        self.assertEqual(code, 0, output)
+        code, output = self.run_check(layout(), grade_text="set max_signal_layer TopMetal1\n")
+        self.assertEqual(code, 1, output)
+        self.assertIn("max_signal_layer is TopMetal1", output)
 
     def test_project_settings_hold_every_key(self):
         sys.path.insert(0, HERE)
