@@ -406,7 +406,7 @@ grade-equivalence: $(GRADE_BUILD)/place.odb
 grade-final-equivalence: $(GRADE_BUILD)/final.odb
 	$(call prove_equal,$(GRADE_BUILD)/final.v,$(GRADE_BUILD)/synth_stages,$(GRADE_BUILD)/equivalence_final)
 
-grade-early: $(GRADE_BUILD)/place.odb $(BUILD)/final.odb
+grade-early: $(GRADE_BUILD)/place.odb
 	signoff run $(GRADE_SIGNOFF) --early $(GRADE_BUILD)/place.def --out $(GRADE_BUILD)/signoff_early
 
 grade-floorplan-check: $(GRADE_BUILD)/place.odb
