@@ -29,11 +29,13 @@ The project's own scripts all passed:
    PASS scan shift: 8 chains, 4755 flops
    PASS: 242 cells added, moved or resized, within the limit of 300
    PASS  damping_loop_slack_slow_ns                0.507 ns    at least 0.0
-   eqcheck exit 0: equivalent
    PASS scan shift: 8 chains, 4754 flops
    PASS unreset: the workload matches the model with op_q unreset, in four states
    PASS  damping_loop_slack_slow_ns                2.200 ns    at least 0.0
-   eqcheck exit 0: equivalent
+
+The equivalence checker proved the routed ECO netlist equal to the ECO
+RTL and the routed grade netlist equal to the RTL (``make
+eco-equivalence`` and ``make grade-final-equivalence``).
 
 Every final DEF and GDS has the sum of run 12, so the base's and the ECO
 revision's layouts are those of release 1.0, and the grade's is that of
@@ -43,5 +45,10 @@ figure table of run 12 stands for this run too. The base's and the ECO
 revision's figures equal release 1.0's, and their record check against
 ``runs/signoff.csv`` passed.
 
-What was not run here: CI, which ran apart on the commits after 410d40b,
-whose changes are documents and run records only.
+CI ran apart, through ``.ci/run`` with an empty ``HOME``, in fresh clones
+of two later commits. At 0f627b1 it passed in 12 minutes 14 seconds, but
+the grade's early sign-off had made it route the base as well, which the
+early run does not need. With that dependency dropped (f00bbce) it passed
+in 12 minutes 35 seconds with every configuration stopping at placement.
+The commits after 410d40b change no layout or sign-off input, so this
+run stands for them.
