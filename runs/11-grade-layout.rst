@@ -36,6 +36,18 @@ record-grade``:
    PASS  drc          3 of 3 items passed, 1249 s
    SIGNOFF PASS talca_ve_133: 30 passed; not applicable: rebuilt, levels, faults, record
 
+In the third layout the routed design first missed on two sequencer
+paths, which the routed timing ECO stage repaired in two rounds of
+sizing and buffering with incremental routing:
+
+.. code-block:: text
+
+   eco_before: setup WNS -0.194 ns, hold WNS 0.052 ns, 0 slew, capacitance or fanout violations
+     u_fit_engine.u_operand.operand_a_q[25]$_DFF_P_/D   -0.19 (VIOLATED)
+     u_fit_engine.u_operand.operand_a_q[18]$_DFF_P_/D   -0.13 (VIOLATED)
+   eco_round1: setup WNS 0.096 ns, hold WNS 0.115 ns, 0 slew, capacitance or fanout violations
+   eco_round2: setup WNS 0.105 ns, hold WNS 0.115 ns, 0 slew, capacitance or fanout violations
+
 In the third layout every pin shape and the pin order equal the base's,
 as the frozen check shows, and the eight SRAMs stand at the base's places
 and orientations (compared in both final DEFs). The three layouts are
