@@ -278,7 +278,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ 2>&1 | tee $(LOGS)/gds.log
 
 # Each corner's timing view is written in a session of its own, so that
-# the fast view cannot take the slow corner's delays. Each revision's
+# the fast view cannot take the slow corner's delays, and the three views
+# are then compared: every delay arc must be faster at the fast corner than
+# at the typical, and there faster than at the slow. Each revision's
 # folder also gets its GDS, the SPEF of each corner and the SDC of each
 # mode.
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
@@ -298,8 +300,14 @@ $(1)/views/talca_ve_%.sdc: constraints/%.sdc
 	sed 's/^set core_period 8.47$$$$/set core_period $(2)/' $$< > $$@
 	grep -q '^create_clock -name clk -period' $$@
 
+$(1)/views/corners.rpt: $(foreach corner,$(VIEW_CORNERS),$(1)/views/talca_ve_$(corner).lib) checks/view_corners.py
+	python3 checks/view_corners.py $(foreach corner,$(VIEW_CORNERS),--$(corner) $(1)/views/talca_ve_$(corner).lib) > $$@.tmp \
+	    || { cat $$@.tmp; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	tail -1 $$@
+
 $(1)-handoff: $(foreach corner,$(VIEW_CORNERS),$(1)/views/talca_ve_$(corner).lib $(1)/views/talca_ve_$(corner).spef) \
-        $(1)/views/talca_ve.gds $(1)/views/talca_ve_func.sdc $(1)/views/talca_ve_shift.sdc
+        $(1)/views/talca_ve.gds $(1)/views/talca_ve_func.sdc $(1)/views/talca_ve_shift.sdc $(1)/views/corners.rpt
 endef
 
 $(eval $(call handoff,$(BUILD),8.47))

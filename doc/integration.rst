@@ -34,7 +34,12 @@ Constraints as the timing views saw them  ``talca_ve.sdc``
 ========================================  ==================================
 
 Each timing view is written in a session with its own corner alone, so the
-fast view carries fast clock-to-output times. The views are written from
+fast view carries fast clock-to-output times. ``make views`` then compares
+the three views of each configuration (``checks/view_corners.py``, report
+``views/corners.rpt``): each view must be at its own corner's voltage and
+temperature, all three must have the same pins and arcs, and every
+clock-to-output and insertion-delay arc must be faster at the fast corner
+than at the typical one, and there faster than at the slow one. The views are written from
 constraints without the driving cell of the ports, so that no port
 driver is counted into the arcs.
 

@@ -58,7 +58,8 @@ parasitics and its hold from the flow, and the third row is sign-off's. The reco
 ``11-grade-layout.rst`` (the grade's three layouts) and
 ``12-release-candidate.rst`` (all three configurations from a clean
 clone, the layout sums against release 1.0) and ``13-release.rst``
-(release 1.1 from a clean checkout). The
+(release 1.1 from a clean checkout) and ``14-view-corners.rst`` (the
+three timing views of each layout compared). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
