@@ -40,4 +40,7 @@ typical            1.449 / 1.450 / 1.306        0.456, 1.162
 fast               0.973 / 0.973 / 0.885        0.299, 0.779
 =================  ===========================  ==========================
 
-No layout, view or sign-off input changed in this run.
+No layout, view or sign-off input changed in this run. CI (``.ci/run``
+with an empty ``HOME``, in a fresh clone of 6b436b1 with an empty build
+folder) passed in 11 minutes 40 seconds; the model and check tests that
+it runs grew from 109 to 117 with the view comparison's eight.
