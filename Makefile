@@ -114,10 +114,11 @@ $(1)/$(call stage_name,$(2)).odb: $(1)/$(call stage_name,$(2)).hash
 	$(4) $$(call layout,$(call stage_script,$(2)),$(1)/logs/$(call stage_name,$(2)).log)
 endef
 
-# $(1) build folder, $(2) environment, $(3) settings files
+# $(1) build folder, $(2) environment, $(3) settings files, $(4) stages if
+# not LAYOUT_STAGES
 define layout_stages
 previous_stage :=
-$$(foreach stage,$$(LAYOUT_STAGES),\
+$$(foreach stage,$(if $(4),$(4),$(LAYOUT_STAGES)),\
     $$(eval $$(call layout_stage,$(1),$$(stage),$$(previous_stage),$(2),$(3)))\
     $$(eval previous_stage := $$(stage)))
 endef
@@ -227,7 +228,7 @@ GRADE_SIGNOFF  := signoff/talca_ve_133.toml
 GRADE_PERIOD   := 7.50
 GRADE_SETTINGS := flow/settings_133.tcl
 grade_env       = RESULTS_DIR=$(GRADE_BUILD) NETLIST=$(GRADE_BUILD)/synth.v CORE_PERIOD=$(GRADE_PERIOD) \
-                  GRADE_SETTINGS=$(GRADE_SETTINGS) BASE_RESULTS_DIR=$(BUILD)
+                  REVISION_SETTINGS=$(GRADE_SETTINGS) BASE_RESULTS_DIR=$(BUILD)
 
 $(GRADE_BUILD)/synth.hash: $(RTL_FILES) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS) FORCE
 	$(call content_hash,$(filter-out FORCE,$^),LAGS=$(LAGS) CORE_PERIOD=$(GRADE_PERIOD))

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_checkpoint global_place
+read_checkpoint [env_or STITCH_INPUT global_place]
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]

@@ -228,13 +228,14 @@ set typical_libs      [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                             $platform_dir/lib/${sram_master}_typ_1p20V_25C.lib]
 
 # ----------------------------------------------------------------------------
-# Speed grade
+# Other configurations
 # ----------------------------------------------------------------------------
 
-# A speed grade's own settings file replaces values above.
-set grade_settings [env_or GRADE_SETTINGS ""]
-if {$grade_settings ne ""} {
-    source $grade_settings
+# A speed grade or another revision has its own settings file, which
+# replaces values above.
+set revision_settings [env_or REVISION_SETTINGS ""]
+if {$revision_settings ne ""} {
+    source $revision_settings
 }
 
 # ----------------------------------------------------------------------------
