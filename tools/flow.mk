@@ -22,3 +22,7 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 # Scripts whose content a stage depends on beside its own
 SYNTHESIS_SCRIPTS := tools/flow.mk tools/synth.tcl
 LAYOUT_SCRIPTS    := tools/flow.mk tools/check_log.py
+
+# Mapping of a change onto the spare cell types alone:
+# $(call map_spares,MODULE_FILE,TOP,NETLIST,TYPES,LOG)
+map_spares = CHANGE_FILE=$(1) CHANGE_TOP=$(2) MAPPED_NETLIST=$(3) SPARE_TYPES="$(4)" gatesyn tools/spare_map.tcl > $(5) 2>&1
