@@ -17,7 +17,7 @@ foreach cell [get_lib_cells *] {
     }
 }
 set_dont_use $barred
-set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 read_rtl -top $::env(CHANGE_TOP) $::env(CHANGE_FILE)
 link_design
