@@ -33,7 +33,8 @@ include tools/flow.mk
         eco-src eco-route eco-model eco-bench eco-equivalence eco-cells eco-scan-sim eco-xprop eco-measure \
         eco-layout-checks eco-checks eco-unit signoff-base signoff-eco record-base record-eco $(BUILD)-handoff $(ECO_BUILD)-handoff \
         budget grade-synth grade-place grade-route grade-equivalence grade-scan-sim grade-xprop grade-measure grade-unreset \
-        grade-early grade-floorplan-check grade-layout-checks grade-design grade-final-equivalence signoff-grade record-grade $(GRADE_BUILD)-handoff
+        grade-early grade-floorplan-check grade-layout-checks grade-design grade-final-equivalence signoff-grade record-grade $(GRADE_BUILD)-handoff \
+        sp-place sp-route sp-eco-route
 
 all: gds views picture
 
@@ -266,6 +267,147 @@ budget:
 grade-synth: $(GRADE_BUILD)/synth.v
 grade-place: $(GRADE_BUILD)/place.odb
 grade-route: $(GRADE_BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
+# Spare-cell base revision
+# ----------------------------------------------------------------------------
+
+# The spare base is the base's netlist, outline and pins, laid out again
+# with clusters of spare cells added after global placement by the stage
+# script flow/spares.tcl and the settings of flow/settings_sp.tcl.
+SP_BUILD    := build/talca_ve_sp
+SP_LOGS     := $(SP_BUILD)/logs
+SP_SIGNOFF  := signoff/talca_ve_sp.toml
+SP_SETTINGS := flow/settings_sp.tcl
+SP_STAGES   := $(wordlist 1,5,$(LAYOUT_STAGES)) spares:spares $(wordlist 6,99,$(LAYOUT_STAGES))
+sp_env       = RESULTS_DIR=$(SP_BUILD) NETLIST=$(SP_BUILD)/synth.v REVISION_SETTINGS=$(SP_SETTINGS) \
+               BASE_RESULTS_DIR=$(BUILD) STITCH_INPUT=spares
+
+$(SP_BUILD)/synth.v: $(NETLIST)
+	@mkdir -p $(SP_LOGS)
+	cp $< $@
+
+$(eval $(call layout_stages,$(SP_BUILD),$(sp_env),flow/settings.tcl $(SP_SETTINGS) $(BUILD)/pin_placement.tcl,$(SP_STAGES)))
+
+$(SP_BUILD)/final.gds: $(SP_BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(SP_BUILD)/final.def --out $@ 2>&1 | tee $(SP_LOGS)/gds.log
+
+$(SP_BUILD)/views/talca_ve_%.lib: $(SP_BUILD)/final.odb flow/views.tcl
+	$(sp_env) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(SP_LOGS)/views_$*.log)
+
+$(SP_BUILD)/place.png: $(SP_BUILD)/place.odb flow/picture.tcl
+	$(sp_env) PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(SP_LOGS)/picture_place.log)
+
+$(SP_BUILD)/final.png: $(SP_BUILD)/final.odb flow/picture.tcl
+	$(sp_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(SP_LOGS)/picture_final.log)
+
+sp-place: $(SP_BUILD)/place.odb
+sp-route: $(SP_BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
+# Metal-only change on the spare base
+# ----------------------------------------------------------------------------
+
+# The improvement rule of the ECO revision, made on the spare base's routed
+# database from its spare cells alone. A scratch session takes the spare
+# base onto the ECO netlist to find the cells and connections that the rule
+# needs, synthesis maps the added logic onto the spare types, and the
+# change stage connects spares to carry it and routes the touched nets.
+SPE_BUILD    := build/talca_ve_sp_eco
+SPE_LOGS     := $(SPE_BUILD)/logs
+SPE_SIGNOFF  := signoff/talca_ve_sp_eco.toml
+SPE_CHANGE   := $(SPE_BUILD)/change
+SLOW_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SPARE_PLACES := --anchor 'rom=.*u_sequencer\.(fields_q|op_q).*' --anchor 'csr=u_csr\.ctrl_q.*'
+CTRL_FLOP    := u_csr.ctrl_q$$_DFFE_PP0P_
+IMPROVE_FLOP := u_csr.improve_q$$_DFFE_PP1P_
+spe_env       = RESULTS_DIR=$(SPE_BUILD) NETLIST=$(SPE_BUILD)/synth.v BASE_RESULTS_DIR=$(SP_BUILD) \
+                ECO_NETLIST=$(SPE_BUILD)/eco_target.v SPARE_PATCH=$(SPE_BUILD)/spare_patch.tcl
+
+$(SPE_BUILD)/synth.v: $(ECO_BUILD)/synth.v
+	@mkdir -p $(SPE_LOGS)
+	cp $< $@
+
+# The new register is the spare flop on the clock leaf of ctrl_q.
+$(SPE_BUILD)/spare_flop.txt: $(SP_BUILD)/final.odb flow/spare_change.py
+	@mkdir -p $(SPE_LOGS)
+	python3 flow/spare_change.py flop --def $(SP_BUILD)/final.def --register '$(CTRL_FLOP)' > $@
+
+$(SPE_BUILD)/eco_target.v: $(SPE_BUILD)/synth.v $(SPE_BUILD)/spare_flop.txt flow/eco_netlist.py flow/settings.tcl
+	python3 flow/eco_netlist.py --netlist $(SPE_BUILD)/synth.v --base $(SP_BUILD)/final.v \
+	    --chains $(SP_BUILD)/scan_chains.txt --settings flow/settings.tcl \
+	    --rename '$(IMPROVE_FLOP)='$$(cat $(SPE_BUILD)/spare_flop.txt) --drop 'spare_.*' \
+	    --out $@ --chains-out $(SPE_BUILD)/eco_target_chains.txt
+	cp $(SP_BUILD)/scan_chains.txt $(SPE_BUILD)/scan_chains.txt
+
+$(SPE_BUILD)/eco_diff.txt: $(SPE_BUILD)/eco_target.v flow/spare_eco_diff.tcl flow/settings.tcl $(LAYOUT_SCRIPTS) $(LAYOUT_HOOKS)
+	$(spe_env) SPARE_FLOP=$$(cat $(SPE_BUILD)/spare_flop.txt) $(call layout,flow/spare_eco_diff.tcl,$(SPE_LOGS)/eco_diff.log)
+
+$(SPE_CHANGE)/mapped.txt: $(SPE_BUILD)/eco_diff.txt flow/spare_change.py $(SP_SETTINGS) tools/spare_map.tcl
+	rm -rf $(SPE_CHANGE)
+	python3 flow/spare_change.py extract-diff --diff $< --def $(SP_BUILD)/final.def \
+	    --spare-flop $$(cat $(SPE_BUILD)/spare_flop.txt) $(SPARE_PLACES) --liberty $(SLOW_LIB) --out $(SPE_CHANGE)
+	types="$$(python3 flow/spare_change.py types --settings $(SP_SETTINGS))"; \
+	for module in $(SPE_CHANGE)/change_*.v; do \
+	    region=$$(basename $$module .v); region=$${region#change_}; \
+	    $(call map_spares,$$module,change_$$region,$(SPE_CHANGE)/mapped_$$region.v,$$types,$(SPE_CHANGE)/map_$$region.log); \
+	    echo "$$region=$(SPE_CHANGE)/mapped_$$region.v" >> $@.tmp; \
+	done
+	mv $@.tmp $@
+	python3 flow/spare_change.py count --change $(SPE_CHANGE)/change.json $$(cat $@) | tee $(SPE_CHANGE)/counts.txt
+
+# The change is made in three passes. The first assigns spares by distance
+# alone, the damping region's first. Each later pass gives the cells whose
+# spares lay on paths near failing in the passes before it the nearest
+# spares.
+spare_patch = python3 flow/spare_change.py patch --diff $(SPE_BUILD)/eco_diff.txt --def $(SP_BUILD)/final.def \
+              --spare-flop $$(cat $(SPE_BUILD)/spare_flop.txt) --change $(SPE_CHANGE)/change.json \
+              --places $(SPE_CHANGE)/places.json
+spare_eco_pass = $(spe_env) SPARE_PATCH=$(1) SPARE_ECO_STAGE=$(2) $(call layout,flow/spare_eco.tcl,$(SPE_LOGS)/$(2).log)
+SPARE_PASS_INPUTS := $(SP_BUILD)/final.odb flow/spare_eco.tcl flow/settings.tcl $(CONSTRAINTS) $(LAYOUT_SCRIPTS) \
+                     $(LAYOUT_HOOKS)
+
+$(SPE_BUILD)/spare_patch_first.tcl: $(SPE_CHANGE)/mapped.txt flow/spare_change.py
+	$(spare_patch) --out $@ --report $(SPE_BUILD)/spare_assignment_first.rpt $$(cat $<)
+
+$(SPE_BUILD)/eco_first.odb: $(SPE_BUILD)/spare_patch_first.tcl $(SPARE_PASS_INPUTS)
+	$(call spare_eco_pass,$<,eco_first)
+
+$(SPE_BUILD)/spare_patch_second.tcl: $(SPE_BUILD)/eco_first.odb
+	$(spare_patch) --slack $(SPE_BUILD)/eco_first_slack.txt --previous $(SPE_BUILD)/spare_assignment_first.rpt \
+	    --out $@ --report $(SPE_BUILD)/spare_assignment_second.rpt $$(cat $(SPE_CHANGE)/mapped.txt)
+
+$(SPE_BUILD)/eco_second.odb: $(SPE_BUILD)/spare_patch_second.tcl $(SPARE_PASS_INPUTS)
+	$(call spare_eco_pass,$<,eco_second)
+
+$(SPE_BUILD)/spare_patch.tcl: $(SPE_BUILD)/eco_second.odb
+	$(spare_patch) --slack $(SPE_BUILD)/eco_first_slack.txt --previous $(SPE_BUILD)/spare_assignment_first.rpt \
+	    --slack $(SPE_BUILD)/eco_second_slack.txt --previous $(SPE_BUILD)/spare_assignment_second.rpt \
+	    --out $@ --report $(SPE_BUILD)/spare_assignment.rpt $$(cat $(SPE_CHANGE)/mapped.txt)
+
+$(SPE_BUILD)/eco.hash: $(SPE_BUILD)/spare_patch.tcl $(SP_BUILD)/final.odb flow/spare_eco.tcl \
+        flow/settings.tcl $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(LAYOUT_HOOKS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),)
+
+$(SPE_BUILD)/eco.odb: $(SPE_BUILD)/eco.hash
+	$(spe_env) $(call layout,flow/spare_eco.tcl,$(SPE_LOGS)/eco.log)
+
+$(SPE_BUILD)/final.hash: $(SPE_BUILD)/eco.odb flow/finish.tcl flow/settings.tcl $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),)
+
+$(SPE_BUILD)/final.odb: $(SPE_BUILD)/final.hash
+	$(spe_env) $(call layout,flow/finish.tcl,$(SPE_LOGS)/final.log)
+
+$(SPE_BUILD)/final.gds: $(SPE_BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(SPE_BUILD)/final.def --out $@ 2>&1 | tee $(SPE_LOGS)/gds.log
+
+$(SPE_BUILD)/views/talca_ve_%.lib: $(SPE_BUILD)/final.odb flow/views.tcl
+	$(spe_env) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(SPE_LOGS)/views_$*.log)
+
+$(SPE_BUILD)/final.png: $(SPE_BUILD)/final.odb flow/picture.tcl
+	$(spe_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(SPE_LOGS)/picture_final.log)
+
+sp-eco-route: $(SPE_BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -89,13 +89,22 @@ def main():
     parser.add_argument("--base", required=True, help="routed netlist of the base revision")
     parser.add_argument("--chains", required=True, help="scan chain file of the base revision")
     parser.add_argument("--settings", required=True, help="flow settings with the scan_cells list")
-    parser.add_argument("--after", required=True, help="flop that a new flop follows in its chain")
+    parser.add_argument("--after", help="flop that a new flop follows in its chain")
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="cell of the netlist that takes the name of a base cell")
+    parser.add_argument("--drop", help="pattern of chained base flops that the netlist may lack")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains-out", required=True)
     args = parser.parse_args()
 
     text = open(args.netlist).read()
+    for pair in args.rename:
+        old_name, new_name = pair.split("=", 1)
+        pattern = re.compile(r"(^  \S+ )" + re.escape(escape(old_name)) + r"( \()", re.M)
+        text, replaced = pattern.subn(lambda match: match.group(1) + escape(new_name) + match.group(2), text)
+        if replaced != 1:
+            sys.exit(f"--rename {pair}: {replaced} cells of that name")
     instances = read_instances(text)
     base = read_masters(open(args.base).read())
     chains = read_chains(args.chains)
@@ -105,12 +114,20 @@ def main():
     # Flops of the base chains, and the ECO's flops that the base lacks
     chained = {flop for chain in chains for flop in chain["flops"]}
     flops = {name for name, (master, _, _) in instances.items() if master in scan_cells}
+    if args.drop:
+        dropped = {flop for flop in chained - flops if re.fullmatch(args.drop, flop)}
+        for chain in chains:
+            chain["flops"] = [flop for flop in chain["flops"] if flop not in dropped]
+        chained -= dropped
+        print(f"chained flops dropped: {len(dropped)}")
     missing = sorted(chained - flops)
     if missing:
         sys.exit(f"{len(missing)} chained flops are not in the ECO netlist, such as {missing[0]}")
     added = sorted(flops - chained)
     if len(added) > 1:
         sys.exit(f"{len(added)} new flops, more than the one the ECO may add: {added}")
+    if added and not args.after:
+        sys.exit(f"new flop {added[0]} and no --after to place it in a chain")
     for name in added:
         for chain in chains:
             if args.after in chain["flops"]:
