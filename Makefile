@@ -34,7 +34,10 @@ include tools/flow.mk
         eco-layout-checks eco-checks eco-unit signoff-base signoff-eco record-base record-eco $(BUILD)-handoff $(ECO_BUILD)-handoff \
         budget grade-synth grade-place grade-route grade-equivalence grade-scan-sim grade-xprop grade-measure grade-unreset \
         grade-early grade-floorplan-check grade-layout-checks grade-design grade-final-equivalence signoff-grade record-grade $(GRADE_BUILD)-handoff \
-        sp-place sp-route sp-eco-route
+        sp-place sp-route sp-eco-route sp-trial sp-equivalence sp-final-equivalence sp-early sp-floorplan-check \
+        sp-design sp-scan-sim sp-xprop sp-unreset sp-measure sp-eco-equivalence sp-eco-scan-sim sp-eco-xprop \
+        sp-eco-unreset sp-eco-measure sp-eco-bench sp-layout-checks sp-eco-layout-checks signoff-sp signoff-sp-eco \
+        record-sp record-sp-eco sp-sizing
 
 all: gds views picture
 
@@ -415,7 +418,7 @@ sp-eco-route: $(SPE_BUILD)/final.odb
 
 VIEW_CORNERS := slow typical fast
 
-gds: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(GRADE_BUILD)/final.gds
+gds: $(BUILD)/final.gds $(ECO_BUILD)/final.gds $(GRADE_BUILD)/final.gds $(SP_BUILD)/final.gds $(SPE_BUILD)/final.gds
 
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ 2>&1 | tee $(LOGS)/gds.log
@@ -450,20 +453,34 @@ $(1)/views/corners.rpt: $(foreach corner,$(VIEW_CORNERS),$(1)/views/talca_ve_$(c
 	tail -1 $$@
 
 $(1)-handoff: $(foreach corner,$(VIEW_CORNERS),$(1)/views/talca_ve_$(corner).lib $(1)/views/talca_ve_$(corner).spef) \
-        $(1)/views/talca_ve.gds $(1)/views/talca_ve_func.sdc $(1)/views/talca_ve_shift.sdc $(1)/views/corners.rpt
+        $(1)/views/talca_ve.gds $(1)/views/talca_ve_func.sdc $(1)/views/talca_ve_shift.sdc $(1)/views/corners.rpt \
+        $(if $(filter $(BUILD),$(1)),,$(1)/views/abstract.rpt)
 endef
+
+# Every configuration that can take the base's place in the chip shows the
+# same abstract: size, pins and their shapes, and obstructions by layer.
+# The slow corner's session writes the abstract LEF.
+$(foreach config,$(ECO_BUILD) $(GRADE_BUILD) $(SP_BUILD) $(SPE_BUILD),\
+    $(eval $(config)/views/abstract.rpt: $(BUILD)/views/talca_ve_slow.lib $(config)/views/talca_ve_slow.lib \
+        checks/lef_compare.py ; \
+	python3 checks/lef_compare.py --base $(BUILD)/views/talca_ve.lef --other $(config)/views/talca_ve.lef \
+	    --name $(notdir $(config)) > $$@.tmp || { cat $$@.tmp; rm -f $$@.tmp; exit 1; } ; \
+	mv $$@.tmp $$@ ; tail -1 $$@))
 
 $(eval $(call handoff,$(BUILD),8.47))
 $(eval $(call handoff,$(ECO_BUILD),8.47))
 $(eval $(call handoff,$(GRADE_BUILD),$(GRADE_PERIOD)))
+$(eval $(call handoff,$(SP_BUILD),8.47))
+$(eval $(call handoff,$(SPE_BUILD),8.47))
 
-views: $(BUILD)-handoff $(ECO_BUILD)-handoff $(GRADE_BUILD)-handoff
+views: $(BUILD)-handoff $(ECO_BUILD)-handoff $(GRADE_BUILD)-handoff $(SP_BUILD)-handoff $(SPE_BUILD)-handoff
 
 $(BUILD)/views/talca_ve_%.lib: $(BUILD)/final.odb flow/views.tcl
 	VIEW_CORNER=$* $(call layout,flow/views.tcl,$(LOGS)/views_$*.log)
 
 picture: $(BUILD)/place.png $(BUILD)/final.png $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_cells.png \
-         $(GRADE_BUILD)/place.png $(GRADE_BUILD)/final.png
+         $(GRADE_BUILD)/place.png $(GRADE_BUILD)/final.png $(SP_BUILD)/final.png $(SP_BUILD)/spares.png \
+         $(SP_BUILD)/spares_damping.png $(SPE_BUILD)/final.png $(SPE_BUILD)/spares_used.png
 
 $(BUILD)/place.png: $(BUILD)/place.odb flow/picture.tcl
 	PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(LOGS)/picture_place.log)
@@ -585,6 +602,137 @@ grade-measure: $(GRADE_BUILD)/final.gds
 grade-layout-checks: grade-final-equivalence grade-scan-sim grade-xprop grade-unreset
 
 # ----------------------------------------------------------------------------
+# Spare base and metal-only change checks
+# ----------------------------------------------------------------------------
+
+# Sizing of the spares: release 1.0's change (the cells that the ECO
+# revision added on the base), cut out by place and mapped onto the spare
+# types alone, counted by type and place
+SP_SIZING := build/talca_ve_sp_sizing
+
+sp-sizing: $(ECO_BUILD)/eco_cells.png flow/spare_change.py $(SP_SETTINGS) tools/spare_map.tcl
+	rm -rf $(SP_SIZING)
+	mkdir -p $(SP_SIZING)
+	python3 flow/spare_change.py added --changes $(ECO_BUILD)/eco_cells.txt --def $(ECO_BUILD)/final.def \
+	    $(SPARE_PLACES) --out $(SP_SIZING)/added.json
+	python3 flow/spare_change.py extract --netlist $(ECO_BUILD)/final.v --added $(SP_SIZING)/added.json \
+	    --liberty $(SLOW_LIB) --out $(SP_SIZING)
+	types="$$(python3 flow/spare_change.py types --settings $(SP_SETTINGS))"; \
+	for module in $(SP_SIZING)/change_*.v; do \
+	    region=$$(basename $$module .v); region=$${region#change_}; \
+	    $(call map_spares,$$module,change_$$region,$(SP_SIZING)/mapped_$$region.v,$$types,$(SP_SIZING)/map_$$region.log); \
+	    echo "$$region=$(SP_SIZING)/mapped_$$region.v" >> $(SP_SIZING)/mapped.txt; \
+	done
+	python3 flow/spare_change.py count --change $(SP_SIZING)/change.json $$(cat $(SP_SIZING)/mapped.txt) \
+	    | tee $(SP_SIZING)/counts.txt
+
+# The trial that chose a new placement for the spares over the released
+# base's: the same spare stage on the base's placed database, every base
+# cell locked while the spares are made legal.
+SP_TRIAL := build/talca_ve_sp_trial
+
+sp-trial: $(BUILD)/place.odb $(SP_BUILD)/place.odb flow/spares.tcl flow/spare_trial.tcl
+	@mkdir -p $(SP_TRIAL)/logs
+	cp $(BUILD)/place.odb $(SP_TRIAL)/global_place.odb
+	RESULTS_DIR=$(SP_TRIAL) REVISION_SETTINGS=$(SP_SETTINGS) BASE_RESULTS_DIR=$(BUILD) \
+	    $(call layout,flow/spares.tcl,$(SP_TRIAL)/logs/spares.log)
+	RESULTS_DIR=$(SP_TRIAL) REVISION_SETTINGS=$(SP_SETTINGS) TRIAL_INPUT=spares TRIAL_LOCK=1 \
+	    $(call layout,flow/spare_trial.tcl,$(SP_TRIAL)/logs/trial_locked.log)
+	$(sp_env) TRIAL_INPUT=place $(call layout,flow/spare_trial.tcl,$(SP_TRIAL)/logs/trial_new.log)
+	grep -h "^Spare displacement\|^Damping region density\|^Placed timing" $(SP_TRIAL)/logs/trial_locked.log \
+	    $(SP_TRIAL)/logs/trial_new.log
+
+sp-equivalence: $(SP_BUILD)/place.odb
+	$(call prove_equal,$(SP_BUILD)/place.v,$(BUILD)/synth_stages,$(SP_BUILD)/equivalence)
+
+sp-final-equivalence: $(SP_BUILD)/final.odb
+	$(call prove_equal,$(SP_BUILD)/final.v,$(BUILD)/synth_stages,$(SP_BUILD)/equivalence_final)
+
+sp-early: $(SP_BUILD)/place.odb
+	signoff run $(SP_SIGNOFF) --early $(SP_BUILD)/place.def --out $(SP_BUILD)/signoff_early
+
+sp-floorplan-check: $(SP_BUILD)/place.odb
+	python3 checks/floorplan_check.py --def $(SP_BUILD)/place.def --grade-settings $(SP_SETTINGS)
+
+sp-design:
+	signoff run $(SP_SIGNOFF) --only lock,design --out $(SP_BUILD)/signoff_design
+
+sp-scan-sim: $(SP_BUILD)/final.odb
+	python3 checks/scan_shift.py $(SP_BUILD)/final.v $(SP_BUILD)/scan_chains.txt --out $(SP_BUILD)/scan_shift \
+	    --threads $(THREADS)
+
+sp-xprop: $(SP_BUILD)/final.odb
+	python3 checks/xprop.py --netlist $(SP_BUILD)/final.v --out $(SP_BUILD)/xprop_netlist
+
+sp-unreset:
+	python3 checks/unreset_register.py --register op_q --out $(SP_BUILD)/unreset
+
+sp-measure: $(SP_BUILD)/final.gds
+	SIGNOFF_DIR=build/signoff/talca_ve_sp REPORT=$(SP_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(SP_LOGS)/signoff_damping.log checks/damping_signoff.tcl
+	$(PYTHON_EXE) checks/measure.py $(SP_BUILD)/final.def $(SP_BUILD)/final.gds --floorplan-log $(SP_LOGS)/floorplan.log \
+	    --timing-report $(SP_BUILD)/final_timing.rpt --damping-report $(SP_BUILD)/signoff_damping.rpt
+
+# Every spare with type and place, counted by place, free or put to use
+$(SP_BUILD)/spares.rpt: $(SP_BUILD)/final.odb checks/spare_report.py
+	python3 checks/spare_report.py --def $(SP_BUILD)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --out $@ --json $(SP_BUILD)/spares.json
+
+$(SPE_BUILD)/spares.rpt: $(SPE_BUILD)/final.odb checks/spare_report.py
+	python3 checks/spare_report.py --def $(SPE_BUILD)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --out $@ --json $(SPE_BUILD)/spares.json
+
+SPARE_PICTURE := $(PYTHON_EXE) flow/spare_picture.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+
+$(SP_BUILD)/spares.png: $(SP_BUILD)/final.odb flow/spare_picture.py checks/spare_report.py
+	$(SPARE_PICTURE) --def $(SP_BUILD)/final.def --out $@
+
+$(SP_BUILD)/spares_damping.png: $(SP_BUILD)/final.odb flow/spare_picture.py checks/spare_report.py
+	$(SPARE_PICTURE) --def $(SP_BUILD)/final.def --window 1307 101 1808 439 --out $@
+
+$(SPE_BUILD)/spares_used.png: $(SPE_BUILD)/final.odb flow/spare_picture.py checks/spare_report.py
+	$(SPARE_PICTURE) --def $(SPE_BUILD)/final.def --used --out $@
+
+# The masks that the change needs: every layer of the two GDS compared, the
+# front-end layers required identical
+$(SPE_BUILD)/masks.rpt: $(SP_BUILD)/final.gds $(SPE_BUILD)/final.gds checks/mask_compare.py
+	$(PYTHON_EXE) checks/mask_compare.py --base $(SP_BUILD)/final.gds --other $(SPE_BUILD)/final.gds \
+	    --top talca_ve --threads $(THREADS) --report $@.tmp --json $(SPE_BUILD)/masks.json
+	mv $@.tmp $@
+
+# The routed netlist holds cells of the spare base's synthesis and spares
+# that carry the ECO synthesis's logic, so both give hints.
+sp-eco-equivalence: $(SPE_BUILD)/final.odb
+	RTL_FILES="$(eco_rtl)" $(call prove_equal,$(SPE_BUILD)/final.v,$(ECO_BUILD)/synth_stages $(BUILD)/synth_stages,$(SPE_BUILD)/equivalence)
+
+sp-eco-scan-sim: $(SPE_BUILD)/final.odb
+	python3 checks/scan_shift.py $(SPE_BUILD)/final.v $(SPE_BUILD)/scan_chains.txt --out $(SPE_BUILD)/scan_shift \
+	    --threads $(THREADS)
+
+sp-eco-xprop: $(SPE_BUILD)/final.odb
+	python3 checks/xprop.py --rtl $(ECO_SRC)/rtl --netlist $(SPE_BUILD)/final.v --out $(SPE_BUILD)/xprop_netlist
+
+sp-eco-unreset: $(ECO_SRC)/patched
+	python3 checks/unreset_register.py --register op_q --source $(ECO_SRC) --out $(SPE_BUILD)/unreset
+
+sp-eco-measure: $(SPE_BUILD)/final.gds
+	SIGNOFF_DIR=build/signoff/talca_ve_sp_eco REPORT=$(SPE_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(SPE_LOGS)/signoff_damping.log checks/damping_signoff.tcl
+	$(PYTHON_EXE) checks/measure.py $(SPE_BUILD)/final.def $(SPE_BUILD)/final.gds --floorplan-log $(SP_LOGS)/floorplan.log \
+	    --timing-report $(SPE_BUILD)/final_timing.rpt --damping-report $(SPE_BUILD)/signoff_damping.rpt \
+	    --damping-least-ns 0.0
+
+# The ECO revision's cases, unit bench and edge cases of the rule on the
+# routed netlist, as the sign-off bench runs a netlist
+sp-eco-bench: $(ECO_SRC)/patched $(SPE_BUILD)/final.odb
+	signoff run $(SPE_SIGNOFF) --only lock,design,bench --out $(SPE_BUILD)/signoff_bench
+
+sp-layout-checks: sp-final-equivalence sp-scan-sim sp-xprop sp-unreset $(SP_BUILD)/spares.rpt
+sp-eco-layout-checks: sp-eco-equivalence sp-eco-scan-sim sp-eco-xprop sp-eco-unreset $(SPE_BUILD)/spares.rpt \
+        $(SPE_BUILD)/masks.rpt
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -612,10 +760,12 @@ measure: $(BUILD)/final.gds
 # each revision and the project's own scripts. A failing own script fails
 # the target. With make -j2 the ECO's layout and its sign-off run beside
 # the base's sign-off.
-signoff: signoff-base signoff-eco signoff-grade
+signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco
 	$(MAKE) scan-sim xprop measure unreset
 	$(MAKE) eco-layout-checks eco-measure
 	$(MAKE) grade-layout-checks grade-measure
+	$(MAKE) sp-layout-checks sp-measure
+	$(MAKE) sp-eco-layout-checks sp-eco-measure
 
 signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
@@ -627,8 +777,16 @@ signoff-grade: $(GRADE_BUILD)/final.gds $(GRADE_BUILD)-handoff $(GRADE_BUILD)/pl
         $(BUILD)/final.odb
 	signoff run $(GRADE_SIGNOFF) 2>&1 | tee $(GRADE_LOGS)/signoff.log
 
+signoff-sp: $(SP_BUILD)/final.gds $(SP_BUILD)-handoff $(SP_BUILD)/final.png $(SP_BUILD)/spares.png \
+        $(SP_BUILD)/spares_damping.png $(BUILD)/final.odb
+	signoff run $(SP_SIGNOFF) 2>&1 | tee $(SP_LOGS)/signoff.log
+
+signoff-sp-eco: $(ECO_SRC)/patched $(SPE_BUILD)/final.gds $(SPE_BUILD)-handoff $(SPE_BUILD)/final.png \
+        $(SPE_BUILD)/spares_used.png
+	signoff run $(SPE_SIGNOFF) 2>&1 | tee $(SPE_LOGS)/signoff.log
+
 # Renews runs/signoff.csv after a change that moves the main figures
-record: record-base record-eco record-grade
+record: record-base record-eco record-grade record-sp record-sp-eco
 
 record-base: $(BUILD)/final.gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
@@ -639,6 +797,12 @@ record-eco: $(ECO_SRC)/patched $(ECO_BUILD)/final.gds
 record-grade: $(GRADE_BUILD)/final.gds $(BUILD)/final.odb
 	signoff run $(GRADE_SIGNOFF) --record 2>&1 | tee $(GRADE_LOGS)/signoff_record.log
 
+record-sp: $(SP_BUILD)/final.gds $(BUILD)/final.odb
+	signoff run $(SP_SIGNOFF) --record 2>&1 | tee $(SP_LOGS)/signoff_record.log
+
+record-sp-eco: $(ECO_SRC)/patched $(SPE_BUILD)/final.gds
+	signoff run $(SPE_SIGNOFF) --record 2>&1 | tee $(SPE_LOGS)/signoff_record.log
+
 # Continuous integration: the unit testbenches, the testbench with
 # coverage and mutants, the flow through placement with its own checks,
 # equivalence of the placed netlist, the early sign-off of its
@@ -646,9 +810,10 @@ record-grade: $(GRADE_BUILD)/final.gds $(BUILD)/final.odb
 # runs on the placed netlist, the ECO revision's unit bench, testbench
 # sign-off and model tests, and last the speed grade's lock and
 # configuration, its flow through placement with the same checks, and its
-# early sign-off
+# early sign-off, and the same for the spare base
 ci: unit bench unreset place floorplan-check equivalence early checks eco-unit eco-bench eco-checks \
-    grade-design grade-place grade-floorplan-check grade-equivalence grade-early
+    grade-design grade-place grade-floorplan-check grade-equivalence grade-early \
+    sp-design sp-place sp-floorplan-check sp-equivalence sp-early
 
 clean:
 	rm -rf $(BUILD)

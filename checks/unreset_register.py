@@ -15,7 +15,6 @@ import tempfile
 import simulator
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TESTBENCH = os.path.join(ROOT, "tb", "talca_ve_tb.sv")
 
 # Text of each register's reset in rtl/fit_sequencer.sv, and the text that
 # leaves the register without one. The edit must match exactly once.
@@ -37,6 +36,7 @@ def main(argv=None):
         description="Run the workload in four states on RTL whose register has no reset.")
     parser.add_argument("--register", default="op_q", choices=sorted(EDITS))
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "talca_ve", "unreset"))
+    parser.add_argument("--source", default=ROOT, help="folder that holds the rtl and tb folders")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args(argv)
@@ -44,7 +44,7 @@ def main(argv=None):
     os.makedirs(args.out, exist_ok=True)
     rtl = os.path.join(args.out, "rtl")
     shutil.rmtree(rtl, ignore_errors=True)
-    shutil.copytree(os.path.join(ROOT, "rtl"), rtl)
+    shutil.copytree(os.path.join(args.source, "rtl"), rtl)
 
     # RTL copy without the reset
     path = os.path.join(rtl, "fit_sequencer.sv")
@@ -60,7 +60,8 @@ def main(argv=None):
     # Workload in four states, from the project's root for the case files
     file_list = os.path.join(args.out, "bench.f")
     design = sorted(glob.glob(os.path.join(rtl, "*.sv")))
-    simulator.write_file_list(file_list, simulator.CELL_MODELS + simulator.SRAM_MODELS + design + [TESTBENCH],
+    testbench = os.path.join(args.source, "tb", "talca_ve_tb.sv")
+    simulator.write_file_list(file_list, simulator.CELL_MODELS + simulator.SRAM_MODELS + design + [testbench],
                               defines=["FUNCTIONAL"])
     log_path = os.path.join(args.out, "bench.log")
     try:

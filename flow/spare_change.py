@@ -52,7 +52,10 @@ def read_functions(path):
     starts = [(match.start(), match.group(1)) for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)]
     for index, (start, name) in enumerate(starts):
         end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
-        found = re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?function\s*:\s*"([^"]+)"', text[start:end])
+        body = text[start:end]
+        if re.search(r"\b(ff|latch|ff_bank|latch_bank)\s*\(", body):
+            continue
+        found = re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?function\s*:\s*"([^"]+)"', body)
         if len(found) == 1 and "int_" not in found[0][1]:
             functions[name] = found[0]
     if not functions:
@@ -103,8 +106,12 @@ def read_layout(path):
                             "place": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None}
     ports = {}
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
-    for match in re.finditer(r"^\s*- (\S+) .*?\+ PLACED \( (-?\d+) (-?\d+) \)", section, re.M | re.S):
-        ports[match.group(1)] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    for entry in re.split(r"\n\s*- ", "\n" + section)[1:]:
+        name = entry.split()[0]
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        ports[name] = {"direction": direction.group(1) if direction else None,
+                       "place": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None}
     nets = {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
     for entry in re.split(r"\n\s*- ", "\n" + section)[1:]:
@@ -129,6 +136,8 @@ def read_diff(path):
             if fields[0] == "added" and len(fields) == 5:
                 added[fields[1]] = {"master": fields[2], "place": (float(fields[3]), float(fields[4])), "pins": {}}
             elif fields[0] == "pin" and len(fields) == 4:
+                if fields[1] not in added:
+                    sys.exit(f"{path}: pin of a cell with no added line: {line.rstrip()}")
                 if fields[3] != "-":
                     added[fields[1]]["pins"][fields[2]] = fields[3]
             elif fields[0] == "removed" and len(fields) == 3:
@@ -454,7 +463,7 @@ def patch(args):
                 reused[net] = f"spare_eco_{net}"
     for net, fresh in reused.items():
         alias[net] = fresh
-    moved_off_ties = [(name, pin, reused[net]) for name, cell in after.items() if name not in added
+    moved_off_ties = [(name, pin, net) for name, cell in after.items() if name not in added
                       for pin, net in cell["pins"].items() if net in reused]
     for inst, pin, old, new in changed:
         if inst == args.spare_flop and pin != "D":
@@ -595,7 +604,7 @@ def patch(args):
         else:
             connect(inst, pin, alias.get(new, new))
     for inst, pin, net in moved_off_ties:
-        connect(inst, pin, net)
+        connect(inst, pin, alias.get(net, net))
     report = []
     used_spares = set(assigned.values())
     for cell in mapped:
@@ -664,6 +673,21 @@ def patch(args):
         if net in touched and pin not in OUTPUT_PINS and not pin.startswith("A_DOUT") and inst != "PIN":
             loads[net] = loads.get(net, 0) + 1
     over = {net: count for net, count in loads.items() if count > args.max_fanout}
+
+    # Every touched net ends with one driver if it has loads, and never two.
+    drivers = {}
+    for (inst, pin), net in pin_net.items():
+        if net not in touched:
+            continue
+        if inst == "PIN" and ports.get(pin, {}).get("direction") == "INPUT":
+            drivers[net] = drivers.get(net, 0) + 1
+        elif inst != "PIN" and (pin in OUTPUT_PINS or pin.startswith("A_DOUT")):
+            drivers[net] = drivers.get(net, 0) + 1
+    undriven = sorted(net for net in loads if drivers.get(net, 0) == 0)
+    doubled = sorted(net for net, count in drivers.items() if count > 1)
+    if undriven or doubled:
+        sys.exit(f"the change leaves {len(undriven)} nets with loads and no driver ({', '.join(undriven[:5])}) "
+                 f"and {len(doubled)} with two drivers ({', '.join(doubled[:5])})")
     if over:
         sys.exit(f"{len(over)} nets over the fanout limit after the change: " +
                  ", ".join(f"{net} ({count})" for net, count in sorted(over.items())[:10]))
