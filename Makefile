@@ -37,7 +37,7 @@ include tools/flow.mk
         sp-place sp-route sp-eco-route sp-trial sp-equivalence sp-final-equivalence sp-early sp-floorplan-check \
         sp-design sp-scan-sim sp-xprop sp-unreset sp-measure sp-eco-equivalence sp-eco-scan-sim sp-eco-xprop \
         sp-eco-unreset sp-eco-measure sp-eco-bench sp-layout-checks sp-eco-layout-checks signoff-sp signoff-sp-eco \
-        record-sp record-sp-eco sp-sizing
+        record-sp record-sp-eco sp-sizing sp-flop-check
 
 all: gds views picture
 
@@ -279,6 +279,9 @@ grade-route: $(GRADE_BUILD)/final.odb
 # with clusters of spare cells added after global placement by the stage
 # script flow/spares.tcl and the settings of flow/settings_sp.tcl.
 SP_BUILD    := build/talca_ve_sp
+# Damping loop slack that the metal-only change needs of the spare base
+# (block specification, section 14.8)
+SP_DAMPING_NEED := 3.5
 SP_LOGS     := $(SP_BUILD)/logs
 SP_SIGNOFF  := signoff/talca_ve_sp.toml
 SP_SETTINGS := flow/settings_sp.tcl
@@ -365,7 +368,7 @@ $(SPE_CHANGE)/mapped.txt: $(SPE_BUILD)/eco_diff.txt flow/spare_change.py $(SP_SE
 # spares.
 spare_patch = python3 flow/spare_change.py patch --diff $(SPE_BUILD)/eco_diff.txt --def $(SP_BUILD)/final.def \
               --spare-flop $$(cat $(SPE_BUILD)/spare_flop.txt) --change $(SPE_CHANGE)/change.json \
-              --places $(SPE_CHANGE)/places.json
+              --places $(SPE_CHANGE)/places.json --chains $(SP_BUILD)/scan_chains.txt
 spare_eco_pass = $(spe_env) SPARE_PATCH=$(1) SPARE_ECO_STAGE=$(2) $(call layout,flow/spare_eco.tcl,$(SPE_LOGS)/$(2).log)
 SPARE_PASS_INPUTS := $(SP_BUILD)/final.odb flow/spare_eco.tcl flow/settings.tcl $(CONSTRAINTS) $(LAYOUT_SCRIPTS) \
                      $(LAYOUT_HOOKS)
@@ -393,7 +396,7 @@ $(SPE_BUILD)/eco.hash: $(SPE_BUILD)/spare_patch.tcl $(SP_BUILD)/final.odb flow/s
 	$(call content_hash,$(filter-out FORCE,$^),)
 
 $(SPE_BUILD)/eco.odb: $(SPE_BUILD)/eco.hash
-	$(spe_env) $(call layout,flow/spare_eco.tcl,$(SPE_LOGS)/eco.log)
+	$(spe_env) SPARE_ECO_FINAL=1 $(call layout,flow/spare_eco.tcl,$(SPE_LOGS)/eco.log)
 
 $(SPE_BUILD)/final.hash: $(SPE_BUILD)/eco.odb flow/finish.tcl flow/settings.tcl $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
 	$(call content_hash,$(filter-out FORCE,$^),)
@@ -671,7 +674,8 @@ sp-measure: $(SP_BUILD)/final.gds
 	SIGNOFF_DIR=build/signoff/talca_ve_sp REPORT=$(SP_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
 	    -threads $(THREADS) -log $(SP_LOGS)/signoff_damping.log checks/damping_signoff.tcl
 	$(PYTHON_EXE) checks/measure.py $(SP_BUILD)/final.def $(SP_BUILD)/final.gds --floorplan-log $(SP_LOGS)/floorplan.log \
-	    --timing-report $(SP_BUILD)/final_timing.rpt --damping-report $(SP_BUILD)/signoff_damping.rpt
+	    --timing-report $(SP_BUILD)/final_timing.rpt --damping-report $(SP_BUILD)/signoff_damping.rpt \
+	    --damping-least-ns $(SP_DAMPING_NEED)
 
 # Every spare with type and place, counted by place, free or put to use
 $(SP_BUILD)/spares.rpt: $(SP_BUILD)/final.odb checks/spare_report.py
@@ -728,7 +732,12 @@ sp-eco-measure: $(SPE_BUILD)/final.gds
 sp-eco-bench: $(ECO_SRC)/patched $(SPE_BUILD)/final.odb
 	signoff run $(SPE_SIGNOFF) --only lock,design,bench --out $(SPE_BUILD)/signoff_bench
 
-sp-layout-checks: sp-final-equivalence sp-scan-sim sp-xprop sp-unreset $(SP_BUILD)/spares.rpt
+# A spare flop must share ctrl_q's clock leaf, or the rule cannot be made
+# without a change to the tree.
+sp-flop-check: $(SP_BUILD)/final.odb
+	python3 flow/spare_change.py flop --def $(SP_BUILD)/final.def --register '$(CTRL_FLOP)'
+
+sp-layout-checks: sp-final-equivalence sp-scan-sim sp-xprop sp-unreset $(SP_BUILD)/spares.rpt sp-flop-check
 sp-eco-layout-checks: sp-eco-equivalence sp-eco-scan-sim sp-eco-xprop sp-eco-unreset $(SPE_BUILD)/spares.rpt \
         $(SPE_BUILD)/masks.rpt
 

@@ -787,5 +787,45 @@ set spare_mix {
         self.assertIn("no cell instances read", out)
 
 
+class ChainTest(unittest.TestCase):
+    """The chain check on a chain of two flops with a hold buffer."""
+
+    def setUp(self):
+        sys.path.insert(0, os.path.join(os.path.dirname(HERE), "flow"))
+        import spare_change
+        self.check = spare_change.check_chains
+        self.components = {"f1": {"master": "sg13g2_sdfrbpq_1"}, "f2": {"master": "sg13g2_sdfrbpq_1"},
+                           "hold1": {"master": "sg13g2_dlygate4sd3_1"}, "g1": {"master": "sg13g2_nand2_1"}}
+        self.ports = {"scan_in[0]": {"direction": "INPUT"}, "scan_out[0]": {"direction": "OUTPUT"}}
+        self.pins = {("PIN", "scan_in[0]"): "si", ("f1", "SCD"): "si", ("f1", "Q"): "q1",
+                     ("hold1", "A"): "q1", ("hold1", "X"): "h1", ("f2", "SCD"): "h1",
+                     ("f2", "Q"): "q2", ("PIN", "scan_out[0]"): "q2", ("g1", "A"): "q1", ("g1", "Y"): "y"}
+        self.folder = tempfile.TemporaryDirectory()
+        self.chains = os.path.join(self.folder.name, "chains.txt")
+        with open(self.chains, "w") as channel:
+            channel.write("chain 0 scan_in[0] scan_out[0] clk 2\n  f1\n  f2\n")
+
+    def tearDown(self):
+        self.folder.cleanup()
+
+    def test_whole_chain_passes(self):
+        self.check(self.chains, dict(self.pins), self.components, self.ports)
+
+    def test_hold_buffer_moved_off_the_chain_fails(self):
+        pins = dict(self.pins)
+        pins[("hold1", "A")] = "y"
+        with self.assertRaises(SystemExit) as raised:
+            self.check(self.chains, pins, self.components, self.ports)
+        self.assertIn("breaks 1 scan links: chain 0 at f2", str(raised.exception))
+
+    def test_scan_output_off_the_last_flop_fails(self):
+        pins = dict(self.pins)
+        pins[("PIN", "scan_out[0]")] = "q1"
+        pins[("f2", "Q")] = "q2"
+        with self.assertRaises(SystemExit) as raised:
+            self.check(self.chains, pins, self.components, self.ports)
+        self.assertIn("chain 0 at scan_out[0]", str(raised.exception))
+
+
 if __name__ == "__main__":
     unittest.main()

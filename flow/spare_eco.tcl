@@ -195,3 +195,13 @@ set failing [expr {$drc_count + $antenna_count + $open_count + $limit_count + $c
 if {$failing > 0} {
     error "the change leaves $failing DRC, antenna, wiring, limit or cell faults"
 }
+
+# The last pass must also meet setup, hold and the damping loop.
+if {[env_or SPARE_ECO_FINAL 0]} {
+    set damping [damping_loop_slack [file join $results_dir ${stage}_final_damping.rpt]]
+    set setup [sta::worst_slack -max]
+    set hold  [sta::worst_slack -min]
+    if {$setup < 0 || $hold < 0 || $damping < 0} {
+        error [format "the change misses timing: setup %.3f ns, hold %.3f ns, damping loop %.3f ns" $setup $hold $damping]
+    }
+}
