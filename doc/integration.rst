@@ -5,16 +5,20 @@ Talca-VE integration notes
 1. Views
 ========
 
-Talca-VE is delivered as a hard block in three configurations. The base
+Talca-VE is delivered as a hard block in five configurations. The base
 revision is the frozen RTL at 118 MHz. The ECO revision adds the
 improvement rule of the block specification, section 12, as a functional
 ECO on the base's routed layout. The 133 MHz grade, ``talca_ve_133``, is
-the base's RTL laid out again for a 7.50 ns core clock (section 13).
-``make views`` builds every view that chip integration needs, for each
-configuration in a folder of its own: ``build/talca_ve/views`` for the
-base, ``build/talca_ve_eco/views`` for the ECO revision and
-``build/talca_ve_133/views`` for the grade. The files below have the same
-names in all three folders.
+the base's RTL laid out again for a 7.50 ns core clock (section 13). The
+spare base, ``talca_ve_sp``, is the base's RTL laid out again with spare
+cells, and ``talca_ve_sp_eco`` makes the improvement rule on it in the
+metal and via layers alone (section 14). ``make views`` builds every view
+that chip integration needs, for each configuration in a folder of its
+own: ``build/talca_ve/views`` for the base, ``build/talca_ve_eco/views``
+for the ECO revision, ``build/talca_ve_133/views`` for the grade, and
+``build/talca_ve_sp/views`` and ``build/talca_ve_sp_eco/views`` for the
+spare base and its change. The files below have the same names in all
+five folders.
 
 ========================================  ==================================
 View                                      File
@@ -39,9 +43,31 @@ the three views of each configuration (``checks/view_corners.py``, report
 ``views/corners.rpt``): each view must be at its own corner's voltage and
 temperature, all three must have the same pins and arcs, and every
 clock-to-output and insertion-delay arc must be faster at the fast corner
-than at the typical one, and there faster than at the slow one. The views are written from
-constraints without the driving cell of the ports, so that no port
-driver is counted into the arcs.
+than at the typical one, and there faster than at the slow one. The views
+are written from constraints without the driving cell of the ports, so
+that no port driver is counted into the arcs.
+
+``make views`` also holds the abstract of every configuration that takes
+the base's place to the base's abstract (``checks/lef_compare.py``,
+report ``views/abstract.rpt``): the size, the pins, the shapes of each
+pin and the obstructions of each layer must be equal, and a pin shape
+moved by 0.48 um fails it. The pins' antenna figures follow each layout's
+own wiring, so they are listed as notes, and the chip's antenna check
+must take each configuration's own abstract. The comparison gave the
+following.
+
+=====================  ==========================================================
+Configuration          Abstract against the base's
+=====================  ==========================================================
+ECO revision           equal in every item, antenna figures included (the file
+                       is the same byte for byte)
+133 MHz grade          size, 193 pins, 274 pin shapes and the obstructions of
+                       Metal1 to TopMetal1 equal; antenna figures differ on 145
+                       pins
+Spare base             as the grade; antenna figures differ on 136 pins
+Metal-only change      as the spare base's comparison in run record 16
+=====================  ==========================================================
+
 
 2. Outline, pins and layers
 ===========================
@@ -145,8 +171,10 @@ as base software makes it, clears ``IMPROVE``.
 ==============
 
 The 133 MHz grade has the base's die, core, pins, pin order, SRAM places,
-power grid and layers, so its abstract equals the base's and the chip's
-floorplan and grid serve it unchanged. The sign-off run of the grade
+power grid and layers, so its abstract has the base's size, pin shapes and
+obstructions (section 1) and the chip's floorplan and grid serve it
+unchanged. Its pins' antenna figures are its own, so the chip's antenna
+check takes the grade's abstract. The sign-off run of the grade
 compares its ports, pin shapes, pin order and outline with the base's
 final layout. Its netlist, clock tree, placement and routing are its own,
 since it was synthesized and laid out again at 7.50 ns, so its timing
@@ -161,3 +189,48 @@ at 8.47 ns and the block's side has 0.97 ns less. The grade's functional
 SDC view sets the 7.50 ns period, and its shift SDC view is the base's.
 The clock and reset table of section 4 holds for the grade with ``clk`` at
 7.50 ns or longer. Its insertion delay is given in its ``.lib`` views.
+
+8. Spare base and metal-only change
+===================================
+
+The spare base, ``talca_ve_sp``, has the base's function, registers,
+ports, pins, pin order, outline, SRAM places and power grid, and carries
+950 spare cells in 68 clusters (block specification, section 14). Its
+netlist, placement, clock tree and routing are its own, so its timing
+views, parasitics and power are its own too, and its scan chains hold 33
+spare flops more than the base's (4,787 flops). A chip that may later need
+a functional change without a full mask set takes the spare base in place
+of the base revision. Both hold the same software, and the spare base
+behaves as the base at its ports.
+
+``talca_ve_sp_eco`` is the improvement rule of section 12 made on the
+spare base by connecting spares. Its function, registers and software are
+the ECO revision's (section 6), and it is the configuration to take where
+a chip already built with the spare base must gain the rule. It changes no
+cell: sign-off's frozen check holds its cells, fill, tie cells, clock tree,
+ports, pins, pin order, outline and TopMetal1 to the spare base's. A
+layer-by-layer comparison of the two GDS (``checks/mask_compare.py``,
+report ``build/talca_ve_sp_eco/masks.rpt``) gave the masks that the change
+needs:
+
+====================  ======================  ==============================
+Layer                 GDS layer               Against the spare base
+====================  ======================  ==============================
+Metal2                10/0                    differs
+Via1                  19/0                    differs
+Via2                  29/0                    differs
+Metal3                30/0                    differs
+Via3                  49/0                    differs
+Metal4                50/0                    differs
+Via4                  66/0                    differs
+Metal5                67/0                    differs
+NWell, Activ,         31/0, 1/0, 5/0, 6/0,    identical
+GatPoly, Cont, pSD    14/0
+Metal1, TopVia1,      8/0, 125/0, 126/0       identical
+TopMetal1
+====================  ======================  ==============================
+
+The chip therefore needs new masks of Metal2 to Metal5 and Via1 to Via4
+only. The change's timing views, netlist and parasitics replace the spare
+base's as a whole.
+

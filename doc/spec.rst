@@ -1027,3 +1027,174 @@ take either grade in the same place with the same abstract. Its timing
 views, netlist, parasitics and power are its own. The chip picks a grade
 by the GDS, netlist and timing views that it takes in, and clocks it at
 no more than that grade's ``clk`` frequency.
+
+14. Spare cells and metal-only changes
+======================================
+
+14.1 Revisions
+--------------
+
+``talca_ve_sp`` is the base revision laid out again with spare cells, so
+that a later change of the size of the improvement rule can be made in the
+metal and via layers alone. Its RTL, function, timing targets, outline,
+pins and pin order are the base's. ``talca_ve_sp_eco`` is the rule of
+section 12 made as such a change on the spare base's routed database. It
+adds, moves, resizes and removes no cell, and its RTL is the ECO
+revision's.
+
+14.2 Sizing
+-----------
+
+The spares are sized from the change that they must take. Release 1.0's
+ECO revision added 241 cells and resized one. Its added logic is cut out
+by place, as the cells lie in the ECO layout, and synthesized again with
+every cell but the spare types barred (``make sp-sizing``). A cell inside
+the damping region counts there, and any other cell at the nearest of the
+program ROM's registers (``fields_q``, ``op_q``) and the control register
+(``ctrl_q``). The change then maps onto the cells below.
+
+=================  =======  ===========  ================  =====
+Type               Damping  Program ROM  Control register  Total
+=================  =======  ===========  ================  =====
+``inv_1``          41       9            3                 53
+``nand2_1``        40       24           1                 65
+``nor2_1``         43       23           1                 67
+``a21oi_1``        31       8            3                 42
+``o21ai_1``        26       9            1                 36
+``xnor2_1``        14       0            0                 14
+``buf_2``          0        4            0                 4
+``tiehi``          1        1            0                 2
+``tielo``          0        1            2                 3
+``sdfrbpq_1``      0        0            1                 1
+Total              196      79           12                287
+=================  =======  ===========  ================  =====
+
+Each place's mix, in the following table, holds at least 1.5 times that
+count of each type. The damping band and the spread grid add spares of
+the common types everywhere else, and buffers and delay cells serve
+fanout and hold repair. Tie-high cells serve constants, while tie-low
+constants join the spares' own tie nets.
+
+=======================  =======  ====  ===========  ========  ======  =====
+Type                     Damping  Band  Program ROM  Control   Spread  Total
+                                                     register
+=======================  =======  ====  ===========  ========  ======  =====
+``inv_1``                69       32    17           5         54      177
+``nand2_1``              71       32    36           2         54      195
+``nor2_1``               65       32    35           2         54      188
+``a21oi_1``              47       16    12           5         27      107
+``o21ai_1``              39       16    14           2         27      98
+``xnor2_1``              21       16    2            1         27      67
+``buf_2``                4        0     6            2         27      39
+``dlygate4sd3_1``        8        0     4            2         27      41
+``sdfrbpq_1``            2        0     2            2         27      33
+``tiehi``                2        0     2            1         0       5
+Clusters                 18       16    6            1         27      68
+Total                    328      144   130          24        324     950
+=======================  =======  ====  ===========  ========  ======  =====
+
+The 950 spares and their 257 tie cells are 3.2% of the 38,150 cells of the
+netlist at global placement, and 2.9% of the spare base's 41,919 placed
+cells.
+
+14.3 Types and places
+---------------------
+
+The logic types are those onto which the change maps with the fewest
+kinds: ``inv_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1`` and
+``xnor2_1``. Fewer kinds put more of each kind into every cluster, so a
+gate of the change finds its type nearby. Synthesis times the change's
+ports against a virtual clock, so that it is built for delay (12 levels in
+the damping region, against 18 when built for area).
+
+The places and clusters are:
+
+* Damping: a grid of 6 by 3 clusters over the damping region, within
+  about 40 um of any point of it. These spares join the region.
+* Band: 16 clusters on a ring 20 um outside the damping region, 70 um
+  apart, where the rule's compare meets the convert unit and the operand
+  registers.
+* Program ROM: a grid of 2 by 3 clusters over the ROM's decoder and
+  registers, without the outer tenth of them on each side.
+* Control register: one cluster beside ``ctrl_q``.
+* Spread: a grid of 150 um over the rest of the core, at every point where
+  the placed cells fill at least 35% of the surrounding square, outside the
+  SRAMs, their halos and the damping band. It covers the lanes,
+  accumulators, front end, result FIFO, sequencer and multiply-add.
+
+Every spare input is tied low through a ``tielo`` cell that drives at most
+8 inputs, since the cells' fanout limit of 8 holds on tie nets too, and
+every output is left open. Spare gates, tie cells and tie nets are held
+against repair. Antenna repair needs no spare diode: the router alone
+cleared every antenna of the change in all its attempts (run record 15).
+
+14.4 New register
+-----------------
+
+The rule's register (``CTRL.IMPROVE``) resets to 1 and is built, as in
+release 1.0, from an ``sdfrbpq_1`` whose output is inverted. Every spare
+flop is an ``sdfrbpq_1`` on the ``clk`` tree, reset from the control
+register's reset net and stitched into a scan chain in the spare base, so
+a change that uses one touches no clock, reset or scan net. The cost is
+33 clocked flops, about 0.7% of the 4,754 scan flops. The control
+register's cluster puts two spare flops beside ``ctrl_q``, and the change
+takes the spare flop that shares ``ctrl_q``'s clock leaf, which the flow
+checks before it starts. An unclocked spare flop would have had to join
+that leaf and the chain in the change, which a metal-only change can do
+but which the frozen clock tree and the chain lengths would then show.
+
+14.5 Metal-only change
+----------------------
+
+The change may alter the signal metal and via layers, Metal2 to Metal5 and
+Via1 to Via4, with Metal1 only where a pin needs it. Every cell keeps its
+place and orientation, fill and tie cells included, and the clock tree's
+cells, the grid's straps and TopMetal1 are unchanged. At most 300 spares
+may be put to use, and no cell may be added, moved, resized or removed.
+Cells that the change leaves unused stay in place with their inputs tied
+low and count as spares from then on.
+
+14.6 Change flow
+----------------
+
+The change starts from the spare base's routed database and the ECO
+revision's synthesized netlist, with the rule's register renamed to the
+chosen spare flop and the other spare flops left off the chains. A scratch
+session takes the spare base, without its spares, onto that netlist and
+writes the cells that it adds or removes and the pins that move. The
+added logic is cut out by place and mapped onto the spare types alone.
+Each mapped cell takes the nearest free spare of its type to the mean
+place of its nets' pins, the damping region's first, and pairs of cells
+swap spares while that brings both nearer. The change is then made three
+times: each later pass weights the cells whose spares lay on paths within
+0.3 ns of failing in an earlier pass, so that they take the nearest
+spares. Nets over the fanout limit hand their farthest loads to a spare
+buffer. The change stage connects the spares, ties the inputs of the cells
+that it leaves unused, reroutes the touched nets and fails on any added,
+removed, moved or resized cell.
+
+14.7 Placement
+--------------
+
+The spares go into a new placement after global placement, not into the
+released base's placement. A trial of both at placement (``make
+sp-trial``, run record 15) gave the same density in the damping region
+(60.4% and 60.5% with spares, 54.8% without) and 0.27 ns more damping loop
+slack in the released placement (2.314 ns against 2.040 ns). But the
+spare flops there join clock and reset nets that repair had already
+buffered, which cost 3.8 ns of recovery slack at placement, and the tree,
+chains and routing would be built again in either case. In a new
+placement repair sees the spares, and the loop slack is set by the
+repair's aim (section 14.8).
+
+14.8 Budgets
+------------
+
+The rule cost the damping loop 1.61 ns with new cells placed beside their
+loads. Made from spares up to about 40 um away, its gates drive longer
+wires, and the change took 3.0 to 3.8 ns of loop slack in its attempts.
+The spare base's repair therefore keeps 3.0 ns on the loop and 0.8 ns of
+setup slack on every path, since the rule also lengthens the compare
+paths into the convert unit, which end outside the loop. The spare base's
+sign-off target for the loop stays at least 1.0 ns, and the change's at a
+slack that is not negative.

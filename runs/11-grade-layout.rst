@@ -51,10 +51,22 @@ sizing and buffering with incremental routing:
 In the third layout every pin shape and the pin order equal the base's,
 as the frozen check shows, and the eight SRAMs stand at the base's places
 and orientations (compared in both final DEFs). The three layouts are
-compared below. Flow figures are the flow's own
-extraction at its last stage. Overflow is the first global route's count
-of tracks over the adjusted capacity, with no gcell edge short of tracks
-in any of them.
+compared below. Flow figures are the flow's own extraction at its last
+stage.
+
+The global router reserves part of each layer's tracks (the layer
+adjustments of ``flow/settings.tcl``) and counts overflow against that
+adjusted capacity. Its first iteration routes every net without regard to
+congestion, and its count ("first routes") includes gcell edges that are
+short of tracks outright ("short edges"). The router then reroutes until no edge is short
+of tracks. What is left is overflow into the reserve only, where every
+edge still has free tracks, and detailed routing starts from there. The
+table gives both, and the count at the end of the global route stage,
+after repair and the incremental reroute. The earlier version of this
+table gave the count at the end of the first route call (1,307, 1,826
+and 2,030) under the label "first global route". The figures were read
+from the global route logs of the three commits, rebuilt in worktrees of
+them: the end of the first route call came out as before in each.
 
 ==================================  ============  ============  ============
 Figure                              Own pins      Base pins,    Base pins,
@@ -64,7 +76,11 @@ Commit                              a199d47       933ec4b       e7c4804
 Setup WNS, flow (ns)                +0.101        +0.116        +0.105
 Hold WNS, flow (ns)                 +0.131        +0.103        +0.115
 Damping loop, flow (ns)             +1.339        +1.443        +2.153
-Overflow, first global route        1,307         1,826         2,030
+Overflow, first routes (tracks)     19,915        20,480        20,446
+Short edges, first routes           1,892         1,941         1,912
+Overflow, end of first route call   1,307         1,826         2,030
+Overflow, end of global routing     1,333         1,683         1,848
+Short edges, end of global routing  0             0             0
 Router DRC after detailed route     0             0             0
 Standard cells                      41,625        41,165        41,196
 Cell area (um2)                     652,077       647,314       647,616

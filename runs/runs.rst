@@ -7,8 +7,11 @@ reached and its main figures. Timing is at the slow corner with OCV and
 uncertainty: from the flow's own reports up to routing, and from the
 sign-off command for runs 03 and 04. Hold is the worst over the fast and
 slow corners. Overflow is the global router's count of tracks over the
-adjusted capacity. Area is the standard-cell area without fill. A record
-of each run follows the table.
+adjusted capacity at the end of its first route call, after its reroute
+iterations. In every routed run no gcell edge was then short of tracks,
+so the overflow lay in the capacity that the layer adjustments hold back
+(run record 11 gives the first iteration's counts beside it). Area is the
+standard-cell area without fill. A record of each run follows the table.
 
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    Cell area
