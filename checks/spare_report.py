@@ -31,6 +31,7 @@ import re
 import sys
 
 PLACES = ("damping", "band", "rom", "csr", "spread")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
 SPARE = re.compile(r"spare_(damping|band|rom|csr|spread)_(\d+)_(\d+)")
 TIE = re.compile(r"spare_(damping|band|rom|csr|spread)_(\d+)_tie(\d+)")
 REGION = "damping"
@@ -340,6 +341,9 @@ def analyse(design, masters, tie_fanout):
         if not driving and len(tied) == len(inputs):
             spare["state"] = "free"
         elif driving and not tied and not open_inputs:
+            spare["state"] = "used"
+        elif driving and INVERTER.match(spare["type"]) and len(tied) == len(inputs) == 1:
+            # An inverter whose input stays tied low drives a constant 1.
             spare["state"] = "used"
         else:
             faults.append(f"{name}: neither free nor used, {len(tied)} of {len(inputs)} inputs tied, "

@@ -540,8 +540,9 @@ pin eco2 Y eco_net2
         self.assertEqual(rows["_06_"][3], "spare_damping_0_6")
         self.assertLess(max(row[4] for row in rows.values()), 8.0)
 
-    def test_constants_join_tie_nets_and_spare_tie_cells(self):
-        self.components["spare_damping_0_23"] = ("sg13g2_tiehi", 66, 36)
+    def test_constants_join_tie_nets_and_spare_inverters(self):
+        self.components["spare_damping_0_23"] = ("sg13g2_inv_1", 66, 36)
+        self.nets["spare_damping_0_tie0_net"].append(("spare_damping_0_23", "A"))
         for name, y in (("lo", 40), ("hi", 50)):
             self.components[f"u_{name}_load"] = ("sg13g2_inv_1", 90, y)
             self.nets[f"net_{name}_old"] = [(f"u_{name}_load", "A")]
@@ -570,7 +571,11 @@ pin eco4 L_HI eco_net4
         final = apply_patch(self.nets, read_patch(self.path("spare_patch.tcl")))
         self.assertIn(("u_lo_load", "A"), final["spare_damping_0_tie0_net"])
         self.assertEqual(final.get("eco_net3", set()), set())
-        self.assertEqual(final["eco_net4"], {("spare_damping_0_23", "L_HI"), ("u_hi_load", "A")})
+        self.assertEqual(final["eco_net4"], {("spare_damping_0_23", "Y"), ("u_hi_load", "A")})
+        driver = ("spare_damping_0_23", "Y")
+        tied = [net for net, pins in final.items() if (driver[0], "A") in pins]
+        self.assertEqual(len(tied), 1)
+        self.assertIn(tied[0], self.tie_nets())
         self.assertIn("constants: 1", out)
 
     def test_sequential_cell_in_change_fails(self):

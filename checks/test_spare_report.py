@@ -153,12 +153,20 @@ class SpareReportTest(unittest.TestCase):
         self.assertEqual(rc, 1, out)
         self.assertIn("spare_damping_0_1: neither free nor used, 1 of 2 inputs tied", out)
 
-    def test_tied_spare_driving_a_net_fails(self):
+    def test_tied_spare_gate_driving_a_net_fails(self):
         components, nets = spare_base()
-        move_pin(nets, ("spare_csr_0_0", "Y"), "dout")
+        move_pin(nets, ("spare_damping_0_1", "Y"), "dout")
         rc, out, _, _ = self.run_check(components, nets)
         self.assertEqual(rc, 1, out)
-        self.assertIn("spare_csr_0_0: neither free nor used", out)
+        self.assertIn("spare_damping_0_1: neither free nor used, 2 of 2 inputs tied", out)
+
+    def test_tied_inverter_driving_a_constant_is_used(self):
+        components, nets = spare_base()
+        move_pin(nets, ("spare_csr_0_0", "Y"), "dout")
+        rc, out, report, data = self.run_check(components, nets)
+        self.assertEqual(rc, 0, out)
+        self.assertEqual((data["free"], data["used"]), (4, 1))
+        self.assertIn("spare_csr_0_0", [line.split()[0] for line in report.splitlines() if line.endswith(" used")])
 
     def test_tie_net_with_eight_loads_passes(self):
         components, nets = spare_base()

@@ -12,7 +12,10 @@ below keeps every finding with its fix and the test or run that covers
 it. Section 13 of the specification, the 133 MHz grade, and the plan of
 run record 10 were reviewed once more in the same way against their
 budgets (DR-29 to DR-36), and one fault of the grade came from its first
-layout run (DR-37). The status column says whether that test or run exists and passes in
+layout run (DR-37). Section 14, spare cells and the metal-only change,
+and the plan of run record 15 were reviewed in the same way by a reviewer
+who had no part in them (DR-38 to DR-48), and two faults of the change
+came from its layout runs (DR-49 and DR-50). The status column says whether that test or run exists and passes in
 the current tree, and names the run record that shows it.
 
 .. list-table::
@@ -448,3 +451,126 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        stage replays it.
      - Frozen check of the grade.
      - passes after the fix (run 11)
+   * - DR-38
+     - serious
+     - The change's netlist has no spare flops in its chains, so the
+       scratch session moved 18 hold buffers and 4 scan-output buffers of
+       the spare base's shift paths, and the change cut 22 scan links and
+       left 22 spare flops with nothing on Q. Sign-off compares with
+       ``scan_en`` at 0 and passed.
+     - Cells that serve the chains alone keep their pins, and the change
+       script fails unless every chain of the spare base's chain file
+       runs whole through the changed connections.
+     - Chain check of ``flow/spare_change.py`` (it reported the 22 broken
+       links of the earlier change), unit tests, ``make sp-eco-scan-sim``.
+     - passes, 8 chains, 4,787 flops (run 16)
+   * - DR-39
+     - serious
+     - The change cost the damping loop 3.05 to 3.25 ns in tries 2 to 6
+       and 3.49 ns after its first pass, more than the 3.0 ns that the
+       spare base's repair aims at. The sixth try closed only because
+       repair left 4.09 ns, and a spare base at 1.0 ns passes its own
+       sign-off target.
+     - The plan requires 3.5 ns of the spare base on sign-off's
+       parasitics, and ``make sp-measure`` fails below it. The change's
+       last pass fails on a loop miss.
+     - ``make sp-measure``, last pass of the change.
+     - passes (run 16)
+   * - DR-40
+     - moderate
+     - The change cost the compare paths into the convert unit 0.96 to
+       1.25 ns of setup slack in tries 2 and 5, more than the spare base's
+       0.8 ns repair margin.
+     - None in this layout, where the change closed at +0.359 ns with
+       0.824 ns in the spare base. The change's last pass fails on a setup
+       miss, so a spare base too tight for the rule cannot pass unseen.
+     - Last pass of the change.
+     - open weakness, listed in the README
+   * - DR-41
+     - moderate
+     - Only the change checked that a spare flop shares ``ctrl_q``'s clock
+       leaf, after the spare base would have been taped out. The tree
+       builder clusters sinks by place, so the spare flops could land on
+       another leaf.
+     - ``make sp-flop-check`` fails the spare base when no spare flop
+       shares the leaf, as part of its layout checks.
+     - ``make sp-flop-check``.
+     - passes, 3 spare flops on the leaf (run 16)
+   * - DR-42
+     - moderate
+     - No script puts the 41 spare delay cells to use, and the change
+       stage did not fail on a setup, hold or loop miss.
+     - The last pass fails on any miss. Hold repair from spare delay cells
+       is not scripted. The change left hold at +0.129 ns, the spare
+       base's figure.
+     - Last pass of the change.
+     - open weakness: no scripted hold repair, listed in the README
+   * - DR-43
+     - minor
+     - No antenna repair stands behind the change: it may add no diode and
+       the spare base has no spare diodes, while new nets reach 576 um.
+     - None. The router cleared every net of the change without an antenna
+       violation in all three passes of try 6.
+     - Antenna check of the change stage and of sign-off.
+     - passes; no fallback (run 15)
+   * - DR-44
+     - minor
+     - The spare base's own change needed more ``inv_1``, ``nand2_1`` and
+       ``nor2_1`` beside the control register than that place holds (6, 3
+       and 4 against 5, 2 and 2), and 17 of its 18 cells took spares from
+       other places, up to 224 um away.
+     - None. The mix meets the plan's 1.5 times against release 1.0's
+       change in every place. The record gives the spare base's own
+       counts.
+     - Run record 15.
+     - documented
+   * - DR-45
+     - minor
+     - The spare base's cost against the base was not given: 1,022 more
+       cells besides the spares, hold cells up from 275 to 1,127, and 3%
+       more power.
+     - Run record 16 gives the cost table.
+     - Run record 16.
+     - documented
+   * - DR-46
+     - minor
+     - Base cells that the change leaves unused are said to count as
+       spares, but the assignment takes only cells named as spares.
+     - The spare report lists them as the next change's extra spares.
+       The assignment does not draw on them.
+     - ``checks/spare_report.py``.
+     - documented
+   * - DR-47
+     - minor
+     - Only 5 spare tie-high cells stand in the core, none in the band or
+       spread places. The change took one 224 um away.
+     - None. A constant 1 may also come from a spare inverter on a tie
+       net.
+     - Run record 15.
+     - documented
+   * - DR-48
+     - minor
+     - The placement trial ran no repair after putting spares into the
+       released placement, so its -3.8 ns recovery miss is the trial's.
+     - Run record 15 says so. The decision rests on the tree, chains and
+       routing being built again in either case.
+     - Run record 15.
+     - documented
+   * - DR-49
+     - serious
+     - The change gave the spare flop's D net, a tie net, a new driver
+       while its tie cell still drove it, and the new register never saw
+       its input (run 15, first try).
+     - Such pins move to a net of their own, and the change script fails
+       on a touched net that ends undriven or driven twice.
+     - ``checks/spare_report.py`` (it found the contention), unit tests.
+     - passes (run 16)
+   * - DR-50
+     - serious
+     - The change's constants were left out of the mapped modules, and
+       sign-off's structure check failed on four undriven base pins (run
+       15, sixth try).
+     - Constants are outputs of the modules, each mapped to its own tie
+       cell.
+     - Sign-off structure check, unit tests.
+     - passes (run 16)

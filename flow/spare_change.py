@@ -517,9 +517,12 @@ def patch(args):
                 pins[pin] = module["ports"].get(net, f"spare_eco_{label}_{net.strip('_')}")
             mapped.append({"label": label, "name": name, "master": cell["master"], "pins": pins})
 
-    # Constants: tie-low loads join tie nets, tie-high cells are spares.
+    # Constants: tie-low loads join tie nets, and a constant 1 comes from a
+    # spare inverter whose input stays tied low, since a spare cell with no
+    # connection at all reads as a new cell once it is connected.
     ties = [cell for cell in mapped if cell["master"] == "sg13g2_tielo"]
-    mapped = [cell for cell in mapped if cell["master"] != "sg13g2_tielo"]
+    highs = [cell for cell in mapped if cell["master"] == "sg13g2_tiehi"]
+    mapped = [cell for cell in mapped if cell["master"] not in ("sg13g2_tielo", "sg13g2_tiehi")]
 
     # Place of each mapped cell: the mean place of the pins of its nets
     fixed = {}
@@ -653,6 +656,21 @@ def patch(args):
         tie = nearest_tie(0, centre[cell["label"]], len(loads))
         for inst, pin in loads:
             connect(inst, pin, tie)
+    for cell in highs:
+        net = alias.get(cell["pins"]["L_HI"], cell["pins"]["L_HI"])
+        loads = [inst for (inst, pin), value in pin_net.items() if value == net and inst != "PIN"]
+        points = [components[inst]["place"] for inst in loads if inst in components] or [centre[cell["label"]]]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        candidates = [name for name in free.get(args.inverter, []) if name not in used_spares]
+        if not candidates:
+            sys.exit(f"no free spare {args.inverter} for a constant 1")
+        spare = min(candidates, key=lambda name: abs(components[name]["place"][0] - x) +
+                    abs(components[name]["place"][1] - y))
+        used_spares.add(spare)
+        connect(spare, "Y", net)
+        report.append((cell["label"], args.inverter, spare, abs(components[spare]["place"][0] - x) +
+                       abs(components[spare]["place"][1] - y), cell["name"] + ":1"))
     for name in sorted(removed):
         master = removed[name]
         inputs = [pin for inst, pin in nets_pins_of(components, name, nets) if pin not in OUTPUT_PINS]
@@ -866,6 +884,7 @@ def main():
     command.add_argument("--order", nargs="+", default=["damping", "rom", "csr"], help="regions in order of choice")
     command.add_argument("--max-fanout", type=int, default=8)
     command.add_argument("--buffer", default="sg13g2_buf_2", help="spare type that splits a net over the limit")
+    command.add_argument("--inverter", default="sg13g2_inv_1", help="spare type that gives a constant 1")
     command.add_argument("--chains", help="chain file of the layout, checked whole after the change")
     command.add_argument("--slack", action="append", default=[], help="slack at each used spare in a previous pass")
     command.add_argument("--previous", action="append", default=[], help="assignment report of that pass")
