@@ -44,3 +44,33 @@ talca_ve_eco,setup_slack_ns,0.374436
 talca_ve_eco,synth_cells,34935
 talca_ve_eco,timed_endpoints,21012
 talca_ve_eco,wire_length_um,2.86352e+06
+talca_ve_sp,bench_fit_cycles,3876
+talca_ve_sp,bench_samples_dropped,0
+talca_ve_sp,cell_area_um2,659801
+talca_ve_sp,core_area_um2,3.19489e+06
+talca_ve_sp,die_area_um2,3.28636e+06
+talca_ve_sp,excepted_endpoints,918
+talca_ve_sp,exceptions,14
+talca_ve_sp,hold_slack_ns,0.071097
+talca_ve_sp,max_delays_ns,48.47
+talca_ve_sp,period_ns,8.47
+talca_ve_sp,power_mw,18.6625
+talca_ve_sp,setup_slack_ns,0.761172
+talca_ve_sp,synth_cells,34858
+talca_ve_sp,timed_endpoints,21106
+talca_ve_sp,wire_length_um,2.91228e+06
+talca_ve_sp_eco,bench_fit_cycles,3876
+talca_ve_sp_eco,bench_samples_dropped,0
+talca_ve_sp_eco,cell_area_um2,659801
+talca_ve_sp_eco,core_area_um2,3.19489e+06
+talca_ve_sp_eco,die_area_um2,3.28636e+06
+talca_ve_sp_eco,excepted_endpoints,922
+talca_ve_sp_eco,exceptions,14
+talca_ve_sp_eco,hold_slack_ns,0.070513
+talca_ve_sp_eco,max_delays_ns,48.47
+talca_ve_sp_eco,period_ns,8.47
+talca_ve_sp_eco,power_mw,19.395
+talca_ve_sp_eco,setup_slack_ns,0.436729
+talca_ve_sp_eco,synth_cells,34935
+talca_ve_sp_eco,timed_endpoints,21108
+talca_ve_sp_eco,wire_length_um,2.9368e+06
