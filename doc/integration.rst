@@ -65,7 +65,7 @@ ECO revision           equal in every item, antenna figures included (the file
                        Metal1 to TopMetal1 equal; antenna figures differ on 145
                        pins
 Spare base             as the grade; antenna figures differ on 136 pins
-Metal-only change      as the spare base's comparison in run record 16
+Metal-only change      as the spare base; antenna figures differ on 136 pins
 =====================  ==========================================================
 
 

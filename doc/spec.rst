@@ -1192,9 +1192,11 @@ repair's aim (section 14.8).
 
 The rule cost the damping loop 1.61 ns with new cells placed beside their
 loads. Made from spares up to about 40 um away, its gates drive longer
-wires, and the change took 3.0 to 3.8 ns of loop slack in its attempts.
-The spare base's repair therefore keeps 3.0 ns on the loop and 0.8 ns of
-setup slack on every path, since the rule also lengthens the compare
-paths into the convert unit, which end outside the loop. The spare base's
-sign-off target for the loop stays at least 1.0 ns, and the change's at a
-slack that is not negative.
+wires, and the change took 3.05 to 3.25 ns of loop slack in the flow's
+extraction in its later attempts, and 3.36 ns on sign-off's parasitics.
+The spare base must therefore keep at least 3.5 ns on the loop on
+sign-off's parasitics, which its own measurement checks, above the
+specification's 1.0 ns. Its repair aims at 3.0 ns on the loop, which left
+4.1 ns, and at 0.8 ns of setup slack on every path, since the rule also
+lengthens the compare paths into the convert unit, which end outside the
+loop. The change's target is a loop slack that is not negative.

@@ -75,11 +75,15 @@ Layouts
 
 The metal-only change was made six times before it closed. Each attempt
 laid out the spare base again with its settings and made the change on it.
-Figures are the flow's own extraction at the slow corner.
+Figures are the flow's own extraction at the slow corner, and the change's
+are those after its last pass. The change cost the loop 3.05 to 3.25 ns
+in tries 2 to 6 (6.15 ns in try 1). Tries 1 to 5 ran with settings that
+were not committed; the sixth is commit bdc55f1.
 
 ======  ================================================  =========  =========  =========  =========
 Try     Settings                                          Base loop  Base WNS   Loop       WNS
-                                                          (ns)       (ns)       change     change
+                                                          (ns)       (ns)       after the  after the
+                                                                                change     change
                                                                                 (ns)       (ns)
 ======  ================================================  =========  =========  =========  =========
 1       13 types mapped for area, 8 damping clusters,     +3.251     +0.303     -2.902     -2.902
@@ -123,11 +127,12 @@ driven.
 Final change
 ============
 
-The sixth layout's change used 248 spares: 58 ``inv_1``, 59 ``nand2_1``,
-63 ``nor2_1``, 32 ``a21oi_1``, 20 ``o21ai_1``, 13 ``xnor2_1``, 2
-``tiehi`` and the spare flop ``spare_csr_0_21`` on ``ctrl_q``'s clock
+The sixth layout's change, as signed off in run 16, used 248 spares: 60
+``inv_1`` (two of them give a constant 1 with their input left tied low),
+59 ``nand2_1``, 63 ``nor2_1``, 32 ``a21oi_1``, 20 ``o21ai_1``, 13
+``xnor2_1`` and the spare flop ``spare_csr_0_21`` on ``ctrl_q``'s clock
 leaf. Seven base cells that it left unused had their inputs tied and
-joined the spares. It touched 536 nets, and the router cleared them with
+joined the spares. It touched 493 nets, and the router cleared them with
 no DRC or antenna violation in each of the three passes, so no spare
 diode was needed.
 
@@ -135,9 +140,9 @@ diode was needed.
 Pass                    Setup WNS   Hold WNS    Damping
                         (ns)        (ns)        loop (ns)
 ======================  ==========  ==========  ==========
-First, by distance      +0.170      +0.129      +0.603
-Second                  +0.242      +0.129      +0.751
-Third                   +0.276      +0.129      +0.842
+First, by distance      +0.189      +0.129      +0.567
+Second                  +0.255      +0.129      +0.706
+Third                   +0.359      +0.129      +0.741
 ======================  ==========  ==========  ==========
 
 The spare base's own change maps onto 249 cells, with more ``nand2_1``

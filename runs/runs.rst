@@ -40,11 +40,17 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 13     410d40b   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
 13     410d40b   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
 13     410d40b   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
+15     bdc55f1   spare route          +0.824   0      +0.129   1,312     0      659,801
+15     bdc55f1   spare ECO route      +0.276   0      +0.129   n/a       0      659,801
+16     ced8fbe   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
+16     ced8fbe   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
 database, so they have no global route of their own. Rows marked 133 are
-the 133 MHz grade. Run 10 is timing analysis alone, of release 1.0's base
+the 133 MHz grade. Rows marked spare are the spare base, and spare ECO the
+improvement rule made on it in the metal layers alone. Run 10 is timing
+analysis alone, of release 1.0's base
 layout at 7.50 ns on sign-off's parasitics. In run 11 the first row's
 timing is the flow's (its sign-off failed the frozen check before its
 figures were kept), the second row's setup comes from sign-off's
@@ -62,10 +68,17 @@ parasitics and its hold from the flow, and the third row is sign-off's. The reco
 ``12-release-candidate.rst`` (all three configurations from a clean
 clone, the layout sums against release 1.0) and ``13-release.rst``
 (release 1.1 from a clean checkout) and ``14-view-corners.rst`` (the
-three timing views of each layout compared). The
+three timing views of each layout compared) and ``15-spares.rst`` (the
+spares' plan, placement trial and the six layouts of the metal-only
+change) and ``16-spare-signoff.rst`` (sign-off of the spare base and the
+change, their cost, masks and abstracts). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
 region of the ECO revision with its added cells in red
 (``talca_ve_eco_cells.png``) by ``flow/eco_picture.py``. The grade's final
-layout is ``talca_ve_133_routed.png``.
+layout is ``talca_ve_133_routed.png``. The spare base's final layout is
+``talca_ve_sp_routed.png``, its spares by place are
+``talca_ve_sp_spares.png`` and ``talca_ve_sp_spares_damping.png``, and the
+spares that the change put to use are ``talca_ve_sp_eco_spares_used.png``,
+all drawn by ``flow/spare_picture.py`` but the first.
