@@ -26,6 +26,7 @@ Damping region density              54.9%                62.6%
 Hold cells (``hold*``)              275, 110 on scan     1,127, 743 on scan
                                     paths                paths
 Setup WNS (ns)                      +0.484               +0.761
+Setup TNS (ns)                      0                    0
 Hold WNS, all corners (ns)          +0.054               +0.071
 Damping loop (ns)                   +2.118               +4.119
 Leakage power (mW)                  0.011                0.012
@@ -39,7 +40,10 @@ Static IR drop                      0.044%               0.048%
 Router and DRC deck violations      0, 0                 0, 0
 ==================================  ===================  ===================
 
-The spare base spends 25,000 um2 more than the base: the spares and tie
+The eight SRAMs of the spare base stand at the base's places and
+orientations (the two final DEFs compared), and its frozen check held its
+ports, pin shapes, pin order and outline to the base's final DEF. The
+spare base spends 25,000 um2 more than the base: the spares and tie
 cells take 11,600 um2, and repair with its 0.8 ns setup margin and
 3.0 ns loop aim the rest. Its hold cells are four times the base's,
 mostly on scan shift paths. That was not traced further; hold at sign-off
@@ -52,6 +56,7 @@ The second table sets the change against the spare base.
 Figure                              Spare base           Metal-only change
 ==================================  ===================  ===================
 Setup WNS (ns)                      +0.761               +0.437
+Setup TNS (ns)                      0                    0
 Hold WNS, all corners (ns)          +0.071               +0.071
 Damping loop (ns)                   +4.119               +0.761
 Total power (mW)                    18.66                19.40

@@ -44,6 +44,11 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 15     bdc55f1   spare ECO route      +0.276   0      +0.129   n/a       0      659,801
 16     ced8fbe   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
 16     ced8fbe   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
+17     3e2e2ce   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
+17     3e2e2ce   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+17     3e2e2ce   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
+17     3e2e2ce   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
+17     3e2e2ce   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -71,7 +76,8 @@ clone, the layout sums against release 1.0) and ``13-release.rst``
 three timing views of each layout compared) and ``15-spares.rst`` (the
 spares' plan, placement trial and the six layouts of the metal-only
 change) and ``16-spare-signoff.rst`` (sign-off of the spare base and the
-change, their cost, masks and abstracts). The
+change, their cost, masks and abstracts) and ``17-release.rst`` (release
+1.2 from a clean clone, all five configurations). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
