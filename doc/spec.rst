@@ -1072,8 +1072,10 @@ Total              196      79           12                287
 Each place's mix, in the following table, holds at least 1.5 times that
 count of each type. The damping band and the spread grid add spares of
 the common types everywhere else, and buffers and delay cells serve
-fanout and hold repair. Tie-high cells serve constants, while tie-low
-constants join the spares' own tie nets.
+fanout and hold repair. A constant 0 joins the spares' own tie nets, and
+a constant 1 comes from a spare inverter whose input stays tied. The
+mix's tie-high cells are left unused, because a cell with no connection
+reads as a new cell once it is connected.
 
 =======================  =======  ====  ===========  ========  ======  =====
 Type                     Damping  Band  Program ROM  Control   Spread  Total
@@ -1126,7 +1128,8 @@ Every spare input is tied low through a ``tielo`` cell that drives at most
 8 inputs, since the cells' fanout limit of 8 holds on tie nets too, and
 every output is left open. Spare gates, tie cells and tie nets are held
 against repair. Antenna repair needs no spare diode: the router alone
-cleared every antenna of the change in all its attempts (run record 15).
+cleared every antenna of the change in all its attempts, whose change
+stage fails on any antenna violation (run record 15).
 
 14.4 New register
 -----------------
@@ -1138,8 +1141,8 @@ register's reset net and stitched into a scan chain in the spare base, so
 a change that uses one touches no clock, reset or scan net. The cost is
 33 clocked flops, about 0.7% of the 4,754 scan flops. The control
 register's cluster puts two spare flops beside ``ctrl_q``, and the change
-takes the spare flop that shares ``ctrl_q``'s clock leaf, which the flow
-checks before it starts. An unclocked spare flop would have had to join
+takes a spare flop that shares ``ctrl_q``'s clock leaf. The spare base's
+layout checks fail when none does. An unclocked spare flop would have had to join
 that leaf and the chain in the change, which a metal-only change can do
 but which the frozen clock tree and the chain lengths would then show.
 
@@ -1169,9 +1172,13 @@ swap spares while that brings both nearer. The change is then made three
 times: each later pass weights the cells whose spares lay on paths within
 0.3 ns of failing in an earlier pass, so that they take the nearest
 spares. Nets over the fanout limit hand their farthest loads to a spare
-buffer. The change stage connects the spares, ties the inputs of the cells
-that it leaves unused, reroutes the touched nets and fails on any added,
-removed, moved or resized cell.
+buffer. Cells that serve the scan chains alone keep their pins, and the
+change fails unless every chain of the spare base runs whole through the
+changed connections and every touched net has one driver. The change
+stage connects the spares, ties the inputs of the cells that it leaves
+unused, reroutes the touched nets and fails on any added, removed, moved
+or resized cell, and its last pass on any setup, hold or damping loop
+miss.
 
 14.7 Placement
 --------------

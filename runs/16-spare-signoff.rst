@@ -67,6 +67,17 @@ Nets rerouted (frozen check)        n/a                  510
 Spares put to use                   n/a                  248 of 950
 ==================================  ===================  ===================
 
+The change took 196 spares inside the damping region, 33 from the band
+around it, 16 from the spread grid, 2 beside the control register (the
+new register and one inverter) and 1 beside the program ROM. It leaves
+702 spares for the next change: 132 in the damping region, 111 in the
+band, 129 at the program ROM, 22 at the control register and 308 in the
+spread grid, with 7 base cells that it left unused and tied. In the
+damping region 14 ``nor2_1`` and 24 ``nand2_1`` are left of 65 and 71.
+``runs/talca_ve_sp_spares.rpt`` and ``runs/talca_ve_sp_eco_spares.rpt``
+list every spare with type, place and state; ``checks/spare_report.py``
+wrote them from the final DEFs.
+
 The loop cost the change 3.36 ns on sign-off's parasitics, against 1.61
 ns for the released ECO with new cells. The spare base keeps 4.119 ns,
 above the 3.5 ns that ``make sp-measure`` requires of it (DR-39).
