@@ -126,7 +126,10 @@ unreset run matched the model, ``make sp-flop-check`` found 3 spare flops
 on ``ctrl_q``'s clock leaf, the spare report counted 950 free spares and
 no fault, and ``make sp-measure`` passed its 12 figures. On the change:
 the equivalence checker proved the routed netlist equal to the ECO RTL
-(exit 0), the scan shift ran through the same 8 chains and 4,787 flops,
+(exit 0), the scan shift ran through the same 8 chains and 4,787 flops
+(674, 674, 674, 675, 674, 674 and 675 on ``clk``, 67 on ``pclk``, each
+length seen as listed, with the new register ``spare_csr_0_21`` at place
+36 of chain 1, four places ahead of ``ctrl_q``),
 the four-state and unreset runs passed on the ECO sources, the spare report
 counted 248 spares used and 702 free with no fault, and ``make
 sp-eco-measure`` passed. The change's testbench runs (the ECO revision's
