@@ -14,6 +14,16 @@ used when D is on another net. Cells that are not spares, whose every input
 is on a tie net and whose outputs drive nothing, are listed as other unused
 cells.
 
+The report also gives, for every unit of the design, the Manhattan distance
+from the unit's cells to the nearest free spare of each spare type, as the
+median and the largest over the cells. A named cell takes its unit from the
+first level of its instance name, or the first two inside u_fit_engine.
+Every other logic cell takes the unit that most of its signal nets lead to,
+one vote per net shared among the net's cells that already have a unit,
+round by round until no cell changes, and a tied vote goes to the unit of
+the nearest such cell. Clock and tie nets carry no vote, and cells that
+drive a clock net belong to the clock tree and to no unit.
+
 The check fails when
 
 * the DEF has no spare cell, or a COMPONENTS or NETS statement is not read,
@@ -21,13 +31,17 @@ The check fails when
 * a spare flop has D open, CLK off a clock net, RESET_B open, or SCD or
   SCE open or tied (so not in the scan chain),
 * a tie net has more loads than the fanout limit, or another driver,
-* a spare of the damping place lies outside the damping region.
+* a spare of the damping place lies outside the damping region,
+* no cell carries a unit name.
 """
 
 import argparse
+import bisect
 import json
+import math
 import os
 import re
+import statistics
 import sys
 
 PLACES = ("damping", "band", "rom", "csr", "spread")
@@ -36,6 +50,9 @@ SPARE = re.compile(r"spare_(damping|band|rom|csr|spread)_(\d+)_(\d+)")
 TIE = re.compile(r"spare_(damping|band|rom|csr|spread)_(\d+)_tie(\d+)")
 REGION = "damping"
 TIE_FANOUT = 8
+SPREAD_PITCH = 150.0
+UNIT_ORDER = ("u_frontend", "g_multiplier", "g_lane", "g_accumulator", "u_fit_engine",
+              "u_result_fifo", "u_csr", "u_apb_bridge")
 
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 PLACEMENTS = {"PLACED", "FIXED", "FIRM", "COVER"}
@@ -88,6 +105,20 @@ def read_lef(paths):
     if not masters:
         raise DefError(f"no MACRO in {', '.join(paths)}")
     return masters
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as err:
+            raise DefError(f"{path}: {err}")
+        for macro in LEF_MACRO.finditer(text):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", macro.group(2), re.M)
+            if size:
+                sizes[macro.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
 
 
 # ----------------------------------------------------------------------------
@@ -374,6 +405,136 @@ def analyse(design, masters, tie_fanout):
     return spares, ties, unused, faults
 
 
+# ----------------------------------------------------------------------------
+# Units and their distance to free spares
+# ----------------------------------------------------------------------------
+
+def unit_of(name):
+    path = name.replace("\\", "").split(".")
+    if len(path) < 2 or not path[0].startswith(("u_", "g_")):
+        return None
+    if path[0] == "u_fit_engine" and len(path) > 2 and path[1].startswith("u_"):
+        return ".".join(path[:2])
+    return path[0]
+
+
+def unit_key(unit):
+    top = re.match(r"[^.\[]+", unit).group(0)
+    rank = UNIT_ORDER.index(top) if top in UNIT_ORDER else len(UNIT_ORDER)
+    return rank, [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", unit)]
+
+
+def centre(sizes, master, location):
+    width, height = sizes.get(master, (0.0, 0.0))
+    if location[2] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return location[0] + width / 2, location[1] + height / 2
+
+
+def assign_units(design, masters, spares, ties):
+    spare_names = {cell["name"] for cell in spares + ties}
+    tie_nets = set()
+    for tie in ties:
+        for pin, direction in masters.get(tie["type"], {}).items():
+            net = design.net_of(tie["name"], pin)
+            if direction == "OUTPUT" and net is not None:
+                tie_nets.add(net)
+
+    # Logic cells, named or not
+    units = {}
+    unnamed = set()
+    clock_cells = 0
+    for name, (master, place) in design.components.items():
+        if name in spare_names or place is None or not masters.get(master):
+            continue
+        unit = unit_of(name)
+        if unit is not None:
+            units[name] = unit
+        elif any(direction == "OUTPUT" and design.net_of(name, pin) in design.clock_nets
+                 for pin, direction in masters[master].items()):
+            clock_cells += 1
+        else:
+            unnamed.add(name)
+    named = len(units)
+
+    members = {}
+    for net, pins in design.net_pins.items():
+        if net in design.clock_nets or net in tie_nets:
+            continue
+        cells = {instance for instance, _ in pins if instance in units or instance in unnamed}
+        if len(cells) > 1:
+            for cell in cells:
+                members.setdefault(cell, []).append(cells)
+
+    # Each round sees only the units of the rounds before it, so that a
+    # cell is decided by its nearest named neighbours. A tied vote goes to
+    # the unit of the nearest neighbour in the placement.
+    def spacing(one, other):
+        first, second = design.components[one][1], design.components[other][1]
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    while True:
+        found = {}
+        for name in unnamed:
+            votes = {}
+            near = {}
+            for cells in members.get(name, ()):
+                known = [cell for cell in cells if cell in units]
+                for cell in known:
+                    unit = units[cell]
+                    votes[unit] = votes.get(unit, 0.0) + 1.0 / len(known)
+                    near[unit] = min(near.get(unit, math.inf), spacing(name, cell))
+            if votes:
+                found[name] = min(votes, key=lambda unit: (-round(votes[unit], 6), near[unit], unit_key(unit)))
+        if not found:
+            break
+        units.update(found)
+        unnamed -= set(found)
+    return units, {"named": named, "assigned": len(units) - named, "without": len(unnamed),
+                   "clock": clock_cells}
+
+
+def nearest(points, x, y):
+    # Points are sorted by x, so each side stops once x alone is farther
+    # than the best so far.
+    start = bisect.bisect_left(points, (x, y))
+    best = math.inf
+    for step, stop in ((1, len(points)), (-1, -1)):
+        index = start if step == 1 else start - 1
+        while index != stop and abs(points[index][0] - x) < best:
+            best = min(best, abs(points[index][0] - x) + abs(points[index][1] - y))
+            index += step
+    return best
+
+
+def unit_distances(design, sizes, spares, units, pitch):
+    types = sorted({spare["type"] for spare in spares})
+    free = {cell_type: [] for cell_type in types}
+    for spare in spares:
+        if spare["state"] == "free":
+            free[spare["type"]].append(centre(sizes, spare["type"], spare["location"]))
+    for points in free.values():
+        points.sort()
+
+    places = {}
+    for name, unit in units.items():
+        master, location = design.components[name]
+        places.setdefault(unit, []).append(centre(sizes, master, location))
+
+    table = []
+    for unit in sorted(places, key=unit_key):
+        row = {"unit": unit, "cells": len(places[unit]),
+               "named": sum(1 for name, owner in units.items() if owner == unit and unit_of(name)),
+               "median": {}, "largest": {}, "beyond": {}}
+        for cell_type in types:
+            distances = [nearest(free[cell_type], x, y) for x, y in places[unit]]
+            row["median"][cell_type] = statistics.median(distances)
+            row["largest"][cell_type] = max(distances)
+            row["beyond"][cell_type] = sum(1 for distance in distances if distance > pitch)
+        table.append(row)
+    return types, table
+
+
 def count_table(spares, state):
     table = {}
     for spare in spares:
@@ -412,8 +573,71 @@ def write_table(lines, table):
     lines.append(f"{'total':24s}" + "".join(f"{totals[column]:9d}" for column in columns))
 
 
-def report(def_path, spares, ties, unused, faults, counts):
-    lines = [f"# Generated by checks/spare_report.py from {def_path}", ""]
+def short_type(cell_type):
+    return cell_type.replace("sg13g2_", "")
+
+
+def write_matrix(lines, types, table, value):
+    widths = [max(len(short_type(cell_type)) + 2, 8) for cell_type in types]
+    lines.append(f"{'unit':26s}" + "".join(f"{short_type(cell_type):>{width}s}"
+                                            for cell_type, width in zip(types, widths)))
+    for row in table:
+        lines.append(f"{row['unit']:26s}" + "".join(f"{value(row, cell_type):>{width}s}"
+                                                    for cell_type, width in zip(types, widths)))
+
+
+def distance_text(distance):
+    return "-" if math.isinf(distance) else f"{distance:.0f}"
+
+
+def write_units(lines, section, pitch):
+    types, table, tally = section
+    lines += ["", "5. Distance from units to free spares", ""]
+    lines.append(f"{'unit':26s} {'cells':>7s} {'named':>7s}")
+    for row in table:
+        lines.append(f"{row['unit']:26s} {row['cells']:7d} {row['named']:7d}")
+    lines.append(f"{'no unit':26s} {tally['without']:7d}")
+    lines.append(f"{'clock tree, left out':26s} {tally['clock']:7d}")
+
+    lines += ["", "Median distance to the nearest free spare (um)", ""]
+    write_matrix(lines, types, table, lambda row, cell_type: distance_text(row["median"][cell_type]))
+    lines += ["", "Largest distance to the nearest free spare (um)", ""]
+    write_matrix(lines, types, table, lambda row, cell_type: distance_text(row["largest"][cell_type]))
+    lines += ["", f"Cells farther than {pitch:.0f} um from a free spare (%)", ""]
+    write_matrix(lines, types, table,
+                 lambda row, cell_type: f"{100.0 * row['beyond'][cell_type] / row['cells']:.0f}")
+
+    for title, key in (("median", "median"), ("largest distance", "largest")):
+        lines += ["", f"Units whose {title} lies farther than {pitch:.0f} um", ""]
+        listed = beyond_pitch(types, table, key, pitch)
+        for unit, far_types in listed.items():
+            names = "every type" if len(far_types) == len(types) else " ".join(map(short_type, far_types))
+            lines.append(f"{unit:26s} {names}")
+        if not listed:
+            lines.append("none")
+
+
+def beyond_pitch(types, table, key, pitch):
+    listed = {}
+    for row in table:
+        far_types = [cell_type for cell_type in types if row[key][cell_type] > pitch]
+        if far_types:
+            listed[row["unit"]] = far_types
+    return listed
+
+
+def report(def_path, spares, ties, unused, faults, counts, units=None, pitch=SPREAD_PITCH):
+    lines = [f"# Generated by checks/spare_report.py from {def_path}",
+             "#",
+             "# Section 5: a named cell's unit is the first level of its instance name,",
+             "# or the first two inside u_fit_engine (u_fit_engine alone holds the",
+             "# engine's own cells). Every other logic cell takes the unit that most of",
+             "# its signal nets lead to, each net giving one vote shared among its cells",
+             "# with a unit, round by round, and a tie goes to the nearest such cell.",
+             "# Clock and tie nets give no vote, and cells driving a clock net are left",
+             "# out. Distances are Manhattan, between cell centres, to the free spares",
+             "# of every place.",
+             ""]
 
     lines += ["1. Spare cells", ""]
     lines.append(f"{'name':28s} {'type':24s} {'x_um':>10s} {'y_um':>10s} {'place':8s} state")
@@ -446,8 +670,11 @@ def report(def_path, spares, ties, unused, faults, counts):
     else:
         lines.append("none")
 
+    if units is not None:
+        write_units(lines, units, pitch)
+
     if faults:
-        lines += ["", "5. Faults", ""]
+        lines += ["", "6. Faults", ""]
         lines += faults
 
     lines += ["", summary_line(counts)]
@@ -462,6 +689,10 @@ def summary_line(counts):
     return line + f", {counts['other_unused']} other unused cells"
 
 
+def json_distance(distance):
+    return None if math.isinf(distance) else round(distance, 2)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout")
@@ -469,10 +700,13 @@ def main():
     parser.add_argument("--out", help="report file, else standard output")
     parser.add_argument("--json", help="file for the counts as JSON")
     parser.add_argument("--tie-fanout", type=int, default=TIE_FANOUT, help="most loads on one tie net")
+    parser.add_argument("--pitch", type=float, default=SPREAD_PITCH,
+                        help="distance in um beyond which a unit is listed")
     args = parser.parse_args()
 
     try:
         masters = read_lef(args.lef or [default_lef()])
+        sizes = read_sizes(args.lef or [default_lef()])
         design = read_design(args.def_file)
     except DefError as err:
         print(f"FAIL {args.def_file}: {err}")
@@ -480,7 +714,12 @@ def main():
     spares, ties, unused, faults = analyse(design, masters, args.tie_fanout)
     counts = summary(spares, ties, unused)
 
-    text = report(args.def_file, spares, ties, unused, faults, counts)
+    units, tally = assign_units(design, masters, spares, ties)
+    if not tally["named"]:
+        faults.append("no cell carries a unit name, so no unit distance is given")
+    types, table = unit_distances(design, sizes, spares, units, args.pitch)
+
+    text = report(args.def_file, spares, ties, unused, faults, counts, (types, table, tally), args.pitch)
     if args.out:
         with open(args.out, "w") as channel:
             channel.write(text)
@@ -493,12 +732,25 @@ def main():
                     other_unused_by_type={})
         for cell in unused:
             data["other_unused_by_type"][cell["type"]] = data["other_unused_by_type"].get(cell["type"], 0) + 1
+        data["unit_pitch_um"] = args.pitch
+        data["unit_cells"] = tally
+        data["units"] = {row["unit"]: {
+            "cells": row["cells"], "named": row["named"], "beyond_pitch": row["beyond"],
+            "median_um": {cell_type: json_distance(value) for cell_type, value in row["median"].items()},
+            "largest_um": {cell_type: json_distance(value) for cell_type, value in row["largest"].items()}}
+            for row in table}
+        data["units_median_beyond_pitch"] = beyond_pitch(types, table, "median", args.pitch)
+        data["units_largest_beyond_pitch"] = beyond_pitch(types, table, "largest", args.pitch)
         with open(args.json, "w") as channel:
             json.dump(data, channel, indent=2, sort_keys=True)
             channel.write("\n")
 
     if args.out:
         print(summary_line(counts))
+        far = [unit for unit, far_types in beyond_pitch(types, table, "median", args.pitch).items()
+               if len(far_types) == len(types)]
+        print(f"Units whose median lies farther than {args.pitch:.0f} um from a free spare of every type: "
+              f"{len(far)} of {len(table)}{': ' + ' '.join(far) if far else ''}")
     for fault in faults[:40]:
         print(f"  {fault}")
     if len(faults) > 40:

@@ -55,7 +55,7 @@ def layout(components, nets):
 def spare_base():
     components = {
         "u_clkbuf": ("sg13g2_buf_1", 300000, 10000),
-        "u_flop": ("sg13g2_sdfrbpq_1", 300000, 20000),
+        "u_core.data_q": ("sg13g2_sdfrbpq_1", 300000, 20000),
         "u_inv": ("sg13g2_inv_1", 300000, 30000),
         "u_buf": ("sg13g2_buf_1", 300000, 40000),
         "spare_damping_0_0": ("sg13g2_inv_1", 10000, 10000),
@@ -68,12 +68,12 @@ def spare_base():
     }
     nets = {
         "clk": [("PIN", "clk"), ("u_clkbuf", "A")],
-        "clknet_leaf_0_clk": [("u_clkbuf", "X"), ("u_flop", "CLK"), ("spare_damping_0_2", "CLK")],
-        "rst_n": [("PIN", "rst_n"), ("u_flop", "RESET_B"), ("spare_damping_0_2", "RESET_B")],
-        "scan_en": [("PIN", "scan_en"), ("u_flop", "SCE"), ("spare_damping_0_2", "SCE")],
-        "scan_in": [("PIN", "scan_in"), ("u_flop", "SCD")],
-        "din": [("PIN", "din"), ("u_flop", "D")],
-        "flop_q": [("u_flop", "Q"), ("spare_damping_0_2", "SCD"), ("u_inv", "A")],
+        "clknet_leaf_0_clk": [("u_clkbuf", "X"), ("u_core.data_q", "CLK"), ("spare_damping_0_2", "CLK")],
+        "rst_n": [("PIN", "rst_n"), ("u_core.data_q", "RESET_B"), ("spare_damping_0_2", "RESET_B")],
+        "scan_en": [("PIN", "scan_en"), ("u_core.data_q", "SCE"), ("spare_damping_0_2", "SCE")],
+        "scan_in": [("PIN", "scan_in"), ("u_core.data_q", "SCD")],
+        "din": [("PIN", "din"), ("u_core.data_q", "D")],
+        "flop_q": [("u_core.data_q", "Q"), ("spare_damping_0_2", "SCD"), ("u_inv", "A")],
         "scan_out": [("spare_damping_0_2", "Q"), ("PIN", "scan_out")],
         "inv_y": [("u_inv", "Y"), ("u_buf", "A")],
         "dout": [("u_buf", "X"), ("PIN", "dout")],
@@ -81,6 +81,40 @@ def spare_base():
                                      ("spare_damping_0_1", "A"), ("spare_damping_0_1", "B"),
                                      ("spare_damping_0_2", "D")],
         "spare_csr_0_tie0_net": [("spare_csr_0_tie0", "L_LO"), ("spare_csr_0_0", "A"), ("spare_csr_0_1", "A")],
+    }
+    return components, nets
+
+
+def unit_base():
+    lane = "g_lane\\[0\\].u_lane.u_gate"
+    components = {
+        "spare_spread_0_0": ("sg13g2_inv_1", 50000, 50000),
+        "spare_spread_0_1": ("sg13g2_nand2_1", 52000, 50000),
+        "spare_spread_0_tie0": ("sg13g2_tielo", 54000, 50000),
+        "spare_spread_1_0": ("sg13g2_buf_1", 260000, 50000),
+        "u_frontend.u_gate": ("sg13g2_inv_1", 60000, 50000),
+        "u_frontend.u_keep": ("sg13g2_inv_1", 50000, 90000),
+        lane: ("sg13g2_inv_1", 250000, 50000),
+        "_100_": ("sg13g2_inv_1", 250000, 150000),
+        "_101_": ("sg13g2_inv_1", 390000, 50000),
+        "_102_": ("sg13g2_inv_1", 300000, 180000),
+        "_104_": ("sg13g2_nand2_1", 150000, 50000),
+        "_105_": ("sg13g2_nand2_1", 240000, 60000),
+        "clkbuf_0_clk": ("sg13g2_buf_1", 350000, 100000),
+    }
+    nets = {
+        "clk": [("PIN", "clk"), ("clkbuf_0_clk", "A")],
+        "clknet_0_clk": [("clkbuf_0_clk", "X"), ("u_frontend.u_keep", "A")],
+        "din": [("PIN", "din"), ("u_frontend.u_gate", "A")],
+        "front_a": [("u_frontend.u_gate", "Y"), ("_104_", "A"), ("_105_", "A")],
+        "front_b": [("u_frontend.u_keep", "Y"), ("_104_", "B")],
+        "mixed": [("_104_", "Y"), (lane, "A")],
+        "lane_y": [(lane, "Y"), ("_100_", "A"), ("_105_", "B")],
+        "lane_z": [("_100_", "Y"), ("_101_", "A")],
+        "used_a": [("_101_", "Y"), ("spare_spread_1_0", "A")],
+        "dout": [("spare_spread_1_0", "X"), ("PIN", "dout")],
+        "spare_spread_0_tie0_net": [("spare_spread_0_tie0", "L_LO"), ("spare_spread_0_0", "A"),
+                                    ("spare_spread_0_1", "A"), ("spare_spread_0_1", "B")],
     }
     return components, nets
 
@@ -102,7 +136,7 @@ def add_csr_inverters(components, nets, number):
 
 class SpareReportTest(unittest.TestCase):
 
-    def run_check(self, components, nets, text=None):
+    def run_check(self, components, nets, text=None, write_def=True):
         with tempfile.TemporaryDirectory() as folder:
             lef = os.path.join(folder, "cells.lef")
             definition = os.path.join(folder, "final.def")
@@ -110,12 +144,19 @@ class SpareReportTest(unittest.TestCase):
             counts = os.path.join(folder, "spares.json")
             with open(lef, "w") as channel:
                 channel.write(library())
-            with open(definition, "w") as channel:
-                channel.write(text if text is not None else layout(components, nets))
+            if write_def:
+                with open(definition, "w") as channel:
+                    channel.write(text if text is not None else layout(components, nets))
             run = subprocess.run([sys.executable, CHECK, "--def", definition, "--lef", lef,
                                   "--out", out, "--json", counts], capture_output=True, text=True)
-            report = open(out).read() if os.path.exists(out) else ""
-            data = json.load(open(counts)) if os.path.exists(counts) else None
+            report = ""
+            if os.path.exists(out):
+                with open(out) as channel:
+                    report = channel.read()
+            data = None
+            if os.path.exists(counts):
+                with open(counts) as channel:
+                    data = json.load(channel)
         return run.returncode, run.stdout + run.stderr, report, data
 
     def test_spare_base_passes(self):
@@ -240,6 +281,84 @@ class SpareReportTest(unittest.TestCase):
         rc, out, _, _ = self.run_check(None, None, text[:text.index("END NETS")])
         self.assertEqual(rc, 1, out)
         self.assertIn("no NETS section", out)
+
+    def test_missing_def_fails(self):
+        rc, out, report, _ = self.run_check(None, None, write_def=False)
+        self.assertEqual(rc, 1, out)
+        self.assertIn("No such file", out)
+        self.assertEqual(report, "")
+
+    # Unit distances
+
+    def test_unit_distances(self):
+        rc, out, report, data = self.run_check(*unit_base())
+        self.assertEqual(rc, 0, out)
+        self.assertEqual((data["free"], data["used"]), (2, 1))
+        self.assertEqual(data["unit_cells"], {"named": 3, "assigned": 4, "without": 1, "clock": 1})
+
+        front = data["units"]["u_frontend"]
+        self.assertEqual((front["cells"], front["named"]), (3, 2))
+        self.assertEqual(front["median_um"], {"sg13g2_buf_1": None, "sg13g2_inv_1": 40.0, "sg13g2_nand2_1": 42.0})
+        self.assertEqual(front["largest_um"], {"sg13g2_buf_1": None, "sg13g2_inv_1": 100.0,
+                                               "sg13g2_nand2_1": 98.0})
+        self.assertEqual(front["beyond_pitch"], {"sg13g2_buf_1": 3, "sg13g2_inv_1": 0, "sg13g2_nand2_1": 0})
+
+        lane = data["units"]["g_lane[0]"]
+        self.assertEqual((lane["cells"], lane["named"]), (4, 1))
+        self.assertEqual(lane["median_um"]["sg13g2_inv_1"], 250.0)
+        self.assertEqual(lane["median_um"]["sg13g2_nand2_1"], 248.0)
+        self.assertEqual(lane["largest_um"]["sg13g2_inv_1"], 340.0)
+        self.assertEqual(lane["largest_um"]["sg13g2_nand2_1"], 338.0)
+        self.assertEqual(lane["beyond_pitch"]["sg13g2_inv_1"], 4)
+
+        self.assertEqual(data["units_median_beyond_pitch"],
+                         {"u_frontend": ["sg13g2_buf_1"],
+                          "g_lane[0]": ["sg13g2_buf_1", "sg13g2_inv_1", "sg13g2_nand2_1"]})
+        self.assertIn("5. Distance from units to free spares", report)
+        self.assertRegex(report, r"\nu_frontend +- +100 +98\n")
+        self.assertRegex(report, r"\ng_lane\[0\] +- +250 +248\n")
+        self.assertRegex(report, r"\nno unit +1\n")
+        median_list = report.split("Units whose median lies farther than 150 um")[1]
+        self.assertRegex(median_list, r"\nu_frontend +buf_1\n")
+        self.assertRegex(median_list, r"\ng_lane\[0\] +every type\n")
+        self.assertIn("from a free spare of every type: 1 of 2: g_lane[0]", out)
+
+    def test_used_spare_is_no_target(self):
+        components, nets = unit_base()
+        components["spare_spread_1_0"] = ("sg13g2_inv_1", 260000, 50000)
+        move_pin(nets, ("spare_spread_1_0", "X"), None)
+        move_pin(nets, ("spare_spread_1_0", "Y"), "dout")
+        rc, out, _, data = self.run_check(components, nets)
+        self.assertEqual(rc, 0, out)
+        self.assertEqual(data["used"], 1)
+        self.assertEqual(data["units"]["g_lane[0]"]["median_um"]["sg13g2_inv_1"], 250.0)
+
+        move_pin(nets, ("spare_spread_1_0", "A"), "spare_spread_0_tie0_net")
+        move_pin(nets, ("spare_spread_1_0", "Y"), None)
+        rc, out, _, data = self.run_check(components, nets)
+        self.assertEqual(rc, 0, out)
+        self.assertEqual(data["free"], 3)
+        self.assertEqual(data["units"]["g_lane[0]"]["median_um"]["sg13g2_inv_1"], 70.0)
+        self.assertEqual(data["units"]["g_lane[0]"]["largest_um"]["sg13g2_inv_1"], 130.0)
+
+    def test_tied_vote_goes_to_nearest_unit(self):
+        components, nets = unit_base()
+        components["_105_"] = ("sg13g2_nand2_1", 70000, 60000)
+        rc, out, _, data = self.run_check(components, nets)
+        self.assertEqual(rc, 0, out)
+        self.assertEqual(data["units"]["u_frontend"]["cells"], 4)
+        self.assertEqual(data["units"]["g_lane[0]"]["cells"], 3)
+
+    def test_no_unit_name_fails(self):
+        components, nets = unit_base()
+        for name in [name for name in components if "." in name]:
+            flat = name.replace(".", "_")
+            components[flat] = components.pop(name)
+            for pins in nets.values():
+                pins[:] = [(flat if instance == name else instance, pin) for instance, pin in pins]
+        rc, out, _, _ = self.run_check(components, nets)
+        self.assertEqual(rc, 1, out)
+        self.assertIn("no cell carries a unit name", out)
 
 
 if __name__ == "__main__":

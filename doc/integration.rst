@@ -203,6 +203,20 @@ a functional change without a full mask set takes the spare base in place
 of the base revision. Both hold the same software, and the spare base
 behaves as the base at its ports.
 
+The spares do not reach every unit. The spare report of release 1.2's
+spare base (run record 16, ``runs/talca_ve_sp_spares.rpt``, section 5)
+gives the distance from each unit's cells to the nearest free spare of
+each type. The fit engine, result FIFO, csr, bridge, front end,
+multipliers 1 and 2 and gate accumulators 2 to 5 have a median distance of
+29 to 138 um for every logic type. The four lanes, multipliers 0 and 3 and
+gate accumulators 0, 1, 6 and 7 have medians of 160 to 896 um for every
+logic type, because the lane channels beside the SRAMs and the band along
+the north edge hold no spare cluster (block specification, section 14.9).
+A metal-only change in those units would therefore take its gates from
+spares that far away, and its timing must be judged on that basis before
+the spare base is chosen for it. A constant 1 comes from a spare inverter,
+since only 5 tie-high spares exist.
+
 ``talca_ve_sp_eco`` is the improvement rule of section 12 made on the
 spare base by connecting spares. Its function, registers and software are
 the ECO revision's (section 6), and it is the configuration to take where

@@ -1121,8 +1121,12 @@ The places and clusters are:
 * Control register: one cluster beside ``ctrl_q``.
 * Spread: a grid of 150 um over the rest of the core, at every point where
   the placed cells fill at least 35% of the surrounding square, outside the
-  SRAMs, their halos and the damping band. It covers the lanes,
-  accumulators, front end, result FIFO, sequencer and multiply-add.
+  SRAMs, their halos and the damping band. It serves the fit engine, result
+  FIFO, csr, bridge and front end, multipliers 1 and 2 and gate
+  accumulators 2 to 5. The lane channels beside the SRAMs and the band
+  along the north edge hold no spread cluster, so the lanes, multipliers 0
+  and 3 and gate accumulators 0, 1, 6 and 7 lie farther from their spares
+  (section 14.9).
 
 Every spare input is tied low through a ``tielo`` cell that drives at most
 8 inputs, since the cells' fanout limit of 8 holds on tie nets too, and
@@ -1207,3 +1211,55 @@ specification's 1.0 ns. Its repair aims at 3.0 ns on the loop, which left
 4.1 ns, and at 0.8 ns of setup slack on every path, since the rule also
 lengthens the compare paths into the convert unit, which end outside the
 loop. The change's target is a loop slack that is not negative.
+
+14.9 Reach of the spares
+------------------------
+
+The spare report gives, for every unit, the distance from the unit's cells
+to the nearest free spare of each type, measured between cell centres
+along the routing directions (section 5 of the spare report). Cells without a unit in their instance name, which are most of
+the synthesis and repair cells, take the unit that most of their signal
+nets lead to. In the spare base of release 1.2 (run record 16) ten units lie farther than the grid's
+150 um pitch from a free spare of every logic type, counted by the median
+over their cells. They are listed below, with each range taken over the
+nine types other than ``tiehi``.
+
+==================  =====  ===========  ==============  ==========
+Unit                Cells  Median (um)  Largest (um)    Cells over
+                                                        150 um
+==================  =====  ===========  ==============  ==========
+Lane 0              1,417  860 to 890   991 to 1,025    95%
+Lane 1              1,406  349 to 377   469 to 502      85 to 87%
+Lane 2              1,397  349 to 423   879 to 1,003    88 to 89%
+Lane 3              1,406  858 to 896   1,025 to 1,165  98%
+Multiplier 0        2,004  160 to 171   341 to 376      57 to 63%
+Multiplier 3        2,075  167 to 176   429 to 472      61 to 68%
+Gate accumulator 0  282    211 to 246   382 to 407      60 to 67%
+Gate accumulator 1  193    187 to 222   351 to 387      61 to 65%
+Gate accumulator 6  264    278 to 300   419 to 442      79 to 80%
+Gate accumulator 7  203    274 to 297   409 to 432      77%
+==================  =====  ===========  ==============  ==========
+
+Two gaps in the spread grid leave these units without near spares. The
+lanes' logic stands in the 110 um channels between each lane's two SRAMs.
+The grid points in the channels of lanes 1 and 3 fall within the 20 um
+margin kept around every SRAM halo, and the windows over the channels of
+lanes 0 and 2 take in SRAM and halo area, which counts as empty, so they
+stay below 35%. The grid holds only whole 150 um windows counted from the
+core's south edge, so its six rows cover 900 um of the 1,032 um core
+height, and the band of about 130 um along the north edge has no row.
+Multipliers 0 and 3 and gate accumulators 0, 1, 6 and 7 place 57 to 85% of
+their cells in that band.
+
+The front end, csr and bridge have medians of 64 to 119 um, but 5 to 37%
+of their cells, depending on unit and type, lie farther than 150 um from a
+free spare of a logic type. The sequencer has a median of 138 um to a free
+spare flop, and 46% of its cells lie beyond 150 um from one. The other
+units of the fit engine, the result FIFO, multipliers 1 and 2 and gate
+accumulators 2 to 5 have medians of 29 to 112 um, with at most 9% of their
+cells beyond 150 um. The spare base holds only 5 tie-high spares, so every
+unit but the damping unit has a median above 150 um to a free one, and a
+constant 1 comes from a spare inverter instead (section 14.2). The
+metal-only change takes 229 of its 248 spares from the damping region and
+the band around it, and its own spare report lists the same ten units. A later metal-only change in any of them would
+take its gates from spares that far away.
