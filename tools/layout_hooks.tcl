@@ -14,3 +14,10 @@ proc eco_change_netlist {netlist} {
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+# Power priced against area in placement and repair, and slack beyond the
+# aim given to power. From a weight of 1, placement also lines registers
+# up with their clock.
+proc price_power {weight} {
+    set_opt_config -area_per_power $weight -spend_slack 1
+}
