@@ -213,6 +213,24 @@ def check_macros(design, sizes, settings, core, faults, figures):
         faults.append("%d cells lie in SRAM halos in all" % intruders)
 
 
+def check_same_macros(design, base, settings, faults, figures):
+    master = settings["sram_master"]
+    srams = sorted(n for n, (m, _) in base["components"].items() if m == master)
+    moved = 0
+    for name in srams:
+        theirs = base["components"][name][1]
+        entry = design["components"].get(name)
+        if entry is None or entry[0] != master:
+            faults.append("SRAM %s of the base is missing" % name)
+            moved += 1
+        elif entry[1] != theirs:
+            faults.append("SRAM %s stands at %s, the base's at %s" % (name, entry[1], theirs))
+            moved += 1
+    figures["srams_as_base"] = "%d of %d" % (len(srams) - moved, len(srams))
+    if not srams:
+        faults.append("the base has no SRAM to compare")
+
+
 def check_pins(design, settings, faults, figures):
     lx, ly, ux, uy = design["die"]
     north_patterns = settings["north_ports"]
@@ -386,9 +404,10 @@ def main(argv=None):
     parser.add_argument("--settings", default=os.path.join(root, "flow", "settings.tcl"))
     parser.add_argument("--grade-settings", help="settings file of a speed grade, whose values replace those of --settings")
     parser.add_argument("--lef", action="append", help="LEF files for cell sizes (default: the kit's)")
+    parser.add_argument("--base-def", help="DEF of the base, whose SRAM places and orientations must be kept")
     args = parser.parse_args(argv)
 
-    for path in [args.def_file, args.settings] + ([args.grade_settings] if args.grade_settings else []):
+    for path in [args.def_file, args.settings] + [p for p in (args.grade_settings, args.base_def) if p]:
         if not os.path.isfile(path):
             print("FAIL: %s is missing" % path)
             return 2
@@ -407,6 +426,8 @@ def main(argv=None):
     figures = {}
     core = check_outline(design, sizes, settings, faults, figures)
     check_macros(design, sizes, settings, core, faults, figures)
+    if args.base_def:
+        check_same_macros(design, read_def(args.base_def), settings, faults, figures)
     check_pins(design, settings, faults, figures)
     check_layers(design, settings, faults)
     check_scan(design, settings, faults, figures)

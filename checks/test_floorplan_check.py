@@ -118,7 +118,7 @@ def layout(sram_b="FW", smp_location=(200, 110), extra_component=None, logic_cou
 
 class FloorplanCheckTest(unittest.TestCase):
 
-    def run_check(self, def_text, top_layer="Metal5", grade_text=None):
+    def run_check(self, def_text, top_layer="Metal5", grade_text=None, base_text=None):
         with tempfile.TemporaryDirectory() as folder:
             def_path = os.path.join(folder, "place.def")
             lef_path = os.path.join(folder, "cells.lef")
@@ -135,6 +135,11 @@ class FloorplanCheckTest(unittest.TestCase):
                 with open(grade_path, "w") as handle:
                     handle.write(grade_text)
                 command += ["--grade-settings", grade_path]
+            if base_text is not None:
+                base_path = os.path.join(folder, "base.def")
+                with open(base_path, "w") as handle:
+                    handle.write(base_text)
+                command += ["--base-def", base_path]
             result = subprocess.run(command, capture_output=True, text=True)
         return result.returncode, result.stdout
 
@@ -183,6 +188,16 @@ class FloorplanCheckTest(unittest.TestCase):
         code, output = self.run_check(layout(), grade_text="set max_signal_layer TopMetal1\n")
         self.assertEqual(code, 1, output)
         self.assertIn("max_signal_layer is TopMetal1", output)
+
+    def test_base_sram_places_kept(self):
+        code, output = self.run_check(layout(), base_text=layout(logic_count=4))
+        self.assertEqual(code, 0, output)
+        self.assertIn("srams_as_base    2 of 2", output)
+
+    def test_moved_sram_fails(self):
+        code, output = self.run_check(layout(), base_text=layout().replace("( 60000 40000 )", "( 64000 40000 )"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("SRAM sram_b stands at", output)
 
     def test_project_settings_hold_every_key(self):
         sys.path.insert(0, HERE)

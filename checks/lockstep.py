@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+# ============================================================================
+# lockstep.py    Base and low-power RTL compared at every port
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import glob
+import json
+import os
+import re
+import shlex
+import shutil
+import sys
+import time
+
+import simulator
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+WRAPPER = os.path.join(ROOT, "tb", "lockstep", "talca_ve_pair.sv")
+SUFFIXES = {"base": "_base", "lp": "_lp"}
+
+MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
+COMMENT_OR_STRING = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\])*"', re.DOTALL)
+TIMESCALE = re.compile(r"^\s*`timescale\s+(\S+)\s*/\s*(\S+)", re.MULTILINE)
+
+
+class LockstepError(Exception):
+    pass
+
+
+def read_json(path):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except OSError as error:
+        raise LockstepError("cannot read %s: %s" % (path, error.strerror))
+    except ValueError as error:
+        raise LockstepError("cannot parse %s: %s" % (path, error))
+
+
+# ----------------------------------------------------------------------------
+# Source lists
+# ----------------------------------------------------------------------------
+
+def source_lists(design, rtl, lp):
+    """Base sources from the design's list, found in rtl, and the same list
+    with the files of lp put in place of those of the same name."""
+    listed = design.get("files")
+    if not isinstance(listed, list) or not listed:
+        raise LockstepError("the design holds no file list")
+    base = [os.path.join(rtl, os.path.basename(path)) for path in listed]
+    missing = [path for path in base if not os.path.isfile(path)]
+    if missing:
+        raise LockstepError("missing base source: " + ", ".join(missing))
+
+    if not os.path.isdir(lp):
+        raise LockstepError("no low-power folder %s" % lp)
+    changed = {name: os.path.join(lp, name) for name in sorted(os.listdir(lp)) if name.endswith(".sv")}
+    if not changed:
+        raise LockstepError("no low-power sources in %s" % lp)
+    names = {os.path.basename(path) for path in base}
+    stray = sorted(set(changed) - names)
+    if stray:
+        raise LockstepError("low-power sources with no base file of the same name: " + ", ".join(stray))
+    revision = [changed.get(os.path.basename(path), path) for path in base]
+    return base, revision, sorted(changed)
+
+
+# ----------------------------------------------------------------------------
+# Renamed copies
+# ----------------------------------------------------------------------------
+
+def code_only(text):
+    return COMMENT_OR_STRING.sub(lambda match: " " * len(match.group(0)), text)
+
+
+def rename_modules(sources, suffix, folder, top):
+    """Copies the sources into folder with every module they declare renamed.
+    Cells and macros are declared elsewhere, so they keep their names."""
+    texts = {}
+    declared = []
+    for path in sources:
+        with open(path) as handle:
+            texts[path] = handle.read()
+        declared += MODULE.findall(code_only(texts[path]))
+    if top not in declared:
+        raise LockstepError("no module %s in the sources" % top)
+    duplicates = sorted({name for name in declared if declared.count(name) > 1})
+    if duplicates:
+        raise LockstepError("modules declared twice: " + ", ".join(duplicates))
+
+    names = "|".join(sorted(declared, key=len, reverse=True))
+    declaration = re.compile(r"(\bmodule\s+)(%s)\b" % names)
+    instance = re.compile(r"\b(%s)\b(\s*#\s*\(|\s+[A-Za-z_]\w*\s*(?:\[[^\]]*\]\s*)?\()" % names)
+    leftover = re.compile(r"\b(%s)\b" % names)
+
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    copies = []
+    for path in sources:
+        text = declaration.sub(lambda match: match.group(1) + match.group(2) + suffix, texts[path])
+        text = instance.sub(lambda match: match.group(1) + suffix + match.group(2), text)
+
+        # A module name left in the code is a reference the renaming missed.
+        for match in leftover.finditer(code_only(text)):
+            line = text.count("\n", 0, match.start()) + 1
+            raise LockstepError("%s line %d: %s is used in a way the renaming does not cover"
+                                % (path, line, match.group(1)))
+
+        copy = os.path.join(folder, os.path.basename(path))
+        with open(copy, "w") as handle:
+            handle.write(text)
+        copies.append(copy)
+    return copies
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def bench_runs(design, extra):
+    bench = design.get("bench")
+    if not isinstance(bench, dict):
+        raise LockstepError("the design has no bench section")
+    runs = extra or bench.get("plusargs")
+    if not isinstance(runs, list) or not runs:
+        raise LockstepError("the bench lists no runs")
+
+    clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+    if len(clocks) != 1 or "period_ns" not in clocks[0]:
+        raise LockstepError("the design gives no period for clk")
+    period = "+period_ns=%g" % float(clocks[0]["period_ns"])
+
+    # The simulator's seed follows the bench's.
+    listed = []
+    for line in runs:
+        words = shlex.split(line) + [period]
+        seeds = [word.split("=", 1)[1] for word in words if word.startswith("+seed=")]
+        if seeds and not seeds[0].isdigit():
+            raise LockstepError("cannot read the seed of the run %s" % line)
+        listed.append((words, int(seeds[0]) if seeds else 1))
+    return bench, listed
+
+
+def judge(code, output):
+    """Returns (passed, clk cycles, pclk cycles, reason)."""
+    lines = [line.strip() for line in output.splitlines()]
+    counted = [re.match(r"LOCKSTEP compared (\d+) clk and (\d+) pclk cycles, (\d+) mismatches", line)
+               for line in lines]
+    counted = [match for match in counted if match]
+    clk_cycles = int(counted[-1].group(1)) if counted else 0
+    pclk_cycles = int(counted[-1].group(2)) if counted else 0
+
+    def verdict(reason):
+        return False, clk_cycles, pclk_cycles, reason
+
+    mismatches = [line for line in lines if "LOCKSTEP MISMATCH" in line]
+    if mismatches:
+        return verdict("mismatch: " + mismatches[0].split("LOCKSTEP MISMATCH", 1)[1].strip())
+    if code != 0 and "BENCH PASS" not in lines:
+        errors = [line for line in lines if re.search(r"\berror\b", line, re.IGNORECASE)]
+        return verdict("simulation exit %d%s" % (code, ", " + errors[0] if errors else ""))
+    if "BENCH PASS" not in lines or "BENCH FAIL" in lines:
+        return verdict("no BENCH PASS")
+    if "LOCKSTEP PASS" not in lines or "LOCKSTEP FAIL" in lines:
+        return verdict("no LOCKSTEP PASS")
+    if not counted or clk_cycles == 0 or pclk_cycles == 0:
+        return verdict("no cycles compared")
+    if code != 0:
+        return verdict("simulation exit %d" % code)
+    return True, clk_cycles, pclk_cycles, ""
+
+
+def run_one(number, plusargs, seed, common, out, bench_top, threads, timeout):
+    file_list = os.path.join(out, "run%02d.f" % number)
+    log_path = os.path.join(out, "run%02d.log" % number)
+    simulator.write_file_list(file_list, common, defines=["FUNCTIONAL"])
+    with open(file_list, "a") as handle:
+        for word in plusargs:
+            handle.write(word + "\n")
+
+    start = time.time()
+    try:
+        code, output = simulator.run(file_list, bench_top, log_path, seed=seed,
+                                     threads=threads, timeout=timeout)
+    except simulator.SimulationError as error:
+        return False, 0, 0, str(error), time.time() - start, log_path
+    passed, clk_cycles, pclk_cycles, reason = judge(code, output)
+    return passed, clk_cycles, pclk_cycles, reason, time.time() - start, log_path
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(
+        description="Run the top testbench on the base and the low-power RTL side by side "
+                    "and compare every output port in every clk and pclk cycle.")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design description with the base file list and the bench runs")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the base RTL")
+    parser.add_argument("--lp", default=os.path.join(ROOT, "rtl", "lp"),
+                        help="folder of the low-power files that replace base files of the same name")
+    parser.add_argument("--wrapper", default=WRAPPER, help="pair module named talca_ve")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "talca_ve_lp", "lockstep"))
+    parser.add_argument("--plusargs", action="append",
+                        help="run this plusarg line instead of the bench's list (may be repeated)")
+    parser.add_argument("--jobs", type=int, default=4, help="runs at once")
+    parser.add_argument("--threads", type=int, default=4, help="simulator threads in all")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
+    args = parser.parse_args(argv)
+
+    try:
+        design = read_json(args.design)
+        top = design.get("top", "talca_ve")
+        bench, runs = bench_runs(design, args.plusargs)
+        base, revision, changed = source_lists(design, args.rtl, args.lp)
+
+        # Bench files and the data that its runs read from the project root
+        testbench = [os.path.join(ROOT, path) for path in bench.get("files", [])]
+        if not testbench:
+            raise LockstepError("the bench lists no files")
+        for path in testbench + [args.wrapper]:
+            if not os.path.isfile(path):
+                raise LockstepError("missing file %s" % path)
+        for folder in bench.get("data", []):
+            if not os.path.isdir(os.path.join(ROOT, folder)):
+                raise LockstepError("missing bench data %s" % folder)
+
+        # The wrapper goes just ahead of the bench, so that its timescale
+        # reaches the bench, which has none of its own. It must be the bench's.
+        with open(args.wrapper) as handle:
+            scale = TIMESCALE.findall(handle.read())
+        if not isinstance(bench.get("timescale"), str):
+            raise LockstepError("the bench gives no timescale")
+        wanted = tuple(part.strip() for part in bench["timescale"].split("/"))
+        if len(scale) != 1 or scale[0] != wanted:
+            raise LockstepError("%s must set the bench's timescale %s once" % (args.wrapper, "/".join(wanted)))
+
+        os.makedirs(args.out, exist_ok=True)
+        for path in glob.glob(os.path.join(args.out, "run*.f")) + glob.glob(os.path.join(args.out, "run*.log")):
+            os.remove(path)
+        copies = rename_modules(base, SUFFIXES["base"], os.path.join(args.out, "base"), top)
+        copies += rename_modules(revision, SUFFIXES["lp"], os.path.join(args.out, "lp"), top)
+    except (LockstepError, simulator.SimulationError, OSError) as error:
+        print("FAIL lockstep: %s" % error)
+        return 1
+
+    common = simulator.CELL_MODELS + simulator.SRAM_MODELS + copies + [args.wrapper] + testbench
+    print("lockstep: %s against %s with %s" % (args.rtl, args.lp, ", ".join(changed)))
+
+    # Parallel runs share the thread budget.
+    jobs = max(1, min(args.jobs, len(runs)))
+    threads = max(1, args.threads // jobs)
+    results = {}
+    start = time.time()
+    os.chdir(ROOT)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {pool.submit(run_one, number, plusargs, seed, common, args.out,
+                               bench.get("top", "talca_ve_tb"), threads, args.timeout): number
+                   for number, (plusargs, seed) in enumerate(runs, 1)}
+        for future in concurrent.futures.as_completed(futures):
+            number = futures[future]
+            try:
+                results[number] = future.result()
+            except (simulator.SimulationError, OSError) as error:
+                results[number] = (False, 0, 0, str(error), 0.0, "")
+
+    # Report
+    failed = 0
+    for number, (plusargs, seed) in enumerate(runs, 1):
+        passed, clk_cycles, pclk_cycles, reason, seconds, log_path = results[number]
+        words = " ".join(plusargs)
+        if passed:
+            print("  run %2d  %-76s %7d clk %7d pclk %4.0f s" % (number, words, clk_cycles, pclk_cycles, seconds))
+        else:
+            failed += 1
+            print("  run %2d  %-76s FAIL %s, log %s" % (number, words, reason, log_path))
+    print("lockstep: %d runs in %.0f s, %d jobs of %d threads" % (len(runs), time.time() - start, jobs, threads))
+    if failed:
+        print("FAIL lockstep: %d of %d runs failed" % (failed, len(runs)))
+        return 1
+    print("PASS lockstep: base and low-power RTL agree at every port in %d runs" % len(runs))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
