@@ -37,7 +37,10 @@ include tools/flow.mk
         sp-place sp-route sp-eco-route sp-trial sp-equivalence sp-final-equivalence sp-early sp-floorplan-check \
         sp-design sp-scan-sim sp-xprop sp-unreset sp-measure sp-eco-equivalence sp-eco-scan-sim sp-eco-xprop \
         sp-eco-unreset sp-eco-measure sp-eco-bench sp-layout-checks sp-eco-layout-checks signoff-sp signoff-sp-eco \
-        record-sp record-sp-eco sp-sizing sp-flop-check
+        record-sp record-sp-eco sp-sizing sp-flop-check \
+        lp-synth lp-place lp-route lp-design-compare lp-design lp-bench lp-lockstep lp-equivalence \
+        lp-final-equivalence lp-early lp-floorplan-check lp-scan-sim lp-xprop lp-unreset \
+        lp-measure lp-layout-checks power-breakdown hold-trace signoff-lp record-lp $(LP_BUILD)-handoff
 
 all: gds views picture
 
@@ -742,6 +745,143 @@ sp-eco-layout-checks: sp-eco-equivalence sp-eco-scan-sim sp-eco-xprop sp-eco-unr
         $(SPE_BUILD)/masks.rpt
 
 # ----------------------------------------------------------------------------
+# Low-power revision
+# ----------------------------------------------------------------------------
+
+# The low-power revision is the base's RTL with the power changes of
+# rtl/lp/, which replace the base's files of the same names, laid out in
+# the base's outline and pins with the settings of flow/settings_lp.tcl.
+LP_BUILD    := build/talca_ve_lp
+LP_LOGS     := $(LP_BUILD)/logs
+LP_SRC      := $(LP_BUILD)/src
+LP_SIGNOFF  := signoff/talca_ve_lp.toml
+LP_SETTINGS := flow/settings_lp.tcl
+# Damping loop slack that the improvement rule needs of the revision
+# (block specification, section 15)
+LP_DAMPING_NEED := 1.7
+LP_CHANGED  := $(sort $(wildcard rtl/lp/*.sv))
+LP_RTL      := $(sort $(filter-out $(patsubst rtl/lp/%,rtl/%,$(LP_CHANGED)),$(RTL_FILES)) $(LP_CHANGED))
+lp_env       = RESULTS_DIR=$(LP_BUILD) NETLIST=$(LP_BUILD)/synth.v REVISION_SETTINGS=$(LP_SETTINGS) \
+               BASE_RESULTS_DIR=$(BUILD) RTL_FILES="$(LP_RTL)"
+
+$(LP_BUILD)/synth.hash: $(LP_RTL) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),LAGS=$(LAGS))
+
+$(LP_BUILD)/synth.v: $(LP_BUILD)/synth.hash
+	@mkdir -p $(LP_LOGS)
+	rm -rf $(LP_BUILD)/synth_stages
+	$(lp_env) $(synthesize) 2>&1 | tee $(LP_LOGS)/synth.log
+
+# The revision's sources in one folder, for the checks that read a folder
+$(LP_SRC)/copied: $(LP_RTL) tb/talca_ve_tb.sv
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)/rtl $(LP_SRC)/tb
+	cp $(LP_RTL) $(LP_SRC)/rtl/
+	cp tb/talca_ve_tb.sv $(LP_SRC)/tb/
+	touch $@
+
+$(eval $(call layout_stages,$(LP_BUILD),$(lp_env),flow/settings.tcl $(LP_SETTINGS) $(BUILD)/pin_placement.tcl))
+
+$(LP_BUILD)/final.gds: $(LP_BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LP_BUILD)/final.def --out $@ 2>&1 | tee $(LP_LOGS)/gds.log
+
+$(LP_BUILD)/views/talca_ve_%.lib: $(LP_BUILD)/final.odb flow/views.tcl
+	$(lp_env) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(LP_LOGS)/views_$*.log)
+
+$(LP_BUILD)/place.png: $(LP_BUILD)/place.odb flow/picture.tcl
+	$(lp_env) PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(LP_LOGS)/picture_place.log)
+
+$(LP_BUILD)/final.png: $(LP_BUILD)/final.odb flow/picture.tcl
+	$(lp_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(LP_LOGS)/picture_final.log)
+
+$(eval $(call handoff,$(LP_BUILD),8.47))
+
+$(LP_BUILD)/views/abstract.rpt: $(BUILD)/views/talca_ve_slow.lib $(LP_BUILD)/views/talca_ve_slow.lib checks/lef_compare.py
+	python3 checks/lef_compare.py --base $(BUILD)/views/talca_ve.lef --other $(LP_BUILD)/views/talca_ve.lef \
+	    --name $(notdir $(LP_BUILD)) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+lp-synth: $(LP_BUILD)/synth.v
+lp-place: $(LP_BUILD)/place.odb
+lp-route: $(LP_BUILD)/final.odb
+
+gds: $(LP_BUILD)/final.gds
+views: $(LP_BUILD)-handoff
+picture: $(LP_BUILD)/place.png $(LP_BUILD)/final.png
+
+# ----------------------------------------------------------------------------
+# Low-power revision checks
+# ----------------------------------------------------------------------------
+
+# The revision keeps the base's bench, runs, plusargs, clocks and resets,
+# so its power comes from the base's workload.
+lp-design-compare:
+	python3 checks/design_compare.py --base design.json --other design_lp.json --folder rtl/lp
+
+lp-design: lp-design-compare
+	signoff run $(LP_SIGNOFF) --only lock,design --out $(LP_BUILD)/signoff_design
+
+lp-bench:
+	signoff run $(LP_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(LP_BUILD)/signoff_bench
+
+# Every output port of the base and the revision, side by side under the
+# top testbench in all twelve runs
+lp-lockstep:
+	python3 checks/lockstep.py --out $(LP_BUILD)/lockstep
+
+lp-equivalence: $(LP_BUILD)/place.odb
+	RTL_FILES="$(LP_RTL)" $(call prove_equal,$(LP_BUILD)/place.v,$(LP_BUILD)/synth_stages,$(LP_BUILD)/equivalence)
+
+lp-final-equivalence: $(LP_BUILD)/final.odb
+	RTL_FILES="$(LP_RTL)" $(call prove_equal,$(LP_BUILD)/final.v,$(LP_BUILD)/synth_stages,$(LP_BUILD)/equivalence_final)
+
+lp-early: $(LP_BUILD)/place.odb
+	signoff run $(LP_SIGNOFF) --early $(LP_BUILD)/place.def --out $(LP_BUILD)/signoff_early
+
+# The SRAMs are fixed at the floorplan, so the placed DEFs show their
+# final places, and the revision's must be the base's.
+lp-floorplan-check: $(LP_BUILD)/place.odb $(BUILD)/place.odb
+	python3 checks/floorplan_check.py --def $(LP_BUILD)/place.def --grade-settings $(LP_SETTINGS) \
+	    --base-def $(BUILD)/place.def
+
+lp-scan-sim: $(LP_BUILD)/final.odb
+	python3 checks/scan_shift.py $(LP_BUILD)/final.v $(LP_BUILD)/scan_chains.txt --out $(LP_BUILD)/scan_shift \
+	    --threads $(THREADS)
+
+lp-xprop: $(LP_BUILD)/final.odb $(LP_SRC)/copied
+	python3 checks/xprop.py --rtl $(LP_SRC)/rtl --out $(LP_BUILD)/xprop
+	python3 checks/xprop.py --netlist $(LP_BUILD)/final.v --out $(LP_BUILD)/xprop_netlist
+
+lp-unreset: $(LP_SRC)/copied
+	python3 checks/unreset_register.py --register op_q --source $(LP_SRC) --out $(LP_BUILD)/unreset
+
+lp-measure: $(LP_BUILD)/final.gds
+	SIGNOFF_DIR=build/signoff/talca_ve_lp REPORT=$(LP_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(LP_LOGS)/signoff_damping.log checks/damping_signoff.tcl
+	$(PYTHON_EXE) checks/measure.py $(LP_BUILD)/final.def $(LP_BUILD)/final.gds --floorplan-log $(LP_LOGS)/floorplan.log \
+	    --timing-report $(LP_BUILD)/final_timing.rpt --damping-report $(LP_BUILD)/signoff_damping.rpt \
+	    --damping-least-ns $(LP_DAMPING_NEED)
+
+# Power by class, unit and clock gate, from a sign-off run's per-instance
+# power and activity
+power_breakdown = python3 checks/power_breakdown.py --instances build/signoff/$(1)/power/instances.tsv \
+	--activity build/signoff/$(1)/activity/activity.tcl --netlist $(2)/final.v \
+	--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --signoff build/signoff/$(1)/report.json --out $(3)
+
+power-breakdown: $(BUILD)/final.odb $(LP_BUILD)/final.odb checks/power_breakdown.py
+	$(call power_breakdown,talca_ve,$(BUILD),runs/talca_ve_power.rpt)
+	$(call power_breakdown,talca_ve_lp,$(LP_BUILD),runs/talca_ve_lp_power.rpt)
+
+lp-layout-checks: lp-final-equivalence lp-floorplan-check lp-scan-sim lp-xprop lp-unreset lp-lockstep
+
+# Hold cells traced to their end pins, flops and clock leaves
+hold-trace: $(BUILD)/final.odb $(SP_BUILD)/final.odb $(LP_BUILD)/final.odb flow/hold_trace.tcl
+	$(foreach config,$(BUILD) $(SP_BUILD) $(LP_BUILD),\
+	    RESULTS_DIR=$(config) HOLD_REPORT=$(config)/hold_trace.rpt \
+	    $(call layout,flow/hold_trace.tcl,$(config)/logs/hold_trace.log) &&) true
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -769,12 +909,13 @@ measure: $(BUILD)/final.gds
 # each revision and the project's own scripts. A failing own script fails
 # the target. With make -j2 the ECO's layout and its sign-off run beside
 # the base's sign-off.
-signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco
+signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp
 	$(MAKE) scan-sim xprop measure unreset
 	$(MAKE) eco-layout-checks eco-measure
 	$(MAKE) grade-layout-checks grade-measure
 	$(MAKE) sp-layout-checks sp-measure
 	$(MAKE) sp-eco-layout-checks sp-eco-measure
+	$(MAKE) lp-layout-checks lp-measure
 
 signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
@@ -794,8 +935,12 @@ signoff-sp-eco: $(ECO_SRC)/patched $(SPE_BUILD)/final.gds $(SPE_BUILD)-handoff $
         $(SPE_BUILD)/spares_used.png
 	signoff run $(SPE_SIGNOFF) 2>&1 | tee $(SPE_LOGS)/signoff.log
 
+signoff-lp: $(LP_BUILD)/final.gds $(LP_BUILD)-handoff $(LP_BUILD)/views/abstract.rpt $(LP_BUILD)/place.png \
+        $(LP_BUILD)/final.png $(BUILD)/final.odb
+	signoff run $(LP_SIGNOFF) 2>&1 | tee $(LP_LOGS)/signoff.log
+
 # Renews runs/signoff.csv after a change that moves the main figures
-record: record-base record-eco record-grade record-sp record-sp-eco
+record: record-base record-eco record-grade record-sp record-sp-eco record-lp
 
 record-base: $(BUILD)/final.gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
@@ -812,6 +957,9 @@ record-sp: $(SP_BUILD)/final.gds $(BUILD)/final.odb
 record-sp-eco: $(ECO_SRC)/patched $(SPE_BUILD)/final.gds
 	signoff run $(SPE_SIGNOFF) --record 2>&1 | tee $(SPE_LOGS)/signoff_record.log
 
+record-lp: $(LP_BUILD)/final.gds $(BUILD)/final.odb
+	signoff run $(LP_SIGNOFF) --record 2>&1 | tee $(LP_LOGS)/signoff_record.log
+
 # Continuous integration: the unit testbenches, the testbench with
 # coverage and mutants, the flow through placement with its own checks,
 # equivalence of the placed netlist, the early sign-off of its
@@ -819,10 +967,12 @@ record-sp-eco: $(ECO_SRC)/patched $(SPE_BUILD)/final.gds
 # runs on the placed netlist, the ECO revision's unit bench, testbench
 # sign-off and model tests, and last the speed grade's lock and
 # configuration, its flow through placement with the same checks, and its
-# early sign-off, and the same for the spare base
+# early sign-off, and the same for the spare base and the low-power
+# revision, whose RTL also runs beside the base's in the lockstep test
 ci: unit bench unreset place floorplan-check equivalence early checks eco-unit eco-bench eco-checks \
     grade-design grade-place grade-floorplan-check grade-equivalence grade-early \
-    sp-design sp-place sp-floorplan-check sp-equivalence sp-early
+    sp-design sp-place sp-floorplan-check sp-equivalence sp-early \
+    lp-design lp-bench lp-lockstep lp-place lp-floorplan-check lp-equivalence lp-early
 
 clean:
 	rm -rf $(BUILD)

@@ -8,6 +8,11 @@ read_checkpoint place
 
 set block [ord::get_db_block]
 
+if {[info exists power_weight]} {
+    source $::env(LAYOUT_HOOKS)
+    price_power $power_weight
+}
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
@@ -62,7 +67,11 @@ foreach sram [sram_instances] {
 # Tree build
 # ----------------------------------------------------------------------------
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set cts_args [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
+if {[info exists cts_power_args]} {
+    lappend cts_args {*}$cts_power_args
+}
+clock_tree_synthesis {*}$cts_args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -184,6 +193,12 @@ set_damping_budget
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Setup repair that spends slack on power takes buffers out of the scan_en
+# tree too, so the limits are repaired again.
+if {[info exists power_weight]} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -hold -hold_margin $hold_margin
 clear_damping_budget
 detailed_placement

@@ -53,7 +53,15 @@ while {$failing && $round < $eco_rounds} {
 
     set_damping_budget
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
+    if {[info exists power_weight]} {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+
+    # A round that setup or the limits started pads hold only where it
+    # misses in a revision that counts every hold cell's power.
+    if {![info exists eco_hold_when_missed] || [sta::worst_slack -min] < 0.0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
     clear_damping_budget
 
     detailed_placement

@@ -67,6 +67,12 @@ puts "Program ROM: [llength $rom_cells] cells padded by $rom_padding sites"
 set_placement_padding -instances [get_cells [lmap inst $rom_cells {$inst getName}]] \
     -left $rom_padding -right $rom_padding
 
+# A revision that saves power prices it in placement and repair.
+if {[info exists power_weight]} {
+    source $::env(LAYOUT_HOOKS)
+    price_power $power_weight
+}
+
 # Pins are placed already, so the placer keeps its timing and routability
 # aims, which -skip_io would turn off.
 global_placement -timing_driven -routability_driven -density $place_density

@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 read_checkpoint cts
 
+if {[info exists power_weight]} {
+    source $::env(LAYOUT_HOOKS)
+    price_power $power_weight
+}
+
 # ----------------------------------------------------------------------------
 # Layers and capacity
 # ----------------------------------------------------------------------------
@@ -46,6 +51,9 @@ repair_design -slew_margin 10 -cap_margin 10
 
 set_damping_budget
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[info exists power_weight]} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -hold -hold_margin $hold_margin
 clear_damping_budget
 
