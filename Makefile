@@ -40,7 +40,7 @@ include tools/flow.mk
         record-sp record-sp-eco sp-sizing sp-flop-check \
         lp-synth lp-place lp-route lp-design-compare lp-design lp-bench lp-lockstep lp-equivalence \
         lp-final-equivalence lp-early lp-floorplan-check lp-scan-sim lp-xprop lp-unreset \
-        lp-measure lp-layout-checks power-breakdown hold-trace signoff-lp record-lp $(LP_BUILD)-handoff
+        lp-measure lp-layout-checks power-breakdown power-pictures hold-trace signoff-lp record-lp $(LP_BUILD)-handoff
 
 all: gds views picture
 
@@ -872,6 +872,15 @@ power_breakdown = python3 checks/power_breakdown.py --instances build/signoff/$(
 power-breakdown: $(BUILD)/final.odb $(LP_BUILD)/final.odb checks/power_breakdown.py
 	$(call power_breakdown,talca_ve,$(BUILD),runs/talca_ve_power.rpt)
 	$(call power_breakdown,talca_ve_lp,$(LP_BUILD),runs/talca_ve_lp_power.rpt)
+
+# Per-instance power of each sign-off run on its placement, both on one
+# scale of 0 to 80 mW per mm2
+POWER_SCALE := 80
+power-pictures: $(BUILD)/final.odb $(LP_BUILD)/final.odb flow/power_picture.py
+	$(PYTHON_EXE) flow/power_picture.py --def $(BUILD)/final.def --instances build/signoff/talca_ve/power/instances.tsv \
+	    --name "Talca-VE base" --max $(POWER_SCALE) --out $(BUILD)/power_density.png
+	$(PYTHON_EXE) flow/power_picture.py --def $(LP_BUILD)/final.def --instances build/signoff/talca_ve_lp/power/instances.tsv \
+	    --name "Talca-VE low-power revision" --max $(POWER_SCALE) --out $(LP_BUILD)/power_density.png
 
 lp-layout-checks: lp-final-equivalence lp-floorplan-check lp-scan-sim lp-xprop lp-unreset lp-lockstep
 
