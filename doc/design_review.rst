@@ -15,8 +15,12 @@ budgets (DR-29 to DR-36), and one fault of the grade came from its first
 layout run (DR-37). Section 14, spare cells and the metal-only change,
 and the plan of run record 15 were reviewed in the same way by a reviewer
 who had no part in them (DR-38 to DR-48), and two faults of the change
-came from its layout runs (DR-49 and DR-50). The status column says whether that test or run exists and passes in
-the current tree, and names the run record that shows it.
+came from its layout runs (DR-49 and DR-50). The review of release 1.2
+found two weaknesses of the spare base (DR-51 and DR-52), and the plan of
+the low-power revision, section 15 and run record 18, was reviewed by a
+reviewer who had no part in it (DR-53 onwards). The status column says
+whether that test or run exists and passes in the current tree, and
+names the run record that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -574,3 +578,171 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        cell.
      - Sign-off structure check, unit tests.
      - passes (run 16)
+   * - DR-51
+     - moderate
+     - The spread grid of the spare base leaves the lanes, multipliers 0
+       and 3 and gate accumulators 0, 1, 6 and 7 without near spares:
+       their median distance to a free spare of every logic type is 160
+       to 896 um, and 57 to 98% of their cells lie beyond the 150 um
+       pitch. Grid points in the channels of lanes 1 and 3 fall within
+       the 20 um margin around the SRAM halos, the windows over the
+       channels of lanes 0 and 2 count SRAM and halo area as empty and
+       stay below 35%, and the six rows of whole windows leave the 130 um
+       band along the north edge without a row. Section 14 had said that
+       the spread covers the lanes and accumulators (review of release
+       1.2).
+     - None in the released spare base, whose layout stays as it is.
+       Section 14.9 of the specification and the integration guide give
+       the units and distances. A later spare base places clusters in
+       the lane channels, judges a window's fill over its placeable area
+       only, adds a row along the north edge, and fails its layout checks
+       when a unit's median lies farther than the pitch from a free spare
+       of a logic type.
+     - Section 5 of the spare report, unit tests.
+     - open weakness of the spare base, 10 of 28 units beyond 150 um
+       (run 16)
+   * - DR-52
+     - minor
+     - The spare base's routed repair round, started because setup slack
+       (0.605 ns) fell short of its 0.8 ns margin while hold was met at
+       +0.064 ns, padded every hold end to 0.1 ns and added 703 of its
+       1,127 hold cells, 372 of them on scan shift paths. Run 16 had
+       counted 743 on scan paths without saying how (review of release
+       1.2).
+     - A revision that counts every hold cell's power sets
+       ``eco_hold_when_missed``: a routed round pads hold only when hold
+       misses. The low-power revision sets it; the released layouts stay
+       as they are.
+     - ``flow/hold_trace.tcl`` (``make hold-trace``) on the spare base
+       and on the low-power revision (run 19).
+     - fixed in the low-power flow (run 19)
+   * - DR-53
+     - serious
+     - The revision's repair may spend the room that the improvement rule
+       needs. Power recovery after the tree's repair ran under the loop's
+       2.0 ns aim plus the 0.1 ns margin, and from the tree stage to
+       sign-off's extraction the loop lost 0.49 ns in the base and 0.63 ns
+       in an early layout of the revision, which would land near 1.5 ns
+       against the 1.7 ns needed. ``lp-measure``, the 1.7 ns check, was
+       in no target.
+     - Power recovery is not used in the signed-off flow, and ``make
+       signoff`` runs ``lp-measure`` with the 1.7 ns bar.
+     - ``make lp-measure`` on sign-off's parasitics.
+     - passes, 2.405 ns (run 19)
+   * - DR-54
+     - moderate
+     - The loop's budget and its measurement reach only the operand
+       registers. The accept decision also ends at the clock-gate enables
+       of SA, SB, SW and SCOST, LAMBDA and ACCF in the damping unit, and
+       the rule's compare meets the path into ``u_convert.less1_q``; only
+       the 0.1 ns setup margin holds these against slack spent on power.
+     - None in the flow. Run 19 times these ends on sign-off's
+       parasitics: the damping unit's enables keep 4.03 to 4.13 ns (base
+       4.00 to 4.06), and ``less1_q`` keeps 1.062 ns (base 1.294). A trial
+       of the rule on the revision would show whether 1.062 ns serves.
+     - Timing of the ends in run 19; no standing check.
+     - open weakness, ``less1_q`` 0.23 ns below the base
+   * - DR-55
+     - serious
+     - The tree stage of the revision stopped with ``scan_en tree: 796
+       buffers and inverters, widest fanout 12``: setup repair that gives
+       slack to power took buffers out of the ``scan_en`` tree, which is
+       constant in functional timing, against the kit's fanout limit of 8.
+       The ``test_mode`` tree, now on 113 gate enables, is exposed in the
+       same way and not checked by the flow.
+     - The electrical repair runs again after every setup repair of the
+       revision (tree, global route and routed rounds).
+     - The tree stage's check (``widest fanout 8``), sign-off's electrical
+       check, which also covers ``test_mode``.
+     - passes (run 19)
+   * - DR-56
+     - moderate
+     - The product path lost most of its margin. The base's worst path
+       into the product registers started at an operand register with
+       1.224 ns at the slow corner; the revision's starts at the delay
+       line, through its fanout buffers and the lag select from
+       ``sample_valid``, and keeps 0.253 ns (sign-off's parasitics, without
+       OCV). Closing more would cost part of the multipliers' saving.
+     - Accepted with the margin recorded. A copy of the select for each
+       multiplier would shorten the path if a later change needs it.
+     - Sign-off setup at the slow corner (+0.111 ns with OCV), product
+       paths in run 19.
+     - open weakness
+   * - DR-57
+     - moderate
+     - Fast-corner hold has little room. The tree's skew rose with its
+       slew aim (0.17 ns at the tree stage against the specification's
+       0.15 ns target, 0.325 ns at sign-off against the base's 0.212), CTS
+       found 371 hold misses, the worst at ``port_i[4]`` behind its new
+       gate, and the routed round no longer keeps the 0.1 ns hold margin
+       where hold is met.
+     - The tree and global-route stages keep the 0.1 ns hold margin; the
+       specification (section 15.4) records the skew above the target.
+     - Sign-off hold at every corner and its clock check.
+     - passes, +0.037 ns at the fast corner (run 19); small margin listed
+   * - DR-58
+     - minor
+     - The tree settings were argued against a limit that the constraints
+       do not set: the only clock slew limit is sign-off's. The power
+       breakdown reads every clock pin at 0.07 ns of slew, while the
+       revision's register clocks are slower, so its clock-pin share is
+       understated and its flop-data share overstated.
+     - Run 19 gives sign-off's clock slew (93 ps, base 64 ps) and the
+       tree without ``sg13g2_buf_16`` (none, base 50). The breakdown's
+       class split is marked as an estimate; its totals are sign-off's.
+     - Sign-off clock check, run 19.
+     - open weakness of the breakdown's split
+   * - DR-59
+     - moderate
+     - Sign-off counts no glitches. With the operand registers gone the
+       multiplier arrays take operands through fanout buffers and a
+       select, so they glitch more than with registered operands, and the
+       multipliers' saving is an upper bound. Part of the sample words'
+       saving comes from the testbench's random words between samples.
+       The bench, runs, plusargs and window are the base's, so the
+       sign-off figure itself is fair.
+     - Stated in run 19. A delay-annotated simulation of both layouts
+       would count the glitches.
+     - Proposed only; not run.
+     - open weakness
+   * - DR-60
+     - minor
+     - Run record 18 said that the equivalence job proves the changes that
+       pair registers one to one. ``make lp-equivalence`` proves the
+       revision's netlist against its own RTL, and run against the base's
+       RTL the job ends not equivalent at the first SRAM address pin.
+     - The record now says that these changes keep every register's value
+       by construction, and that the lockstep comparison is their test.
+     - ``make lp-lockstep``, which fails on a pending-delay gate without
+       ``batch_end`` and a write-back gate without ``write_valid_q[2]``.
+     - fixed (run 19)
+   * - DR-61
+     - minor
+     - ``port_i``, ``port_q``, ``dst_q`` and ``from_fma_q`` have no reset
+       and are now gated, so they stay unknown after reset until their
+       first load; ``dst_q[3]`` reaches the write decoders, masked only by
+       ``write_enable``.
+     - None in the RTL.
+     - ``make lp-xprop`` on the RTL and the routed netlist, the lockstep
+       comparison in four states, sign-off's gate simulation.
+     - passes (run 19)
+   * - DR-62
+     - minor
+     - The revision's checks stood outside ``make signoff`` and CI, and
+       its documents cited a section 15 and a run 19 that did not exist
+       yet.
+     - ``make signoff`` and ``make ci`` take the revision; the section and
+       the record are written.
+     - ``make signoff``, ``make ci``.
+     - fixed (runs 19 and 20)
+   * - DR-63
+     - minor
+     - The improvement rule's patch touches ``fit_engine.sv`` and
+       ``talca_ve.sv``, which the revision replaces. It applies to the
+       revision's files only with offsets, and the ECO targets patch only
+       the base's files.
+     - None now. An ECO of the revision needs its own source copy and a
+       change script on its database.
+     - Proposed: the lockstep comparison of the ECO revision against the
+       patched revision.
+     - open weakness

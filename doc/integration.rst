@@ -5,20 +5,23 @@ Talca-VE integration notes
 1. Views
 ========
 
-Talca-VE is delivered as a hard block in five configurations. The base
+Talca-VE is delivered as a hard block in six configurations. The base
 revision is the frozen RTL at 118 MHz. The ECO revision adds the
 improvement rule of the block specification, section 12, as a functional
 ECO on the base's routed layout. The 133 MHz grade, ``talca_ve_133``, is
 the base's RTL laid out again for a 7.50 ns core clock (section 13). The
 spare base, ``talca_ve_sp``, is the base's RTL laid out again with spare
 cells, and ``talca_ve_sp_eco`` makes the improvement rule on it in the
-metal and via layers alone (section 14). ``make views`` builds every view
+metal and via layers alone (section 14). The low-power revision,
+``talca_ve_lp``, is the base's function at 18% less power (section 15).
+``make views`` builds every view
 that chip integration needs, for each configuration in a folder of its
 own: ``build/talca_ve/views`` for the base, ``build/talca_ve_eco/views``
 for the ECO revision, ``build/talca_ve_133/views`` for the grade, and
 ``build/talca_ve_sp/views`` and ``build/talca_ve_sp_eco/views`` for the
-spare base and its change. The files below have the same names in all
-five folders.
+spare base and its change, and ``build/talca_ve_lp/views`` for the
+low-power revision. The files below have the same names in all six
+folders.
 
 ========================================  ==================================
 View                                      File
@@ -66,6 +69,7 @@ ECO revision           equal in every item, antenna figures included (the file
                        pins
 Spare base             as the grade; antenna figures differ on 136 pins
 Metal-only change      as the spare base; antenna figures differ on 136 pins
+Low-power revision     as the grade; antenna figures differ on 143 pins
 =====================  ==========================================================
 
 
@@ -248,3 +252,41 @@ The chip therefore needs new masks of Metal2 to Metal5 and Via1 to Via4
 only. The change's timing views, netlist and parasitics replace the spare
 base's as a whole.
 
+
+9. Low-power revision
+=====================
+
+The low-power revision, ``talca_ve_lp``, has the base's function cycle for
+cycle at every port, its registers, software, ports, pins, pin order,
+outline, SRAM places, power grid and constraints (block specification,
+section 15). Its RTL, netlist, placement, clock tree and routing are its
+own, so its timing views, parasitics and power are its own too. Its scan
+chains hold 4,589 flops, 165 fewer than the base's, in the same 8 chains
+(646 flops in each ``clk`` chain and 67 in the ``pclk`` chain). Its
+abstract has the base's size, pins, pin shapes and obstructions; the
+antenna figures differ on 143 pins, so the chip's antenna check takes its
+own abstract.
+
+At the workload, at the typical corner, it takes 14.85 mW against the
+base's 18.11 mW (sign-off run of run record 19). The static drop inside
+the block, fed over all its TopMetal1 pins, is 0.64 mV (0.054%). Its
+clock insertion delay at the slow corner is about 1.8 ns, and its ``clk``
+registers are 0.35 ns apart in clock arrival against the base's 0.24 ns,
+which its ``.lib`` views carry. Its setup slack at 8.47 ns is +0.111 ns
+and its damping loop keeps 2.405 ns, so the improvement rule could be
+added to it by an ECO as to the base; no such ECO has been made.
+
+The configurations serve these needs:
+
+=============================  ============================================
+Need of the chip               Configuration
+=============================  ============================================
+The frozen function at         ``talca_ve``, the base
+118 MHz
+The improvement rule           ``talca_ve_eco``, the ECO revision
+Receivers up to 66.7 Msps at   ``talca_ve_133``, the 133 MHz grade
+7.50 ns
+Room for a later change in     ``talca_ve_sp``, the spare base, and
+the metal layers alone         ``talca_ve_sp_eco`` for the rule made so
+The lowest power at 118 MHz    ``talca_ve_lp``, the low-power revision
+=============================  ============================================

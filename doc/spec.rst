@@ -1263,3 +1263,112 @@ constant 1 comes from a spare inverter instead (section 14.2). The
 metal-only change takes 229 of its 248 spares from the damping region and
 the band around it, and its own spare report lists the same ten units. A later metal-only change in any of them would
 take its gates from spares that far away.
+
+15. Low-power revision
+======================
+
+15.1 Revision and targets
+-------------------------
+
+``talca_ve_lp`` is the base revision with its power at the workload cut by
+at least 15%, from 18.11 mW to 15.4 mW or less at the typical corner, at
+the same 8.47 ns clock. Its ports, function cycle for cycle, registers
+visible to software, modes, scan, constraints, outline, pins, pin order
+and SRAM places are the base's. Its power is judged on the base's
+testbench, runs and plusargs, so the workload and its window are the
+base's. It keeps every other limit of the base, and its damping loop keeps
+at least 1.7 ns of slack at the slow corner on sign-off's parasitics,
+which leaves room for the improvement rule of section 12 (1.61 ns).
+
+15.2 Changes
+------------
+
+The changes follow from the base's power breakdown (run record 18). Each
+saving below is measured by unit from sign-off's per-instance power of the
+base and of the revision (run record 19).
+
+=============================  ===========================================  =========
+Change                         Reason                                       Saving mW
+=============================  ===========================================  =========
+Multipliers take their         The operand registers copied the delay line  1.28
+operands from the delay line,  in every cycle (160 flops on the free
+one cycle earlier              clock); between samples the lag select went
+                               back to the even lag, and the multipliers
+                               formed products that nothing read
+Clock gates on the front       These registers loaded or shifted in every   0.75
+end's sample words, shot and   cycle although their enables are rare; each
+covered-gate counts, fit       gate takes ``test_mode`` on its test enable
+count, lane tag and check
+delay, on the lanes' steps,
+the write-back code and
+source, and the sequencer's
+gate position and wait count
+Clock tree                     Fewer sinks on the free clock, a slew aim    1.25
+                               of 140 ps in place of 84 ps, buffers up to
+                               ``sg13g2_buf_8``, and placement and repair
+                               that price power
+=============================  ===========================================  =========
+
+The multipliers now form the even lag's product in the cycle of the
+sample and the odd lag's in the next, each from the delay line, which
+holds still for at least one cycle after each sample. The lag select is
+``sample_valid`` itself, so between samples the operands stay at the odd
+lag and the products and their registers do not move. The products, and
+with them the accumulators' tags and valids, the gate sums and the lanes'
+read-modify-write cycles, come one cycle earlier than in the base. The
+fit engine reads a batch 15 cycles after its end, and the lanes finish
+their last writes well before, so the fit sees the same words in the same
+cycle.
+
+15.3 Registers that differ from the base
+----------------------------------------
+
+Registers that are gated only on an enable that the base's RTL already
+had, and shift registers that are gated only while they hold zeros, hold
+the base's value in every cycle. The registers below hold other values in
+cycles in which nothing reads them, or are gone. The lockstep comparison
+runs the base and the revision side by side under the top testbench in
+all twelve runs and compares every output port in every cycle of both
+clocks (``make lp-lockstep``).
+
+==============================  ==========================================
+Register                        Why no port sees the difference
+==============================  ==========================================
+Multiplier operand registers    Removed; the products come one cycle
+                                earlier, and so does every stage that
+                                follows, up to the lanes' writes
+``lag_odd`` (each multiplier)   Removed; the select is ``sample_valid``
+``product_odd_valid``           Removed; the accumulators' valids come one
+                                stage earlier
+Products (each multiplier)      Between samples they hold the odd lag's
+                                product; an accumulator takes a product
+                                only with its valid
+``port_i``, ``port_q``          Load only with ``smp_valid``; the front
+                                end reads them only in the next cycle
+``dst_q``, ``from_fma_q``       Shift only while a write is on its way;
+                                read only with ``write_valid_q[3]``
+==============================  ==========================================
+
+The project's equivalence job proves the revision's netlist against the
+revision's RTL. It cannot take the revision's RTL against the base's,
+because it compares the SRAMs at their pins and the lanes write one cycle
+earlier.
+
+15.4 Layout
+-----------
+
+The layout takes the base's core, rows, pins and SRAM places, and the
+base's flow with the settings of ``flow/settings_lp.tcl``:
+
+* The clock tree aims at a slew of 140 ps at the registers, within the
+  sign-off clock slew limit, and is built from ``sg13g2_buf_2``,
+  ``sg13g2_buf_4`` and ``sg13g2_buf_8``. Its skew at the tree stage is
+  about 0.17 ns, above the base's 0.15 ns target; timing and hold are met
+  with it at every corner.
+* Placement and repair price power against area and give slack beyond
+  their aim to power. The electrical repair runs again after each setup
+  repair, since slack spent on power takes buffers out of the ``scan_en``
+  tree too.
+* Repair keeps 2.0 ns on the damping loop.
+* A routed repair round that setup or the limits start pads hold only
+  where it misses.

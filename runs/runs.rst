@@ -49,6 +49,9 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 17     3e2e2ce   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
 17     3e2e2ce   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
 17     3e2e2ce   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
+19     3adb82c~  low-power route      +0.209   0      +0.048   n/a       n/a    n/a
+19     3adb82c~  low-power trial      +0.102   0      +0.042   2,237     0      n/a
+19     f7f6ea4   low-power, 30 of 31  +0.111   0      +0.037   1,776     0      619,119
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -77,7 +80,10 @@ three timing views of each layout compared) and ``15-spares.rst`` (the
 spares' plan, placement trial and the six layouts of the metal-only
 change) and ``16-spare-signoff.rst`` (sign-off of the spare base and the
 change, their cost, masks and abstracts) and ``17-release.rst`` (release
-1.2 from a clean clone, all five configurations). The
+1.2 from a clean clone, all five configurations) and
+``18-power-analysis.rst`` (the base's power by class, unit and clock gate,
+and the plan of the low-power revision) and ``19-low-power.rst`` (its
+layouts, sign-off, cost and review). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
@@ -87,4 +93,10 @@ layout is ``talca_ve_133_routed.png``. The spare base's final layout is
 ``talca_ve_sp_routed.png``, its spares by place are
 ``talca_ve_sp_spares.png`` and ``talca_ve_sp_spares_damping.png``, and the
 spares that the change put to use are ``talca_ve_sp_eco_spares_used.png``,
-all drawn by ``flow/spare_picture.py`` but the first.
+all drawn by ``flow/spare_picture.py`` but the first. The low-power
+revision's final layout is ``talca_ve_lp_routed.png``, and
+``talca_ve_power_density.png`` and ``talca_ve_lp_power_density.png`` show
+the sign-off power of the base and of the revision on their placements on
+one scale, drawn by ``flow/power_picture.py`` (``make power-pictures``).
+``talca_ve_power.rpt`` and ``talca_ve_lp_power.rpt`` are the power
+breakdowns of ``make power-breakdown`` (``checks/power_breakdown.py``).
