@@ -51,7 +51,22 @@ Sign-off
 
 ``make signoff-lp`` at commit f7f6ea4 passed 30 of 31 checks; the last,
 ``record``, failed because the revision had no row in ``signoff.csv``
-yet, and ``make record-lp`` then wrote it. The figures:
+yet. ``make record-lp`` then ran every check again on the same layout and
+wrote the rows, with the same figures:
+
+::
+
+    PASS  slack        36 of 36 items passed, 76 s
+    PASS  clocks       16 of 16 items passed, 128 s
+    PASS  frozen       4 of 4 items passed, 165 s
+    PASS  mutants      2 of 2 items passed, 178 s
+    PASS  power        4 of 4 items passed, 358 s
+    PASS  drc          3 of 3 items passed, 1120 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS talca_ve_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The figures:
 
 =====================================  =============  =============
 Figure                                 Base           Low-power

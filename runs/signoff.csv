@@ -44,6 +44,21 @@ talca_ve_eco,setup_slack_ns,0.374436
 talca_ve_eco,synth_cells,34935
 talca_ve_eco,timed_endpoints,21012
 talca_ve_eco,wire_length_um,2.86352e+06
+talca_ve_lp,bench_fit_cycles,3876
+talca_ve_lp,bench_samples_dropped,0
+talca_ve_lp,cell_area_um2,619119
+talca_ve_lp,core_area_um2,3.19489e+06
+talca_ve_lp,die_area_um2,3.28636e+06
+talca_ve_lp,excepted_endpoints,918
+talca_ve_lp,exceptions,14
+talca_ve_lp,hold_slack_ns,0.037095
+talca_ve_lp,max_delays_ns,48.47
+talca_ve_lp,period_ns,8.47
+talca_ve_lp,power_mw,14.8482
+talca_ve_lp,setup_slack_ns,0.110828
+talca_ve_lp,synth_cells,34410
+talca_ve_lp,timed_endpoints,20368
+talca_ve_lp,wire_length_um,2.95867e+06
 talca_ve_sp,bench_fit_cycles,3876
 talca_ve_sp,bench_samples_dropped,0
 talca_ve_sp,cell_area_um2,659801
