@@ -52,6 +52,12 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 19     3adb82c~  low-power route      +0.209   0      +0.048   n/a       n/a    n/a
 19     3adb82c~  low-power trial      +0.102   0      +0.042   2,237     0      n/a
 19     f7f6ea4   low-power, 30 of 31  +0.111   0      +0.037   1,776     0      619,119
+20     13d98dd   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
+20     13d98dd   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+20     13d98dd   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
+20     13d98dd   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
+20     13d98dd   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
+20     13d98dd   low-power, PASS      +0.111   0      +0.037   1,776     0      619,119
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -83,7 +89,8 @@ change, their cost, masks and abstracts) and ``17-release.rst`` (release
 1.2 from a clean clone, all five configurations) and
 ``18-power-analysis.rst`` (the base's power by class, unit and clock gate,
 and the plan of the low-power revision) and ``19-low-power.rst`` (its
-layouts, sign-off, cost and review). The
+layouts, sign-off, cost and review) and ``20-release.rst`` (release
+1.3 from a clean clone, all six configurations). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
