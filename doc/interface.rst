@@ -58,7 +58,9 @@ in the first cycle after its release (block specification, section 6.3).
 
 ``res_valid`` and ``res_data`` follow the valid and ready rules of the
 block specification, section 4.2. The result word is defined in its
-section 4.1. The table below gives ``res_data`` in the cycles without a
+section 4.1. In the long-range derivative (block specification, section
+16.2) bit 61 carries bit 8 of the gate index, and bits 55:48 its bits
+7:0, so gates 0 to 255 read as in the base. The table below gives ``res_data`` in the cycles without a
 valid result.
 
 ==============  =====  ===================================================
@@ -156,7 +158,9 @@ Offset     Name     Access  Reset        Fields
                             0x0000_0002  [0] ENABLE; [1] IMPROVE, the
                             (ECO)        improvement rule of the ECO
                                          revision
-0x004      GATES    RW      0x0000_00FF  [7:0] gate count minus 1 (1 to 256)
+0x004      GATES    RW      0x0000_00FF  [7:0] gate count minus 1 (1 to 256);
+                                         [8:0], 1 to 512 gates, in the
+                                         long-range derivative
 0x008      BATCH    RW      0x0000_00FF  [11:0] batch length minus 1 (1 to 4,096
                                          shots)
 0x00C      STATUS   RO      0x0000_0000  [0] fit busy; [1] fit set (0 = A,
@@ -171,6 +175,10 @@ Offset     Name     Access  Reset        Fields
 0x01C      BATCHES  RW      0x0000_0000  batches handed to the fit engine; a
                                          write clears it
 0x020      ID       RO      0x5456_0008  [7:0] LAGS, [31:8] block identifier
+                            (base)       0x545600
+                            0x5456_0108  [7:0] LAGS, [31:8] block identifier
+                            (lr)         0x545601 of the long-range
+                                         derivative
 =========  =======  ======  ===========  =========================================
 
 Counters saturate at 2^32 - 1. The specified batch length is 256 to 4,096

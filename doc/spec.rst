@@ -1372,3 +1372,90 @@ base's flow with the settings of ``flow/settings_lp.tcl``:
 * Repair keeps 2.0 ns on the damping loop.
 * A routed repair round that setup or the limits start pads hold only
   where it misses.
+
+16. Long-range derivative
+=========================
+
+16.1 Derivative and targets
+---------------------------
+
+``talca_ve_lr`` serves a long-range lidar head with up to 512 range gates
+(about 20.8 km at 40.7 m a gate) at pulse rates up to 7 kHz. It is the
+low-power revision of section 15, with its function cycle for cycle and
+its power changes, and with each set's four SRAMs deepened to
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``, which hold both lags of a lane for
+up to 512 gates. Its targets are the base's clocks, modes, port budgets,
+layers and IR drop, the longest gate fit at most 7,800 cycles with no
+sample dropped, and a die of at most 5,030,000 um2 at the base's height.
+The damping loop keeps at least 1.7 ns of slack at the slow corner on
+sign-off's parasitics, as in the low-power revision, which leaves room
+for the improvement rule of section 12 (1.61 ns).
+
+16.2 Changes
+------------
+
+* Each SRAM wrapper, ``sram_1024x64``, holds a 1024x64 SRAM. The word of
+  gate g and lag l is at address {l[0], g[8:0]} of lane l/2's SRAM, so
+  the lane's two lags lie in the two halves of the SRAM as in the base.
+* ``GATES`` takes bits [8:0], the gate count minus 1 (1 to 512). Its reset
+  value stays 0x0FF, 256 gates, as in the base. Bits above 8 read 0 and
+  ignore writes.
+* The result word keeps every field of section 4.1. Bits 55:48 carry bits
+  7:0 of the gate index and bit 61 carries bit 8, so a host written for
+  the base reads gates 0 to 255 unchanged. Bits 63:62 are 0.
+* ``ID`` reads 0x5456_0108: bits 7:0 give ``LAGS``, 8, and bits 31:8 the
+  block identifier 0x545601 of the derivative, against the base's
+  0x545600. A host that reads bit 8 of ``ID`` knows that ``GATES`` takes
+  9 bits and that bit 61 of the result word carries gate index bit 8.
+
+Every register, address and compare that holds a gate index or a gate
+count takes its new width:
+
+=============================================  ==============  ==============
+Register or signal                             Base, lp        Derivative
+=============================================  ==============  ==============
+``csr.gates_q``, ``cfg_gates_m1``              [7:0]           [8:0]
+front end ``gates_m1``, the batch's G - 1      [7:0]           [8:0]
+front end ``gate_index`` (gate of the shot)    [7:0]           [8:0]
+front end ``sample_gate``, ``lane_gate``       [7:0]           [8:0]
+front end ``covered``, ``completed_gates``,    [8:0]           [9:0]
+``covered_next``, ``fit_gates``
+lane ``gate_q``                                [7:0]           [8:0]
+lane read-modify-write and fit addresses       [8:0]           [9:0]
+sequencer ``gate_q``, ``last_gate_q``,         [7:0]           [8:0]
+``fit_rd_gate``
+compare of the shot's last gate                8 bits          9 bits
+(``gate_index == gates_m1``) and of the fit's
+last gate (``gate_q == last_gate_q``)
+=============================================  ==============  ==============
+
+No other register changes width. A batch still adds at most 4,096 sums of
+at most 2^19 in magnitude, so a 32-bit word still cannot overflow.
+
+16.3 Throughput
+---------------
+
+A shot of 512 gates is 8,192 samples, 16,384 cycles at one sample every
+second cycle, within the 16,857 cycles of a 7 kHz pulse period at
+118 MHz, so no sample is dropped. A gate's fit with 10 iterations takes
+3,876 cycles (section 3.5), against the goal of at most 7,800 cycles, so
+512 gates take at most 1,984,512 cycles (16.8 ms) with no back-pressure.
+The shortest batch, 256 shots at 7 kHz, lasts 36.57 ms, 4,315,000 cycles,
+so a 512-gate profile leaves before the next batch closes; 512 fits of
+7,800 cycles would take 3,993,600 cycles, about 7.5% less, which is the
+margin for the change of roles and result back-pressure.
+
+A shot of G gates takes 32 G cycles, and a pulse period at f kHz is
+118,000 / f cycles, so a shot keeps all its gates only for G at most
+3,687 / f: 368 gates at 10 kHz, and 512 gates up to 7.2 kHz. A host that
+sets more gates than that gets shots that end early (section 2.5). Below 512 gates and 7 kHz every figure of sections 2 to 5
+holds as in the base.
+
+16.4 What stays
+---------------
+
+Ports, clocks, modes, scan and clock gating, constraints, the damping
+loop in one cycle, the fit program and its schedule, and the cycle
+behaviour of every register of the low-power revision are unchanged. At
+256 gates or fewer the derivative's ports equal the low-power revision's
+in every cycle, except the value that an ``ID`` read returns.
