@@ -13,7 +13,7 @@ import sys
 from pathlib import Path
 
 TOP = "talca_ve"
-SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+SRAM = os.environ.get("SRAM_MASTER") or "RM_IHPSG13_1P_512x64_c2_bm_bist"
 CLOCKS = ["clk", "pclk"]
 OPEN_KINDS = {"x", "undriven", "full_case", "parallel_case"}
 
