@@ -11,6 +11,9 @@
 set signoff_dir  [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/talca_ve"}]
 set platform_dir $::env(PLATFORM_DIR)
 set sram_master  RM_IHPSG13_1P_512x64_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne ""} {
+    set sram_master $::env(SRAM_MASTER)
+}
 
 # A second corner makes the report name the slow one.
 define_corners slow fast

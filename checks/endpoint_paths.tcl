@@ -13,6 +13,9 @@
 set signoff_dir  $::env(SIGNOFF_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set sram_master  RM_IHPSG13_1P_512x64_c2_bm_bist
+if {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) ne ""} {
+    set sram_master $::env(SRAM_MASTER)
+}
 
 read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib

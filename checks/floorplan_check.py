@@ -140,7 +140,40 @@ def overlap(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_outline(design, sizes, settings, faults, figures):
+def edge_orders(design):
+    lx, ly, ux, uy = design["die"]
+    edges = {"north": [], "south": [], "east": [], "west": []}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["location"] is None:
+            continue
+        x, y = pin["location"]
+        distances = {"south": y - ly, "north": uy - y, "west": x - lx, "east": ux - x}
+        side = min(distances, key=distances.get)
+        edges[side].append((y if side in ("east", "west") else x, name))
+    return {side: [name for _, name in sorted(pins)] for side, pins in edges.items()}
+
+
+def check_base_outline(design, base, max_die_area, faults, figures):
+    lx, ly, ux, uy = design["die"]
+    base_height = base["die"][3] - base["die"][1]
+    figures["die_um"] = "%.2f x %.2f" % (ux - lx, uy - ly)
+    figures["die_area_um2"] = "%.0f" % ((ux - lx) * (uy - ly))
+    if abs((uy - ly) - base_height) > 0.005:
+        faults.append("die height %.2f um is not the base's %.2f um" % (uy - ly, base_height))
+    if max_die_area is not None and (ux - lx) * (uy - ly) > max_die_area:
+        faults.append("die area %.0f um2 is above %.0f um2" % ((ux - lx) * (uy - ly), max_die_area))
+
+    ours = edge_orders(design)
+    theirs = edge_orders(base)
+    for side in ("north", "south", "east", "west"):
+        if ours[side] != theirs[side]:
+            missing = len(set(theirs[side]) ^ set(ours[side]))
+            faults.append("pins on the %s edge differ from the base's in %s" %
+                          (side, "%d names" % missing if missing else "order"))
+    figures["pin_order"] = "as the base" if ours == theirs else "differs"
+
+
+def check_outline(design, sizes, settings, faults, figures, fixed_height=False):
     rows = design["rows"]
     if not rows:
         faults.append("no rows in the layout")
@@ -156,7 +189,7 @@ def check_outline(design, sizes, settings, faults, figures):
     target = float(settings["core_aspect"])
     figures["core_um"] = "%.2f x %.2f" % (width, height)
     figures["aspect"] = "%.3f" % aspect
-    if abs(aspect - target) > ASPECT_TOLERANCE:
+    if not fixed_height and abs(aspect - target) > ASPECT_TOLERANCE:
         faults.append("core aspect %.3f is not %.1f within %.2f" % (aspect, target, ASPECT_TOLERANCE))
 
     area = 0.0
@@ -405,9 +438,13 @@ def main(argv=None):
     parser.add_argument("--grade-settings", help="settings file of a speed grade, whose values replace those of --settings")
     parser.add_argument("--lef", action="append", help="LEF files for cell sizes (default: the kit's)")
     parser.add_argument("--base-def", help="DEF of the base, whose SRAM places and orientations must be kept")
+    parser.add_argument("--base-outline", help="DEF of the base, whose die height and pin order along each "
+                        "edge must be kept; the core's width then follows from utilization alone")
+    parser.add_argument("--max-die-area", type=float, help="largest die area in um2")
     args = parser.parse_args(argv)
 
-    for path in [args.def_file, args.settings] + [p for p in (args.grade_settings, args.base_def) if p]:
+    for path in [args.def_file, args.settings] + [p for p in (args.grade_settings, args.base_def,
+                                                             args.base_outline) if p]:
         if not os.path.isfile(path):
             print("FAIL: %s is missing" % path)
             return 2
@@ -424,7 +461,9 @@ def main(argv=None):
 
     faults = []
     figures = {}
-    core = check_outline(design, sizes, settings, faults, figures)
+    core = check_outline(design, sizes, settings, faults, figures, fixed_height=bool(args.base_outline))
+    if args.base_outline:
+        check_base_outline(design, read_def(args.base_outline), args.max_die_area, faults, figures)
     check_macros(design, sizes, settings, core, faults, figures)
     if args.base_def:
         check_same_macros(design, read_def(args.base_def), settings, faults, figures)

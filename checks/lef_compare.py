@@ -505,6 +505,63 @@ def compare(base, other):
     return items
 
 
+def size_of(macro):
+    words = str(macro.attrs.get("SIZE", "")).split()
+    if len(words) != 3 or words[1] != "BY":
+        raise LefError(f"macro {macro.name} has no SIZE x BY y")
+    return number(words[0]), number(words[2])
+
+
+def edge_order(macro):
+    """Signal pins on each edge of the macro, in order along it"""
+    width, height = size_of(macro)
+    edges = {}
+    for name, pin in macro.pins.items():
+        if str(pin.attrs.get("USE", "SIGNAL")).upper() in ("POWER", "GROUND"):
+            continue
+        points = [p for _, shape in pin.shapes() for p in points_of(shape)]
+        if not points:
+            raise LefError(f"pin {name} has no shape")
+        x = (min(p[0] for p in points) + max(p[0] for p in points)) / 2
+        y = (min(p[1] for p in points) + max(p[1] for p in points)) / 2
+        distances = {"south": y, "north": height - y, "west": x, "east": width - x}
+        side = min(distances, key=distances.get)
+        edges.setdefault(side, []).append((y if side in ("east", "west") else x, name))
+    return {side: [name for _, name in sorted(pins)] for side, pins in edges.items()}
+
+
+def compare_order(base, other):
+    """Items of a wider abstract held to the base's pins, edges and order"""
+    items = []
+
+    def item(passed, name, detail):
+        items.append((passed, name, name, detail))
+
+    item(base.name == other.name, "macro name", f"base {base.name}, other {other.name}")
+    for keyword in ("CLASS", "SITE"):
+        have = [m.attrs.get(keyword, "none") for m in (base, other)]
+        item(have[0] == have[1], keyword.lower(), have[0] if have[0] == have[1] else f"base {have[0]}, other {have[1]}")
+    sizes = [size_of(m) for m in (base, other)]
+    item(sizes[0][1] == sizes[1][1], "height", f"base {text(sizes[0][1])}, other {text(sizes[1][1])} um")
+    only = sorted(set(base.pins) ^ set(other.pins))
+    item(not only, "pins", f"{len(set(base.pins) & set(other.pins))} in both" +
+         (f", {len(only)} in one only ({' '.join(only[:10])})" if only else ""))
+    differing = [name for name in sorted(set(base.pins) & set(other.pins))
+                 if attribute_difference(base.pins[name], other.pins[name])]
+    item(not differing, "pin direction and use",
+         f"{len(differing)} pins differ ({' '.join(differing[:10])})" if differing else "equal")
+    orders = [edge_order(m) for m in (base, other)]
+    for side in ("north", "south", "east", "west"):
+        ours, theirs = orders[1].get(side, []), orders[0].get(side, [])
+        if ours == theirs:
+            item(True, f"{side} edge", f"{len(ours)} pins in the base's order")
+        else:
+            moved = [n for n, m in zip(theirs, ours) if n != m]
+            item(False, f"{side} edge", f"base {len(theirs)}, other {len(ours)} pins; first differing "
+                 f"{moved[0] if moved else 'count'}")
+    return items
+
+
 def summary(macro):
     shapes = sum(len(pin.shapes()) for pin in macro.pins.values())
     obs = sum(len(s) for s in macro.obs.values())
@@ -517,6 +574,8 @@ def main():
     parser.add_argument("--base", required=True, help="abstract LEF of the base revision")
     parser.add_argument("--other", required=True, help="abstract LEF of the configuration")
     parser.add_argument("--name", default="other", help="label of the configuration in the report")
+    parser.add_argument("--pin-order-only", action="store_true",
+                        help="for a wider outline: compare height, pins and their edges and order, not shapes")
     opts = parser.parse_args()
 
     try:
@@ -529,7 +588,12 @@ def main():
 
     print(f"base   {opts.base}: {summary(base)}")
     print(f"{opts.name:6s} {opts.other}: {summary(other)}")
-    items = compare(base, other)
+    try:
+        items = compare_order(base, other) if opts.pin_order_only else compare(base, other)
+    except LefError as err:
+        print(f"ERROR {err}")
+        print("VERDICT FAIL: unreadable abstract")
+        return 2
     totals = {}
     for passed, group, _, _ in items:
         totals[group] = totals.get(group, 0) + (not passed)

@@ -203,7 +203,7 @@ def measure_floorplan(figures, args):
 def default_lefs():
     paths = [os.path.join(KIT, "libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"),
              os.path.join(KIT, "libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"),
-             os.path.join(KIT, "libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
+             os.path.join(KIT, "libs.ref/sg13g2_sram/lef", (os.environ.get("SRAM_MASTER") or "RM_IHPSG13_1P_512x64_c2_bm_bist") + ".lef")]
     return [path for path in paths if os.path.isfile(path)]
 
 

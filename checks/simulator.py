@@ -18,6 +18,7 @@ CELL_MODELS = [
 SRAM_MODELS = [
     os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
     os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
+    os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"),
 ]
 
 

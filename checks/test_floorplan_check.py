@@ -118,7 +118,8 @@ def layout(sram_b="FW", smp_location=(200, 110), extra_component=None, logic_cou
 
 class FloorplanCheckTest(unittest.TestCase):
 
-    def run_check(self, def_text, top_layer="Metal5", grade_text=None, base_text=None):
+    def run_check(self, def_text, top_layer="Metal5", grade_text=None, base_text=None, outline_text=None,
+                  max_die_area=None):
         with tempfile.TemporaryDirectory() as folder:
             def_path = os.path.join(folder, "place.def")
             lef_path = os.path.join(folder, "cells.lef")
@@ -140,6 +141,13 @@ class FloorplanCheckTest(unittest.TestCase):
                 with open(base_path, "w") as handle:
                     handle.write(base_text)
                 command += ["--base-def", base_path]
+            if outline_text is not None:
+                outline_path = os.path.join(folder, "outline.def")
+                with open(outline_path, "w") as handle:
+                    handle.write(outline_text)
+                command += ["--base-outline", outline_path]
+            if max_die_area is not None:
+                command += ["--max-die-area", str(max_die_area)]
             result = subprocess.run(command, capture_output=True, text=True)
         return result.returncode, result.stdout
 
@@ -208,6 +216,30 @@ class FloorplanCheckTest(unittest.TestCase):
                     "scan_pclk_chain", "synchronizer_flops"):
             self.assertIn(key, settings)
         self.assertEqual(settings["max_signal_layer"], "Metal5")
+
+    def test_wider_outline_with_base_height_and_order_passes(self):
+        base = layout().replace("( 320000 110000 )", "( 220000 110000 )")
+        code, output = self.run_check(layout(), outline_text=base, max_die_area=40000)
+        self.assertEqual(code, 0, output)
+        self.assertIn("pin_order        as the base", output)
+
+    def test_other_height_fails(self):
+        base = layout().replace("( 320000 110000 )", "( 320000 120000 )")
+        code, output = self.run_check(layout(), outline_text=base)
+        self.assertEqual(code, 1, output)
+        self.assertIn("die height 110.00 um is not the base's 120.00 um", output)
+
+    def test_swapped_pins_fail(self):
+        base = layout().replace("( 150000 0 )", "( 165000 0 )")
+        code, output = self.run_check(layout(), outline_text=base)
+        self.assertEqual(code, 1, output)
+        self.assertIn("pins on the south edge differ from the base's in order", output)
+
+    def test_die_above_area_fails(self):
+        code, output = self.run_check(layout(), outline_text=layout(), max_die_area=30000)
+        self.assertEqual(code, 1, output)
+        self.assertIn("die area 35200 um2 is above 30000 um2", output)
+
 
 
 if __name__ == "__main__":

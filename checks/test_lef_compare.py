@@ -62,7 +62,7 @@ END LIBRARY
 
 
 class LefCompareTest(unittest.TestCase):
-    def run_check(self, base, other):
+    def run_check(self, base, other, *options):
         with tempfile.TemporaryDirectory() as tmp:
             paths = []
             for name, content in (("base.lef", base), ("other.lef", other)):
@@ -70,7 +70,7 @@ class LefCompareTest(unittest.TestCase):
                 with open(paths[-1], "w") as f:
                     f.write(content)
             run = subprocess.run([sys.executable, CHECK, "--base", paths[0], "--other", paths[1],
-                                  "--name", "grade"], capture_output=True, text=True)
+                                  "--name", "grade", *options], capture_output=True, text=True)
         return run.returncode, run.stdout + run.stderr
 
     def assert_fails(self, other, item):
@@ -123,6 +123,25 @@ class LefCompareTest(unittest.TestCase):
         rc, out = self.run_check(abstract(), abstract()[:400])
         self.assertEqual(rc, 2, out)
         self.assertIn("unexpected end of file", out)
+
+    def test_wider_abstract_keeps_pin_order(self):
+        rc, out = self.run_check(abstract(), abstract(width="60.00", x="22.62"), "--pin-order-only")
+        self.assertEqual(rc, 0, out)
+        self.assertIn("PASS south edge: 1 pins in the base's order", out)
+        self.assertIn("PASS west edge: 1 pins in the base's order", out)
+
+    def test_pin_on_other_edge_fails_order(self):
+        moved = abstract(width="60.00").replace("RECT  12.62 0 12.82 0.72", "RECT  12.62 19.44 12.82 20.16")
+        rc, out = self.run_check(abstract(), moved, "--pin-order-only")
+        self.assertEqual(rc, 1, out)
+        self.assertIn("DIFF south edge: base 1, other 0 pins", out)
+        self.assertIn("DIFF north edge: base 0, other 1 pins", out)
+
+    def test_other_height_fails_order(self):
+        taller = abstract().replace("SIZE 40.32 BY 20.16", "SIZE 40.32 BY 24.00")
+        rc, out = self.run_check(abstract(), taller, "--pin-order-only")
+        self.assertEqual(rc, 1, out)
+        self.assertIn("DIFF height: base 20.16, other 24 um", out)
 
 
 if __name__ == "__main__":

@@ -10,7 +10,7 @@ import sys
 
 import klayout.db as db
 
-SRAM_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+SRAM_MASTER = os.environ.get("SRAM_MASTER") or "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Bit-cell kit cells of the SRAM that hold no shapes of their own.
 EMPTY_ALLOWED = re.compile(

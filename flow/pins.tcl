@@ -62,7 +62,27 @@ if {$pin_placement eq ""} {
     place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer \
         -min_distance $pin_spacing -exclude left:* -exclude right:*
 } else {
-    source $pin_placement
+    if {[info exists pin_replay_middle]} {
+        # Pins of a wider outline keep the order and the offsets from the
+        # centre column's middle that they had in the replayed one.
+        set shift [expr {$site_width * round(($middle - $pin_replay_middle) / $site_width)}]
+        set replayed 0
+        set channel [open $pin_placement]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^place_pin (.*) -location \{(\S+) (\S+)\}(.*)$} $line -> head x y tail]} {
+                place_pin {*}$head -location [list [expr {$x + $shift}] $y] {*}$tail
+                incr replayed
+            }
+        }
+        close $channel
+        set expected [expr {[llength $north] + [llength $centre] + [llength $south]}]
+        if {$replayed != $expected} {
+            error "$replayed pins replayed from $pin_placement, $expected ports"
+        }
+        puts [format "Pins shifted by %.2f um" $shift]
+    } else {
+        source $pin_placement
+    }
     foreach bterm [$block getBTerms] {
         foreach bpin [$bterm getBPins] {
             $bpin setPlacementStatus PLACED

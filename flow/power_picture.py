@@ -35,7 +35,7 @@ import spare_report  # noqa: E402
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
 DEFAULT_LEF = [os.path.join(PLATFORM, "sg13g2_stdcell.lef"),
-               os.path.join(PLATFORM, "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
+               os.path.join(PLATFORM, (os.environ.get("SRAM_MASTER") or "RM_IHPSG13_1P_512x64_c2_bm_bist") + ".lef")]
 DEF_ESCAPE = re.compile(r"\\(.)")
 PERCENTILE = 0.99
 
