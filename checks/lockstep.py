@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# lockstep.py    Base and low-power RTL compared at every port
+# lockstep.py    Two revisions' RTL compared at every port
 # ============================================================================
 
 import argparse
@@ -19,7 +19,13 @@ import simulator
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 WRAPPER = os.path.join(ROOT, "tb", "lockstep", "talca_ve_pair.sv")
-SUFFIXES = {"base": "_base", "lp": "_lp"}
+SUFFIXES = {"base": "_base", "lp": "_lp", "lr": "_lr"}
+
+# The long-range derivative runs beside the low-power revision under the
+# low-power revision's bench, and its wrapper excepts the ID read data.
+LR_WRAPPER = os.path.join(ROOT, "tb", "lockstep", "talca_ve_lr_pair.sv")
+LR_REFERENCE = os.path.join(ROOT, "design_lp.json")
+LR_REVISION = os.path.join(ROOT, "design_lr.json")
 
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 COMMENT_OR_STRING = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\])*"', re.DOTALL)
@@ -66,6 +72,45 @@ def source_lists(design, rtl, lp):
         raise LockstepError("low-power sources with no base file of the same name: " + ", ".join(stray))
     revision = [changed.get(os.path.basename(path), path) for path in base]
     return base, revision, sorted(changed)
+
+
+def listed_sources(design, label):
+    listed = design.get("files")
+    if not isinstance(listed, list) or not listed:
+        raise LockstepError("the %s design holds no file list" % label)
+    sources = [os.path.join(ROOT, path) for path in listed]
+    missing = [path for path in sources if not os.path.isfile(path)]
+    if missing:
+        raise LockstepError("missing %s source: %s" % (label, ", ".join(missing)))
+    return sources
+
+
+def derivative_lists(reference, revision):
+    """Both designs' own file lists, which must differ in at least one file."""
+    first = listed_sources(reference, "reference")
+    second = listed_sources(revision, "derivative")
+    changed = [path for path in second if path not in first]
+    if not changed:
+        raise LockstepError("the derivative lists no file of its own")
+    return first, second, [os.path.relpath(path, ROOT) for path in changed]
+
+
+def macro_models(designs):
+    """Kit models of every macro that the designs name, after the behavioural
+    core that they share."""
+    folder = os.path.dirname(simulator.SRAM_MODELS[0])
+    models = [simulator.SRAM_MODELS[0]]
+    for design in designs:
+        names = design.get("macros")
+        if not isinstance(names, list) or not names:
+            raise LockstepError("a design names no macro")
+        for name in names:
+            path = os.path.join(folder, "%s.v" % name)
+            if not os.path.isfile(path):
+                raise LockstepError("no model of the macro %s: %s" % (name, path))
+            if path not in models:
+                models.append(path)
+    return models
 
 
 # ----------------------------------------------------------------------------
@@ -144,6 +189,34 @@ def bench_runs(design, extra):
     return bench, listed
 
 
+def leave_out_cases(runs, names):
+    """Runs with the named cases taken out of their case lists. A run left
+    with no case goes, and a name that no run holds is an error."""
+    kept = []
+    notes = []
+    found = set()
+    for number, (words, seed) in enumerate(runs, 1):
+        changed = []
+        emptied = False
+        for word in words:
+            if word.startswith("+cases="):
+                cases = word.split("=", 1)[1].split(",")
+                rest = [case for case in cases if case not in names]
+                found.update(set(cases) - set(rest))
+                if len(rest) != len(cases):
+                    notes.append("run %d without %s" % (number, ", ".join(sorted(set(cases) - set(rest)))))
+                if not rest:
+                    emptied = True
+                word = "+cases=" + ",".join(rest)
+            changed.append(word)
+        if not emptied:
+            kept.append((changed, seed))
+    unknown = sorted(set(names) - found)
+    if unknown:
+        raise LockstepError("no run holds the case " + ", ".join(unknown))
+    return kept, notes
+
+
 def judge(code, output):
     """Returns (passed, clk cycles, pclk cycles, reason)."""
     lines = [line.strip() for line in output.splitlines()]
@@ -173,6 +246,18 @@ def judge(code, output):
     return True, clk_cycles, pclk_cycles, ""
 
 
+def excepted_counts(log_path):
+    """Early result samples and ID reads that the long-range wrapper
+    excepted, or None."""
+    try:
+        with open(log_path) as handle:
+            found = re.findall(r"LOCKSTEP compared .*, (\d+) early result samples and (\d+) ID reads excepted",
+                               handle.read())
+    except OSError:
+        return None
+    return tuple(int(count) for count in found[-1]) if found else None
+
+
 def run_one(number, plusargs, seed, common, out, bench_top, threads, timeout):
     file_list = os.path.join(out, "run%02d.f" % number)
     log_path = os.path.join(out, "run%02d.log" % number)
@@ -198,26 +283,53 @@ def run_one(number, plusargs, seed, common, out, bench_top, threads, timeout):
 def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Run the top testbench on the base and the low-power RTL side by side "
+                    "(or, with --pair lr, the low-power and the long-range RTL) "
                     "and compare every output port in every clk and pclk cycle.")
-    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
-                        help="design description with the base file list and the bench runs")
+    parser.add_argument("--pair", choices=["lp", "lr"], default="lp",
+                        help="lp: base against low-power; lr: low-power against long-range")
+    parser.add_argument("--design", help="design description with the reference file list and the "
+                                         "bench runs (design.json, or design_lp.json with --pair lr)")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the base RTL")
     parser.add_argument("--lp", default=os.path.join(ROOT, "rtl", "lp"),
                         help="folder of the low-power files that replace base files of the same name")
-    parser.add_argument("--wrapper", default=WRAPPER, help="pair module named talca_ve")
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "talca_ve_lp", "lockstep"))
+    parser.add_argument("--revision", default=LR_REVISION,
+                        help="design description with the long-range file list (--pair lr)")
+    parser.add_argument("--wrapper", help="pair module named talca_ve")
+    parser.add_argument("--out")
     parser.add_argument("--plusargs", action="append",
                         help="run this plusarg line instead of the bench's list (may be repeated)")
+    parser.add_argument("--without-case", action="append", default=[],
+                        help="take this case out of every run's case list (may be repeated)")
     parser.add_argument("--jobs", type=int, default=4, help="runs at once")
     parser.add_argument("--threads", type=int, default=4, help="simulator threads in all")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
     args = parser.parse_args(argv)
+    derivative = args.pair == "lr"
+    if args.design is None:
+        args.design = LR_REFERENCE if derivative else os.path.join(ROOT, "design.json")
+    if args.wrapper is None:
+        args.wrapper = LR_WRAPPER if derivative else WRAPPER
+    if args.out is None:
+        args.out = os.path.join(ROOT, "build", "talca_ve_lr" if derivative else "talca_ve_lp", "lockstep")
 
     try:
         design = read_json(args.design)
         top = design.get("top", "talca_ve")
         bench, runs = bench_runs(design, args.plusargs)
-        base, revision, changed = source_lists(design, args.rtl, args.lp)
+        left_out = []
+        if args.without_case:
+            runs, left_out = leave_out_cases(runs, args.without_case)
+        if derivative:
+            revision_design = read_json(args.revision)
+            if revision_design.get("top", "talca_ve") != top:
+                raise LockstepError("the two designs have different tops")
+            base, revision, changed = derivative_lists(design, revision_design)
+            models = macro_models([design, revision_design])
+            names = ("lp", "lr")
+        else:
+            base, revision, changed = source_lists(design, args.rtl, args.lp)
+            models = simulator.SRAM_MODELS
+            names = ("base", "lp")
 
         # Bench files and the data that its runs read from the project root
         testbench = [os.path.join(ROOT, path) for path in bench.get("files", [])]
@@ -243,14 +355,19 @@ def main(argv=None):
         os.makedirs(args.out, exist_ok=True)
         for path in glob.glob(os.path.join(args.out, "run*.f")) + glob.glob(os.path.join(args.out, "run*.log")):
             os.remove(path)
-        copies = rename_modules(base, SUFFIXES["base"], os.path.join(args.out, "base"), top)
-        copies += rename_modules(revision, SUFFIXES["lp"], os.path.join(args.out, "lp"), top)
+        copies = rename_modules(base, SUFFIXES[names[0]], os.path.join(args.out, names[0]), top)
+        copies += rename_modules(revision, SUFFIXES[names[1]], os.path.join(args.out, names[1]), top)
     except (LockstepError, simulator.SimulationError, OSError) as error:
         print("FAIL lockstep: %s" % error)
         return 1
 
-    common = simulator.CELL_MODELS + simulator.SRAM_MODELS + copies + [args.wrapper] + testbench
-    print("lockstep: %s against %s with %s" % (args.rtl, args.lp, ", ".join(changed)))
+    common = simulator.CELL_MODELS + models + copies + [args.wrapper] + testbench
+    if derivative:
+        print("lockstep: %s against %s with %s" % (args.design, args.revision, ", ".join(changed)))
+    else:
+        print("lockstep: %s against %s with %s" % (args.rtl, args.lp, ", ".join(changed)))
+    for note in left_out:
+        print("lockstep: bench %s" % note)
 
     # Parallel runs share the thread budget.
     jobs = max(1, min(args.jobs, len(runs)))
@@ -274,7 +391,13 @@ def main(argv=None):
     for number, (plusargs, seed) in enumerate(runs, 1):
         passed, clk_cycles, pclk_cycles, reason, seconds, log_path = results[number]
         words = " ".join(plusargs)
-        if passed:
+        counts = excepted_counts(log_path) if passed and derivative else None
+        if passed and derivative and counts is None:
+            passed, reason = False, "no count of excepted samples in the summary"
+        if passed and derivative:
+            print("  run %2d  %-76s %7d clk %7d pclk %5d early %3d ID %4.0f s"
+                  % ((number, words, clk_cycles, pclk_cycles) + counts + (seconds,)))
+        elif passed:
             print("  run %2d  %-76s %7d clk %7d pclk %4.0f s" % (number, words, clk_cycles, pclk_cycles, seconds))
         else:
             failed += 1
@@ -283,7 +406,11 @@ def main(argv=None):
     if failed:
         print("FAIL lockstep: %d of %d runs failed" % (failed, len(runs)))
         return 1
-    print("PASS lockstep: base and low-power RTL agree at every port in %d runs" % len(runs))
+    if derivative:
+        print("PASS lockstep: low-power and long-range RTL agree at every port in %d runs, "
+              "ID read data and bit 61 before the first result aside" % len(runs))
+    else:
+        print("PASS lockstep: base and low-power RTL agree at every port in %d runs" % len(runs))
     return 0
 
 

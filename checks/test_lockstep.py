@@ -3,6 +3,7 @@
 # test_lockstep.py    Lockstep comparison on good and broken revisions
 # ============================================================================
 
+import json
 import os
 import shutil
 import subprocess
@@ -15,6 +16,7 @@ ROOT = os.path.dirname(HERE)
 CHECK = os.path.join(HERE, "lockstep.py")
 RTL = os.path.join(ROOT, "rtl")
 LP = os.path.join(RTL, "lp")
+LR = os.path.join(RTL, "lr")
 SHORT_RUN = "+test=cases +cases=gates_one +seed=6"
 
 
@@ -36,6 +38,31 @@ def broken_copy(folder, name, old, new):
     with open(path, "w") as handle:
         handle.write(text.replace(old, new))
     return lp
+
+
+def broken_derivative(folder, name, old, new):
+    """Long-range design description whose file list takes one edited copy
+    of a file of rtl/lr; the edit must match once."""
+    lr = os.path.join(folder, "lr")
+    shutil.copytree(LR, lr)
+    path = os.path.join(lr, name)
+    with open(path) as handle:
+        text = handle.read()
+    if text.count(old) != 1:
+        raise AssertionError("the text to break is not found once in %s" % name)
+    with open(path, "w") as handle:
+        handle.write(text.replace(old, new))
+
+    with open(os.path.join(ROOT, "design_lr.json")) as handle:
+        design = json.load(handle)
+    listed = "rtl/lr/" + name
+    if listed not in design["files"]:
+        raise AssertionError("%s is not in the long-range file list" % listed)
+    design["files"] = [path if entry == listed else entry for entry in design["files"]]
+    revision = os.path.join(folder, "design_lr.json")
+    with open(revision, "w") as handle:
+        json.dump(design, handle)
+    return revision
 
 
 class LockstepTest(unittest.TestCase):
@@ -123,6 +150,98 @@ class LockstepTest(unittest.TestCase):
             result = run_check(folder, "--plusargs", "+test=workload +seed=1", "--timeout", "1")
             self.assertNotEqual(result.returncode, 0, result.stdout)
             self.assertIn("timed out", result.stdout)
+
+
+class DerivativeLockstepTest(unittest.TestCase):
+
+    def test_derivative_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = run_check(folder, "--pair", "lr", "--plusargs", SHORT_RUN)
+            self.assertEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"[1-9]\d* clk +[1-9]\d* pclk +\d+ early +[1-9]\d* ID")
+            self.assertIn("PASS lockstep", result.stdout)
+
+    def test_forced_bit_61_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            revision = broken_derivative(folder, "fit_sequencer.sv",
+                                         "{2'd0, gate_q[8], converged_q,",
+                                         "{2'd0, 1'b1, converged_q,")
+            result = run_check(folder, "--pair", "lr", "--revision", revision, "--plusargs", SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: res_data at .*low-power .*long-range")
+            self.assertIn("FAIL lockstep", result.stdout)
+
+    # The fit reads gate g from the upper half of the SRAM, which the shots
+    # never wrote below 256 gates
+    def test_fit_address_bit_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            revision = broken_derivative(folder, "lane.sv",
+                                         "assign fit_addr = {fit_rd_lag[0], fit_rd_gate};",
+                                         "assign fit_addr = {fit_rd_lag[0], 1'b1, fit_rd_gate[7:0]};")
+            result = run_check(folder, "--pair", "lr", "--revision", revision, "--plusargs", SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: res_(valid|data) at ")
+
+    # The exception covers bit 8 of an ID read alone.
+    def test_other_id_bit_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            revision = broken_derivative(folder, "csr.sv", "24'h545601", "24'h545603")
+            result = run_check(folder, "--pair", "lr", "--revision", revision, "--plusargs", SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: apb_prdata \(ID read\) at .*54560008.*54560308")
+
+    def test_bit_8_outside_id_read_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            revision = broken_derivative(folder, "csr.sv",
+                                         "ADDR_BATCHES: read_data = counter_value[BATCHES];",
+                                         "ADDR_BATCHES: read_data = counter_value[BATCHES] | 32'h100;")
+            result = run_check(folder, "--pair", "lr", "--revision", revision, "--plusargs", SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: apb_prdata at ")
+
+    # A GATES read that differs in bit 8 is no ID read.
+    def test_gates_bit_8_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            revision = broken_derivative(folder, "csr.sv",
+                                         "localparam logic [8:0]           GATES_RESET = 9'h0FF;",
+                                         "localparam logic [8:0]           GATES_RESET = 9'h1FF;")
+            result = run_check(folder, "--pair", "lr", "--revision", revision,
+                               "--plusargs", "+test=core_reset_phases +cases=gates_one +seed=12")
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: apb_prdata at ")
+
+    def test_same_file_list_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = run_check(folder, "--pair", "lr", "--revision", os.path.join(ROOT, "design_lp.json"),
+                               "--plusargs", SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertIn("lists no file of its own", result.stdout)
+
+    def test_unknown_macro_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            with open(os.path.join(ROOT, "design_lr.json")) as handle:
+                design = json.load(handle)
+            design["macros"] = ["RM_IHPSG13_1P_1000x64_c2_bm_bist"]
+            revision = os.path.join(folder, "design_lr.json")
+            with open(revision, "w") as handle:
+                json.dump(design, handle)
+            result = run_check(folder, "--pair", "lr", "--revision", revision, "--plusargs", SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertIn("no model of the macro", result.stdout)
+
+    def test_case_left_out(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = run_check(folder, "--pair", "lr", "--without-case", "special",
+                               "--plusargs", "+test=cases +cases=special,gates_one +seed=2")
+            self.assertEqual(result.returncode, 0, result.stdout)
+            self.assertIn("run 1 without special", result.stdout)
+            self.assertRegex(result.stdout, r"\+cases=gates_one \+seed=2 .* [1-9]\d* clk")
+
+    def test_unknown_case_left_out_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = run_check(folder, "--pair", "lr", "--without-case", "batch_mx", "--plusargs", SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertIn("no run holds the case batch_mx", result.stdout)
 
 
 if __name__ == "__main__":
