@@ -40,7 +40,9 @@ include tools/flow.mk
         record-sp record-sp-eco sp-sizing sp-flop-check \
         lp-synth lp-place lp-route lp-design-compare lp-design lp-bench lp-lockstep lp-equivalence \
         lp-final-equivalence lp-early lp-floorplan-check lp-scan-sim lp-xprop lp-unreset \
-        lp-measure lp-layout-checks power-breakdown power-pictures hold-trace signoff-lp record-lp $(LP_BUILD)-handoff
+        lp-measure lp-layout-checks power-breakdown power-pictures hold-trace signoff-lp record-lp $(LP_BUILD)-handoff \
+        lr-synth lr-place lr-route lr-design lr-bench lr-lockstep lr-equivalence lr-final-equivalence lr-early lr-floorplan-check \
+        lr-scan-sim lr-xprop lr-unreset lr-measure lr-layout-checks $(LR_BUILD)-handoff
 
 all: gds views picture
 
@@ -889,6 +891,124 @@ hold-trace: $(BUILD)/final.odb $(SP_BUILD)/final.odb $(LP_BUILD)/final.odb flow/
 	$(foreach config,$(BUILD) $(SP_BUILD) $(LP_BUILD),\
 	    RESULTS_DIR=$(config) HOLD_REPORT=$(config)/hold_trace.rpt \
 	    $(call layout,flow/hold_trace.tcl,$(config)/logs/hold_trace.log) &&) true
+
+# ----------------------------------------------------------------------------
+# Long-range derivative
+# ----------------------------------------------------------------------------
+
+# The derivative is the low-power revision with 1024x64 SRAMs and 9-bit gate
+# indexes: rtl/lr/ replaces the files of the same names in rtl/lp/ and
+# rtl/, and its SRAM wrapper replaces the 512x64's. It keeps the base's
+# ports, height and pin order in a wider outline (flow/settings_lr.tcl).
+LR_BUILD    := build/talca_ve_lr
+LR_LOGS     := $(LR_BUILD)/logs
+LR_SRC      := $(LR_BUILD)/src
+LR_SIGNOFF  := signoff/talca_ve_lr.toml
+LR_SETTINGS := flow/settings_lr.tcl
+LR_SRAM     := RM_IHPSG13_1P_1024x64_c2_bm_bist
+LR_DIE_MAX  := 5030000
+LR_DAMPING_NEED := 1.7
+LR_CHANGED  := $(sort $(wildcard rtl/lr/*.sv))
+LR_RTL      := $(sort $(filter-out $(patsubst rtl/lr/%,rtl/%,$(LR_CHANGED)) $(patsubst rtl/lr/%,rtl/lp/%,$(LR_CHANGED)) \
+                   rtl/sram_512x64.sv,$(LP_RTL)) $(LR_CHANGED))
+lr_env       = RESULTS_DIR=$(LR_BUILD) NETLIST=$(LR_BUILD)/synth.v REVISION_SETTINGS=$(LR_SETTINGS) \
+               BASE_RESULTS_DIR=$(BUILD) RTL_FILES="$(LR_RTL)" SRAM_MASTER=$(LR_SRAM)
+
+$(LR_BUILD)/synth.hash: $(LR_RTL) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),LAGS=$(LAGS) SRAM_MASTER=$(LR_SRAM))
+
+$(LR_BUILD)/synth.v: $(LR_BUILD)/synth.hash
+	@mkdir -p $(LR_LOGS)
+	rm -rf $(LR_BUILD)/synth_stages
+	$(lr_env) $(synthesize) 2>&1 | tee $(LR_LOGS)/synth.log
+
+$(LR_SRC)/copied: $(LR_RTL) tb/talca_ve_lr_tb.sv
+	rm -rf $(LR_SRC)
+	mkdir -p $(LR_SRC)/rtl $(LR_SRC)/tb
+	cp $(LR_RTL) $(LR_SRC)/rtl/
+	cp tb/talca_ve_lr_tb.sv $(LR_SRC)/tb/
+	touch $@
+
+$(eval $(call layout_stages,$(LR_BUILD),$(lr_env),flow/settings.tcl $(LR_SETTINGS) $(BUILD)/pin_placement.tcl))
+
+$(LR_BUILD)/final.gds: $(LR_BUILD)/final.odb flow/gds.py
+	SRAM_MASTER=$(LR_SRAM) $(PYTHON_EXE) flow/gds.py --def $(LR_BUILD)/final.def --out $@ 2>&1 | tee $(LR_LOGS)/gds.log
+
+$(LR_BUILD)/views/talca_ve_%.lib: $(LR_BUILD)/final.odb flow/views.tcl
+	$(lr_env) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(LR_LOGS)/views_$*.log)
+
+$(LR_BUILD)/place.png: $(LR_BUILD)/place.odb flow/picture.tcl
+	$(lr_env) PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(LR_LOGS)/picture_place.log)
+
+$(LR_BUILD)/final.png: $(LR_BUILD)/final.odb flow/picture.tcl
+	$(lr_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(LR_LOGS)/picture_final.log)
+
+$(eval $(call handoff,$(LR_BUILD),8.47))
+
+# The derivative's abstract is wider than the base's, so only its pins'
+# names, edges and order are held to the base's.
+$(LR_BUILD)/views/abstract.rpt: $(BUILD)/views/talca_ve_slow.lib $(LR_BUILD)/views/talca_ve_slow.lib checks/lef_compare.py
+	python3 checks/lef_compare.py --base $(BUILD)/views/talca_ve.lef --other $(LR_BUILD)/views/talca_ve.lef \
+	    --name $(notdir $(LR_BUILD)) --pin-order-only > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+lr-synth: $(LR_BUILD)/synth.v
+lr-place: $(LR_BUILD)/place.odb
+lr-route: $(LR_BUILD)/final.odb
+
+gds: $(LR_BUILD)/final.gds
+views: $(LR_BUILD)-handoff
+picture: $(LR_BUILD)/place.png $(LR_BUILD)/final.png
+
+lr-design:
+	python3 checks/design_compare.py --base design_lp.json --other design_lr.json --folder rtl/lr
+	signoff run $(LR_SIGNOFF) --only lock,design --out $(LR_BUILD)/signoff_design
+
+lr-bench:
+	signoff run $(LR_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(LR_BUILD)/signoff_bench
+
+# Low-power and long-range RTL side by side under the top testbench. The
+# derivative takes GATES bit 8, so the batch_max case's write of
+# 0xFFFF_FF00 sets 257 gates there and one in the low-power revision, and
+# that case is left out.
+lr-lockstep:
+	python3 checks/lockstep.py --pair lr --without-case batch_max --out $(LR_BUILD)/lockstep
+
+lr-equivalence: $(LR_BUILD)/place.odb
+	RTL_FILES="$(LR_RTL)" SRAM_MASTER=$(LR_SRAM) \
+	    $(call prove_equal,$(LR_BUILD)/place.v,$(LR_BUILD)/synth_stages,$(LR_BUILD)/equivalence)
+
+lr-final-equivalence: $(LR_BUILD)/final.odb
+	RTL_FILES="$(LR_RTL)" SRAM_MASTER=$(LR_SRAM) \
+	    $(call prove_equal,$(LR_BUILD)/final.v,$(LR_BUILD)/synth_stages,$(LR_BUILD)/equivalence_final)
+
+lr-early: $(LR_BUILD)/place.odb
+	signoff run $(LR_SIGNOFF) --early $(LR_BUILD)/place.def --out $(LR_BUILD)/signoff_early
+
+lr-floorplan-check: $(LR_BUILD)/place.odb $(BUILD)/place.odb
+	python3 checks/floorplan_check.py --def $(LR_BUILD)/place.def --grade-settings $(LR_SETTINGS) \
+	    --base-outline $(BUILD)/place.def --max-die-area $(LR_DIE_MAX)
+
+lr-scan-sim: $(LR_BUILD)/final.odb
+	python3 checks/scan_shift.py $(LR_BUILD)/final.v $(LR_BUILD)/scan_chains.txt --out $(LR_BUILD)/scan_shift \
+	    --threads $(THREADS)
+
+lr-xprop: $(LR_BUILD)/final.odb $(LR_SRC)/copied
+	python3 checks/xprop.py --rtl $(LR_SRC)/rtl --out $(LR_BUILD)/xprop
+	python3 checks/xprop.py --netlist $(LR_BUILD)/final.v --out $(LR_BUILD)/xprop_netlist
+
+lr-unreset: $(LR_SRC)/copied
+	python3 checks/unreset_register.py --register op_q --source $(LR_SRC) --out $(LR_BUILD)/unreset
+
+lr-measure: $(LR_BUILD)/final.gds
+	SIGNOFF_DIR=build/signoff/talca_ve_lr SRAM_MASTER=$(LR_SRAM) REPORT=$(LR_BUILD)/signoff_damping.rpt \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(LR_LOGS)/signoff_damping.log checks/damping_signoff.tcl
+	SRAM_MASTER=$(LR_SRAM) $(PYTHON_EXE) checks/measure.py $(LR_BUILD)/final.def $(LR_BUILD)/final.gds \
+	    --floorplan-log $(LR_LOGS)/floorplan.log --timing-report $(LR_BUILD)/final_timing.rpt \
+	    --damping-report $(LR_BUILD)/signoff_damping.rpt --damping-least-ns $(LR_DAMPING_NEED)
+
+lr-layout-checks: lr-final-equivalence lr-floorplan-check lr-scan-sim lr-xprop lr-unreset lr-lockstep
 
 # ----------------------------------------------------------------------------
 # Sign-off

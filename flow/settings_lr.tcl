@@ -1,0 +1,39 @@
+# ============================================================================
+# settings_lr.tcl    Settings of the long-range derivative
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set sram_master   RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram_lef      $platform_dir/lef/$sram_master.lef
+set slow_libs     [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs     [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $platform_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typical_libs  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $platform_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan and pins
+# ----------------------------------------------------------------------------
+
+# The base's core height, and the width that 54% utilization of cells and
+# SRAMs gives at the derivative's first synthesis.
+set core_size         {4697.28 1031.94}
+
+# The base's pins in the base's order, each at its offset from the middle
+# of the base's centre column, which lies at 1557.75 um.
+set pin_placement     [file join [env_or BASE_RESULTS_DIR [file join $project_root build talca_ve]] pin_placement.tcl]
+set pin_replay_middle 1557.75
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# As in the low-power revision
+set damping_slack_goal   2.0
+set cts_power_args       {-load_ratio 1.0 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}
+set power_weight         1
+set eco_hold_when_missed 1
