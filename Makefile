@@ -962,7 +962,8 @@ views: $(LR_BUILD)-handoff
 picture: $(LR_BUILD)/place.png $(LR_BUILD)/final.png
 
 lr-design:
-	python3 checks/design_compare.py --base design_lp.json --other design_lr.json --folder rtl/lr
+	python3 checks/design_compare.py --base design_lp.json --other design_lr.json --folder rtl/lr \
+	    --renamed rtl/sram_512x64.sv=rtl/lr/sram_1024x64.sv --macro RM_IHPSG13_1P_512x64_c2_bm_bist=$(LR_SRAM) --own-bench
 	signoff run $(LR_SIGNOFF) --only lock,design --out $(LR_BUILD)/signoff_design
 
 lr-bench:

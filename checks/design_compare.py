@@ -20,13 +20,35 @@ def load(path):
         raise ValueError("cannot read %s: %s" % (path, error))
 
 
-def compare(base, other, revision_folder):
+def compare(base, other, revision_folder, renamed=None, macros=None, own_bench=False):
+    renamed = renamed or {}
+    macros = macros or {}
     faults = []
     for key in sorted(set(base) | set(other)):
-        if key in FREE_KEYS:
+        if key in FREE_KEYS or (key == "bench" and own_bench) or (key == "macros" and macros):
             continue
         if base.get(key) != other.get(key):
             faults.append("%s differs" % key)
+
+    # Macros: the base's, each named one replaced by its stated successor
+    if macros:
+        expected = [macros.get(name, name) for name in base.get("macros", [])]
+        if other.get("macros") != expected:
+            faults.append("macros: %s, expected %s" % (other.get("macros"), expected))
+
+    # A bench of its own keeps the base's top, timescale and workload run.
+    if own_bench:
+        mine, theirs = base.get("bench", {}), other.get("bench", {})
+        for key in ("top", "timescale", "inc"):
+            if mine.get(key) != theirs.get(key):
+                faults.append("bench.%s differs" % key)
+        workload = [run for run in mine.get("plusargs", []) if "test=workload" in run]
+        if not workload:
+            faults.append("the base's bench has no workload run")
+        elif [run for run in theirs.get("plusargs", []) if "test=workload" in run] != workload:
+            faults.append("bench: the workload run differs from the base's %s" % workload)
+        if len(theirs.get("plusargs", [])) < len(mine.get("plusargs", [])):
+            faults.append("bench: fewer runs than the base's")
 
     # Files: the base's list, where a file may be replaced by the one of the
     # same name in the revision's folder, in the same place of the list
@@ -40,7 +62,9 @@ def compare(base, other, revision_folder):
             if mine == theirs:
                 continue
             expected = os.path.join(revision_folder, os.path.basename(mine))
-            if theirs != expected:
+            if renamed.get(mine) == theirs:
+                replaced.append(theirs)
+            elif theirs != expected:
                 faults.append("files: %s stands for %s" % (theirs, mine))
             else:
                 replaced.append(theirs)
@@ -60,7 +84,23 @@ def main(argv=None):
     parser.add_argument("--base", required=True)
     parser.add_argument("--other", required=True)
     parser.add_argument("--folder", required=True, help="folder of the revision's replacement sources")
+    parser.add_argument("--renamed", action="append", default=[], metavar="BASE=OTHER",
+                        help="a base file that the revision replaces by one of another name")
+    parser.add_argument("--macro", action="append", default=[], metavar="BASE=OTHER",
+                        help="a base macro that the revision replaces")
+    parser.add_argument("--own-bench", action="store_true",
+                        help="the revision has a bench of its own, which keeps the base's top, timescale "
+                             "and workload run")
     args = parser.parse_args(argv)
+    pairs = {}
+    for option in ("renamed", "macro"):
+        pairs[option] = {}
+        for text in getattr(args, option):
+            if text.count("=") != 1:
+                print("FAIL design compare: --%s %s is not BASE=OTHER" % (option, text))
+                return 1
+            mine, theirs = text.split("=")
+            pairs[option][mine] = theirs
 
     try:
         base = load(args.base)
@@ -68,7 +108,7 @@ def main(argv=None):
     except ValueError as error:
         print("FAIL design compare: %s" % error)
         return 1
-    faults, replaced = compare(base, other, args.folder.rstrip("/"))
+    faults, replaced = compare(base, other, args.folder.rstrip("/"), pairs["renamed"], pairs["macro"], args.own_bench)
     for path in replaced:
         print("replaced: %s" % path)
     if not replaced:
@@ -78,8 +118,9 @@ def main(argv=None):
     if faults:
         print("FAIL design compare: %s against %s" % (args.other, args.base))
         return 1
-    print("PASS design compare: %s keeps the base's bench, runs, plusargs, clocks and resets, %d files replaced"
-          % (args.other, len(replaced)))
+    kept = "workload run" if args.own_bench else "bench, runs, plusargs"
+    print("PASS design compare: %s keeps the base's %s, clocks and resets, %d files replaced"
+          % (args.other, kept, len(replaced)))
     return 0
 
 

@@ -32,7 +32,7 @@ def revision(**changes):
 
 class DesignCompareTest(unittest.TestCase):
 
-    def run_check(self, other, base=BASE):
+    def run_check(self, other, base=BASE, options=()):
         with tempfile.TemporaryDirectory() as folder:
             paths = []
             for name, design in (("base.json", base), ("other.json", other)):
@@ -41,7 +41,7 @@ class DesignCompareTest(unittest.TestCase):
                     handle.write(design if isinstance(design, str) else json.dumps(design))
                 paths.append(path)
             result = subprocess.run([sys.executable, CHECK, "--base", paths[0], "--other", paths[1],
-                                     "--folder", "rtl/lp"], capture_output=True, text=True)
+                                     "--folder", "rtl/lp", *options], capture_output=True, text=True)
         return result.returncode, result.stdout
 
     def test_revision_passes(self):
@@ -87,6 +87,37 @@ class DesignCompareTest(unittest.TestCase):
         code, output = self.run_check("{ not json")
         self.assertEqual(code, 1)
         self.assertIn("cannot read", output)
+
+    def derivative(self):
+        design = revision()
+        design["files"] = ["rtl/a.sv", "rtl/lp/b.sv", "rtl/lp/top.sv"]
+        design["files"][0] = "rtl/lp/a_deep.sv"
+        design["macros"] = ["DEEP"]
+        design["bench"]["files"] = ["tb/tb_deep.sv"]
+        design["bench"]["plusargs"] = ["+test=workload +seed=1", "+test=cases +cases=deep +seed=2"]
+        return design
+
+    def test_derivative_with_stated_changes_passes(self):
+        base = dict(BASE, macros=["SHALLOW"])
+        options = ("--renamed", "rtl/a.sv=rtl/lp/a_deep.sv", "--macro", "SHALLOW=DEEP", "--own-bench")
+        code, output = self.run_check(self.derivative(), base, options)
+        self.assertEqual(code, 0, output)
+        self.assertIn("keeps the base's workload run", output)
+
+    def test_derivative_without_stated_changes_fails(self):
+        code, output = self.run_check(self.derivative(), dict(BASE, macros=["SHALLOW"]))
+        self.assertEqual(code, 1)
+        self.assertIn("rtl/lp/a_deep.sv stands for rtl/a.sv", output)
+        self.assertIn("macros differs", output)
+        self.assertIn("bench differs", output)
+
+    def test_derivative_with_other_workload_fails(self):
+        design = self.derivative()
+        design["bench"]["plusargs"][0] = "+test=workload +seed=5"
+        options = ("--renamed", "rtl/a.sv=rtl/lp/a_deep.sv", "--macro", "SHALLOW=DEEP", "--own-bench")
+        code, output = self.run_check(design, dict(BASE, macros=["SHALLOW"]), options)
+        self.assertEqual(code, 1)
+        self.assertIn("the workload run differs", output)
 
 
 if __name__ == "__main__":
