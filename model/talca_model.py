@@ -464,10 +464,38 @@ class TalcaModel:
             if send is None:
                 self.last_send = float("inf")
                 return
-            self.fifo.push(send, result)
+            # Result bit 61 carries gate index bit 8
+            self.fifo.push(send, result | (gate >> 8) << 61)
             self.last_send = send
             cycle = send + 1
 
 
-def run_case(events, fit_engine=None, apb_delay=APB_DELAY):
-    return TalcaModel(fit_engine, apb_delay).run(events)
+# --------------------------------------------------------------------------
+#  Long-range derivative
+# --------------------------------------------------------------------------
+
+BASE_CAPACITY = 256
+LONG_RANGE_CAPACITY = 512
+LONG_RANGE_ID_VALUE = 0x5456_0100 | LAGS
+
+
+class LongRangeModel(TalcaModel):
+    """GATES holds 9 bits and ID reads the derivative's value. The rest is the base's."""
+
+    def _register(self, cycle, event):
+        addr = event.addr & 0xFFC
+        if event.kind == KIND_WRITE and addr == REG_GATES:
+            self.gates_field = event.data & (LONG_RANGE_CAPACITY - 1)
+        elif event.kind == KIND_READ and addr == REG_ID:
+            self.outcome.reads.append((event.cycle, event.addr, LONG_RANGE_ID_VALUE))
+        else:
+            super()._register(cycle, event)
+
+
+MODELS = {BASE_CAPACITY: TalcaModel, LONG_RANGE_CAPACITY: LongRangeModel}
+
+
+def run_case(events, fit_engine=None, apb_delay=APB_DELAY, capacity=BASE_CAPACITY):
+    if capacity not in MODELS:
+        raise ValueError(f"no revision holds {capacity} gates per set")
+    return MODELS[capacity](fit_engine, apb_delay).run(events)
