@@ -23,9 +23,9 @@ gds   = "$build/final.gds"
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/talca_ve/final.def"
+start  = "build/talca_ve/final_no_sram.def"
 keep   = ["ports", "pin_order"]
-reason = "the derivative takes the base's place between the receiver front end and the host subsystem, so its ports and the order of its pins along each edge are the base's; its die is wider for the deeper SRAMs, so pin places, outline and cells are its own"
+reason = "the derivative takes the base's place between the receiver front end and the host subsystem, so its ports and the order of its pins along each edge are the base's; its die is wider for the deeper SRAMs, so pin places, outline and cells are its own. The start is the base's final DEF without its eight SRAMs (flow/strip_macros.py), since the check loads only the derivative's SRAM view"
 
 # ----------------------------------------------------------------------------
 #  Modes
