@@ -14,7 +14,11 @@ set report [env_or BUDGET_REPORT [file join $results_dir budget_$stage.rpt]]
 set ::clock_tree_built 1
 read_checkpoint $stage
 set_propagated_clock [all_clocks]
-if {$stage in {global_route route eco final}} {
+if {$stage eq "final"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join $results_dir final_$corner.spef]
+    }
+} elseif {$stage in {global_route route eco}} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -123,11 +123,11 @@ puts "clk tree: [llength $tree_nets] nets in phase with the clock"
 
 # Each SRAM goes on the tree net whose arrival, plus a buffer and its wire,
 # comes nearest to sram_clock_lead before the mean of its lane registers.
-# Distance is charged at 0.5 ns per mm, and nets already at the fanout limit
-# are passed over.
+# Distance is charged at 0.5 ns per mm unless sram_clock_distance_cost says
+# otherwise, and nets already at the fanout limit are passed over.
 set buffer_delay  0.18
 set wire_delay    0.0003
-set distance_cost 0.0005
+set distance_cost [expr {[info exists sram_clock_distance_cost] ? $sram_clock_distance_cost : 0.0005}]
 
 foreach sram [sram_instances] {
     set name    [$sram getName]

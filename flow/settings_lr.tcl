@@ -32,6 +32,11 @@ set pin_replay_middle 1557.75
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# The end lanes lie up to 2 mm from the tree's early nets. Charged at the
+# base's 0.5 ns per mm, their SRAMs took late leaf nets and a lead of
+# 0.55 ns; at 0.1 ns per mm they reach early nets and keep 0.85 ns or more.
+set sram_clock_distance_cost 0.0001
+
 # As in the low-power revision
 set damping_slack_goal   2.0
 set cts_power_args       {-load_ratio 1.0 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}
