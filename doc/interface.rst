@@ -129,6 +129,11 @@ APB access in the first cycle after a reset     completes normally once the
 ends                                            core is out of reset
 ``GATES`` or ``BATCH`` written during a batch   takes effect at the next batch
 ``GATES`` written during a fit                  no effect on that fit
+``GATES`` bit 8 set by base software            the long-range derivative
+                                                takes 257 to 512 gates, so
+                                                software for both writes
+                                                bits 31:8 as 0 (bit 8 as
+                                                needed for the derivative)
 ``CTRL.IMPROVE`` written during a fit (ECO)     takes effect at the fit's next
                                                 cost compare or decision; a
                                                 decision in the cycle of the

@@ -1429,8 +1429,19 @@ compare of the shot's last gate                8 bits          9 bits
 last gate (``gate_q == last_gate_q``)
 =============================================  ==============  ==============
 
-No other register changes width. A batch still adds at most 4,096 sums of
-at most 2^19 in magnitude, so a 32-bit word still cannot overflow.
+The unit ports that carry them widen with them: the lanes' ``gate`` and
+``fit_rd_gate`` inputs and the fit engine's ``fit_gates`` and
+``fit_rd_gate`` ports. No other register changes width. A batch still adds
+at most 4,096 sums of at most 2^19 in magnitude, so a 32-bit word still
+cannot overflow. The 1024x64 has one more address pin than the 512x64, so
+each wrapper ties 208 constant pins, on the 9 tie-high and 18 tie-low
+cells of section 8, none serving more than eight pins.
+
+A host written for the base that writes ``GATES`` with bit 8 set gets more
+than 256 gates here, where the base ignores that bit. The lockstep
+comparison of section 15.3 therefore pairs the derivative with the
+low-power revision at 256 gates or fewer, and leaves out the one case
+that writes 0xFFFF_FF00 (``make lr-lockstep``).
 
 16.3 Throughput
 ---------------
@@ -1457,5 +1468,100 @@ holds as in the base.
 Ports, clocks, modes, scan and clock gating, constraints, the damping
 loop in one cycle, the fit program and its schedule, and the cycle
 behaviour of every register of the low-power revision are unchanged. At
-256 gates or fewer the derivative's ports equal the low-power revision's
-in every cycle, except the value that an ``ID`` read returns.
+256 gates or fewer, with ``GATES`` bits 31:8 written as 0, the
+derivative's ports equal the low-power revision's in every cycle, except
+the value that an ``ID`` read returns.
+
+16.5 Outline
+------------
+
+The receiver front end lies to the north and the host subsystem to the
+south, as for the base, and they fix the strip's height. The die keeps the
+base's 1,054.62 um, and its width follows from 54% starting utilization
+of cells and SRAMs at the derivative's first synthesis, by the rule of
+section 9.1 with the height fixed. The figures below come from the
+synthesis and floorplan stage of the derivative's first layout (run
+record 22).
+
+=========================================  ====================
+Item                                       Value
+=========================================  ====================
+Standard-cell area at synthesis            506,026 um2
+SRAM area, 8 x 784.48 x 336.46 um          2,111,569 um2
+Core height, the base's                    1,031.94 um
+Core width, (cells + SRAMs) / 0.54 /       4,697.28 um
+height, rounded to sites
+Die, with the base's margins               4,717.44 x 1,054.62 um
+Die area                                   4,975,107 um2
+=========================================  ====================
+
+The die may grow to 5,030,000 um2, which the same rule gives for up to
+535,000 um2 of cells at synthesis. Ports stay on the base's edges in the
+base's order. Each pin keeps its offset from the middle of the centre
+column that it had in the base, so the pins move east by 800.64 um with
+the column and keep the base's spacing (integration notes, section 10).
+The strip is 4.47 times as wide as it is tall, because its neighbours fix
+its height.
+
+16.6 Floorplan and timing budget
+--------------------------------
+
+The SRAMs stand upright, 336.46 um wide and 784.48 um tall, the same
+height as the base's. The lanes keep the base's arrangement: each lane
+holds its set A SRAM, a 110 um channel and its set B SRAM, mirrored so
+that both pin edges face the channel, lanes 0 and 1 at the west end and
+lanes 2 and 3 at the east end, 30 um apart, with a 10 um halo. A lane is
+782.92 um wide against the base's 492.68 um. The centre column, between
+the lane groups, is 1,485.78 um wide and holds the front end and
+multipliers in the north and the fit engine, csr, result FIFO and bridge
+in the south, with the damping region of section 9.2 sized by the same
+rule. The SRAMs are centred vertically, which leaves bands of about
+123 um to the north and south, as in the base.
+
+The outer lanes' channels lie 1,957 um from the column's middle, 656 um
+farther than in the base, and the inner lanes' 1,144 um. Other
+arrangements were weighed and none is shorter: the SRAMs take 2,692 um of
+the 4,697 um core in any order, and with the column in the middle the
+farthest channel lies half of the remaining lane width away. Lanes laid
+flat, with set A above set B, give the same distances and leave no band
+for the gate sums.
+
+The kit's Liberty gives the 1024x64 a clock-to-output of 7.17 to 7.58 ns
+at the slow corner, against 6.31 to 6.73 ns for the 512x64, and the same
+setup and hold limits on its inputs. The budget of the paths that the
+deeper SRAM and the wider column stretch is set out below at the slow
+corner, with the 5% late derate of the constraints, a period of 8.47 ns
+and 0.25 ns of uncertainty.
+
+=========================  =================================================
+Path                       Budget
+=========================  =================================================
+SRAM read, to the lane's   Clock-to-output up to 7.58 ns, 7.96 ns with the
+read register at the pins  derate. With 0.25 ns of uncertainty and the read
+                           register's setup of up to 0.32 ns, the path
+                           misses by 0.06 ns without a lead, so the SRAM is
+                           clocked about 1.0 ns ahead of its lane registers
+                           (section 9.4) and the lead is the read path's
+                           slack. Nothing but the register may stand at the
+                           SRAM's outputs.
+SRAM inputs, from the      Setup of at most 0.97 ns (``A_MEN``, ``A_WEN``)
+lane registers under the   leaves about 6.2 ns for logic and wire in the
+lead                       channel. Hold limits reach 1.38 ns at the slow
+                           corner and 0.64 ns at the fast one, and the lead
+                           adds to both.
+Gate sums to the lanes     One full cycle from the accumulators' output
+                           registers in the north of the column to the
+                           lanes' addend registers, up to 2.1 mm over the
+                           north band on Metal3 to Metal5 with repeaters
+Read data to the fit       One full cycle from the lanes' read registers
+engine                     through the lane's set select and the fit
+                           engine's load path, up to 2.1 mm over the south
+                           band
+Fit engine to the lanes    Address and lag of a load, one cycle to the
+                           lanes' registers and the SRAM inputs
+=========================  =================================================
+
+The first placement of the derivative (run record 22) measured these
+paths. No new pipeline stage is needed, and none that would change a
+port's cycles is added. The flow's repair places repeaters on the long
+wires of the bands.
