@@ -1456,6 +1456,15 @@ so a 512-gate profile leaves before the next batch closes; 512 fits of
 7,800 cycles would take 3,993,600 cycles, about 7.5% less, which is the
 margin for the change of roles and result back-pressure.
 
+The fit engine waits at ``SEND`` while the result FIFO is full (section
+4.3), so a profile leaves in time only if the host takes results fast
+enough. At 512 gates and 7 kHz the host must take one result at least
+every 8,400 cycles (71 us) from the first result on. The last result then
+leaves before the next batch closes, which holds up to 8,441 cycles. Up to
+8,507 cycles the fit engine is still idle at the next batch's check, with
+its last four results in the FIFO, and a slower host loses every second
+batch to ``OVERRUN``.
+
 A shot of G gates takes 32 G cycles, and a pulse period at f kHz is
 118,000 / f cycles, so a shot keeps all its gates only for G at most
 3,687 / f: 368 gates at 10 kHz, and 512 gates up to 7.2 kHz. A host that

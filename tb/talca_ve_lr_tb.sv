@@ -31,8 +31,11 @@ module talca_ve_tb;
   localparam logic [11:0] ADDR_CTRL    = 12'h000;
   localparam logic [11:0] ADDR_GATES   = 12'h004;
   localparam logic [11:0] ADDR_BATCH   = 12'h008;
+  localparam logic [11:0] ADDR_STATUS  = 12'h00C;
+  localparam logic [11:0] ADDR_EARLY   = 12'h010;
   localparam logic [11:0] ADDR_OVERRUN = 12'h014;
   localparam logic [11:0] ADDR_DROPPED = 12'h018;
+  localparam logic [11:0] ADDR_BATCHES = 12'h01C;
   localparam logic [11:0] ADDR_ID      = 12'h020;
   localparam logic [11:0] ADDR_UNUSED  = 12'h024;
 
@@ -177,6 +180,8 @@ module talca_ve_tb;
   int      expected_index;
   bit      ready_pattern_set;
   logic [31:0] ready_pattern;
+  int      host_interval;
+  bit      timed_results;
 
   bit          result_held;
   logic [63:0] held_data;
@@ -543,6 +548,10 @@ module talca_ve_tb;
     if (ready_pattern_set)
       res_ready = ready_pattern[cycle % 32];
 
+    // Paced host
+    if (host_interval > 0)
+      res_ready = handshake_cycles.size() == 0 || cycle - handshake_cycles[$] >= host_interval;
+
     if (profile_on)
       drive_profile_sample();
   endtask
@@ -602,7 +611,7 @@ module talca_ve_tb;
                          case_name, expected_index, cycle,
                          expected_word(expected_index), res_data));
         if (handshake) begin
-          if (cycle != expected_cycle(expected_index))
+          if (timed_results && cycle != expected_cycle(expected_index))
             fail($sformatf("%s: result %0d taken in cycle %0d, expected in cycle %0d",
                            case_name, expected_index, cycle, expected_cycle(expected_index)));
           measure_fit(cycle, res_data);
@@ -612,7 +621,7 @@ module talca_ve_tb;
         end
       end
     end
-    if (expected_index < expected_count && !handshake
+    if (timed_results && expected_index < expected_count && !handshake
         && expected_cycle(expected_index) == cycle)
       fail($sformatf("%s: result %0d expected in cycle %0d is missing: expected %h",
                      case_name, expected_index, cycle, expected_word(expected_index)));
@@ -1090,12 +1099,33 @@ module talca_ve_tb;
 
   // Two 512-gate batches of the shortest specified length at 7 kHz. Every
   // result of a batch must leave before the next batch closes, with no
-  // sample dropped and no batch lost.
+  // sample dropped and no batch lost. With +host_interval=N the host takes a
+  // result only N cycles after its last one, and with +expect_overrun=1 the
+  // second batch must be lost while every result of the first leaves.
   task automatic test_profile();
     string       name = "profile_7khz";
     logic [31:0] dropped;
     logic [31:0] overrun;
+    logic [31:0] batches;
+    int          setting;
+    int          lost;
+    int          kept;
+    int          spacing;
     int          last;
+
+    // Host and expectation
+    if (!$value$plusargs("host_interval=%d", host_interval))
+      host_interval = 0;
+    if (!$value$plusargs("expect_overrun=%d", setting))
+      setting = 0;
+    if (host_interval < 0 || setting < 0 || setting > 1
+        || (setting == 1 && host_interval == 0)) begin
+      fail($sformatf("profile: +host_interval=%0d with +expect_overrun=%0d, expected an interval of 0 or more with 0, or above 0 with 1",
+                     host_interval, setting));
+      return;
+    end
+    lost = setting;
+    kept = PROFILE_BATCHES - lost;
 
     load_case(name);
     for (int batch = 0; batch < PROFILE_BATCHES; batch++) begin
@@ -1103,6 +1133,27 @@ module talca_ve_tb;
       batch_covered.push_back(GATE_CAPACITY);
       batch_unsure.push_back(1'b0);
     end
+
+    // Paced host
+    // Its results leave after the cycles of the case and after the case's
+    // closing reads, which expect every batch fitted. The run therefore
+    // compares results in order only, leaves those reads out, reads the
+    // counters itself and ends later. The last result can trail the last
+    // close by a fit or an interval for each gate, plus the four results of
+    // the batch before that the FIFO may still hold.
+    if (host_interval > 0) begin
+      spacing = host_interval > FIT_CYCLE_GOAL ? host_interval : FIT_CYCLE_GOAL;
+      while (stimulus_count > 0
+             && event_cycle(stimulus_count - 1) > profile_close(PROFILE_BATCHES - 1))
+        stimulus_count--;
+      end_cycle      = profile_close(PROFILE_BATCHES - 1) + (GATE_CAPACITY + 8) * spacing;
+      expected_count = kept * GATE_CAPACITY;
+      timed_results  = 1'b0;
+      deadline       = $realtime + (real'(end_cycle) + 50_000.0) * clk_period + 2_000_000.0;
+      $display("profile: the host takes a result %0d cycles after its last, %0d of %0d batches expected",
+               host_interval, kept, PROFILE_BATCHES);
+    end
+
     pulse_resets(1'b1, 1'b0, RESET_MINIMUM);
     fit_cycles_longest = 0;
     fits_measured      = 0;
@@ -1112,38 +1163,66 @@ module talca_ve_tb;
     play_case(name);
     profile_on         = 1'b0;
 
-    // Results against the batch closes
+    // Counters
     check_dropped(dropped);
     apb_read(ADDR_OVERRUN, overrun);
-    $display("profile: DROPPED %0d, OVERRUN %0d", dropped, overrun);
-    if (dropped != 0 || overrun != 0)
-      fail("profile: a sample was dropped or a batch lost");
-    if (handshake_cycles.size() != PROFILE_BATCHES * GATE_CAPACITY)
+    apb_read(ADDR_BATCHES, batches);
+    $display("profile: DROPPED %0d, OVERRUN %0d, BATCHES %0d", dropped, overrun, batches);
+    if (dropped != 0)
+      fail("profile: a sample was dropped");
+    if (overrun != lost || batches != kept)
+      fail($sformatf("profile: OVERRUN %0d and BATCHES %0d, expected %0d and %0d",
+                     overrun, batches, lost, kept));
+
+    // Closing reads of a paced run
+    // STATUS shows no batch open and the fit engine idle. Its fit set bit
+    // turns at each change of roles.
+    if (host_interval > 0) begin
+      apb_check(ADDR_EARLY, '0);
+      apb_check(ADDR_STATUS, {29'd0, 1'b0, 1'(kept % 2), 1'b0});
+    end
+
+    // Results against the batch closes
+    if (handshake_cycles.size() != kept * GATE_CAPACITY)
       fail($sformatf("profile: %0d results, expected %0d", handshake_cycles.size(),
-                     PROFILE_BATCHES * GATE_CAPACITY));
+                     kept * GATE_CAPACITY));
     for (int batch = 0; batch + 1 < PROFILE_BATCHES; batch++) begin
       if (handshake_cycles.size() < (batch + 1) * GATE_CAPACITY) begin
         fail($sformatf("profile: not every result of batch %0d has left", batch + 1));
         break;
       end
       last = handshake_cycles[(batch + 1) * GATE_CAPACITY - 1];
-      $display("profile: batch %0d closes in cycle %0d, its last result leaves in cycle %0d, %0d cycles before batch %0d closes in cycle %0d",
-               batch + 1, profile_close(batch), last, profile_close(batch + 1) - last, batch + 2,
-               profile_close(batch + 1));
-      if (last >= profile_close(batch + 1))
+      $display("profile: batch %0d closes in cycle %0d, its last result leaves in cycle %0d, batch %0d closes in cycle %0d, margin %0d cycles",
+               batch + 1, profile_close(batch), last, batch + 2, profile_close(batch + 1),
+               profile_close(batch + 1) - last);
+
+      // A batch is lost only to a busy fit engine, whose last result of the
+      // batch before then leaves after the close.
+      if (lost != 0 && batch + 2 == PROFILE_BATCHES) begin
+        if (last <= profile_close(batch + 1))
+          fail($sformatf("profile: batch %0d was lost, but the last result of batch %0d left in cycle %0d, before it closed",
+                         batch + 2, batch + 1, last));
+      end
+      else if (last >= profile_close(batch + 1)) begin
         fail($sformatf("profile: the last result of batch %0d leaves in cycle %0d, after batch %0d closes",
                        batch + 1, last, batch + 2));
+      end
     end
 
     // Figures
-    $display("profile: %0d gate fits measured", fits_measured);
-    if (fits_measured != PROFILE_BATCHES * GATE_CAPACITY)
-      fail($sformatf("profile: %0d of %0d gate fits measured", fits_measured,
-                     PROFILE_BATCHES * GATE_CAPACITY));
-    if (fit_cycles_longest > FIT_CYCLE_GOAL)
-      fail($sformatf("profile: the longest gate fit takes %0d cycles, above %0d",
-                     fit_cycles_longest, FIT_CYCLE_GOAL));
-    $display("FIGURE fit_cycles %0d", fit_cycles_longest);
+    // A fit is measured only while res_ready stays high, which a paced host
+    // never keeps, so the fit figure and its goal are left to the bench's
+    // own host.
+    if (host_interval == 0) begin
+      $display("profile: %0d gate fits measured", fits_measured);
+      if (fits_measured != PROFILE_BATCHES * GATE_CAPACITY)
+        fail($sformatf("profile: %0d of %0d gate fits measured", fits_measured,
+                       PROFILE_BATCHES * GATE_CAPACITY));
+      if (fit_cycles_longest > FIT_CYCLE_GOAL)
+        fail($sformatf("profile: the longest gate fit takes %0d cycles, above %0d",
+                       fit_cycles_longest, FIT_CYCLE_GOAL));
+      $display("FIGURE fit_cycles %0d", fit_cycles_longest);
+    end
     $display("FIGURE samples_dropped %0d", dropped);
   endtask
 
@@ -1335,6 +1414,8 @@ module talca_ve_tb;
     playing            = 1'b0;
     case_done          = 1'b0;
     ready_pattern_set  = 1'b0;
+    host_interval      = 0;
+    timed_results      = 1'b1;
     result_held        = 1'b0;
     profile_on         = 1'b0;
     result_sampled     = 1'b0;
