@@ -931,7 +931,11 @@ $(LR_SRC)/copied: $(LR_RTL) tb/talca_ve_lr_tb.sv
 	cp tb/talca_ve_lr_tb.sv $(LR_SRC)/tb/talca_ve_tb.sv
 	touch $@
 
-$(eval $(call layout_stages,$(LR_BUILD),$(lr_env),flow/settings.tcl $(LR_SETTINGS) $(BUILD)/pin_placement.tcl))
+# A shift-mode hold ECO follows the timing ECO, since the flow times the
+# functional mode only.
+LR_STAGES := $(filter-out final:finish,$(LAYOUT_STAGES)) eco_shift:eco_shift_hold final:finish
+
+$(eval $(call layout_stages,$(LR_BUILD),$(lr_env),flow/settings.tcl $(LR_SETTINGS) $(BUILD)/pin_placement.tcl,$(LR_STAGES)))
 
 $(LR_BUILD)/final.gds: $(LR_BUILD)/final.odb flow/gds.py
 	SRAM_MASTER=$(LR_SRAM) $(PYTHON_EXE) flow/gds.py --def $(LR_BUILD)/final.def --out $@ 2>&1 | tee $(LR_LOGS)/gds.log
@@ -987,9 +991,17 @@ $(LR_PROFILE)/bench: $(LR_RTL) tb/talca_ve_lr_tb.sv
 	    --x-initial unique --x-assign unique --top-module talca_ve_tb --Mdir $(LR_PROFILE)/obj -o ../bench \
 	    -j $(THREADS) -MAKEFLAGS OPT_FAST=-O2 $(LR_MODELS) $(LR_RTL) tb/talca_ve_lr_tb.sv > $(LR_PROFILE)/build.log 2>&1
 
+# A host that takes one result in 8,400 cycles keeps every batch; one that
+# takes one in 8,700 loses the second batch to OVERRUN, as it must.
 lr-profile: $(LR_PROFILE)/bench tests/cases/lr/profile_7khz.stim tests/cases/lr/profile_7khz.exp
 	$(LR_PROFILE)/bench +test=profile +seed=13 +period_ns=8.47 2>&1 | tee $(LR_PROFILE)/profile.log
 	grep -q "^BENCH PASS" $(LR_PROFILE)/profile.log
+	$(LR_PROFILE)/bench +test=profile +seed=13 +period_ns=8.47 +host_interval=8400 2>&1 \
+	    | tee $(LR_PROFILE)/profile_host_8400.log
+	grep -q "^BENCH PASS" $(LR_PROFILE)/profile_host_8400.log
+	$(LR_PROFILE)/bench +test=profile +seed=13 +period_ns=8.47 +host_interval=8700 +expect_overrun=1 2>&1 \
+	    | tee $(LR_PROFILE)/profile_host_8700.log
+	grep -q "^BENCH PASS" $(LR_PROFILE)/profile_host_8700.log
 
 lr-design:
 	python3 checks/design_compare.py --base design_lp.json --other design_lr.json --folder rtl/lr \
@@ -1014,7 +1026,7 @@ lr-final-equivalence: $(LR_BUILD)/final.odb
 	RTL_FILES="$(LR_RTL)" SRAM_MASTER=$(LR_SRAM) \
 	    $(call prove_equal,$(LR_BUILD)/final.v,$(LR_BUILD)/synth_stages,$(LR_BUILD)/equivalence_final)
 
-lr-early: $(LR_BUILD)/place.odb $(BUILD)/final_no_sram.def
+lr-early: $(LR_BUILD)/place.odb
 	signoff run $(LR_SIGNOFF) --early $(LR_BUILD)/place.def --out $(LR_BUILD)/signoff_early
 
 lr-floorplan-check: $(LR_BUILD)/place.odb $(BUILD)/place.odb
@@ -1069,13 +1081,14 @@ measure: $(BUILD)/final.gds
 # each revision and the project's own scripts. A failing own script fails
 # the target. With make -j2 the ECO's layout and its sign-off run beside
 # the base's sign-off.
-signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp
+signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp signoff-lr
 	$(MAKE) scan-sim xprop measure unreset
 	$(MAKE) eco-layout-checks eco-measure
 	$(MAKE) grade-layout-checks grade-measure
 	$(MAKE) sp-layout-checks sp-measure
 	$(MAKE) sp-eco-layout-checks sp-eco-measure
 	$(MAKE) lp-layout-checks lp-measure
+	$(MAKE) lr-layout-checks lr-measure
 
 signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
@@ -1103,7 +1116,7 @@ signoff-lr: $(LR_BUILD)/final.gds $(LR_BUILD)-handoff $(LR_BUILD)/place.png $(LR
 	signoff run $(LR_SIGNOFF) 2>&1 | tee $(LR_LOGS)/signoff.log
 
 # Renews runs/signoff.csv after a change that moves the main figures
-record: record-base record-eco record-grade record-sp record-sp-eco record-lp
+record: record-base record-eco record-grade record-sp record-sp-eco record-lp record-lr
 
 record-base: $(BUILD)/final.gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
@@ -1134,11 +1147,13 @@ record-lr: $(LR_BUILD)/final.gds $(BUILD)/final_no_sram.def
 # sign-off and model tests, and last the speed grade's lock and
 # configuration, its flow through placement with the same checks, and its
 # early sign-off, and the same for the spare base and the low-power
-# revision, whose RTL also runs beside the base's in the lockstep test
+# revision, whose RTL also runs beside the base's in the lockstep test,
+# and the same for the long-range derivative beside the low-power RTL
 ci: unit bench unreset place floorplan-check equivalence early checks eco-unit eco-bench eco-checks \
     grade-design grade-place grade-floorplan-check grade-equivalence grade-early \
     sp-design sp-place sp-floorplan-check sp-equivalence sp-early \
-    lp-design lp-bench lp-lockstep lp-place lp-floorplan-check lp-equivalence lp-early
+    lp-design lp-bench lp-lockstep lp-place lp-floorplan-check lp-equivalence lp-early \
+    lr-design lr-bench lr-lockstep lr-place lr-floorplan-check lr-equivalence lr-early
 
 clean:
 	rm -rf $(BUILD)

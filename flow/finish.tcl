@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-read_checkpoint eco
+read_checkpoint [expr {[info exists finish_input] ? $finish_input : "eco"}]
 
 # ----------------------------------------------------------------------------
 # Fill and supplies

@@ -42,3 +42,14 @@ set damping_slack_goal   2.0
 set cts_power_args       {-load_ratio 1.0 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}}
 set power_weight         1
 set eco_hold_when_missed 1
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+
+# Scan shift hold is timed once more on the routed database and repaired
+# up to this margin. The flow's extraction read the first layout's worst
+# shift hold path 26 ps better than sign-off did.
+set shift_hold_margin    0.05
+set shift_hold_cell      sg13g2_dlygate4sd1_1
+set finish_input         eco_shift
