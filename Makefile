@@ -871,9 +871,10 @@ power_breakdown = python3 checks/power_breakdown.py --instances build/signoff/$(
 	--activity build/signoff/$(1)/activity/activity.tcl --netlist $(2)/final.v \
 	--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --signoff build/signoff/$(1)/report.json --out $(3)
 
-power-breakdown: $(BUILD)/final.odb $(LP_BUILD)/final.odb checks/power_breakdown.py
+power-breakdown: $(BUILD)/final.odb $(LP_BUILD)/final.odb $(LR_BUILD)/final.odb checks/power_breakdown.py
 	$(call power_breakdown,talca_ve,$(BUILD),runs/talca_ve_power.rpt)
 	$(call power_breakdown,talca_ve_lp,$(LP_BUILD),runs/talca_ve_lp_power.rpt)
+	$(call power_breakdown,talca_ve_lr,$(LR_BUILD),runs/talca_ve_lr_power.rpt)
 
 # Per-instance power of each sign-off run on its placement, both on one
 # scale of 0 to 80 mW per mm2

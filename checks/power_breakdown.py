@@ -88,9 +88,12 @@ def read_instances(path):
             internal, switching, leakage, total = (float(field) for field in fields[2:])
         except ValueError:
             raise InputError(f"{path}:{number}: unparsed line {line[:80]!r}")
-        if not all(math.isfinite(value) and value >= 0 for value in (internal, switching, leakage, total)):
+        # Liberty's internal power may be negative (the antenna diode's is),
+        # so only switching and leakage must be positive.
+        if not all(math.isfinite(value) for value in (internal, switching, leakage, total)) \
+                or switching < 0 or leakage < 0:
             raise InputError(f"{path}:{number}: power of {fields[0]} is negative or not finite")
-        if abs(internal + switching + leakage - total) > TOLERANCE * total + 1e-15:
+        if abs(internal + switching + leakage - total) > TOLERANCE * abs(total) + 1e-15:
             raise InputError(f"{path}:{number}: total of {fields[0]} is not internal + switching + leakage")
         if fields[0] in rows:
             raise InputError(f"{path}:{number}: instance {fields[0]} listed twice")

@@ -298,6 +298,16 @@ class PowerBreakdownTest(unittest.TestCase):
         self.assertEqual(rc, 1, out)
         self.assertIn("no instance spare_1 (sg13g2_inv_1)", out)
 
+    def test_negative_leakage_fails(self):
+        lines = instances().split("\n")
+        fields = lines[1].split("\t")
+        fields[4] = "-" + fields[4]
+        fields[5] = repr(float(fields[2]) + float(fields[3]) + float(fields[4]))
+        lines[1] = "\t".join(fields)
+        rc, out, _ = self.run_check({"instances": "\n".join(lines)})
+        self.assertEqual(rc, 1, out)
+        self.assertIn("is negative or not finite", out)
+
     def test_row_total_not_its_parts_fails(self):
         text = instances().replace("0.0001\n", "0.0002\n", 1)
         rc, out, _ = self.run_check({"instances": text})
