@@ -42,7 +42,8 @@ include tools/flow.mk
         lp-final-equivalence lp-early lp-floorplan-check lp-scan-sim lp-xprop lp-unreset \
         lp-measure lp-layout-checks power-breakdown power-pictures hold-trace signoff-lp record-lp $(LP_BUILD)-handoff \
         lr-synth lr-place lr-route lr-model lr-profile lr-design lr-bench lr-lockstep lr-equivalence lr-final-equivalence lr-early lr-floorplan-check \
-        lr-scan-sim lr-xprop lr-unreset lr-measure lr-layout-checks signoff-lr record-lr $(LR_BUILD)-handoff
+        lr-scan-sim lr-xprop lr-unreset lr-measure lr-layout-checks signoff-lr record-lr $(LR_BUILD)-handoff \
+        power-gaps
 
 all: gds views picture
 
@@ -886,6 +887,47 @@ power-pictures: $(BUILD)/final.odb $(LP_BUILD)/final.odb flow/power_picture.py
 	    --name "Talca-VE low-power revision" --max $(POWER_SCALE) --out $(LP_BUILD)/power_density.png
 
 lp-layout-checks: lp-final-equivalence lp-floorplan-check lp-scan-sim lp-xprop lp-unreset lp-lockstep
+
+# ----------------------------------------------------------------------------
+# Power that sign-off leaves out: glitches and the sample bus held
+# ----------------------------------------------------------------------------
+
+# The released layouts are read, never rebuilt, and every run is made again.
+# Each simulation takes one thread: make -j4 power-gaps runs four at once.
+GAPS_BUILD ?= build/power_gaps
+
+# $(1) layout name, $(2) routed layout folder, $(3) sign-off's power breakdown
+define power_gaps_layout
+$(GAPS_BUILD)/$(1)/final_typ.sdf: $(2)/final.odb FORCE
+	@mkdir -p $$(@D)
+	LAYOUT_DIR=$(2) SDF_OUT=$$@ LATENCY_OUT=$(GAPS_BUILD)/$(1)/latency.rpt openroad -exit -no_init -no_splash \
+	    -threads 1 -log $(GAPS_BUILD)/$(1)/sdf.log flow/glitch_sdf.tcl
+
+$(GAPS_BUILD)/$(1)/zero_delay/run.json: $(2)/final.odb FORCE
+	python3 checks/power_sim.py --netlist $(2)/final.v --out $$(@D) --threads 1
+
+$(GAPS_BUILD)/$(1)/held_bus/run.json: $(2)/final.odb FORCE
+	python3 checks/power_sim.py --netlist $(2)/final.v --out $$(@D) --threads 1 --hold-bus
+
+$(GAPS_BUILD)/$(1)/delayed/run.json: $(GAPS_BUILD)/$(1)/final_typ.sdf
+	python3 checks/power_sim.py --netlist $(2)/final.v --out $$(@D) --threads 1 \
+	    --sdf $$< --latency $(GAPS_BUILD)/$(1)/latency.rpt --delays max
+
+$(GAPS_BUILD)/$(1)/delayed_min/run.json: $(GAPS_BUILD)/$(1)/final_typ.sdf
+	python3 checks/power_sim.py --netlist $(2)/final.v --out $$(@D) --threads 1 \
+	    --sdf $$< --latency $(GAPS_BUILD)/$(1)/latency.rpt --delays min
+
+$(GAPS_BUILD)/$(1)/power/figures.json: $(foreach run,zero_delay held_bus delayed delayed_min,$(GAPS_BUILD)/$(1)/$(run)/run.json)
+	python3 checks/glitch_power.py layout --netlist $(2)/final.v --spef $(2)/final.spef \
+	    --runs $(GAPS_BUILD)/$(1) --min-delays --signoff-breakdown $(3) --out $$(@D)
+endef
+
+$(eval $(call power_gaps_layout,base,$(BUILD),runs/talca_ve_power.rpt))
+$(eval $(call power_gaps_layout,lp,$(LP_BUILD),runs/talca_ve_lp_power.rpt))
+
+power-gaps: $(GAPS_BUILD)/base/power/figures.json $(GAPS_BUILD)/lp/power/figures.json
+	python3 checks/glitch_power.py summary --base $(GAPS_BUILD)/base/power --lp $(GAPS_BUILD)/lp/power \
+	    --out $(GAPS_BUILD)/summary.rpt
 
 # Hold cells traced to their end pins, flops and clock leaves
 hold-trace: $(BUILD)/final.odb $(SP_BUILD)/final.odb $(LP_BUILD)/final.odb flow/hold_trace.tcl
