@@ -41,7 +41,7 @@ include tools/flow.mk
         lp-synth lp-place lp-route lp-design-compare lp-design lp-bench lp-lockstep lp-equivalence \
         lp-final-equivalence lp-early lp-floorplan-check lp-scan-sim lp-xprop lp-unreset \
         lp-measure lp-layout-checks power-breakdown power-pictures hold-trace signoff-lp record-lp $(LP_BUILD)-handoff \
-        lr-synth lr-place lr-route lr-model lr-profile lr-design lr-bench lr-lockstep lr-equivalence lr-final-equivalence lr-early lr-floorplan-check \
+        lr-synth lr-place lr-route lr-model lr-profile lr-design lr-bench lr-lockstep lr-mutant-proof lr-equivalence lr-final-equivalence lr-early lr-floorplan-check \
         lr-scan-sim lr-xprop lr-unreset lr-measure lr-layout-checks signoff-lr record-lr $(LR_BUILD)-handoff \
         power-gaps
 
@@ -1061,6 +1061,12 @@ lr-bench:
 lr-lockstep:
 	python3 checks/lockstep.py --pair lr --without-case batch_max --out $(LR_BUILD)/lockstep
 
+# Stands in for the mutant check's undecided proof of mutant 23, the fit
+# count's clock-gate enable with batch_end stuck at 1.
+lr-mutant-proof: rtl/lr/sample_frontend.sv rtl/clock_gate.sv tb/formal/frontend_miter.sv \
+                 tb/formal/frontend_mutant.sby tb/formal/mutant_proof.py
+	python3 tb/formal/mutant_proof.py --out $(LR_BUILD)/formal
+
 lr-equivalence: $(LR_BUILD)/place.odb
 	RTL_FILES="$(LR_RTL)" SRAM_MASTER=$(LR_SRAM) \
 	    $(call prove_equal,$(LR_BUILD)/place.v,$(LR_BUILD)/synth_stages,$(LR_BUILD)/equivalence)
@@ -1094,7 +1100,7 @@ lr-measure: $(LR_BUILD)/final.gds
 	    --floorplan-log $(LR_LOGS)/floorplan.log --timing-report $(LR_BUILD)/final_timing.rpt \
 	    --damping-report $(LR_BUILD)/signoff_damping.rpt --damping-least-ns $(LR_DAMPING_NEED)
 
-lr-layout-checks: lr-final-equivalence lr-floorplan-check lr-scan-sim lr-xprop lr-unreset lr-lockstep
+lr-layout-checks: lr-final-equivalence lr-floorplan-check lr-scan-sim lr-xprop lr-unreset lr-lockstep lr-mutant-proof
 
 # ----------------------------------------------------------------------------
 # Sign-off

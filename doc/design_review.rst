@@ -18,7 +18,10 @@ who had no part in them (DR-38 to DR-48), and two faults of the change
 came from its layout runs (DR-49 and DR-50). The review of release 1.2
 found two weaknesses of the spare base (DR-51 and DR-52), and the plan of
 the low-power revision, section 15 and run record 18, was reviewed by a
-reviewer who had no part in it (DR-53 onwards). The status column says
+reviewer who had no part in it (DR-53 to DR-63). The long-range
+derivative, section 16 with its floorplan and timing budget, was reviewed
+in the same way (DR-64 to DR-68), and two faults came from its layout and
+sign-off runs (DR-69 and DR-70). The status column says
 whether that test or run exists and passes in the current tree, and
 names the run record that shows it.
 
@@ -701,10 +704,17 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        saving comes from the testbench's random words between samples.
        The bench, runs, plusargs and window are the base's, so the
        sign-off figure itself is fair.
-     - Stated in run 19. A delay-annotated simulation of both layouts
-       would count the glitches.
-     - Proposed only; not run.
-     - open weakness
+     - Measured in run 21 on both released layouts, with SDF delays at
+       the typical corner and with the sample bus held between samples.
+       The multipliers glitch 4.41 mW in the base and 5.29 mW in the
+       revision, and holding the bus takes 0.25 mW and 0.20 mW. With both
+       counted the revision saves 10.5% against the base (9.8% at the
+       SDF's min delays), below the 15% goal. The released figures stay
+       sign-off's. Meeting the goal with glitches counted needs another
+       change of the multipliers' operand paths.
+     - ``make power-gaps`` (``checks/power_sim.py``,
+       ``checks/glitch_power.py``), run 21.
+     - open weakness, 10.5% with glitches and a held bus (run 21)
    * - DR-60
      - minor
      - Run record 18 said that the equivalence job proves the changes that
@@ -746,3 +756,83 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
      - Proposed: the lockstep comparison of the ECO revision against the
        patched revision.
      - open weakness
+   * - DR-64
+     - moderate
+     - Base software may write ones above ``GATES`` bit 7. The base case
+       ``batch_max`` writes 0xFFFF_FF00, one gate in the base and 257 in
+       the long-range derivative, so its 4,096 shots all end early, the
+       batch never closes and the case fails on the derivative.
+     - Specification 16.2 and 16.4 and the interface's accesses that meet
+       say that software for both writes ``GATES`` bits 31:8 as 0 and
+       sets bit 8 only for the derivative. The derivative's bench has its
+       own ``batch_max`` case, and the lockstep comparison leaves the base
+       case out with that reason.
+     - ``make lr-lockstep``; the derivative's bench, run 6.
+     - passes, incompatibility stated (run 22)
+   * - DR-65
+     - moderate
+     - The 1024x64's clock-to-output (7.96 ns at the slow corner with the
+       derate) and the read register's setup (0.32 ns) miss the period by
+       0.06 ns without the SRAM clock lead, so the lead is the read slack.
+       The first layout clocked lane 3's SRAMs only 0.55 ns ahead, since
+       the tree stage charged 0.5 ns per mm and the early tree nets lie up
+       to 2 mm away: read slack +0.58 ns, SRAM input hold +0.049 ns.
+     - Specification 16.6 states the read budget. The derivative charges
+       0.1 ns per mm (``sram_clock_distance_cost``), which took the least
+       lead to 0.95 ns and the read slack to +0.89 ns in the flow.
+     - Tree stage's SRAM clock report; sign-off setup and hold of the
+       SRAM classes (``flow/budget_paths.tcl``).
+     - fixed (run 22)
+   * - DR-66
+     - moderate
+     - No document gave the host's result rate. At 512 gates and 7 kHz a
+       host that takes one result in 8,700 cycles stalls the fit engine
+       so long that the next batch is lost to ``OVERRUN``.
+     - Specification 16.3 gives the rate: one result in 8,400 cycles or
+       less keeps every batch (8,441 at most, and ``OVERRUN`` from 8,508).
+     - ``make lr-profile``: a paced host at 8,400 cycles keeps both
+       batches, one at 8,700 must lose the second.
+     - passes (run 22)
+   * - DR-67
+     - minor
+     - The SRAM input budget took a negative setup of 1.27 ns for the
+       largest and left out hold at the slow corner, where the 1024x64's
+       limits reach 1.38 ns.
+     - Specification 16.6 gives setup of at most 0.97 ns and hold of up to
+       1.38 ns (slow) and 0.64 ns (fast), with the lead added to both.
+     - Sign-off hold at both corners, SRAM input class.
+     - fixed (run 22)
+   * - DR-68
+     - minor
+     - Outline and floorplan figures of section 16 came from a trial
+       netlist (the low-power netlist with the deeper SRAM), and section
+       16 cited an integration section and a run record not yet written.
+     - The figures come from the derivative's own first layout; the
+       integration notes' section 10 and run record 22 are written.
+     - ``make lr-floorplan-check``.
+     - fixed (run 22)
+   * - DR-69
+     - minor
+     - In scan shift, ``scan_in[4]`` reaches its chain's first flop, a
+       result FIFO register on a late gated branch, 6 ps short of hold at
+       the fast corner in sign-off. The flow times the functional mode
+       only, and its extraction read the path 26 ps better.
+     - A scan shift hold ECO on the routed database
+       (``flow/eco_shift_hold.tcl``), repaired to 0.05 ns.
+     - Sign-off ``slack``, shift mode, fast corner.
+     - fixed (run 22)
+   * - DR-70
+     - minor
+     - Mutant 23 of the derivative's draw, the load enable of
+       ``fit_gates`` with ``batch_end`` stuck at 1, survives: 25 of 30
+       caught against 26. ``fit_gates`` is read only when a fit starts, 15
+       cycles after a batch end, and no gate completes within 30 cycles of
+       a start of shot, so no output changes. The command's proof stops
+       at 8 timeframes.
+     - None in the design or the draw. A ``tool:`` row in
+       ``signoff/pending``. An own proof stands in: a miter of the front
+       end and its mutant, proved by k-induction with helper lemmas, that
+       the count handed to the fit sequencer is the same at every fit
+       start; a mutant without the nonzero guard fails it at step 92.
+     - ``make lr-mutant-proof``.
+     - open, listed with a proof (run 22)
