@@ -950,6 +950,7 @@ LR_SIGNOFF  := signoff/talca_ve_lr.toml
 LR_SETTINGS := flow/settings_lr.tcl
 LR_SRAM     := RM_IHPSG13_1P_1024x64_c2_bm_bist
 LR_DIE_MAX  := 5030000
+LR_DIE_HEIGHT := 1054.62
 LR_DAMPING_NEED := 1.7
 LR_CHANGED  := $(sort $(wildcard rtl/lr/*.sv))
 LR_RTL      := $(sort $(filter-out $(patsubst rtl/lr/%,rtl/%,$(LR_CHANGED)) $(patsubst rtl/lr/%,rtl/lp/%,$(LR_CHANGED)) \
@@ -1098,7 +1099,8 @@ lr-measure: $(LR_BUILD)/final.gds
 	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(LR_LOGS)/signoff_damping.log checks/damping_signoff.tcl
 	SRAM_MASTER=$(LR_SRAM) $(PYTHON_EXE) checks/measure.py $(LR_BUILD)/final.def $(LR_BUILD)/final.gds \
 	    --floorplan-log $(LR_LOGS)/floorplan.log --timing-report $(LR_BUILD)/final_timing.rpt \
-	    --damping-report $(LR_BUILD)/signoff_damping.rpt --damping-least-ns $(LR_DAMPING_NEED)
+	    --damping-report $(LR_BUILD)/signoff_damping.rpt --damping-least-ns $(LR_DAMPING_NEED) \
+	    --die-height-um $(LR_DIE_HEIGHT)
 
 lr-layout-checks: lr-final-equivalence lr-floorplan-check lr-scan-sim lr-xprop lr-unreset lr-lockstep lr-mutant-proof
 

@@ -207,11 +207,15 @@ def default_lefs():
     return [path for path in paths if os.path.isfile(path)]
 
 
-def measure_outline(figures, design):
+def measure_outline(figures, design, die_height=None):
     low_x, low_y, high_x, high_y = design["die"]
     width, height = high_x - low_x, high_y - low_y
     if height <= 0 or width <= 0:
         figures.fail("outline_aspect", "empty die")
+        return
+    if die_height is not None:
+        figures.add("outline_height_um", height, "um", "%.2f, the neighbours' strip" % die_height,
+                    abs(height - die_height) <= 0.005)
         return
     aspect = width / height
     figures.add("outline_aspect", aspect, "", "%.1f +- %d%%, long edges north and south"
@@ -471,6 +475,8 @@ def main(argv=None):
     parser.add_argument("--floorplan-def", help="first floorplan, used where the log has no summary")
     parser.add_argument("--lef", nargs="*", help="LEF files with cell and site sizes")
     parser.add_argument("--layer-map", default=os.path.join(KIT, "libs.tech/klayout/tech/sg13g2.map"))
+    parser.add_argument("--die-height-um", type=float,
+                        help="die height that the outline keeps in place of the aspect ratio")
     parser.add_argument("--max-skew-ns", type=float)
     parser.add_argument("--max-insertion-ns", type=float)
     args = parser.parse_args(argv)
@@ -483,7 +489,7 @@ def main(argv=None):
         figures.fail("outline_aspect", str(error))
         figures.fail("pins_off_their_side", str(error))
     else:
-        measure_outline(figures, design)
+        measure_outline(figures, design, args.die_height_um)
         measure_pins(figures, design)
     measure_gds(figures, args.gds, args.layer_map)
     measure_clocks(figures, args.timing_report, args.max_skew_ns, args.max_insertion_ns)

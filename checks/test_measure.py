@@ -195,6 +195,14 @@ class MeasureTest(unittest.TestCase):
         self.assertNotEqual(result.returncode, 0, result.stdout)
         self.assertRegex(result.stdout, r"FAIL\s+damping_loop_slack_slow_ns\s+-0\.012")
 
+    def test_fixed_die_height(self):
+        result = self.run_check(extra=("--die-height-um", "100.0"))
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertRegex(result.stdout, r"PASS\s+outline_height_um\s+100\.000")
+        result = self.run_check(extra=("--die-height-um", "120.0"))
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertRegex(result.stdout, r"FAIL\s+outline_height_um\s+100\.000")
+
     def test_truncated_timing_report_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             report = os.path.join(folder, "timing.rpt")
