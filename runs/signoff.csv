@@ -59,6 +59,21 @@ talca_ve_lp,setup_slack_ns,0.110828
 talca_ve_lp,synth_cells,34410
 talca_ve_lp,timed_endpoints,20368
 talca_ve_lp,wire_length_um,2.95867e+06
+talca_ve_lr,bench_fit_cycles,3876
+talca_ve_lr,bench_samples_dropped,0
+talca_ve_lr,cell_area_um2,622822
+talca_ve_lr,core_area_um2,4.84731e+06
+talca_ve_lr,die_area_um2,4.97511e+06
+talca_ve_lr,excepted_endpoints,922
+talca_ve_lr,exceptions,14
+talca_ve_lr,hold_slack_ns,0.027119
+talca_ve_lr,max_delays_ns,48.47
+talca_ve_lr,period_ns,8.47
+talca_ve_lr,power_mw,15.4721
+talca_ve_lr,setup_slack_ns,0.117968
+talca_ve_lr,synth_cells,34157
+talca_ve_lr,timed_endpoints,20449
+talca_ve_lr,wire_length_um,3.20669e+06
 talca_ve_sp,bench_fit_cycles,3876
 talca_ve_sp,bench_samples_dropped,0
 talca_ve_sp,cell_area_um2,659801
