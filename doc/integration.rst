@@ -5,7 +5,7 @@ Talca-VE integration notes
 1. Views
 ========
 
-Talca-VE is delivered as a hard block in six configurations. The base
+Talca-VE is delivered as a hard block in seven configurations. The base
 revision is the frozen RTL at 118 MHz. The ECO revision adds the
 improvement rule of the block specification, section 12, as a functional
 ECO on the base's routed layout. The 133 MHz grade, ``talca_ve_133``, is
@@ -14,14 +14,16 @@ spare base, ``talca_ve_sp``, is the base's RTL laid out again with spare
 cells, and ``talca_ve_sp_eco`` makes the improvement rule on it in the
 metal and via layers alone (section 14). The low-power revision,
 ``talca_ve_lp``, is the base's function at 18% less power (section 15).
-``make views`` builds every view
+The long-range derivative, ``talca_ve_lr``, is the low-power revision
+with 1024x64 SRAMs for up to 512 range gates, in a wider outline
+(section 16). ``make views`` builds every view
 that chip integration needs, for each configuration in a folder of its
 own: ``build/talca_ve/views`` for the base, ``build/talca_ve_eco/views``
 for the ECO revision, ``build/talca_ve_133/views`` for the grade, and
 ``build/talca_ve_sp/views`` and ``build/talca_ve_sp_eco/views`` for the
-spare base and its change, and ``build/talca_ve_lp/views`` for the
-low-power revision. The files below have the same names in all six
-folders.
+spare base and its change, ``build/talca_ve_lp/views`` for the
+low-power revision and ``build/talca_ve_lr/views`` for the long-range
+derivative. The files below have the same names in all seven folders.
 
 ========================================  ==================================
 View                                      File
@@ -289,4 +291,47 @@ Receivers up to 66.7 Msps at   ``talca_ve_133``, the 133 MHz grade
 Room for a later change in     ``talca_ve_sp``, the spare base, and
 the metal layers alone         ``talca_ve_sp_eco`` for the rule made so
 The lowest power at 118 MHz    ``talca_ve_lp``, the low-power revision
+Up to 512 range gates, at      ``talca_ve_lr``, the long-range derivative
+pulse rates up to 7 kHz
 =============================  ============================================
+
+10. Long-range derivative
+=========================
+
+The long-range derivative, ``talca_ve_lr``, has the low-power revision's
+function with 1024x64 SRAMs, so it takes up to 512 range gates (block
+specification, section 16). Its ports, clocks, modes, constraints, layers
+and grid are the base's. It is wider than the base, so the chip's
+floorplan must give it its own place.
+
+===============================  ==========================================
+Item                             Value
+===============================  ==========================================
+Die                              4,717.44 x 1,054.62 um (base 3,116.16 x
+                                 1,054.62 um)
+Pins                             the base's edges and order; each pin lies
+                                 800.64 um east of its place in the base,
+                                 at the same offset from the middle of the
+                                 centre column
+``ID``                           0x5456_0108 (base 0x5456_0008)
+``GATES``                        bits 8:0, gate count minus 1, 1 to 512
+Result word                      bit 61 carries gate index bit 8, bits
+                                 55:48 its bits 7:0
+Pulse rate                       512 gates up to 7.2 kHz; G gates while
+                                 G is at most 3,687 / f, f in kHz
+Host result rate                 one result in 8,400 cycles (71 us) or
+                                 less at 512 gates and 7 kHz
+Clock insertion delay, slow      about 2.5 ns on ``clk``, 0.6 ns on
+                                 ``pclk``
+Scan chains                      7 chains of 648 ``clk`` flops and one of
+                                 67 ``pclk`` flops
+===============================  ==========================================
+
+Software written for the base runs on the derivative unchanged when it
+writes ``GATES`` bits 31:8 as 0 and reads gates 0 to 255. Software that
+uses more gates reads ``ID`` bit 8 first, writes the 9-bit count and
+takes bit 61 of each result as bit 8 of its gate. The derivative's
+abstract has the base's pins, pin order and height (``make views``,
+``abstract.rpt``), and its timing views are its own. Its chain order is
+written to ``scan_chains.txt`` in its build folder.
+

@@ -1574,3 +1574,26 @@ The first placement of the derivative (run record 22) measured these
 paths. No new pipeline stage is needed, and none that would change a
 port's cycles is added. The flow's repair places repeaters on the long
 wires of the bands.
+
+16.7 Layout
+-----------
+
+The layout takes the base's flow with the settings of
+``flow/settings_lr.tcl``:
+
+* The core is 4,697.28 x 1,031.94 um (section 16.5), and the base's pins
+  are replayed 800.64 um east, at their offsets from the middle of the
+  centre column.
+* The power grid is the base's across the wider die. The 1024x64's
+  supply bars lie where the 512x64's do and are only longer, so the same
+  Metal5 straps cross them.
+* The clock tree, placement and repair are the low-power revision's
+  (section 15.4), and repair keeps 2.0 ns on the damping loop.
+* The SRAM clocks may reach an early tree net up to 2 mm away: the tree
+  stage charges 0.1 ns per mm of distance, against the base's 0.5 ns,
+  which left the east lanes' SRAMs with a lead of 0.55 ns (design review,
+  DR-65). The least lead is now 0.95 ns.
+* After the timing ECO the routed database is timed once more in scan
+  shift, and each scan input whose path to its chain's first flop keeps
+  less than 0.05 ns of hold at the fast corner gets one delay cell
+  (DR-69).

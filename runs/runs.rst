@@ -58,6 +58,10 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 20     13d98dd   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
 20     13d98dd   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
 20     13d98dd   low-power, PASS      +0.111   0      +0.037   1,776     0      619,119
+22     7661324   long-range route     +0.109   0      +0.049   2,240     0      620,695
+22     7661324   long-range, part     +0.128   0      +0.012   n/a       0      620,700
+22     146310d   long-range, FAIL     +0.104   0      -0.006   2,143     0      622,793
+22     19bddca   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -68,7 +72,11 @@ analysis alone, of release 1.0's base
 layout at 7.50 ns on sign-off's parasitics. In run 11 the first row's
 timing is the flow's (its sign-off failed the frozen check before its
 figures were kept), the second row's setup comes from sign-off's
-parasitics and its hold from the flow, and the third row is sign-off's. The records are
+parasitics and its hold from the flow, and the third row is sign-off's.
+Rows marked long-range are the long-range derivative. In run 22 the
+first row is the flow's, the second a sign-off run without the function
+group, the third takes its setup from the flow and its hold from the
+sign-off run that missed, and the fourth is sign-off's. The records are
 ``01-trial-synthesis.rst`` (lag count and cell counts),
 ``02-route-congestion.rst`` (router violations at the program ROM),
 ``03-first-signoff.rst``, ``04-recorded-signoff.rst``,
@@ -90,7 +98,10 @@ change, their cost, masks and abstracts) and ``17-release.rst`` (release
 ``18-power-analysis.rst`` (the base's power by class, unit and clock gate,
 and the plan of the low-power revision) and ``19-low-power.rst`` (its
 layouts, sign-off, cost and review) and ``20-release.rst`` (release
-1.3 from a clean clone, all six configurations). The
+1.3 from a clean clone, all six configurations) and
+``21-power-gaps.rst`` (the low-power revision's saving with glitches and
+a held sample bus, no layout run) and ``22-long-range.rst`` (the
+long-range derivative's outline, budget, three layouts and sign-off). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
@@ -105,5 +116,7 @@ revision's final layout is ``talca_ve_lp_routed.png``, and
 ``talca_ve_power_density.png`` and ``talca_ve_lp_power_density.png`` show
 the sign-off power of the base and of the revision on their placements on
 one scale, drawn by ``flow/power_picture.py`` (``make power-pictures``).
-``talca_ve_power.rpt`` and ``talca_ve_lp_power.rpt`` are the power
-breakdowns of ``make power-breakdown`` (``checks/power_breakdown.py``).
+``talca_ve_power.rpt``, ``talca_ve_lp_power.rpt`` and
+``talca_ve_lr_power.rpt`` are the power breakdowns of ``make
+power-breakdown`` (``checks/power_breakdown.py``). The long-range
+derivative's final layout is ``talca_ve_lr_routed.png``.
