@@ -1204,7 +1204,7 @@ ci: unit bench unreset place floorplan-check equivalence early checks eco-unit e
     grade-design grade-place grade-floorplan-check grade-equivalence grade-early \
     sp-design sp-place sp-floorplan-check sp-equivalence sp-early \
     lp-design lp-bench lp-lockstep lp-place lp-floorplan-check lp-equivalence lp-early \
-    lr-design lr-bench lr-lockstep lr-place lr-floorplan-check lr-equivalence lr-early
+    lr-design lr-bench lr-lockstep lr-mutant-proof lr-place lr-floorplan-check lr-equivalence lr-early
 
 clean:
 	rm -rf $(BUILD)
