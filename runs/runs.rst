@@ -62,6 +62,13 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 22     7661324   long-range, part     +0.128   0      +0.012   n/a       0      620,700
 22     146310d   long-range, FAIL     +0.104   0      -0.006   2,143     0      622,793
 22     19bddca   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
+23     b391a19   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
+23     b391a19   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+23     b391a19   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
+23     b391a19   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
+23     b391a19   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
+23     b391a19   low-power, PASS      +0.111   0      +0.037   1,776     0      619,119
+23     b391a19   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -101,7 +108,9 @@ layouts, sign-off, cost and review) and ``20-release.rst`` (release
 1.3 from a clean clone, all six configurations) and
 ``21-power-gaps.rst`` (the low-power revision's saving with glitches and
 a held sample bus, no layout run) and ``22-long-range.rst`` (the
-long-range derivative's outline, budget, three layouts and sign-off). The
+long-range derivative's outline, budget, three layouts and sign-off) and
+``23-release.rst`` (release 1.4 from a clean clone, all seven
+configurations). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
