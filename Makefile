@@ -892,42 +892,66 @@ lp-layout-checks: lp-final-equivalence lp-floorplan-check lp-scan-sim lp-xprop l
 # Power that sign-off leaves out: glitches and the sample bus held
 # ----------------------------------------------------------------------------
 
-# The released layouts are read, never rebuilt, and every run is made again.
-# Each simulation takes one thread: make -j4 power-gaps runs four at once.
+# The released layouts are read, never rebuilt. Each simulation takes one
+# thread: make -j8 power-gaps runs eight at once. A delayed run takes about
+# an hour.
 GAPS_BUILD ?= build/power_gaps
+GAPS_SIM   := checks/power_sim.py checks/simulator.py tb/power/talca_ve_power.sv tb/talca_ve_tb.sv \
+              tools/power_sim_commands
+GAPS_TIMEOUT := 10800
 
 # $(1) layout name, $(2) routed layout folder, $(3) sign-off's power breakdown
 define power_gaps_layout
-$(GAPS_BUILD)/$(1)/final_typ.sdf: $(2)/final.odb FORCE
+$(GAPS_BUILD)/$(1)/final_typ.sdf: $(2)/final.odb flow/glitch_sdf.tcl
 	@mkdir -p $$(@D)
 	LAYOUT_DIR=$(2) SDF_OUT=$$@ LATENCY_OUT=$(GAPS_BUILD)/$(1)/latency.rpt openroad -exit -no_init -no_splash \
 	    -threads 1 -log $(GAPS_BUILD)/$(1)/sdf.log flow/glitch_sdf.tcl
 
-$(GAPS_BUILD)/$(1)/zero_delay/run.json: $(2)/final.odb FORCE
+$(GAPS_BUILD)/$(1)/zero_delay/run.json: $(2)/final.odb $(GAPS_SIM)
 	python3 checks/power_sim.py --netlist $(2)/final.v --out $$(@D) --threads 1
 
-$(GAPS_BUILD)/$(1)/held_bus/run.json: $(2)/final.odb FORCE
+$(GAPS_BUILD)/$(1)/held_bus/run.json: $(2)/final.odb $(GAPS_SIM)
 	python3 checks/power_sim.py --netlist $(2)/final.v --out $$(@D) --threads 1 --hold-bus
 
-$(GAPS_BUILD)/$(1)/delayed/run.json: $(GAPS_BUILD)/$(1)/final_typ.sdf
+$(GAPS_BUILD)/$(1)/delayed/run.json: $(GAPS_BUILD)/$(1)/final_typ.sdf $(GAPS_SIM)
 	python3 checks/power_sim.py --netlist $(2)/final.v --out $$(@D) --threads 1 \
-	    --sdf $$< --latency $(GAPS_BUILD)/$(1)/latency.rpt --delays max
+	    --sdf $$< --latency $(GAPS_BUILD)/$(1)/latency.rpt --delays max --timeout $(GAPS_TIMEOUT)
 
-$(GAPS_BUILD)/$(1)/delayed_min/run.json: $(GAPS_BUILD)/$(1)/final_typ.sdf
+$(GAPS_BUILD)/$(1)/delayed_min/run.json: $(GAPS_BUILD)/$(1)/final_typ.sdf $(GAPS_SIM)
 	python3 checks/power_sim.py --netlist $(2)/final.v --out $$(@D) --threads 1 \
-	    --sdf $$< --latency $(GAPS_BUILD)/$(1)/latency.rpt --delays min
+	    --sdf $$< --latency $(GAPS_BUILD)/$(1)/latency.rpt --delays min --timeout $(GAPS_TIMEOUT)
+
+$(GAPS_BUILD)/$(1)/delayed_held/run.json: $(GAPS_BUILD)/$(1)/final_typ.sdf $(GAPS_SIM)
+	python3 checks/power_sim.py --netlist $(2)/final.v --out $$(@D) --threads 1 --hold-bus \
+	    --sdf $$< --latency $(GAPS_BUILD)/$(1)/latency.rpt --delays max --timeout $(GAPS_TIMEOUT)
+
+$(GAPS_BUILD)/$(1)/delayed_held_min/run.json: $(GAPS_BUILD)/$(1)/final_typ.sdf $(GAPS_SIM)
+	python3 checks/power_sim.py --netlist $(2)/final.v --out $$(@D) --threads 1 --hold-bus \
+	    --sdf $$< --latency $(GAPS_BUILD)/$(1)/latency.rpt --delays min --timeout $(GAPS_TIMEOUT)
 
 $(GAPS_BUILD)/$(1)/power/figures.json: $(foreach run,zero_delay held_bus delayed delayed_min,$(GAPS_BUILD)/$(1)/$(run)/run.json)
 	python3 checks/glitch_power.py layout --netlist $(2)/final.v --spef $(2)/final.spef \
+	    --runs $(GAPS_BUILD)/$(1) --min-delays --signoff-breakdown $(3) --out $$(@D)
+
+$(GAPS_BUILD)/$(1)/power_held/figures.json: \
+        $(foreach run,zero_delay held_bus delayed_held delayed_held_min,$(GAPS_BUILD)/$(1)/$(run)/run.json)
+	python3 checks/glitch_power.py layout --held --netlist $(2)/final.v --spef $(2)/final.spef \
 	    --runs $(GAPS_BUILD)/$(1) --min-delays --signoff-breakdown $(3) --out $$(@D)
 endef
 
 $(eval $(call power_gaps_layout,base,$(BUILD),runs/talca_ve_power.rpt))
 $(eval $(call power_gaps_layout,lp,$(LP_BUILD),runs/talca_ve_lp_power.rpt))
+$(eval $(call power_gaps_layout,lp2,$(LP2_BUILD),runs/talca_ve_lp2_power.rpt))
 
-power-gaps: $(GAPS_BUILD)/base/power/figures.json $(GAPS_BUILD)/lp/power/figures.json
+# Run 21's glitch and held-bus figures of the base and the low-power
+# revision, then the whole block with delays and the bus held in all three
+# layouts, which fails when the second low-power revision misses its goal
+power-gaps: $(GAPS_BUILD)/base/power/figures.json $(GAPS_BUILD)/lp/power/figures.json \
+            $(foreach layout,base lp lp2,$(GAPS_BUILD)/$(layout)/power_held/figures.json)
 	python3 checks/glitch_power.py summary --base $(GAPS_BUILD)/base/power --lp $(GAPS_BUILD)/lp/power \
 	    --out $(GAPS_BUILD)/summary.rpt
+	python3 checks/glitch_power.py goal --base $(GAPS_BUILD)/base/power_held --lp $(GAPS_BUILD)/lp/power_held \
+	    --lp2 $(GAPS_BUILD)/lp2/power_held --out $(GAPS_BUILD)/goal.rpt
 
 # Hold cells traced to their end pins, flops and clock leaves
 hold-trace: $(BUILD)/final.odb $(SP_BUILD)/final.odb $(LP_BUILD)/final.odb flow/hold_trace.tcl
@@ -1103,6 +1127,120 @@ lr-measure: $(LR_BUILD)/final.gds
 	    --die-height-um $(LR_DIE_HEIGHT)
 
 lr-layout-checks: lr-final-equivalence lr-floorplan-check lr-scan-sim lr-xprop lr-unreset lr-lockstep lr-mutant-proof
+
+# ----------------------------------------------------------------------------
+# Second low-power revision
+# ----------------------------------------------------------------------------
+
+# The second low-power revision is the low-power revision with the files of
+# rtl/lp2/, which replace those of the same names in rtl/lp/ and rtl/, laid
+# out in the base's outline and pins with flow/settings_lp2.tcl.
+LP2_BUILD    := build/talca_ve_lp2
+LP2_LOGS     := $(LP2_BUILD)/logs
+LP2_SRC      := $(LP2_BUILD)/src
+LP2_SIGNOFF  := signoff/talca_ve_lp2.toml
+LP2_SETTINGS := flow/settings_lp2.tcl
+LP2_DAMPING_NEED := 1.7
+LP2_CHANGED  := $(sort $(wildcard rtl/lp2/*.sv))
+LP2_RTL      := $(sort $(filter-out $(patsubst rtl/lp2/%,rtl/%,$(LP2_CHANGED)) $(patsubst rtl/lp2/%,rtl/lp/%,$(LP2_CHANGED)),\
+                    $(LP_RTL)) $(LP2_CHANGED))
+lp2_env       = RESULTS_DIR=$(LP2_BUILD) NETLIST=$(LP2_BUILD)/synth.v REVISION_SETTINGS=$(LP2_SETTINGS) \
+                BASE_RESULTS_DIR=$(BUILD) RTL_FILES="$(LP2_RTL)"
+
+$(LP2_BUILD)/synth.hash: $(LP2_RTL) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),LAGS=$(LAGS))
+
+$(LP2_BUILD)/synth.v: $(LP2_BUILD)/synth.hash
+	@mkdir -p $(LP2_LOGS)
+	rm -rf $(LP2_BUILD)/synth_stages
+	$(lp2_env) $(synthesize) 2>&1 | tee $(LP2_LOGS)/synth.log
+
+$(LP2_SRC)/copied: $(LP2_RTL) tb/talca_ve_tb.sv
+	rm -rf $(LP2_SRC)
+	mkdir -p $(LP2_SRC)/rtl $(LP2_SRC)/tb
+	cp $(LP2_RTL) $(LP2_SRC)/rtl/
+	cp tb/talca_ve_tb.sv $(LP2_SRC)/tb/
+	touch $@
+
+# Shift hold is repaired with functional timing before detailed routing,
+# and checked again after the timing ECO.
+LP2_STAGES := $(patsubst global_route:global_route,global_route:global_route hold_both:hold_both_modes,\
+                  $(filter-out final:finish,$(LAYOUT_STAGES))) eco_shift:eco_shift_hold final:finish
+
+$(eval $(call layout_stages,$(LP2_BUILD),$(lp2_env),flow/settings.tcl $(LP2_SETTINGS) $(BUILD)/pin_placement.tcl,$(LP2_STAGES)))
+
+$(LP2_BUILD)/final.gds: $(LP2_BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(LP2_BUILD)/final.def --out $@ 2>&1 | tee $(LP2_LOGS)/gds.log
+
+$(LP2_BUILD)/views/talca_ve_%.lib: $(LP2_BUILD)/final.odb flow/views.tcl
+	$(lp2_env) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(LP2_LOGS)/views_$*.log)
+
+$(LP2_BUILD)/place.png: $(LP2_BUILD)/place.odb flow/picture.tcl
+	$(lp2_env) PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(LP2_LOGS)/picture_place.log)
+
+$(LP2_BUILD)/final.png: $(LP2_BUILD)/final.odb flow/picture.tcl
+	$(lp2_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(LP2_LOGS)/picture_final.log)
+
+$(eval $(call handoff,$(LP2_BUILD),8.47))
+
+$(LP2_BUILD)/views/abstract.rpt: $(BUILD)/views/talca_ve_slow.lib $(LP2_BUILD)/views/talca_ve_slow.lib checks/lef_compare.py
+	python3 checks/lef_compare.py --base $(BUILD)/views/talca_ve.lef --other $(LP2_BUILD)/views/talca_ve.lef \
+	    --name $(notdir $(LP2_BUILD)) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+lp2-synth: $(LP2_BUILD)/synth.v
+lp2-place: $(LP2_BUILD)/place.odb
+lp2-route: $(LP2_BUILD)/final.odb
+
+gds: $(LP2_BUILD)/final.gds
+views: $(LP2_BUILD)-handoff
+picture: $(LP2_BUILD)/place.png $(LP2_BUILD)/final.png
+
+lp2-design-compare:
+	python3 checks/design_compare.py --base design_lp.json --other design_lp2.json --folder rtl/lp2
+
+lp2-design: lp2-design-compare
+	signoff run $(LP2_SIGNOFF) --only lock,design --out $(LP2_BUILD)/signoff_design
+
+lp2-bench:
+	signoff run $(LP2_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(LP2_BUILD)/signoff_bench
+
+lp2-lockstep:
+	python3 checks/lockstep.py --pair lp2 --out $(LP2_BUILD)/lockstep
+
+lp2-equivalence: $(LP2_BUILD)/place.odb
+	RTL_FILES="$(LP2_RTL)" $(call prove_equal,$(LP2_BUILD)/place.v,$(LP2_BUILD)/synth_stages,$(LP2_BUILD)/equivalence)
+
+lp2-final-equivalence: $(LP2_BUILD)/final.odb
+	RTL_FILES="$(LP2_RTL)" $(call prove_equal,$(LP2_BUILD)/final.v,$(LP2_BUILD)/synth_stages,$(LP2_BUILD)/equivalence_final)
+
+lp2-early: $(LP2_BUILD)/place.odb
+	signoff run $(LP2_SIGNOFF) --early $(LP2_BUILD)/place.def --out $(LP2_BUILD)/signoff_early
+
+lp2-floorplan-check: $(LP2_BUILD)/place.odb $(BUILD)/place.odb
+	python3 checks/floorplan_check.py --def $(LP2_BUILD)/place.def --grade-settings $(LP2_SETTINGS) \
+	    --base-def $(BUILD)/place.def
+
+lp2-scan-sim: $(LP2_BUILD)/final.odb
+	python3 checks/scan_shift.py $(LP2_BUILD)/final.v $(LP2_BUILD)/scan_chains.txt --out $(LP2_BUILD)/scan_shift \
+	    --threads $(THREADS)
+
+lp2-xprop: $(LP2_BUILD)/final.odb $(LP2_SRC)/copied
+	python3 checks/xprop.py --rtl $(LP2_SRC)/rtl --out $(LP2_BUILD)/xprop
+	python3 checks/xprop.py --netlist $(LP2_BUILD)/final.v --out $(LP2_BUILD)/xprop_netlist
+
+lp2-unreset: $(LP2_SRC)/copied
+	python3 checks/unreset_register.py --register op_q --source $(LP2_SRC) --out $(LP2_BUILD)/unreset
+
+lp2-measure: $(LP2_BUILD)/final.gds
+	SIGNOFF_DIR=build/signoff/talca_ve_lp2 REPORT=$(LP2_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(LP2_LOGS)/signoff_damping.log checks/damping_signoff.tcl
+	$(PYTHON_EXE) checks/measure.py $(LP2_BUILD)/final.def $(LP2_BUILD)/final.gds --floorplan-log $(LP2_LOGS)/floorplan.log \
+	    --timing-report $(LP2_BUILD)/final_timing.rpt --damping-report $(LP2_BUILD)/signoff_damping.rpt \
+	    --damping-least-ns $(LP2_DAMPING_NEED)
+
+lp2-layout-checks: lp2-final-equivalence lp2-floorplan-check lp2-scan-sim lp2-xprop lp2-unreset lp2-lockstep
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -27,6 +27,10 @@ LR_WRAPPER = os.path.join(ROOT, "tb", "lockstep", "talca_ve_lr_pair.sv")
 LR_REFERENCE = os.path.join(ROOT, "design_lp.json")
 LR_REVISION = os.path.join(ROOT, "design_lr.json")
 
+# The second low-power revision runs beside the base under the base's bench
+# and wrapper, in the wrapper's place of the low-power revision.
+LP2_REVISION = os.path.join(ROOT, "design_lp2.json")
+
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 COMMENT_OR_STRING = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\])*"', re.DOTALL)
 TIMESCALE = re.compile(r"^\s*`timescale\s+(\S+)\s*/\s*(\S+)", re.MULTILINE)
@@ -283,17 +287,19 @@ def run_one(number, plusargs, seed, common, out, bench_top, threads, timeout):
 def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Run the top testbench on the base and the low-power RTL side by side "
-                    "(or, with --pair lr, the low-power and the long-range RTL) "
+                    "(or, with --pair lr, the low-power and the long-range RTL, and with --pair lp2, "
+                    "the base and the second low-power RTL) "
                     "and compare every output port in every clk and pclk cycle.")
-    parser.add_argument("--pair", choices=["lp", "lr"], default="lp",
-                        help="lp: base against low-power; lr: low-power against long-range")
+    parser.add_argument("--pair", choices=["lp", "lr", "lp2"], default="lp",
+                        help="lp: base against low-power; lr: low-power against long-range; "
+                             "lp2: base against the second low-power revision")
     parser.add_argument("--design", help="design description with the reference file list and the "
                                          "bench runs (design.json, or design_lp.json with --pair lr)")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the base RTL")
     parser.add_argument("--lp", default=os.path.join(ROOT, "rtl", "lp"),
                         help="folder of the low-power files that replace base files of the same name")
-    parser.add_argument("--revision", default=LR_REVISION,
-                        help="design description with the long-range file list (--pair lr)")
+    parser.add_argument("--revision",
+                        help="design description with the revision's file list (--pair lr or lp2)")
     parser.add_argument("--wrapper", help="pair module named talca_ve")
     parser.add_argument("--out")
     parser.add_argument("--plusargs", action="append",
@@ -305,12 +311,16 @@ def main(argv=None):
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
     args = parser.parse_args(argv)
     derivative = args.pair == "lr"
+    listed = args.pair in ("lr", "lp2")
     if args.design is None:
         args.design = LR_REFERENCE if derivative else os.path.join(ROOT, "design.json")
     if args.wrapper is None:
         args.wrapper = LR_WRAPPER if derivative else WRAPPER
+    if args.revision is None:
+        args.revision = LP2_REVISION if args.pair == "lp2" else LR_REVISION
     if args.out is None:
-        args.out = os.path.join(ROOT, "build", "talca_ve_lr" if derivative else "talca_ve_lp", "lockstep")
+        folder = {"lp": "talca_ve_lp", "lr": "talca_ve_lr", "lp2": "talca_ve_lp2"}[args.pair]
+        args.out = os.path.join(ROOT, "build", folder, "lockstep")
 
     try:
         design = read_json(args.design)
@@ -319,13 +329,13 @@ def main(argv=None):
         left_out = []
         if args.without_case:
             runs, left_out = leave_out_cases(runs, args.without_case)
-        if derivative:
+        if listed:
             revision_design = read_json(args.revision)
             if revision_design.get("top", "talca_ve") != top:
                 raise LockstepError("the two designs have different tops")
             base, revision, changed = derivative_lists(design, revision_design)
             models = macro_models([design, revision_design])
-            names = ("lp", "lr")
+            names = ("lp", "lr") if derivative else ("base", "lp")
         else:
             base, revision, changed = source_lists(design, args.rtl, args.lp)
             models = simulator.SRAM_MODELS
@@ -362,7 +372,7 @@ def main(argv=None):
         return 1
 
     common = simulator.CELL_MODELS + models + copies + [args.wrapper] + testbench
-    if derivative:
+    if listed:
         print("lockstep: %s against %s with %s" % (args.design, args.revision, ", ".join(changed)))
     else:
         print("lockstep: %s against %s with %s" % (args.rtl, args.lp, ", ".join(changed)))

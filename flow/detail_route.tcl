@@ -5,9 +5,12 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $::env(LAYOUT_HOOKS)
 
+# A revision may pad hold between global and detailed routing, keeping the
+# global route's guides under the padding stage's name.
+set route_input [expr {[info exists route_input] ? $route_input : "global_route"}]
 set ::clock_tree_built 1
-read_checkpoint global_route
-read_guides [file join $results_dir global_route.guide]
+read_checkpoint $route_input
+read_guides [file join $results_dir $route_input.guide]
 
 # ----------------------------------------------------------------------------
 # Detailed route
