@@ -18,6 +18,12 @@ an SRAM: the delay line's fanout buffers and the lag select, wherever the
 breakdown placed them. The glitch power is the cone's power with SDF
 delays less its power with zero delay.
 
+With --held the delayed runs hold the sample bus as well (delayed_held
+and delayed_held_min), and the glitch power is their power less that of
+the zero-delay held-bus run. The goal command then compares the whole
+block with delays and the bus held across the base and both low-power
+revisions, and fails when the second revision saves less than the goal.
+
 The script fails when a run is missing or did not pass, when the runs
 compared a different number of results, when a net of the netlist has no
 activity in a SAIF file, when more pins than --unannotated-limit are left
@@ -44,7 +50,9 @@ RUNS = ("zero_delay", "delayed", "held_bus")
 DELAYED = ("delayed", "delayed_min")
 
 SAIF_NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$", re.M)
-UNIT_ROW = re.compile(r"^\s*(front end|multiplier \d|Total)\s+\d+\s+\d+\s+\d+\s+([\d.]+)\s+[\d.]+$", re.M)
+UNIT_ROW = re.compile(r"^\s*(front end|multiplier \d|gate accumulator \d|Total)\s+\d+\s+\d+\s+\d+\s+([\d.]+)"
+                      r"\s+[\d.]+$", re.M)
+HELD_RUNS = ("zero_delay", "held_bus", "delayed_held")
 
 
 class CheckError(Exception):
@@ -203,8 +211,10 @@ def unit_report(tsv, activity, netlist, out_dir, label):
 def parse_units(text, where):
     units = {name: float(value) for name, value in UNIT_ROW.findall(text)}
     expected = {"front end", "Total"} | {f"multiplier {index}" for index in range(4)}
-    if set(units) != expected:
-        raise CheckError(f"{where}: unit rows {sorted(units)} are not {sorted(expected)}")
+    accumulators = {name for name in units if name.startswith("gate accumulator")}
+    if set(units) - accumulators != expected or len(accumulators) not in (0, 8):
+        raise CheckError(f"{where}: unit rows {sorted(units)} are not {sorted(expected)} "
+                         f"with none or eight gate accumulators")
     return units
 
 
@@ -214,13 +224,18 @@ def parse_units(text, where):
 
 def layout(args):
     os.makedirs(args.out, exist_ok=True)
-    labels = RUNS + (("delayed_min",) if args.min_delays else ())
+    delayed = "delayed_held" if args.held else "delayed"
+    reference = "held_bus" if args.held else "zero_delay"
+    delayed_runs = (delayed, delayed + "_min")
+    labels = (HELD_RUNS if args.held else RUNS) + ((delayed + "_min",) if args.min_delays else ())
     runs = {label: read_run(os.path.join(args.runs, label)) for label in labels}
     compared = {label: run[0]["results_compared"] for label, run in runs.items()}
     if len(set(compared.values())) != 1 or not all(compared.values()):
         raise CheckError(f"results compared differ between runs: {compared}")
-    if any(runs[label][0]["mode"] != "delayed" for label in DELAYED if label in runs):
+    if any(runs[label][0]["mode"] != "delayed" for label in delayed_runs if label in runs):
         raise CheckError("a delayed run has no SDF")
+    if args.held and any(runs[label][0]["hold_bus"] is not True for label in delayed_runs if label in runs):
+        raise CheckError("a delayed held-bus run does not hold the bus")
     if runs["held_bus"][0]["hold_bus"] is not True or runs["zero_delay"][0]["mode"] != "zero_delay":
         raise CheckError("the held-bus run does not hold the bus or the zero-delay run has SDF")
 
@@ -240,7 +255,8 @@ def layout(args):
                          + ("\tmultiplier unit\n" if name in multipliers else "\tcone\n"))
 
     # Activity and power of each run
-    figures = {"layout": args.netlist, "runs": {}}
+    figures = {"layout": args.netlist, "held": args.held, "delayed_run": delayed, "reference_run": reference,
+               "runs": {}}
     for label, (run, seconds, nets) in runs.items():
         activity = os.path.join(args.out, f"{label}_activity.tcl")
         missing = write_activity(design, seconds, nets, activity)
@@ -268,12 +284,13 @@ def layout(args):
                  "input_delay_ns": run["input_delay_ns"], "sdf": run.get("sdf"),
                  "results_compared": run["results_compared"],
                  "reset_output_errors": run.get("reset_output_errors", 0)}
-        if label not in DELAYED:
+        if args.held or label not in DELAYED:
             entry["units_mw"] = unit_report(tsv, activity, args.netlist, args.out, label)
         figures["runs"][label] = entry
 
     # Toggles of every net of the cone
-    columns = ["zero_delay"] + [label for label in DELAYED if label in runs]
+    columns = [label for label in ("zero_delay", reference) + delayed_runs if label in runs]
+    columns = sorted(set(columns), key=columns.index)
     with open(os.path.join(args.out, "multiplier_toggles.tsv"), "w") as handle:
         handle.write("\t".join(["net", "driver", "cell"] + columns) + "\n")
         for name in sorted(counted):
@@ -282,7 +299,7 @@ def layout(args):
                 handle.write("\t".join([net, name, design.cell_of[name].name] + counts) + "\n")
 
     def glitch(label, key):
-        return figures["runs"][label][key] - figures["runs"]["zero_delay"][key]
+        return figures["runs"][label][key] - figures["runs"][reference][key]
 
     # Against sign-off's breakdown
     signoff = parse_units(open(args.signoff_breakdown).read(), args.signoff_breakdown)
@@ -291,14 +308,14 @@ def layout(args):
     figures.update({
         "signoff_units_mw": signoff,
         "cells": {"multiplier_units": len(multipliers), "cone_added": len(cone), "cone_added_kinds": dict(kinds)},
-        "glitch_mw": glitch("delayed", "multiplier_cone_mw"),
-        "glitch_units_mw": glitch("delayed", "multiplier_units_mw"),
-        "glitch_block_mw": glitch("delayed", "block_mw"),
+        "glitch_mw": glitch(delayed, "multiplier_cone_mw"),
+        "glitch_units_mw": glitch(delayed, "multiplier_units_mw"),
+        "glitch_block_mw": glitch(delayed, "block_mw"),
         "held_bus_front_end_mw": figures["runs"]["held_bus"]["units_mw"]["front end"] - mine["front end"],
         "held_bus_block_mw": figures["runs"]["held_bus"]["block_mw"] - figures["runs"]["zero_delay"]["block_mw"],
     })
-    if "delayed_min" in runs:
-        figures["glitch_min_delays_mw"] = glitch("delayed_min", "multiplier_cone_mw")
+    if delayed + "_min" in runs:
+        figures["glitch_min_delays_mw"] = glitch(delayed + "_min", "multiplier_cone_mw")
     multipliers_mine = sum(mine[f"multiplier {index}"] for index in range(4))
     multipliers_signoff = sum(signoff[f"multiplier {index}"] for index in range(4))
     for label, here, there in (("multiplier units", multipliers_mine, multipliers_signoff),
@@ -395,6 +412,74 @@ def summary(args):
     print("\n".join(lines[2:]))
 
 
+# ----------------------------------------------------------------------------
+# Goal of the second low-power revision
+# ----------------------------------------------------------------------------
+
+def goal(args):
+    layouts = (("base", args.base), ("lp", args.lp), ("lp2", args.lp2))
+    figures = {}
+    for label, path in layouts:
+        try:
+            with open(os.path.join(path, "figures.json")) as handle:
+                figures[label] = json.load(handle)
+        except (OSError, ValueError) as err:
+            raise CheckError(f"{path}: {err}")
+        if figures[label].get("held") is not True or "delayed_held_min" not in figures[label]["runs"]:
+            raise CheckError(f"{path}: the figures do not come from the held-bus runs with SDF max and min")
+
+    def run(label, name, key):
+        return figures[label]["runs"][name][key]
+
+    def unit_sum(label, name, prefix):
+        units = run(label, name, "units_mw")
+        found = [value for unit, value in units.items() if unit.startswith(prefix)]
+        if not found:
+            raise CheckError(f"{label}: no {prefix} rows in the {name} run")
+        return sum(found)
+
+    rows = []
+    for text, value in (
+            ("sign-off, mW", lambda label: figures[label]["signoff_units_mw"]["Total"]),
+            ("zero delay, random bus, mW", lambda label: run(label, "zero_delay", "block_mw")),
+            ("zero delay, bus held, mW", lambda label: run(label, "held_bus", "block_mw")),
+            ("SDF max, bus held, mW", lambda label: run(label, "delayed_held", "block_mw")),
+            ("SDF min, bus held, mW", lambda label: run(label, "delayed_held_min", "block_mw")),
+            ("multipliers, bus held, mW", lambda label: unit_sum(label, "held_bus", "multiplier")),
+            ("multipliers, SDF max, bus held, mW", lambda label: unit_sum(label, "delayed_held", "multiplier")),
+            ("gate accumulators, bus held, mW", lambda label: unit_sum(label, "held_bus", "gate accumulator")),
+            ("gate accumulators, SDF max, bus held, mW",
+             lambda label: unit_sum(label, "delayed_held", "gate accumulator")),
+            ("multiplier cone glitch, SDF max, mW", lambda label: figures[label]["glitch_mw"]),
+            ("multiplier cone glitch, SDF min, mW", lambda label: figures[label]["glitch_min_delays_mw"]),
+            ("multiplier cone toggles, bus held", lambda label: run(label, "held_bus", "cone_toggles")),
+            ("multiplier cone toggles, SDF max", lambda label: run(label, "delayed_held", "cone_toggles"))):
+        numbers = [value(label) for label, _ in layouts]
+        rows.append([text] + [f"{number:,}" if isinstance(number, int) else f"{number:.3f}" for number in numbers])
+    lines = ["# Generated by checks/glitch_power.py from the held-bus figures of three layouts", ""]
+    lines += breakdown.table(["figure", "base", "lp", "lp2"], rows, {1, 2, 3}) + [""]
+
+    base_max = run("base", "delayed_held", "block_mw")
+    base_min = run("base", "delayed_held_min", "block_mw")
+    rows = []
+    for label in ("lp", "lp2"):
+        saving = 100 * (base_max - run(label, "delayed_held", "block_mw")) / base_max
+        saving_min = 100 * (base_min - run(label, "delayed_held_min", "block_mw")) / base_min
+        rows.append([label, f"{saving:.1f}", f"{saving_min:.1f}"])
+    lines += breakdown.table(["saving against the base", "SDF max %", "SDF min %"], rows, {1, 2}) + [""]
+    saving = 100 * (base_max - run("lp2", "delayed_held", "block_mw")) / base_max
+    limit = base_max * (1 - args.goal / 100)
+    met = saving >= args.goal
+    lines.append(f"Second low-power revision with delays and the bus held: {run('lp2', 'delayed_held', 'block_mw'):.3f} mW "
+                 f"against at most {limit:.3f} mW, a saving of {saving:.1f}% "
+                 f"({'meets' if met else 'misses'} the {args.goal:g}% goal)")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines[2:]))
+    if not met:
+        raise CheckError(f"the second low-power revision saves {saving:.1f}%, below the {args.goal:g}% goal")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Glitch and held-bus power of routed layouts.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -403,7 +488,9 @@ def main(argv=None):
     one.add_argument("--spef", required=True, help="nominal extraction")
     one.add_argument("--runs", required=True, help="folder of the zero_delay, delayed and held_bus runs")
     one.add_argument("--signoff-breakdown", required=True, help="sign-off's power breakdown of the layout")
-    one.add_argument("--min-delays", action="store_true", help="also price the delayed_min run")
+    one.add_argument("--min-delays", action="store_true", help="also price the run at the SDF's min values")
+    one.add_argument("--held", action="store_true",
+                     help="delayed runs hold the sample bus (delayed_held, delayed_held_min)")
     one.add_argument("--out", required=True)
     one.add_argument("--unannotated-limit", type=int, default=0, help="nets or pins left without activity")
     one.add_argument("--signoff-tolerance", type=float, default=0.03, help="relative")
@@ -412,9 +499,15 @@ def main(argv=None):
     both.add_argument("--lp", required=True, help="output folder of the low-power layout")
     both.add_argument("--goal", type=float, default=15.0, help="saving goal in %%")
     both.add_argument("--out", required=True)
+    three = commands.add_parser("goal", help="saving of the second low-power revision, delays and bus held")
+    three.add_argument("--base", required=True, help="output folder of the base layout, --held figures")
+    three.add_argument("--lp", required=True, help="output folder of the low-power layout, --held figures")
+    three.add_argument("--lp2", required=True, help="output folder of the second low-power layout, --held figures")
+    three.add_argument("--goal", type=float, default=15.0, help="saving goal in %%")
+    three.add_argument("--out", required=True)
     args = parser.parse_args(argv)
     try:
-        layout(args) if args.command == "layout" else summary(args)
+        {"layout": layout, "summary": summary, "goal": goal}[args.command](args)
     except (CheckError, breakdown.InputError, KeyError) as err:
         print(f"glitch_power: {err}", file=sys.stderr)
         return 1

@@ -176,5 +176,56 @@ class Summary(unittest.TestCase):
         self.assertIn("Saving with both counted: 11.0% (below the 15% goal)", text)
 
 
+class Goal(unittest.TestCase):
+    @staticmethod
+    def held_figures(delayed, delayed_min):
+        units = {"front end": 1.0, "Total": delayed, **{f"multiplier {index}": 1.0 for index in range(4)},
+                 **{f"gate accumulator {index}": 0.3 for index in range(8)}}
+        runs = {label: {"block_mw": block, "cone_toggles": 1000, "units_mw": units}
+                for label, block in (("zero_delay", 15.0), ("held_bus", 14.8), ("delayed_held", delayed),
+                                     ("delayed_held_min", delayed_min))}
+        return {"held": True, "runs": runs, "signoff_units_mw": {"Total": 15.0},
+                "glitch_mw": 4.0, "glitch_min_delays_mw": 4.1}
+
+    def run_goal(self, layouts):
+        with tempfile.TemporaryDirectory() as folder:
+            for label, values in layouts.items():
+                os.makedirs(os.path.join(folder, label))
+                with open(os.path.join(folder, label, "figures.json"), "w") as handle:
+                    json.dump(values, handle)
+            out = os.path.join(folder, "goal.rpt")
+            code = glitch_power.main(["goal", "--base", os.path.join(folder, "base"),
+                                      "--lp", os.path.join(folder, "lp"), "--lp2", os.path.join(folder, "lp2"),
+                                      "--out", out])
+            text = open(out).read() if os.path.exists(out) else ""
+        return code, text
+
+    def test_goal_met(self):
+        code, text = self.run_goal({"base": self.held_figures(24.0, 24.2), "lp": self.held_figures(21.6, 21.8),
+                                    "lp2": self.held_figures(20.0, 20.3)})
+        self.assertEqual(code, 0)
+        self.assertIn("against at most 20.400 mW, a saving of 16.7% (meets the 15% goal)", text)
+
+    def test_goal_missed_fails(self):
+        code, text = self.run_goal({"base": self.held_figures(24.0, 24.2), "lp": self.held_figures(21.6, 21.8),
+                                    "lp2": self.held_figures(20.6, 20.8)})
+        self.assertEqual(code, 1)
+        self.assertIn("a saving of 14.2% (misses the 15% goal)", text)
+
+    def test_random_bus_figures_fail(self):
+        lp2 = self.held_figures(20.0, 20.3)
+        lp2["held"] = False
+        code, _ = self.run_goal({"base": self.held_figures(24.0, 24.2), "lp": self.held_figures(21.6, 21.8),
+                                 "lp2": lp2})
+        self.assertEqual(code, 1)
+
+    def test_missing_min_run_fails(self):
+        lp2 = self.held_figures(20.0, 20.3)
+        del lp2["runs"]["delayed_held_min"]
+        code, _ = self.run_goal({"base": self.held_figures(24.0, 24.2), "lp": self.held_figures(21.6, 21.8),
+                                 "lp2": lp2})
+        self.assertEqual(code, 1)
+
+
 if __name__ == "__main__":
     unittest.main()
