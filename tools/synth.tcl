@@ -90,7 +90,16 @@ set_path_margin 1.0 -from $damping_costs -to $damping_operands
 # ----------------------------------------------------------------------------
 
 set results_dir $::env(RESULTS_DIR)
-synthesize -stages [file join $results_dir synth_stages]
+
+# A revision may price power in synthesis. Its activity is the tool's own
+# random estimate, which counts glitches, and clock gates stay as the RTL
+# instantiates them.
+if {[info exists ::env(SYNTH_POWER_WEIGHT)] && $::env(SYNTH_POWER_WEIGHT) ne ""} {
+    set_clock_gating -off
+    synthesize -stages [file join $results_dir synth_stages] -power $::env(SYNTH_POWER_WEIGHT)
+} else {
+    synthesize -stages [file join $results_dir synth_stages]
+}
 
 # ----------------------------------------------------------------------------
 # Reports
