@@ -135,13 +135,37 @@ proc has_reset {inst} {
 # Each chain ends on a flop that reset clears and that is no synchronizer.
 # A synchronizer would give scan_out a path from a crossing, and a flop
 # without reset would leave scan_out unknown in functional mode.
+proc can_end_chain {name} {
+    return [expr {![is_synchronizer $name] && [has_reset [$::block findInst $name]]}]
+}
+
+# A clk chain that lies wholly among flops without reset, such as the fit
+# engine's register file, takes the nearest flop fit to end it from the
+# next chain in the serpentine order, or from the one before the last.
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set flops [dict get $chains $chain]
+    if {[lsearch -exact [lmap name $flops {can_end_chain $name}] 1] >= 0} {
+        continue
+    }
+    set donor [expr {$chain + 1 < $clk_chains ? $chain + 1 : $chain - 1}]
+    set given [dict get $chains $donor]
+    set order [expr {$donor > $chain ? [lsort -integer [lsearch -all -exact [lmap name $given {can_end_chain $name}] 1]] \
+                                     : [lsort -integer -decreasing [lsearch -all -exact [lmap name $given {can_end_chain $name}] 1]]}]
+    if {[llength $order] < 2} {
+        error "scan chain $chain has no flop with a reset that is not a synchronizer, nor can chain $donor spare one"
+    }
+    set index [lindex $order 0]
+    dict set chains $chain [concat $flops [list [lindex $given $index]]]
+    dict set chains $donor [lreplace $given $index $index]
+    puts "Scan chain $chain takes [lindex $given $index] from chain $donor to end on a flop with a reset"
+}
+
 dict for {chain flops} $chains {
     if {[llength $flops] == 0} {
         error "scan chain $chain is empty"
     }
     for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
-        set inst [$block findInst [lindex $flops $i]]
-        if {![is_synchronizer [lindex $flops $i]] && [has_reset $inst]} {
+        if {[can_end_chain [lindex $flops $i]]} {
             break
         }
     }
