@@ -1060,7 +1060,9 @@ $(LR_PROFILE)/bench: $(LR_RTL) tb/talca_ve_lr_tb.sv
 	    -j $(THREADS) -MAKEFLAGS OPT_FAST=-O2 $(LR_MODELS) $(LR_RTL) tb/talca_ve_lr_tb.sv > $(LR_PROFILE)/build.log 2>&1
 
 # A host that takes one result in 8,400 cycles keeps every batch; one that
-# takes one in 8,700 loses the second batch to OVERRUN, as it must.
+# takes one in 8,700 loses the second batch to OVERRUN, as it must. The last
+# run lowers the fit's goal to 3,875 cycles, one below the longest fit, and
+# must fail on that check alone.
 lr-profile: $(LR_PROFILE)/bench tests/cases/lr/profile_7khz.stim tests/cases/lr/profile_7khz.exp
 	$(LR_PROFILE)/bench +test=profile +seed=13 +period_ns=8.47 2>&1 | tee $(LR_PROFILE)/profile.log
 	grep -q "^BENCH PASS" $(LR_PROFILE)/profile.log
