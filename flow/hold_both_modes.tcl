@@ -45,6 +45,40 @@ set limits_before [count_limit_violations [file join $results_dir hold_both_befo
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
 # ----------------------------------------------------------------------------
+# Port buffers again
+# ----------------------------------------------------------------------------
+
+# Setup repair after the tree can hang a port's loads back on the port
+# beside the buffer that it inserted (rst_n on the reset synchronizer's
+# flops), so every input port that meets logic gets a buffer again.
+set port_loads {}
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT"
+            || [$term getName] in {clk pclk}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![regexp $port_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_loads [$net getName]
+            break
+        }
+    }
+}
+if {$port_loads ne {}} {
+    global_route -start_incremental
+    foreach net $port_loads {
+        insert_buffer -buffer_cell $port_buffer_cell -net $net -buffer_name port_buffer -net_name port_net
+        puts "hold_both: port buffer on $net"
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_modes hold_both_ports
+}
+
+# ----------------------------------------------------------------------------
 # Delay cells on shift-only ends
 # ----------------------------------------------------------------------------
 

@@ -155,6 +155,12 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
         error "scan chain $chain has no flop with a reset that is not a synchronizer, nor can chain $donor spare one"
     }
     set index [lindex $order 0]
+
+    # A flop taken from the chain before lies beside this chain's start, so
+    # the chain then runs the other way to end on it.
+    if {$donor < $chain} {
+        set flops [lreverse $flops]
+    }
     dict set chains $chain [concat $flops [list [lindex $given $index]]]
     dict set chains $donor [lreplace $given $index $index]
     puts "Scan chain $chain takes [lindex $given $index] from chain $donor to end on a flop with a reset"
