@@ -85,6 +85,13 @@ class Cone(unittest.TestCase):
         cone = glitch_power.multiplier_cone(self.design, self.clocks, self.multipliers())
         self.assertEqual(cone, {"_1_"})
 
+    def test_datapath_without_arrays_fails(self):
+        units = glitch_power.units_by_cell(self.design, self.clocks)
+        multipliers = {name for name, unit in units.items() if unit[1].startswith("multiplier")}
+        self.assertIn(PRODUCT, glitch_power.lanes_datapath(self.design, self.clocks, units, multipliers, False))
+        with self.assertRaises(glitch_power.CheckError):
+            glitch_power.lanes_datapath(self.design, self.clocks, units, multipliers, True)
+
     def test_every_net_needs_activity(self):
         with tempfile.TemporaryDirectory() as folder:
             missing = glitch_power.write_activity(self.design, 1e-6, {"q": (10, 0.5)},
@@ -184,8 +191,12 @@ class Goal(unittest.TestCase):
         runs = {label: {"block_mw": block, "cone_toggles": 1000, "units_mw": units}
                 for label, block in (("zero_delay", 15.0), ("held_bus", 14.8), ("delayed_held", delayed),
                                      ("delayed_held_min", delayed_min))}
+        for entry in runs.values():
+            entry.update({"datapath_mw": 8.0, "datapath_toggles": 5000})
         return {"held": True, "runs": runs, "signoff_units_mw": {"Total": 15.0},
-                "glitch_mw": 4.0, "glitch_min_delays_mw": 4.1}
+                "glitch_mw": 4.0, "glitch_min_delays_mw": 4.1, "glitch_datapath_mw": 5.0,
+                "glitch_datapath_min_delays_mw": 5.1, "lanes_zero_delay_mw": 8.0, "lanes_signoff_mw": 7.9,
+                "cells": {"datapath": 9000}}
 
     def run_goal(self, layouts):
         with tempfile.TemporaryDirectory() as folder:
