@@ -872,19 +872,24 @@ power_breakdown = python3 checks/power_breakdown.py --instances build/signoff/$(
 	--activity build/signoff/$(1)/activity/activity.tcl --netlist $(2)/final.v \
 	--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --signoff build/signoff/$(1)/report.json --out $(3)
 
-power-breakdown: $(BUILD)/final.odb $(LP_BUILD)/final.odb $(LR_BUILD)/final.odb checks/power_breakdown.py
+power-breakdown: $(BUILD)/final.odb $(LP_BUILD)/final.odb $(LR_BUILD)/final.odb $(LP2_BUILD)/final.odb \
+                 checks/power_breakdown.py
 	$(call power_breakdown,talca_ve,$(BUILD),runs/talca_ve_power.rpt)
 	$(call power_breakdown,talca_ve_lp,$(LP_BUILD),runs/talca_ve_lp_power.rpt)
 	$(call power_breakdown,talca_ve_lr,$(LR_BUILD),runs/talca_ve_lr_power.rpt)
+	$(call power_breakdown,talca_ve_lp2,$(LP2_BUILD),runs/talca_ve_lp2_power.rpt)
 
 # Per-instance power of each sign-off run on its placement, both on one
 # scale of 0 to 80 mW per mm2
 POWER_SCALE := 80
-power-pictures: $(BUILD)/final.odb $(LP_BUILD)/final.odb flow/power_picture.py
+power-pictures: $(BUILD)/final.odb $(LP_BUILD)/final.odb $(LP2_BUILD)/final.odb flow/power_picture.py
 	$(PYTHON_EXE) flow/power_picture.py --def $(BUILD)/final.def --instances build/signoff/talca_ve/power/instances.tsv \
 	    --name "Talca-VE base" --max $(POWER_SCALE) --out $(BUILD)/power_density.png
 	$(PYTHON_EXE) flow/power_picture.py --def $(LP_BUILD)/final.def --instances build/signoff/talca_ve_lp/power/instances.tsv \
 	    --name "Talca-VE low-power revision" --max $(POWER_SCALE) --out $(LP_BUILD)/power_density.png
+	$(PYTHON_EXE) flow/power_picture.py --def $(LP2_BUILD)/final.def \
+	    --instances build/signoff/talca_ve_lp2/power/instances.tsv \
+	    --name "Talca-VE second low-power revision" --max $(POWER_SCALE) --out $(LP2_BUILD)/power_density.png
 
 lp-layout-checks: lp-final-equivalence lp-floorplan-check lp-scan-sim lp-xprop lp-unreset lp-lockstep
 
@@ -1146,11 +1151,14 @@ LP2_DAMPING_NEED := 1.7
 LP2_CHANGED  := $(sort $(wildcard rtl/lp2/*.sv))
 LP2_RTL      := $(sort $(filter-out $(patsubst rtl/lp2/%,rtl/%,$(LP2_CHANGED)) $(patsubst rtl/lp2/%,rtl/lp/%,$(LP2_CHANGED)),\
                     $(LP_RTL)) $(LP2_CHANGED))
+# Synthesis prices power, with glitches, at a weight of 1% of power for 1%
+# of area.
+LP2_POWER_WEIGHT := 1
 lp2_env       = RESULTS_DIR=$(LP2_BUILD) NETLIST=$(LP2_BUILD)/synth.v REVISION_SETTINGS=$(LP2_SETTINGS) \
-                BASE_RESULTS_DIR=$(BUILD) RTL_FILES="$(LP2_RTL)"
+                BASE_RESULTS_DIR=$(BUILD) RTL_FILES="$(LP2_RTL)" SYNTH_POWER_WEIGHT=$(LP2_POWER_WEIGHT)
 
 $(LP2_BUILD)/synth.hash: $(LP2_RTL) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS) FORCE
-	$(call content_hash,$(filter-out FORCE,$^),LAGS=$(LAGS))
+	$(call content_hash,$(filter-out FORCE,$^),LAGS=$(LAGS) SYNTH_POWER_WEIGHT=$(LP2_POWER_WEIGHT))
 
 $(LP2_BUILD)/synth.v: $(LP2_BUILD)/synth.hash
 	@mkdir -p $(LP2_LOGS)
@@ -1272,7 +1280,7 @@ measure: $(BUILD)/final.gds
 # each revision and the project's own scripts. A failing own script fails
 # the target. With make -j2 the ECO's layout and its sign-off run beside
 # the base's sign-off.
-signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp signoff-lr
+signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp signoff-lr signoff-lp2
 	$(MAKE) scan-sim xprop measure unreset
 	$(MAKE) eco-layout-checks eco-measure
 	$(MAKE) grade-layout-checks grade-measure
@@ -1280,6 +1288,7 @@ signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signof
 	$(MAKE) sp-eco-layout-checks sp-eco-measure
 	$(MAKE) lp-layout-checks lp-measure
 	$(MAKE) lr-layout-checks lr-measure
+	$(MAKE) lp2-layout-checks lp2-measure
 
 signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
@@ -1306,8 +1315,12 @@ signoff-lp: $(LP_BUILD)/final.gds $(LP_BUILD)-handoff $(LP_BUILD)/views/abstract
 signoff-lr: $(LR_BUILD)/final.gds $(LR_BUILD)-handoff $(LR_BUILD)/place.png $(LR_BUILD)/final.png $(BUILD)/final_no_sram.def
 	signoff run $(LR_SIGNOFF) 2>&1 | tee $(LR_LOGS)/signoff.log
 
+signoff-lp2: $(LP2_BUILD)/final.gds $(LP2_BUILD)-handoff $(LP2_BUILD)/views/abstract.rpt $(LP2_BUILD)/place.png \
+        $(LP2_BUILD)/final.png $(BUILD)/final.odb
+	signoff run $(LP2_SIGNOFF) 2>&1 | tee $(LP2_LOGS)/signoff.log
+
 # Renews runs/signoff.csv after a change that moves the main figures
-record: record-base record-eco record-grade record-sp record-sp-eco record-lp record-lr
+record: record-base record-eco record-grade record-sp record-sp-eco record-lp record-lr record-lp2
 
 record-base: $(BUILD)/final.gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
@@ -1330,6 +1343,9 @@ record-lp: $(LP_BUILD)/final.gds $(BUILD)/final.odb
 record-lr: $(LR_BUILD)/final.gds $(BUILD)/final_no_sram.def
 	signoff run $(LR_SIGNOFF) --record 2>&1 | tee $(LR_LOGS)/signoff_record.log
 
+record-lp2: $(LP2_BUILD)/final.gds $(BUILD)/final.odb
+	signoff run $(LP2_SIGNOFF) --record 2>&1 | tee $(LP2_LOGS)/signoff_record.log
+
 # Continuous integration: the unit testbenches, the testbench with
 # coverage and mutants, the flow through placement with its own checks,
 # equivalence of the placed netlist, the early sign-off of its
@@ -1339,12 +1355,14 @@ record-lr: $(LR_BUILD)/final.gds $(BUILD)/final_no_sram.def
 # configuration, its flow through placement with the same checks, and its
 # early sign-off, and the same for the spare base and the low-power
 # revision, whose RTL also runs beside the base's in the lockstep test,
-# and the same for the long-range derivative beside the low-power RTL
+# and the same for the long-range derivative beside the low-power RTL, and
+# for the second low-power revision beside the base RTL
 ci: unit bench unreset place floorplan-check equivalence early checks eco-unit eco-bench eco-checks \
     grade-design grade-place grade-floorplan-check grade-equivalence grade-early \
     sp-design sp-place sp-floorplan-check sp-equivalence sp-early \
     lp-design lp-bench lp-lockstep lp-place lp-floorplan-check lp-equivalence lp-early \
-    lr-design lr-bench lr-lockstep lr-mutant-proof lr-place lr-floorplan-check lr-equivalence lr-early
+    lr-design lr-bench lr-lockstep lr-mutant-proof lr-place lr-floorplan-check lr-equivalence lr-early \
+    lp2-design lp2-lockstep lp2-place lp2-floorplan-check lp2-equivalence lp2-early
 
 clean:
 	rm -rf $(BUILD)
