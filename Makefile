@@ -1077,6 +1077,10 @@ lr-profile: $(LR_PROFILE)/bench tests/cases/lr/profile_7khz.stim tests/cases/lr/
 	$(LR_PROFILE)/bench +test=profile +seed=13 +period_ns=8.47 +host_interval=8700 +expect_overrun=1 2>&1 \
 	    | tee $(LR_PROFILE)/profile_host_8700.log
 	grep -q "^BENCH PASS" $(LR_PROFILE)/profile_host_8700.log
+	! $(LR_PROFILE)/bench +test=profile +seed=13 +period_ns=8.47 +fit_goal=3875 > $(LR_PROFILE)/profile_goal_3875.log 2>&1
+	! grep -q "BENCH PASS" $(LR_PROFILE)/profile_goal_3875.log
+	grep "Error: .*profile: the longest gate fit takes 3876 cycles, above 3875$$" $(LR_PROFILE)/profile_goal_3875.log
+	test $$(grep -c "Assertion failed" $(LR_PROFILE)/profile_goal_3875.log) -eq 1
 
 lr-design:
 	python3 checks/design_compare.py --base design_lp.json --other design_lr.json --folder rtl/lr \

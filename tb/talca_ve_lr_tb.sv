@@ -1102,6 +1102,7 @@ module talca_ve_tb;
   // sample dropped and no batch lost. With +host_interval=N the host takes a
   // result only N cycles after its last one, and with +expect_overrun=1 the
   // second batch must be lost while every result of the first leaves.
+  // +fit_goal=N lowers the goal of the longest gate fit, to see its check fail.
   task automatic test_profile();
     string       name = "profile_7khz";
     logic [31:0] dropped;
@@ -1112,6 +1113,7 @@ module talca_ve_tb;
     int          kept;
     int          spacing;
     int          last;
+    int          fit_goal;
 
     // Host and expectation
     if (!$value$plusargs("host_interval=%d", host_interval))
@@ -1126,6 +1128,15 @@ module talca_ve_tb;
     end
     lost = setting;
     kept = PROFILE_BATCHES - lost;
+
+    // Goal of the longest fit
+    if (!$value$plusargs("fit_goal=%d", fit_goal))
+      fit_goal = FIT_CYCLE_GOAL;
+    else if (fit_goal < 1 || fit_goal > FIT_CYCLE_GOAL || host_interval > 0) begin
+      fail($sformatf("profile: +fit_goal=%0d with +host_interval=%0d, expected a goal of 1 to %0d with the bench's own host",
+                     fit_goal, host_interval, FIT_CYCLE_GOAL));
+      return;
+    end
 
     load_case(name);
     for (int batch = 0; batch < PROFILE_BATCHES; batch++) begin
@@ -1218,9 +1229,9 @@ module talca_ve_tb;
       if (fits_measured != PROFILE_BATCHES * GATE_CAPACITY)
         fail($sformatf("profile: %0d of %0d gate fits measured", fits_measured,
                        PROFILE_BATCHES * GATE_CAPACITY));
-      if (fit_cycles_longest > FIT_CYCLE_GOAL)
+      if (fit_cycles_longest > fit_goal)
         fail($sformatf("profile: the longest gate fit takes %0d cycles, above %0d",
-                       fit_cycles_longest, FIT_CYCLE_GOAL));
+                       fit_cycles_longest, fit_goal));
       $display("FIGURE fit_cycles %0d", fit_cycles_longest);
     end
     $display("FIGURE samples_dropped %0d", dropped);
