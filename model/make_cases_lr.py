@@ -46,6 +46,12 @@ RESET_SHOT_START = 1_200
 RESET_GATE = 280
 RESET_CYCLE = RESET_SHOT_START + 2 * SAMPLES_PER_GATE * RESET_GATE + 7
 
+# A 511-gate batch fitted to its last gate, gate 510. The core reset test
+# of the testbench asserts rst_n halfway through the fit of gate 260 of
+# the gates_511 case, once the results of gates 0 to 259 have been taken.
+FULL_GATES = 511
+FULL_RESET_GATE = 260
+
 # The 7 kHz profile has one start of shot every 16,857 cycles at 118 MHz
 # and two batches of the shortest specified length. The testbench forms
 # its samples from the same seed.
@@ -206,6 +212,33 @@ def reset_mid(factory):
     return case
 
 
+def gates_511(factory):
+    case = LongRangeCase("gates_511", f"GATES = {FULL_GATES} with BATCH = 2, both shots complete with samples "
+                         f"past the last gate, so the fit runs to gate {FULL_GATES - 1}. The core reset test "
+                         f"resets the core during the fit of gate {FULL_RESET_GATE}.", 206, factory)
+    case.configure(FULL_GATES, 2)
+    rows = quick_returns(case.rng, factory, 2, FULL_GATES)
+    case.shots([np.concatenate([row, filler(case.rng, 40)]) for row in rows], gap=40)
+
+    case.finish()
+    case.expect(EARLY=0, OVERRUN=0, DROPPED=0, BATCHES=1)
+    batches = [(b.gates, b.covered) for b in case.outcome.batches]
+    assert batches == [(FULL_GATES, FULL_GATES)], f"gates_511: batches {batches}"
+    fits = case.results(1)
+    assert [fit.gate for fit in fits] == list(range(FULL_GATES)), "gates_511: gates fitted"
+    assert all(fit.stall == 0 for fit in fits), "gates_511: a result waited"
+    gate_bit_eight(case)
+
+    # Every result leaves in the cycle after its SEND, so the results taken
+    # before the reset tell the bench which gate the fit is on.
+    fit = fits[FULL_RESET_GATE]
+    case.reset_cycle = fit.start + fit.cycles // 2
+    taken = sum(cycle < case.reset_cycle for cycle, _ in case.outcome.handshakes)
+    assert taken == FULL_RESET_GATE, f"gates_511: {taken} results before the reset"
+    case.notes.append(f"core reset in cycle {case.reset_cycle}, during gate {FULL_RESET_GATE}")
+    return case
+
+
 def batch_length_max(factory):
     case = LongRangeCase("batch_max", "BATCH = 4096 with GATES = 1 written with bits 31:9 set, "
                          "full-scale samples, and read-back of GATES, BATCH and ID.", 204, factory)
@@ -228,6 +261,7 @@ CASES = (
     gates_512,
     gate_counts,
     reset_mid,
+    gates_511,
     batch_length_max,
 )
 
@@ -345,6 +379,13 @@ def write_index(directory, cases):
         f"gate {RESET_GATE} of a {RESET_GATES}-gate shot.",
     ]
     for case in cases:
+        if case.name == "gates_511":
+            text += [
+                "",
+                f"It asserts rst_n in cycle {case.reset_cycle} of gates_511, during the fit of gate",
+                f"{FULL_RESET_GATE} of {FULL_GATES}, once the results of gates 0 to {FULL_RESET_GATE - 1} "
+                "have been taken.",
+            ]
         if case.name == "profile_7khz":
             figures = case.figures
             text += [

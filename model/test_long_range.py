@@ -187,7 +187,8 @@ class CommittedCases(unittest.TestCase):
 
     def case_names(self):
         names = sorted(path.stem for path in LONG_RANGE_CASES.glob("*.stim"))
-        self.assertEqual(names, ["batch_max", "gate_counts", "gates_512", "profile_7khz", "reset_mid"])
+        self.assertEqual(names, ["batch_max", "gate_counts", "gates_511", "gates_512", "profile_7khz",
+                                 "reset_mid"])
         return names
 
     def test_file_format(self):
@@ -235,7 +236,30 @@ class CommittedCases(unittest.TestCase):
         plusargs = json.loads((REPOSITORY / "design_lr.json").read_text())["bench"]["plusargs"]
         runs = [run for run in plusargs if "reset_mid" in run]
         self.assertEqual(len(runs), 1)
-        self.assertIn(f"+reset_at=500,{make_cases_lr.RESET_CYCLE} ", runs[0] + " ")
+        words = dict(word[1:].split("=", 1) for word in runs[0].split() if "=" in word)
+        names = words["cases"].split(",")
+        cycles = [int(cycle) for cycle in words["reset_at"].split(",")]
+        counts = [int(count) for count in words["reset_results"].split(",")]
+        self.assertEqual(len(names), len(cycles))
+        self.assertEqual(len(names), len(counts))
+        self.assertIn("gates_511", names)
+        resets = dict(zip(names, zip(cycles, counts)))
+        self.assertEqual(resets["reset_mid"][0], make_cases_lr.RESET_CYCLE)
+
+        # Results taken before each reset, from the committed cases
+        for name, (cycle, count) in resets.items():
+            folder = LONG_RANGE_CASES if (LONG_RANGE_CASES / f"{name}.exp").is_file() else BASE_CASES
+            results = read_words(folder / f"{name}.exp")[:-1]
+            self.assertEqual(sum(word >> 64 < cycle for word in results), count, name)
+
+        # The gates_511 reset lands between the results of gates 259 and 260.
+        gate = make_cases_lr.FULL_RESET_GATE
+        results = read_words(LONG_RANGE_CASES / "gates_511.exp")[:-1]
+        self.assertEqual(resets["gates_511"][1], gate)
+        self.assertLess(results[gate - 1] >> 64, resets["gates_511"][0])
+        self.assertLess(resets["gates_511"][0], results[gate] >> 64)
+        self.assertEqual((results[gate] >> 61 & 1) << 8 | results[gate] >> 48 & 0xFF, gate)
+        self.assertEqual((results[-1] >> 61 & 1) << 8 | results[-1] >> 48 & 0xFF, make_cases_lr.FULL_GATES - 1)
 
     def test_profile_gives_expected_results(self):
         import make_cases_lr as lr

@@ -220,6 +220,7 @@ module talca_ve_tb;
   int      last_ready_low;
   int      last_handshake;
   int      last_gate;
+  int      highest_gate;
   int      set_idle_cycle;
   int      batch_search;
 
@@ -383,6 +384,8 @@ module talca_ve_tb;
       if (length > fit_cycles_longest)
         fit_cycles_longest = length;
     end
+    if (gate > highest_gate)
+      highest_gate = gate;
     last_gate = gate;
     last_handshake = now;
     set_idle_cycle = now;
@@ -958,8 +961,12 @@ module talca_ve_tb;
     end
 
     track_batches();
-    deadline = $realtime + (real'(end_cycle) + 50_000.0) * clk_period + 2_000_000.0;
+    restart_watchdog();
   endtask
+
+  function automatic void restart_watchdog();
+    deadline = $realtime + (real'(end_cycle) + 50_000.0) * clk_period + 2_000_000.0;
+  endfunction
 
   // Plays a loaded case from cycle 0. The caller releases rst_n; the player
   // waits for cycle 0 so that the first events land in their own cycles.
@@ -974,14 +981,15 @@ module talca_ve_tb;
     last_ready_low    = -1;
     last_handshake    = -1;
     last_gate         = -1;
+    highest_gate      = -1;
     set_idle_cycle    = -1_000_000;
     batch_search      = 0;
     case_done         = 1'b0;
     playing           = 1'b1;
     wait (case_done);
     apb_wait_idle();
-    $display("case %s: %0d results compared, ends in cycle %0d",
-             name, results_compared - compared_before, end_cycle);
+    $display("case %s: %0d results compared, highest gate %0d, ends in cycle %0d",
+             name, results_compared - compared_before, highest_gate, end_cycle);
   endtask
 
   task automatic check_dropped(output logic [31:0] dropped);
@@ -1048,7 +1056,12 @@ module talca_ve_tb;
   // A core reset, with presetn too if asked, in mid-traffic, the first access
   // after it, then the case from cycle 0. The case's own register writes queue
   // behind the access and stay within the APB delay that the case allows.
-  task automatic reset_in_traffic(input string name, input bit with_bridge, input int at_cycle);
+  // With res_ready high every result leaves in the cycle after its SEND, so
+  // the results taken before the reset give the gate that the fit is on.
+  task automatic reset_in_traffic(input string name, input bit with_bridge, input int at_cycle,
+                                  input int expected_taken = -1);
+    int taken;
+
     // Part of the case
     load_case(name);
     pulse_resets(1'b1, 1'b0, RESET_MINIMUM);
@@ -1063,26 +1076,46 @@ module talca_ve_tb;
         disable fork;
       end
     join
+    taken = expected_index;
+    $display("case %s: core reset in cycle %0d after %0d results%s", name, cycle, taken,
+             taken > 0 ? $sformatf(", the last of gate %0d", last_gate) : "");
+    if (expected_taken >= 0 && taken != expected_taken)
+      fail($sformatf("%s: %0d results taken before the core reset in cycle %0d, expected %0d",
+                     name, taken, cycle, expected_taken));
 
     // Reset, first access and replay
+    restart_watchdog();
     pulse_resets(1'b1, with_bridge, RESET_MINIMUM);
     push_first_access();
     play_case(name);
   endtask
 
   // A core reset in mid-traffic for each case of the list, in the cycle at the
-  // same place in +reset_at, or RESET_AT where that list is shorter
+  // same place in +reset_at, or RESET_AT where that list is shorter. The list
+  // in +reset_results, where given, holds the results of each case that must
+  // have been taken when its reset lands.
   task automatic core_reset_list(input string list);
     string names [$];
     string cycles [$];
+    string counts [$];
     string reset_list;
+    string count_list;
 
     if (!$value$plusargs("reset_at=%s", reset_list))
       reset_list = "";
+    if (!$value$plusargs("reset_results=%s", count_list))
+      count_list = "";
     split_list(list, names);
     split_list(reset_list, cycles);
+    split_list(count_list, counts);
+    if (counts.size() != 0 && counts.size() != names.size()) begin
+      fail($sformatf("core_reset: +reset_results gives %0d counts for %0d cases",
+                     counts.size(), names.size()));
+      return;
+    end
     foreach (names[index])
-      reset_in_traffic(names[index], 1'b0, index < cycles.size() ? cycles[index].atoi() : RESET_AT);
+      reset_in_traffic(names[index], 1'b0, index < cycles.size() ? cycles[index].atoi() : RESET_AT,
+                       index < counts.size() ? counts[index].atoi() : -1);
   endtask
 
   function automatic void split_list(input string list, ref string items [$]);
@@ -1160,7 +1193,7 @@ module talca_ve_tb;
       end_cycle      = profile_close(PROFILE_BATCHES - 1) + (GATE_CAPACITY + 8) * spacing;
       expected_count = kept * GATE_CAPACITY;
       timed_results  = 1'b0;
-      deadline       = $realtime + (real'(end_cycle) + 50_000.0) * clk_period + 2_000_000.0;
+      restart_watchdog();
       $display("profile: the host takes a result %0d cycles after its last, %0d of %0d batches expected",
                host_interval, kept, PROFILE_BATCHES);
     end
