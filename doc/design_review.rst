@@ -836,3 +836,90 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        start; a mutant without the nonzero guard fails it at step 92.
      - ``make lr-mutant-proof``.
      - open, listed with a proof (run 22)
+   * - DR-76
+     - moderate
+     - In the second low-power revision the multipliers' arrays feed the
+       gate accumulators without a register between, so the power
+       breakdown gives them to the accumulators by connectivity: its
+       multiplier units hold 6 cells. The glitch measure's per-unit rows
+       and its 3% check against sign-off then compare near-zero
+       multiplier figures across the three layouts.
+     - The glitch measure prices the lanes' datapath (multipliers, gate
+       accumulators and every cell into their registers) in every run,
+       compares the lanes' units whole against sign-off, and fails when
+       the datapath holds fewer cells than four multipliers need.
+     - ``checks/test_glitch_power.py`` (a netlist without arrays fails);
+       ``make power-gaps``.
+     - fixed (run 26)
+   * - DR-77
+     - minor
+     - Specification 17.1 gave the goal as about 20.25 mW, the base's
+       figure by run 21's method (sign-off's total with the measured
+       differences added), while the goal command compares the base's
+       own delayed held-bus run, priced by the project's scripts.
+     - Specification 17.1 states the goal only as a 15% saving against
+       the base's routed netlist measured by the same run.
+     - ``make power-gaps`` (goal report).
+     - fixed (run 26)
+   * - DR-78
+     - minor
+     - Specification 17.3 counted 168 fewer sinks on the free clock. The
+       first revision's ``product_first`` tags are free-clock flops too,
+       so the revision has 172 fewer.
+     - Corrected to 172.
+     - Flop counts of the flow's final report.
+     - fixed (run 26)
+   * - DR-79
+     - minor
+     - When the scan stitch's last clock chain has no flop with a reset,
+       it takes one from the chain before, which lies beside its first
+       flop, but appended it after its last, so the chain's last wire
+       would cross the whole chain. Not met in any layout.
+     - That chain runs the other way before the flop is appended.
+     - The stitch log of every layout; ``make lp2-floorplan-check``
+       (chain lengths).
+     - fixed (run 26)
+   * - DR-80
+     - moderate
+     - The simulator's path delays are inertial: a pulse narrower than a
+       cell's delay does not pass it. The second revision sends the
+       arrays' glitches straight into the accumulators' adders, where the
+       base and the first revision stopped them at the product registers,
+       so the measure may undercount it more than the others. The SDF's
+       min values differ from its max values in only a third of the
+       entries, so the min run is no second corner.
+     - None: the simulator has no transport-delay mode. The run record
+       and the README state it beside the figure.
+     - Run 26 (not measured).
+     - open, listed
+   * - DR-81
+     - minor
+     - The delayed runs delay each clock domain's inputs by the midpoint
+       of its clock latency. A register clocked later than that could take
+       an input one cycle early and change the activity.
+     - The delayed runs compare every result and register read with the
+       testbench's expected values, which a shifted input would break.
+     - Run 26 (24 results compared in every delayed run).
+     - checked (run 26)
+   * - DR-82
+     - moderate
+     - Setup repair after the clock tree hung the reset synchronizer's two
+       flops back on ``rst_n`` beside the port buffer that the tree stage
+       had inserted, and sign-off's electrical check failed:
+       ``fail port_buffers: 1 ports meet logic with no buffer or pad
+       between: rst_n``.
+     - The second revision's hold-both stage gives every input port that
+       meets logic a buffer again before detailed routing (``rst_n`` and
+       ``scan_en``).
+     - Sign-off ``electrical``.
+     - fixed (run 26)
+   * - DR-83
+     - minor
+     - With power priced in synthesis, the second revision's clock chain 5
+       lay wholly over the fit engine's register file, whose flops have no
+       reset, and the scan stitch stopped: ``scan chain 5 has no flop with
+       a reset that is not a synchronizer``.
+     - Such a chain takes the nearest flop fit to end it from the next
+       chain (``g_lane[2].u_lane.step[1]`` from chain 6).
+     - ``make lp2-scan-sim``; ``make lp2-floorplan-check``.
+     - fixed (run 26)

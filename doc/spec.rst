@@ -1597,3 +1597,167 @@ The layout takes the base's flow with the settings of
   shift, and each scan input whose path to its chain's first flop keeps
   less than 0.05 ns of hold at the fast corner gets one delay cell
   (DR-69).
+
+17. Second low-power revision
+=============================
+
+17.1 Revision and targets
+-------------------------
+
+``talca_ve_lp2`` is the low-power revision (section 15) changed so that
+its power at the workload stays at least 15% below the base's when the
+glitches of every cell and a sample bus that holds between samples are
+counted. The measure is one workload run of each routed netlist under the
+top testbench with the sample bus held, its cell and wire delays taken
+from an SDF at the typical corner (max values, and min values as a check),
+and the whole block priced per instance over sign-off's window by the
+project's own scripts (``make power-gaps``). The revision must draw at
+least 15% less than the base's routed netlist measured by the same run.
+Sign-off's own figure, from a run without delays, must stay at 15.4 mW or
+less, as for the first revision.
+
+Its ports, function cycle for cycle at every port, registers visible to
+software, modes, scan, constraints, outline, pins, pin order and SRAM
+places are the base's, and it keeps every other limit of the base. The
+damping loop, its registers and their cycles are those of section 12, and
+it keeps at least 1.7 ns of slack at the slow corner on sign-off's
+parasitics.
+
+17.2 Where the glitch power lies
+--------------------------------
+
+The table below splits the four multipliers of the base and of the
+low-power revision by part of the array, from the per-net toggles of run
+record 21 (SDF max, random sample bus). The parts are found by
+connectivity (``checks/glitch_parts.py``, run record 25). Figures are in
+mW.
+
+==========================  ===========  ===========  ===========  ===========
+Part                        Base, no     Base, SDF    Low-power,   Low-power,
+                            delays       max          no delays    SDF max
+==========================  ===========  ===========  ===========  ===========
+Operand registers and       1.347        1.510        0            0
+their select
+Operand fanout and select   0.623        0.623        0.783        1.072
+Partial products            0.921        1.201        0.861        1.303
+Reduction tree              1.536        3.773        1.525        4.204
+Final adder                 0.230        0.988        0.231        1.064
+Product registers           1.379        2.352        1.384        2.431
+All                         6.037        10.446       4.784        10.074
+==========================  ===========  ===========  ===========  ===========
+
+The reduction tree holds half of the glitch power, and the product
+registers take another 1.0 mW on their D pins, since a glitch that
+reaches a flop's data input costs internal power there. The low-power
+revision's operands reach the arrays over 1.27 to 1.53 ns at the typical
+corner, against 0.66 to 1.00 ns in the base, because the older operand
+passes the lag select on ``sample_valid`` and its fanout tree. That
+spread costs 0.29 mW in the select itself and about 0.68 mW in the
+partial products, tree and adder behind it. Outside the multipliers the
+gate accumulators gain 0.82 mW with delays and the fit engine 0.61 mW.
+
+The long-range derivative's multipliers draw 0.16 mW more than the
+low-power revision's at sign-off. That figure has no delays, and its cause
+is wire load: the derivative's product register outputs carry 59 fF of
+wire each against 25 fF, which adds 0.21 mW of switching power.
+
+17.3 Changes
+------------
+
+Each change was tried on one lane (a multiplier and its two gate
+accumulators, placed, with its clock tree and the delay line that feeds
+it) under realistic samples, priced with and without delays (run record
+25). The savings below are those trials' per-lane figures times four,
+and are estimates for the block.
+
+===================================  ==============================  =========  ==========
+Change                               Reason                          With       Without
+                                                                     delays     delays
+                                                                     (mW)       (mW)
+===================================  ==============================  =========  ==========
+Products go straight into the gate   The product registers cost      1.5        1.8
+accumulators, which add them in the  2.4 mW with delays, more than
+cycle that forms them                the adders' glitches that they
+                                     stopped
+Synthesis prices power, glitches     The tool builds the arrays and  0.7        0.1
+included, at a weight of 1% of       adders to switch less
+power for 1% of area
+Each multiplier keeps its own lag-   The select leaves a flop        not        0
+select flop                          beside the array in step with   seen on
+                                     the delay line, instead of      one lane
+                                     ``sample_valid``'s fanout tree
+===================================  ==============================  =========  ==========
+
+The revision loses the 168 product flops and the eight accumulators' tag
+flops of the product's first sample, and gains four select flops: 4,417
+flops against 4,589, and 172 fewer sinks on the free clock. Its
+synthesized area is the first revision's within 0.1%.
+
+17.4 Changes weighed and not taken
+----------------------------------
+
+The changes below were weighed with the same figures or trials.
+
+===================================  ====================================================
+Change                               Why it was not taken
+===================================  ====================================================
+Operand registers at the arrays,     The base's 164 operand flops and their select draw
+loaded from one clock edge           1.35 mW without delays to save the 0.88 mW of glitch
+                                     power that the skewed operands cost
+Hand-written balanced reduction      Baugh-Wooley rows and a Wallace tree of carry-save
+tree                                 adders took 30% more cells and 0.7 mW more per lane
+                                     with delays than the tool's own arrays
+Multipliers synthesized to a short   Balanced, shallow arrays saved 0.43 mW per lane with
+path budget (3.5 ns)                 delays but cost 0.22 mW per lane without, which
+                                     would take sign-off's figure over 15.4 mW
+Booth recoding                       The synthesis tool picks radix-4 digits or rows of
+                                     AND gates for each product by its own rating; forcing
+                                     a form means writing the array out, as above
+Products in carry-save form into     Without product registers the tree's glitches reach
+three-input accumulators             two carry-propagate adders in each lane: 1.5 mW more
+                                     per lane with delays
+One carry network for the product    The single deep sum glitched more at its end: 0.2 mW
+and the running sum; one adder       more per lane. Sharing one adder between the lane's
+shared by the lane's two lags        two lags saved 0.2 mW per lane, less than the change
+                                     taken
+Operand isolation                    The operands already hold at the odd lag between
+                                     samples. Holding each accumulator's product input at
+                                     zero outside its cycle gained nothing per lane
+===================================  ====================================================
+
+17.5 Registers that differ from the low-power revision
+------------------------------------------------------
+
+The table below lists the registers whose cycle or presence differs from
+the low-power revision's. No port's cycle moves, and the damping loop is
+untouched. The lockstep comparison runs the base and this revision side
+by side under the top testbench in all twelve runs and compares every
+output port in every cycle of both clocks (``make lp2-lockstep``).
+
+=================================  ===================================================
+Register                           Change and why no port sees it
+=================================  ===================================================
+``total_re``, ``total_im`` (each   Load in the cycle that forms the product, one cycle
+gate accumulator)                  earlier. The lag's next product comes two cycles
+                                   later at the earliest, so the finished sum still
+                                   stands when ``sum_valid`` is high, in its old cycle
+``product_re``, ``product_im``     Removed
+(each multiplier)
+``product_first`` (each gate       Removed. ``sample_first`` holds for both cycles in
+accumulator)                       which the sample's products form
+``lag_even`` (each multiplier)     New. It loads the same value as ``sample_valid``
+=================================  ===================================================
+
+17.6 Layout
+-----------
+
+The layout takes the base's core, rows, pins and SRAM places and the
+first revision's settings (section 15.4), in ``flow/settings_lp2.tcl``.
+Scan shift hold is repaired before detailed routing: after global
+routing, one session times the functional mode at the slow and fast
+corners and scan shift at the fast corner, and pads each scan data input
+and scan output port whose shift hold is under 0.05 ns with a delay
+cell, as long as neither functional figure gets worse
+(``flow/hold_both_modes.tcl``). Detailed routing starts from that stage,
+and after the timing ECO the routed database is timed in scan shift once
+more as in section 16.7.
