@@ -836,6 +836,53 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        start; a mutant without the nonzero guard fails it at step 92.
      - ``make lr-mutant-proof``.
      - open, listed with a proof (run 22)
+   * - DR-71
+     - minor
+     - The derivative's profile checks that the longest fit stays within
+       7,800 cycles, but the check was never seen to fail.
+     - ``+fit_goal`` lowers the goal; ``make lr-profile`` runs the profile
+       with a goal one cycle below the longest fit and requires it to
+       fail on that check alone.
+     - ``make lr-profile``.
+     - passes (run 24)
+   * - DR-72
+     - minor
+     - The ``tool:`` row of the derivative's mutant 23 quoted no line of
+       the sign-off command.
+     - The pending reason quotes the command's row and proof logs, and a
+       run with ``patience = 8`` shows the same proof limits and result.
+     - ``signoff run signoff/talca_ve_lr_patience.toml --only mutants``.
+     - open, listed (run 24)
+   * - DR-73
+     - moderate
+     - No derivative test fitted a batch of more than 256 gates to its
+       last gate (the 511-gate case fitted three), and no core reset
+       landed while the fit's gate counter was above 255.
+     - Case ``gates_511`` fits 511 gates to gate 510, and the core reset
+       run resets the core during the fit of gate 260 and replays the
+       case.
+     - Derivative's bench, core reset run; ``checks/test_lr_bench.py``.
+     - passes (run 24)
+   * - DR-74
+     - minor
+     - Release 1.4's sign-off run stopped twice on the machine (a full
+       disk beside a CI run, then memory with four sign-off runs and CI)
+       and was finished by name.
+     - Release 1.5 is one ``make signoff`` from a clean clone with nothing
+       beside it, its parallelism chosen from the memory and disk that it
+       needs.
+     - Run 27.
+     - see run 27
+   * - DR-75
+     - moderate
+     - The flow repairs hold in the functional mode only, so the
+       derivative's scan shift hold was left to sign-off and patched by a
+       routed ECO (DR-69).
+     - The second low-power revision repairs scan shift hold at the fast
+       corner after global routing, with both modes timed in one session
+       (``flow/hold_both_modes.tcl``), before detailed routing.
+     - Flow logs of the second revision; sign-off ``slack``, shift mode.
+     - fixed (run 26)
    * - DR-76
      - moderate
      - In the second low-power revision the multipliers' arrays feed the
