@@ -59,6 +59,21 @@ talca_ve_lp,setup_slack_ns,0.110828
 talca_ve_lp,synth_cells,34410
 talca_ve_lp,timed_endpoints,20368
 talca_ve_lp,wire_length_um,2.95867e+06
+talca_ve_lp2,bench_fit_cycles,3876
+talca_ve_lp2,bench_samples_dropped,0
+talca_ve_lp2,cell_area_um2,613149
+talca_ve_lp2,core_area_um2,3.19489e+06
+talca_ve_lp2,die_area_um2,3.28636e+06
+talca_ve_lp2,excepted_endpoints,918
+talca_ve_lp2,exceptions,14
+talca_ve_lp2,hold_slack_ns,0.039555
+talca_ve_lp2,max_delays_ns,48.47
+talca_ve_lp2,period_ns,8.47
+talca_ve_lp2,power_mw,13.459
+talca_ve_lp2,setup_slack_ns,0.244183
+talca_ve_lp2,synth_cells,35071
+talca_ve_lp2,timed_endpoints,19684
+talca_ve_lp2,wire_length_um,2.90813e+06
 talca_ve_lr,bench_fit_cycles,3876
 talca_ve_lr,bench_samples_dropped,0
 talca_ve_lr,cell_area_um2,622822
