@@ -5,7 +5,7 @@ Talca-VE integration notes
 1. Views
 ========
 
-Talca-VE is delivered as a hard block in seven configurations. The base
+Talca-VE is delivered as a hard block in eight configurations. The base
 revision is the frozen RTL at 118 MHz. The ECO revision adds the
 improvement rule of the block specification, section 12, as a functional
 ECO on the base's routed layout. The 133 MHz grade, ``talca_ve_133``, is
@@ -16,14 +16,17 @@ metal and via layers alone (section 14). The low-power revision,
 ``talca_ve_lp``, is the base's function at 18% less power (section 15).
 The long-range derivative, ``talca_ve_lr``, is the low-power revision
 with 1024x64 SRAMs for up to 512 range gates, in a wider outline
-(section 16). ``make views`` builds every view
+(section 16). The second low-power revision, ``talca_ve_lp2``, is the
+base's function at 26% less power by sign-off's figure (section 17).
+``make views`` builds every view
 that chip integration needs, for each configuration in a folder of its
 own: ``build/talca_ve/views`` for the base, ``build/talca_ve_eco/views``
 for the ECO revision, ``build/talca_ve_133/views`` for the grade, and
 ``build/talca_ve_sp/views`` and ``build/talca_ve_sp_eco/views`` for the
 spare base and its change, ``build/talca_ve_lp/views`` for the
-low-power revision and ``build/talca_ve_lr/views`` for the long-range
-derivative. The files below have the same names in all seven folders.
+low-power revision, ``build/talca_ve_lr/views`` for the long-range
+derivative and ``build/talca_ve_lp2/views`` for the second low-power
+revision. The files below have the same names in all eight folders.
 
 ========================================  ==================================
 View                                      File
@@ -72,6 +75,8 @@ ECO revision           equal in every item, antenna figures included (the file
 Spare base             as the grade; antenna figures differ on 136 pins
 Metal-only change      as the spare base; antenna figures differ on 136 pins
 Low-power revision     as the grade; antenna figures differ on 143 pins
+Second low-power       as the grade; antenna figures differ on 153 pins
+revision
 =====================  ==========================================================
 
 
@@ -290,7 +295,8 @@ Receivers up to 66.7 Msps at   ``talca_ve_133``, the 133 MHz grade
 7.50 ns
 Room for a later change in     ``talca_ve_sp``, the spare base, and
 the metal layers alone         ``talca_ve_sp_eco`` for the rule made so
-The lowest power at 118 MHz    ``talca_ve_lp``, the low-power revision
+The lowest power at 118 MHz    ``talca_ve_lp2``, the second low-power
+                               revision (section 11)
 Up to 512 range gates, at      ``talca_ve_lr``, the long-range derivative
 pulse rates up to 7 kHz
 =============================  ============================================
@@ -334,4 +340,50 @@ takes bit 61 of each result as bit 8 of its gate. The derivative's
 abstract has the base's pins, pin order and height (``make views``,
 ``abstract.rpt``), and its timing views are its own. Its chain order is
 written to ``scan_chains.txt`` in its build folder.
+
+11. Second low-power revision
+=============================
+
+The second low-power revision, ``talca_ve_lp2``, has the base's function
+cycle for cycle at every port, its registers, software, ports, pins, pin
+order, outline, SRAM places, power grid and constraints, as the first
+revision has (block specification, section 17). Its lanes add each lag
+product into the gate sums in the cycle that forms it, without product
+registers, and its synthesis prices power. Its RTL, netlist, placement,
+clock tree and routing are its own, and so are its timing views,
+parasitics and power. Its scan chains hold 4,417 flops in the same 8
+chains (621 or 622 flops in each ``clk`` chain and 67 in the ``pclk``
+chain). Its abstract has the base's size, pins, pin shapes and
+obstructions; the antenna figures differ on 153 pins, so the chip's
+antenna check takes its own abstract.
+
+The table below compares the two low-power revisions with the base at the
+workload (run record 26).
+
+================================  ============  ============  ============
+Figure                            Base          First         Second
+================================  ============  ============  ============
+Sign-off's power, no delays (mW)  18.11         14.85         13.46
+With delays and the sample bus    23.81         21.50         20.33
+held (mW)
+Saving with delays and the bus                  9.7%          14.6%
+held
+Clock arrival at the registers,   1.88 to 2.12  1.66 to 2.01  1.83 to 2.19
+slow (ns)
+Setup slack at 8.47 ns (ns)       +0.484        +0.111        +0.244
+Damping loop slack (ns)           +2.118        +2.405        +2.702
+================================  ============  ============  ============
+
+A chip that needs the lowest power at 118 MHz takes the second revision
+in place of the first: it has the same ports, pins, outline, function
+and software, and draws less both at sign-off's figure and with every
+cell delayed, 1.2 mW less in the second case. Its saving with delays
+stays below the 15% goal (14.6%), so a chip whose power budget rests on
+that figure must allow for it. The first revision stays for a
+chip that has already been built with it, since the two differ in their
+layout and their timing views. The figures with delays come from the
+project's own delayed simulation of each routed netlist (``make
+power-gaps``), whose simulator drops pulses narrower than a cell's delay,
+so they may count too few glitches, the second revision's perhaps more
+than the others' (design review, DR-80).
 

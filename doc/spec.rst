@@ -1693,6 +1693,12 @@ flops of the product's first sample, and gains four select flops: 4,417
 flops against 4,589, and 172 fewer sinks on the free clock. Its
 synthesized area is the first revision's within 0.1%.
 
+Measured on the routed block (run record 26), the changes saved 1.4 mW
+without delays and 1.2 mW with them against the first revision, less
+than the trials promised, because in the block the arrays' glitches reach
+the accumulators' adders over longer wires. With delays and the bus held
+the revision draws 14.6% less than the base, short of the 15% goal.
+
 17.4 Changes weighed and not taken
 ----------------------------------
 

@@ -69,6 +69,8 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 23     b391a19   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
 23     b391a19   low-power, PASS      +0.111   0      +0.037   1,776     0      619,119
 23     b391a19   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
+26     d21396c   2nd low-power route  +0.111   0      +0.043   n/a       0      612,077
+26     171b985   2nd low-power, PASS  +0.244   0      +0.040   2,847     0      613,149
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -80,7 +82,8 @@ layout at 7.50 ns on sign-off's parasitics. In run 11 the first row's
 timing is the flow's (its sign-off failed the frozen check before its
 figures were kept), the second row's setup comes from sign-off's
 parasitics and its hold from the flow, and the third row is sign-off's.
-Rows marked long-range are the long-range derivative. In run 22 the
+Rows marked 2nd low-power are the second low-power revision; in run 26
+the first row is the flow's and the second sign-off's. Rows marked long-range are the long-range derivative. In run 22 the
 first row is the flow's, the second a sign-off run without the function
 group, the third takes its setup from the flow and its hold from the
 sign-off run that missed, and the fourth is sign-off's. The records are
@@ -110,6 +113,12 @@ layouts, sign-off, cost and review) and ``20-release.rst`` (release
 a held sample bus, no layout run) and ``22-long-range.rst`` (the
 long-range derivative's outline, budget, three layouts and sign-off) and
 ``23-release.rst`` (release 1.4 from a clean clone, all seven
+configurations), ``24-derivative-review.rst`` (the derivative's profile
+check, its 511-gate case and reset, and mutant 23 with more patience),
+``25-glitch-plan.rst`` (glitch power by part of the array and one-lane
+trials, no layout run), ``26-second-low-power.rst`` (five layouts of the
+second low-power revision, its sign-off and its glitch goal) and
+``27-release.rst`` (release 1.5 from a clean clone, all eight
 configurations). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
@@ -128,4 +137,7 @@ one scale, drawn by ``flow/power_picture.py`` (``make power-pictures``).
 ``talca_ve_power.rpt``, ``talca_ve_lp_power.rpt`` and
 ``talca_ve_lr_power.rpt`` are the power breakdowns of ``make
 power-breakdown`` (``checks/power_breakdown.py``). The long-range
-derivative's final layout is ``talca_ve_lr_routed.png``.
+derivative's final layout is ``talca_ve_lr_routed.png``, and the second
+low-power revision's is ``talca_ve_lp2_routed.png`` with its power
+density in ``talca_ve_lp2_power_density.png`` and its power breakdown in
+``talca_ve_lp2_power.rpt``.
