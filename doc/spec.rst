@@ -1695,8 +1695,9 @@ synthesized area is the first revision's within 0.1%.
 
 Measured on the routed block (run record 26), the changes saved 1.4 mW
 without delays and 1.2 mW with them against the first revision, less
-than the trials promised, because in the block the arrays' glitches reach
-the accumulators' adders over longer wires. With delays and the bus held
+than the trials promised: in the block the lanes' datapath glitches 0.19
+mW more than the first revision's, where one lane in the trials
+glitched less. With delays and the bus held
 the revision draws 14.6% less than the base, short of the 15% goal.
 
 17.4 Changes weighed and not taken
