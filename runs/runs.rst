@@ -71,6 +71,14 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 23     b391a19   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
 26     d21396c   2nd low-power route  +0.111   0      +0.043   n/a       0      612,077
 26     171b985   2nd low-power, PASS  +0.244   0      +0.040   2,847     0      613,149
+27     35c95af   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
+27     35c95af   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+27     35c95af   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
+27     35c95af   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
+27     35c95af   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
+27     35c95af   low-power, PASS      +0.111   0      +0.037   1,776     0      619,119
+27     35c95af   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
+27     35c95af   2nd low-power, PASS  +0.244   0      +0.040   2,847     0      613,149
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
