@@ -87,6 +87,16 @@ workload matches the model with ``op_q`` unreset, the lockstep comparison
 agrees with the base at every port in all twelve runs, and the damping
 loop keeps 2.702 ns on sign-off's parasitics (at least 1.7).
 
+The lockstep comparison was also run once on the revision with a fault
+put into a copy of its gate accumulator (the first product of a gate
+starting from 17 in place of 16), and failed, as it must:
+
+::
+
+    run 12  +test=core_reset_phases +cases=gates_one +seed=12 +period_ns=8.47  FAIL mismatch:
+        res_data at 53276.300 ns (falling clk): base 13000abd203e0026, low-power 13000b79203e0026
+    FAIL lockstep: 10 of 12 runs failed
+
 The views (``make views``) pass the abstract comparison with the base's
 (size, pins, shapes and obstructions; antenna figures differ on 153
 pins), and the timing views, each written in a session of its own, are
