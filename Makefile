@@ -43,7 +43,9 @@ include tools/flow.mk
         lp-measure lp-layout-checks power-breakdown power-pictures hold-trace signoff-lp record-lp $(LP_BUILD)-handoff \
         lr-synth lr-place lr-route lr-model lr-profile lr-design lr-bench lr-lockstep lr-mutant-proof lr-equivalence lr-final-equivalence lr-early lr-floorplan-check \
         lr-scan-sim lr-xprop lr-unreset lr-measure lr-layout-checks signoff-lr record-lr $(LR_BUILD)-handoff \
-        power-gaps
+        lp2-eco-src lp2-eco-synth lp2-eco-route lp2-eco-design lp2-eco-bench lp2-eco-equivalence lp2-eco-cells \
+        lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset lp2-eco-measure lp2-eco-layout-checks signoff-lp2-eco \
+        record-lp2-eco $(L2E_BUILD)-handoff power-gaps
 
 all: gds views picture
 
@@ -1257,6 +1259,141 @@ lp2-measure: $(LP2_BUILD)/final.gds
 lp2-layout-checks: lp2-final-equivalence lp2-floorplan-check lp2-scan-sim lp2-xprop lp2-unreset lp2-lockstep
 
 # ----------------------------------------------------------------------------
+# ECO of the second low-power revision
+# ----------------------------------------------------------------------------
+
+# The improvement rule on the second low-power revision: the ECO revision's
+# RTL patch, applied without fuzz to a flat copy of the revision's sources,
+# with the ECO revision's patched testbench, model and cases. The change is
+# made on the revision's routed database, as the ECO revision's on the
+# base's.
+L2E_BUILD   := build/talca_ve_lp2_eco
+L2E_LOGS    := $(L2E_BUILD)/logs
+L2E_SRC     := $(L2E_BUILD)/src
+L2E_SIGNOFF := signoff/talca_ve_lp2_eco.toml
+L2E_PATCH   := eco/rtl.patch
+L2E_RTL     := $(sort $(addprefix $(L2E_SRC)/rtl/,$(notdir $(LP2_RTL))))
+l2e_env      = RESULTS_DIR=$(L2E_BUILD) NETLIST=$(L2E_BUILD)/synth.v REVISION_SETTINGS=$(LP2_SETTINGS) \
+               BASE_RESULTS_DIR=$(LP2_BUILD) ECO_START=eco_shift ECO_NETLIST=$(L2E_BUILD)/eco_target.v \
+               RTL_FILES="$(L2E_RTL)" SYNTH_POWER_WEIGHT=$(LP2_POWER_WEIGHT)
+
+lp2-eco-src: $(L2E_SRC)/patched
+
+$(L2E_SRC)/patched: $(LP2_RTL) $(L2E_PATCH) $(ECO_SRC)/patched
+	rm -rf $(L2E_SRC)
+	mkdir -p $(L2E_SRC)/rtl $(L2E_SRC)/tb
+	cp $(LP2_RTL) $(L2E_SRC)/rtl/
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(L2E_SRC) < $(L2E_PATCH)
+	cp $(ECO_SRC)/tb/talca_ve_tb.sv $(L2E_SRC)/tb/
+	touch $@
+
+$(L2E_BUILD)/synth.hash: $(L2E_SRC)/patched $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS) FORCE
+	$(call content_hash,$(L2E_RTL) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS),LAGS=$(LAGS) SYNTH_POWER_WEIGHT=$(LP2_POWER_WEIGHT))
+
+$(L2E_BUILD)/synth.v: $(L2E_BUILD)/synth.hash
+	@mkdir -p $(L2E_LOGS)
+	rm -rf $(L2E_BUILD)/synth_stages
+	$(l2e_env) $(synthesize) 2>&1 | tee $(L2E_LOGS)/synth.log
+
+# The target netlist takes the revision's scan flops and chain order, with
+# the new flop behind ctrl_q in its chain.
+$(L2E_BUILD)/eco_target.v: $(L2E_BUILD)/synth.v $(LP2_BUILD)/final.odb flow/eco_netlist.py flow/settings.tcl
+	python3 flow/eco_netlist.py --netlist $(L2E_BUILD)/synth.v --base $(LP2_BUILD)/final.v \
+	    --chains $(LP2_BUILD)/scan_chains.txt --settings flow/settings.tcl \
+	    --after 'u_csr.ctrl_q$$_DFFE_PP0P_' --out $@ --chains-out $(L2E_BUILD)/scan_chains.txt
+
+# The change starts from the revision's last routed checkpoint before its
+# finish. Scan shift hold is timed again after it, as in the revision.
+$(L2E_BUILD)/eco.hash: $(L2E_BUILD)/eco_target.v $(LP2_BUILD)/eco_shift.odb flow/eco_function.tcl \
+        flow/settings.tcl $(LP2_SETTINGS) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(LAYOUT_HOOKS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),)
+
+$(L2E_BUILD)/eco.odb: $(L2E_BUILD)/eco.hash
+	@mkdir -p $(L2E_LOGS)
+	$(l2e_env) $(call layout,flow/eco_function.tcl,$(L2E_LOGS)/eco.log)
+
+$(L2E_BUILD)/eco_shift.hash: $(L2E_BUILD)/eco.odb flow/eco_shift_hold.tcl flow/settings.tcl $(LP2_SETTINGS) \
+        $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),)
+
+$(L2E_BUILD)/eco_shift.odb: $(L2E_BUILD)/eco_shift.hash
+	$(l2e_env) $(call layout,flow/eco_shift_hold.tcl,$(L2E_LOGS)/eco_shift.log)
+
+$(L2E_BUILD)/final.hash: $(L2E_BUILD)/eco_shift.odb flow/finish.tcl flow/settings.tcl $(LP2_SETTINGS) \
+        $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),)
+
+$(L2E_BUILD)/final.odb: $(L2E_BUILD)/final.hash
+	$(l2e_env) $(call layout,flow/finish.tcl,$(L2E_LOGS)/final.log)
+
+$(L2E_BUILD)/final.gds: $(L2E_BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(L2E_BUILD)/final.def --out $@ 2>&1 | tee $(L2E_LOGS)/gds.log
+
+$(L2E_BUILD)/views/talca_ve_%.lib: $(L2E_BUILD)/final.odb flow/views.tcl
+	$(l2e_env) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(L2E_LOGS)/views_$*.log)
+
+$(L2E_BUILD)/final.png: $(L2E_BUILD)/final.odb flow/picture.tcl
+	$(l2e_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(L2E_LOGS)/picture_final.log)
+
+# The damping region with the cells that the change added, moved or resized
+$(L2E_BUILD)/eco_cells.png: $(L2E_BUILD)/final.odb flow/eco_picture.py checks/eco_cells.py
+	python3 checks/eco_cells.py $(LP2_BUILD)/final.def $(L2E_BUILD)/final.def --limit 300 --list $(L2E_BUILD)/eco_cells.txt
+	$(PYTHON_EXE) flow/eco_picture.py --def $(L2E_BUILD)/final.def --changes $(L2E_BUILD)/eco_cells.txt \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $@
+
+$(eval $(call handoff,$(L2E_BUILD),8.47))
+
+# The ECO keeps the revision's abstract, which is the base's but for
+# antenna figures.
+$(L2E_BUILD)/views/abstract.rpt: $(LP2_BUILD)/views/talca_ve_slow.lib $(L2E_BUILD)/views/talca_ve_slow.lib \
+        checks/lef_compare.py
+	python3 checks/lef_compare.py --base $(LP2_BUILD)/views/talca_ve.lef --other $(L2E_BUILD)/views/talca_ve.lef \
+	    --name $(notdir $(L2E_BUILD)) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+lp2-eco-synth: $(L2E_BUILD)/synth.v
+lp2-eco-route: $(L2E_BUILD)/final.odb
+
+gds: $(L2E_BUILD)/final.gds
+views: $(L2E_BUILD)-handoff
+picture: $(L2E_BUILD)/final.png $(L2E_BUILD)/eco_cells.png
+
+lp2-eco-design: $(L2E_SRC)/patched
+	signoff run $(L2E_SIGNOFF) --only lock,design --out $(L2E_BUILD)/signoff_design
+
+lp2-eco-bench: $(L2E_SRC)/patched
+	signoff run $(L2E_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(L2E_BUILD)/signoff_bench
+
+# The routed netlist holds cells of both syntheses, so both give hints.
+lp2-eco-equivalence: $(L2E_BUILD)/final.odb
+	RTL_FILES="$(L2E_RTL)" $(call prove_equal,$(L2E_BUILD)/final.v,$(L2E_BUILD)/synth_stages $(LP2_BUILD)/synth_stages,$(L2E_BUILD)/equivalence)
+
+# Added, moved and resized cells against the revision's layout, at most 300
+lp2-eco-cells: $(L2E_BUILD)/final.odb
+	python3 checks/eco_cells.py $(LP2_BUILD)/final.def $(L2E_BUILD)/final.def --limit 300 --list $(L2E_BUILD)/eco_cells.txt
+
+lp2-eco-scan-sim: $(L2E_BUILD)/final.odb
+	python3 checks/scan_shift.py $(L2E_BUILD)/final.v $(L2E_BUILD)/scan_chains.txt --out $(L2E_BUILD)/scan_shift \
+	    --threads $(THREADS)
+
+lp2-eco-xprop: $(L2E_BUILD)/final.odb $(L2E_SRC)/patched
+	python3 checks/xprop.py --rtl $(L2E_SRC)/rtl --out $(L2E_BUILD)/xprop
+	python3 checks/xprop.py --rtl $(L2E_SRC)/rtl --netlist $(L2E_BUILD)/final.v --out $(L2E_BUILD)/xprop_netlist
+
+lp2-eco-unreset: $(L2E_SRC)/patched
+	python3 checks/unreset_register.py --register op_q --source $(L2E_SRC) --out $(L2E_BUILD)/unreset
+
+lp2-eco-measure: $(L2E_BUILD)/final.gds
+	SIGNOFF_DIR=build/signoff/talca_ve_lp2_eco REPORT=$(L2E_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(L2E_LOGS)/signoff_damping.log checks/damping_signoff.tcl
+	$(PYTHON_EXE) checks/measure.py $(L2E_BUILD)/final.def $(L2E_BUILD)/final.gds --floorplan-log $(LP2_LOGS)/floorplan.log \
+	    --timing-report $(L2E_BUILD)/final_timing.rpt --damping-report $(L2E_BUILD)/signoff_damping.rpt \
+	    --damping-least-ns 0.0
+
+lp2-eco-layout-checks: lp2-eco-equivalence lp2-eco-cells lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -1284,7 +1421,7 @@ measure: $(BUILD)/final.gds
 # each revision and the project's own scripts. A failing own script fails
 # the target. With make -j2 the ECO's layout and its sign-off run beside
 # the base's sign-off.
-signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp signoff-lr signoff-lp2
+signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp signoff-lr signoff-lp2 signoff-lp2-eco
 	$(MAKE) scan-sim xprop measure unreset
 	$(MAKE) eco-layout-checks eco-measure
 	$(MAKE) grade-layout-checks grade-measure
@@ -1293,6 +1430,7 @@ signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signof
 	$(MAKE) lp-layout-checks lp-measure
 	$(MAKE) lr-layout-checks lr-measure
 	$(MAKE) lp2-layout-checks lp2-measure
+	$(MAKE) lp2-eco-layout-checks lp2-eco-measure
 
 signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
@@ -1323,8 +1461,12 @@ signoff-lp2: $(LP2_BUILD)/final.gds $(LP2_BUILD)-handoff $(LP2_BUILD)/views/abst
         $(LP2_BUILD)/final.png $(BUILD)/final.odb
 	signoff run $(LP2_SIGNOFF) 2>&1 | tee $(LP2_LOGS)/signoff.log
 
+signoff-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(L2E_BUILD)-handoff $(L2E_BUILD)/views/abstract.rpt \
+        $(L2E_BUILD)/final.png $(L2E_BUILD)/eco_cells.png $(LP2_BUILD)/final.odb
+	signoff run $(L2E_SIGNOFF) 2>&1 | tee $(L2E_LOGS)/signoff.log
+
 # Renews runs/signoff.csv after a change that moves the main figures
-record: record-base record-eco record-grade record-sp record-sp-eco record-lp record-lr record-lp2
+record: record-base record-eco record-grade record-sp record-sp-eco record-lp record-lr record-lp2 record-lp2-eco
 
 record-base: $(BUILD)/final.gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
@@ -1349,6 +1491,9 @@ record-lr: $(LR_BUILD)/final.gds $(BUILD)/final_no_sram.def
 
 record-lp2: $(LP2_BUILD)/final.gds $(BUILD)/final.odb
 	signoff run $(LP2_SIGNOFF) --record 2>&1 | tee $(LP2_LOGS)/signoff_record.log
+
+record-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(LP2_BUILD)/final.odb
+	signoff run $(L2E_SIGNOFF) --record 2>&1 | tee $(L2E_LOGS)/signoff_record.log
 
 # Continuous integration: the unit testbenches, the testbench with
 # coverage and mutants, the flow through placement with its own checks,

@@ -1768,3 +1768,59 @@ cell, as long as neither functional figure gets worse
 (``flow/hold_both_modes.tcl``). Detailed routing starts from that stage,
 and after the timing ECO the routed database is timed in scan shift once
 more as in section 16.7.
+
+17.7 Improvement rule on the second revision
+--------------------------------------------
+
+``talca_ve_lp2_eco`` is the second revision with the improvement rule of
+section 12, made as a functional ECO on the second revision's routed
+database, as the ECO revision is on the base's. It behaves cycle for cycle
+as the ECO revision at every port, with ``CTRL.IMPROVE`` at either value,
+and with the rule off as the second revision. It keeps the second
+revision's limits, and its damping loop must not be negative at the slow
+corner on sign-off's parasitics, the bar of an ECO revision.
+
+The RTL change is section 12.5's, made on the revision's own sources. The
+ECO revision's RTL patch applies without fuzz to a flat copy of the
+second revision's files, which the table below lists with their origin.
+
+=========================  ==============  =====================================
+File                       Taken from      Change
+=========================  ==============  =====================================
+``csr.sv``                 base            ``improve_q``, its read bit and
+                                           ``cfg_improve``
+``fit_convert.sv``         base            Select in front of ``less1_q``
+``fit_damping.sv``         base            Rule's compare, ``improved`` and the
+                                           select of ``accept``
+``fit_program_rom.sv``     base            Bit 0 of word 638 (``cmp.rule``)
+``fit_engine.sv``          low-power       ``improve`` and ``improved`` wired
+                                           to the damping and compare units
+``talca_ve.sv``            second          ``cfg_improve`` wired from the csr
+                           low-power       to the fit engine
+=========================  ==============  =====================================
+
+The ECO revision's change added 241 cells to the base, resized one and
+removed 15: the rule's carry-save layer and prefix tree, the select of
+``accept`` and of ``less1_q``, ``improve_q`` with its read data, and eight
+fanout buffers on base nets that the new gates loaded past the fanout
+limit of 8. The damping, compare and csr units are the same RTL in the
+second revision, so the change touches the same logic, but the
+revision's netlist differs where the rule joins it. Its synthesis prices
+power, so the base compare, its drivers into the ``accept`` fanout and
+the cost registers' buffers are other cells in other places, and the new
+gates are mapped and legalized against them. The cell count is therefore
+estimated from the ECO revision's at 150 to 250, within the limit of 300,
+and counted after the change by ``checks/eco_cells.py`` with moved,
+resized and removed cells listed.
+
+``improve_q`` joins the clock leaf of ``ctrl_q``, which is
+``clknet_leaf_39_clk`` in the second revision, and its reset and scan
+enable nets. In the scan chain it follows ``ctrl_q`` in chain 1, which
+grows from 621 to 622 flops. Every other sink, buffer and place of the
+clock tree stays.
+
+The rule lengthens the damping loop. The ECO revision lost 1.61 ns of it
+against the base (2.118 ns to 0.507 ns on sign-off's parasitics), so the
+second revision's 2.702 ns is estimated to fall to about 1.1 ns. The
+compare path into ``u_convert.less1_q``, which the rule also lengthens,
+is timed before and after the change on sign-off's parasitics.

@@ -7,10 +7,11 @@ source $::env(LAYOUT_HOOKS)
 
 set base_dir    [file normalize [env_or BASE_RESULTS_DIR [file join $project_root build talca_ve]]]
 set eco_netlist [env_or ECO_NETLIST [file join $results_dir eco_target.v]]
+set eco_start   [env_or ECO_START eco]
 
 set ::clock_tree_built 1
 read_libraries
-read_db [file join $base_dir eco.odb]
+read_db [file join $base_dir $eco_start.odb]
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
