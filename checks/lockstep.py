@@ -31,6 +31,14 @@ LR_REVISION = os.path.join(ROOT, "design_lr.json")
 # and wrapper, in the wrapper's place of the low-power revision.
 LP2_REVISION = os.path.join(ROOT, "design_lp2.json")
 
+# The improvement rule on the second low-power revision runs beside the ECO
+# revision under the ECO revision's bench, cases and runs. The base's
+# wrapper serves, so its messages call the ECO revision base and the other
+# low-power. Both file lists name patched copies in build/, so make eco-src
+# and lp2-eco-src must have run.
+ECO_REFERENCE = os.path.join(ROOT, "design_eco.json")
+LP2_ECO_REVISION = os.path.join(ROOT, "design_lp2_eco.json")
+
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 COMMENT_OR_STRING = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\])*"', re.DOTALL)
 TIMESCALE = re.compile(r"^\s*`timescale\s+(\S+)\s*/\s*(\S+)", re.MULTILINE)
@@ -89,11 +97,22 @@ def listed_sources(design, label):
     return sources
 
 
+def read_text(path):
+    with open(path) as handle:
+        return handle.read()
+
+
 def derivative_lists(reference, revision):
-    """Both designs' own file lists, which must differ in at least one file."""
+    """Both designs' own file lists, which must differ in at least one file.
+    A revision's file is its own unless the reference lists one of the same
+    name and text, as patched copies in two build folders do."""
     first = listed_sources(reference, "reference")
     second = listed_sources(revision, "derivative")
-    changed = [path for path in second if path not in first]
+    texts = {}
+    for path in first:
+        texts.setdefault(os.path.basename(path), set()).add(read_text(path))
+    changed = [path for path in second
+               if path not in first and read_text(path) not in texts.get(os.path.basename(path), set())]
     if not changed:
         raise LockstepError("the derivative lists no file of its own")
     return first, second, [os.path.relpath(path, ROOT) for path in changed]
@@ -287,19 +306,22 @@ def run_one(number, plusargs, seed, common, out, bench_top, threads, timeout):
 def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Run the top testbench on the base and the low-power RTL side by side "
-                    "(or, with --pair lr, the low-power and the long-range RTL, and with --pair lp2, "
-                    "the base and the second low-power RTL) "
+                    "(or, with --pair lr, the low-power and the long-range RTL, with --pair lp2, "
+                    "the base and the second low-power RTL, and with --pair lp2_eco, the ECO "
+                    "revision's RTL and the second low-power revision's with the same ECO) "
                     "and compare every output port in every clk and pclk cycle.")
-    parser.add_argument("--pair", choices=["lp", "lr", "lp2"], default="lp",
+    parser.add_argument("--pair", choices=["lp", "lr", "lp2", "lp2_eco"], default="lp",
                         help="lp: base against low-power; lr: low-power against long-range; "
-                             "lp2: base against the second low-power revision")
+                             "lp2: base against the second low-power revision; "
+                             "lp2_eco: ECO revision against the second low-power ECO revision")
     parser.add_argument("--design", help="design description with the reference file list and the "
-                                         "bench runs (design.json, or design_lp.json with --pair lr)")
+                                         "bench runs (design.json, design_lp.json with --pair lr, "
+                                         "design_eco.json with --pair lp2_eco)")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the base RTL")
     parser.add_argument("--lp", default=os.path.join(ROOT, "rtl", "lp"),
                         help="folder of the low-power files that replace base files of the same name")
     parser.add_argument("--revision",
-                        help="design description with the revision's file list (--pair lr or lp2)")
+                        help="design description with the revision's file list (--pair lr, lp2 or lp2_eco)")
     parser.add_argument("--wrapper", help="pair module named talca_ve")
     parser.add_argument("--out")
     parser.add_argument("--plusargs", action="append",
@@ -311,15 +333,17 @@ def main(argv=None):
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
     args = parser.parse_args(argv)
     derivative = args.pair == "lr"
-    listed = args.pair in ("lr", "lp2")
+    listed = args.pair in ("lr", "lp2", "lp2_eco")
     if args.design is None:
-        args.design = LR_REFERENCE if derivative else os.path.join(ROOT, "design.json")
+        references = {"lr": LR_REFERENCE, "lp2_eco": ECO_REFERENCE}
+        args.design = references.get(args.pair, os.path.join(ROOT, "design.json"))
     if args.wrapper is None:
         args.wrapper = LR_WRAPPER if derivative else WRAPPER
     if args.revision is None:
-        args.revision = LP2_REVISION if args.pair == "lp2" else LR_REVISION
+        args.revision = {"lp2": LP2_REVISION, "lp2_eco": LP2_ECO_REVISION}.get(args.pair, LR_REVISION)
     if args.out is None:
-        folder = {"lp": "talca_ve_lp", "lr": "talca_ve_lr", "lp2": "talca_ve_lp2"}[args.pair]
+        folder = {"lp": "talca_ve_lp", "lr": "talca_ve_lr", "lp2": "talca_ve_lp2",
+                  "lp2_eco": "talca_ve_lp2_eco"}[args.pair]
         args.out = os.path.join(ROOT, "build", folder, "lockstep")
 
     try:
@@ -419,6 +443,8 @@ def main(argv=None):
     if derivative:
         print("PASS lockstep: low-power and long-range RTL agree at every port in %d runs, "
               "ID read data and bit 61 before the first result aside" % len(runs))
+    elif args.pair == "lp2_eco":
+        print("PASS lockstep: ECO and second low-power ECO RTL agree at every port in %d runs" % len(runs))
     else:
         print("PASS lockstep: base and low-power RTL agree at every port in %d runs" % len(runs))
     return 0

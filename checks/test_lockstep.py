@@ -18,6 +18,8 @@ RTL = os.path.join(ROOT, "rtl")
 LP = os.path.join(RTL, "lp")
 LR = os.path.join(RTL, "lr")
 SHORT_RUN = "+test=cases +cases=gates_one +seed=6"
+LP2_ECO_RTL = os.path.join(ROOT, "build", "talca_ve_lp2_eco", "src", "rtl")
+RULE_OFF_RUN = "+test=cases +cases=eco_rule_off +seed=2"
 
 
 def run_check(folder, *options):
@@ -60,6 +62,31 @@ def broken_derivative(folder, name, old, new):
         raise AssertionError("%s is not in the long-range file list" % listed)
     design["files"] = [path if entry == listed else entry for entry in design["files"]]
     revision = os.path.join(folder, "design_lr.json")
+    with open(revision, "w") as handle:
+        json.dump(design, handle)
+    return revision
+
+
+def broken_lp2_eco(folder, name, old, new):
+    """Second low-power ECO design description whose file list takes one
+    edited copy of a file of its patched RTL; the edit must match once."""
+    rtl = os.path.join(folder, "rtl")
+    shutil.copytree(LP2_ECO_RTL, rtl)
+    path = os.path.join(rtl, name)
+    with open(path) as handle:
+        text = handle.read()
+    if text.count(old) != 1:
+        raise AssertionError("the text to break is not found once in %s" % name)
+    with open(path, "w") as handle:
+        handle.write(text.replace(old, new))
+
+    with open(os.path.join(ROOT, "design_lp2_eco.json")) as handle:
+        design = json.load(handle)
+    listed = os.path.relpath(os.path.join(LP2_ECO_RTL, name), ROOT)
+    if listed not in design["files"]:
+        raise AssertionError("%s is not in the second low-power ECO file list" % listed)
+    design["files"] = [path if entry == listed else entry for entry in design["files"]]
+    revision = os.path.join(folder, "design_lp2_eco.json")
     with open(revision, "w") as handle:
         json.dump(design, handle)
     return revision
@@ -242,6 +269,72 @@ class DerivativeLockstepTest(unittest.TestCase):
             result = run_check(folder, "--pair", "lr", "--without-case", "batch_mx", "--plusargs", SHORT_RUN)
             self.assertNotEqual(result.returncode, 0, result.stdout)
             self.assertIn("no run holds the case batch_mx", result.stdout)
+
+
+class SecondLowPowerEcoLockstepTest(unittest.TestCase):
+
+    # Both sides are patched copies in build/. Make renews them only when
+    # their sources changed, so this is quick after a build.
+    @classmethod
+    def setUpClass(cls):
+        result = subprocess.run(["make", "--no-print-directory", "-C", ROOT, "eco-src", "lp2-eco-src"],
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if result.returncode != 0:
+            raise AssertionError("make eco-src lp2-eco-src failed:\n" + result.stdout)
+
+    def test_lp2_eco_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = run_check(folder, "--pair", "lp2_eco", "--plusargs", RULE_OFF_RUN)
+            self.assertEqual(result.returncode, 0, result.stdout)
+            self.assertIn("design_eco.json against", result.stdout)
+            self.assertRegex(result.stdout, r"eco_rule_off \+seed=2 .* [1-9]\d* clk +[1-9]\d* pclk")
+            self.assertIn("PASS lockstep: ECO and second low-power ECO RTL agree", result.stdout)
+
+    # The rule's margin halved to 2^12: its last two batches decide at
+    # TCOST = SCOST - 2^13 and one below.
+    def test_rule_margin_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            revision = broken_lp2_eco(folder, "fit_damping.sv",
+                                      "localparam logic [31:0] RULE_OFFSET = 32'hFFFF_E000;",
+                                      "localparam logic [31:0] RULE_OFFSET = 32'hFFFF_F000;")
+            result = run_check(folder, "--pair", "lp2_eco", "--revision", revision,
+                               "--plusargs", "+test=cases +cases=eco_reset_default +seed=5")
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: res_(valid|data) at ")
+            self.assertIn("FAIL lockstep: 1 of 1 runs failed", result.stdout)
+
+    # CTRL reads 0x2 after every reset at the start of each run.
+    def test_improve_reset_value_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            revision = broken_lp2_eco(folder, "csr.sv", "improve_q <= 1'b1;", "improve_q <= 1'b0;")
+            result = run_check(folder, "--pair", "lp2_eco", "--revision", revision, "--plusargs", SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: apb_prdata at .*base 0+2, low-power 0+0\b")
+            self.assertIn("FAIL lockstep", result.stdout)
+
+    # With IMPROVE at 0 the damping unit keeps taking the rule's decision,
+    # which only the fits of a case with the rule off can show.
+    def test_rule_taken_with_improve_off_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            revision = broken_lp2_eco(folder, "fit_damping.sv",
+                                      "assign accept = improve ? improved : lower_cost;",
+                                      "assign accept = improved;")
+            result = run_check(folder, "--pair", "lp2_eco", "--revision", revision, "--plusargs", RULE_OFF_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: res_(valid|data) at ")
+            self.assertIn("FAIL lockstep", result.stdout)
+
+    def test_missing_lp2_eco_source_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            with open(os.path.join(ROOT, "design_lp2_eco.json")) as handle:
+                design = json.load(handle)
+            design["files"] = [os.path.join(folder, "missing", os.path.basename(path)) for path in design["files"]]
+            revision = os.path.join(folder, "design_lp2_eco.json")
+            with open(revision, "w") as handle:
+                json.dump(design, handle)
+            result = run_check(folder, "--pair", "lp2_eco", "--revision", revision, "--plusargs", RULE_OFF_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertIn("missing derivative source", result.stdout)
 
 
 if __name__ == "__main__":
