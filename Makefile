@@ -43,9 +43,9 @@ include tools/flow.mk
         lp-measure lp-layout-checks power-breakdown power-pictures hold-trace signoff-lp record-lp $(LP_BUILD)-handoff \
         lr-synth lr-place lr-route lr-model lr-profile lr-design lr-bench lr-lockstep lr-mutant-proof lr-equivalence lr-final-equivalence lr-early lr-floorplan-check \
         lr-scan-sim lr-xprop lr-unreset lr-measure lr-layout-checks signoff-lr record-lr $(LR_BUILD)-handoff \
-        lp2-eco-src lp2-eco-synth lp2-eco-route lp2-eco-design lp2-eco-bench lp2-eco-equivalence lp2-eco-cells \
-        lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset lp2-eco-measure lp2-eco-layout-checks signoff-lp2-eco \
-        record-lp2-eco $(L2E_BUILD)-handoff power-gaps
+        lp2-eco-src lp2-eco-synth lp2-eco-route lp2-eco-design lp2-eco-bench lp2-eco-model lp2-eco-lockstep lp2-eco-equivalence lp2-eco-cells \
+        lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset lp2-eco-measure lp2-eco-decision-ends lp2-eco-layout-checks signoff-lp2-eco \
+        record-lp2-eco $(L2E_BUILD)-handoff release power-gaps power-gaps-lp2-eco
 
 all: gds views picture
 
@@ -875,11 +875,12 @@ power_breakdown = python3 checks/power_breakdown.py --instances build/signoff/$(
 	--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --signoff build/signoff/$(1)/report.json --out $(3)
 
 power-breakdown: $(BUILD)/final.odb $(LP_BUILD)/final.odb $(LR_BUILD)/final.odb $(LP2_BUILD)/final.odb \
-                 checks/power_breakdown.py
+                 $(L2E_BUILD)/final.odb checks/power_breakdown.py
 	$(call power_breakdown,talca_ve,$(BUILD),runs/talca_ve_power.rpt)
 	$(call power_breakdown,talca_ve_lp,$(LP_BUILD),runs/talca_ve_lp_power.rpt)
 	$(call power_breakdown,talca_ve_lr,$(LR_BUILD),runs/talca_ve_lr_power.rpt)
 	$(call power_breakdown,talca_ve_lp2,$(LP2_BUILD),runs/talca_ve_lp2_power.rpt)
+	$(call power_breakdown,talca_ve_lp2_eco,$(L2E_BUILD),runs/talca_ve_lp2_eco_power.rpt)
 
 # Per-instance power of each sign-off run on its placement, both on one
 # scale of 0 to 80 mW per mm2
@@ -1274,7 +1275,7 @@ L2E_SIGNOFF := signoff/talca_ve_lp2_eco.toml
 L2E_PATCH   := eco/rtl.patch
 L2E_RTL     := $(sort $(addprefix $(L2E_SRC)/rtl/,$(notdir $(LP2_RTL))))
 l2e_env      = RESULTS_DIR=$(L2E_BUILD) NETLIST=$(L2E_BUILD)/synth.v REVISION_SETTINGS=$(LP2_SETTINGS) \
-               BASE_RESULTS_DIR=$(LP2_BUILD) ECO_START=eco_shift ECO_NETLIST=$(L2E_BUILD)/eco_target.v \
+               BASE_RESULTS_DIR=$(LP2_BUILD) ECO_START=eco_shift ECO_NETLIST=$(L2E_BUILD)/eco_target.v ECO_FROZEN=1 \
                RTL_FILES="$(L2E_RTL)" SYNTH_POWER_WEIGHT=$(LP2_POWER_WEIGHT)
 
 lp2-eco-src: $(L2E_SRC)/patched
@@ -1352,6 +1353,16 @@ $(L2E_BUILD)/views/abstract.rpt: $(LP2_BUILD)/views/talca_ve_slow.lib $(L2E_BUIL
 	mv $@.tmp $@
 	tail -1 $@
 
+# Power that sign-off leaves out, beside the revision's, reported with no
+# goal. The power bench is the base's, which writes CTRL = 1, so the rule
+# is off in these runs.
+$(eval $(call power_gaps_layout,lp2_eco,$(L2E_BUILD),runs/talca_ve_lp2_eco_power.rpt))
+
+power-gaps-lp2-eco: $(foreach layout,base lp2 lp2_eco,$(GAPS_BUILD)/$(layout)/power_held/figures.json)
+	python3 checks/glitch_power.py compare --base $(GAPS_BUILD)/base/power_held \
+	    --layout lp2=$(GAPS_BUILD)/lp2/power_held --layout lp2_eco=$(GAPS_BUILD)/lp2_eco/power_held \
+	    --out $(GAPS_BUILD)/lp2_eco_compare.rpt
+
 lp2-eco-synth: $(L2E_BUILD)/synth.v
 lp2-eco-route: $(L2E_BUILD)/final.odb
 
@@ -1364,6 +1375,14 @@ lp2-eco-design: $(L2E_SRC)/patched
 
 lp2-eco-bench: $(L2E_SRC)/patched
 	signoff run $(L2E_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(L2E_BUILD)/signoff_bench
+
+# Cases of this revision alone, from the ECO revision's model
+lp2-eco-model: $(ECO_SRC)/patched
+	python3 tests/cases/lp2_eco/make_cases_lp2_eco.py
+
+# Beside the ECO revision's RTL, under the ECO revision's bench and runs
+lp2-eco-lockstep: $(ECO_SRC)/patched $(L2E_SRC)/patched
+	python3 checks/lockstep.py --pair lp2_eco --out $(L2E_BUILD)/lockstep
 
 # The routed netlist holds cells of both syntheses, so both give hints.
 lp2-eco-equivalence: $(L2E_BUILD)/final.odb
@@ -1391,7 +1410,16 @@ lp2-eco-measure: $(L2E_BUILD)/final.gds
 	    --timing-report $(L2E_BUILD)/final_timing.rpt --damping-report $(L2E_BUILD)/signoff_damping.rpt \
 	    --damping-least-ns 0.0
 
-lp2-eco-layout-checks: lp2-eco-equivalence lp2-eco-cells lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset
+lp2-eco-layout-checks: lp2-eco-equivalence lp2-eco-cells lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset lp2-eco-lockstep
+
+# The accept decision's ends beside the damping loop, the compare into
+# u_convert.less1_q and the damping unit's clock gates, on the revision's
+# and the ECO's sign-off parasitics
+lp2-eco-decision-ends:
+	SIGNOFF_DIR=build/signoff/talca_ve_lp2 REPORT=$(LP2_BUILD)/signoff_decision_ends.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(LP2_LOGS)/signoff_decision_ends.log checks/decision_ends.tcl
+	SIGNOFF_DIR=build/signoff/talca_ve_lp2_eco REPORT=$(L2E_BUILD)/signoff_decision_ends.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(L2E_LOGS)/signoff_decision_ends.log checks/decision_ends.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -1421,7 +1449,7 @@ measure: $(BUILD)/final.gds
 # each revision and the project's own scripts. A failing own script fails
 # the target. With make -j2 the ECO's layout and its sign-off run beside
 # the base's sign-off.
-signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp signoff-lr signoff-lp2 signoff-lp2-eco
+signoff: signoff-lr signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp signoff-lp2 signoff-lp2-eco
 	$(MAKE) scan-sim xprop measure unreset
 	$(MAKE) eco-layout-checks eco-measure
 	$(MAKE) grade-layout-checks grade-measure
@@ -1430,7 +1458,7 @@ signoff: signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signof
 	$(MAKE) lp-layout-checks lp-measure
 	$(MAKE) lr-layout-checks lr-measure
 	$(MAKE) lp2-layout-checks lp2-measure
-	$(MAKE) lp2-eco-layout-checks lp2-eco-measure
+	$(MAKE) lp2-eco-layout-checks lp2-eco-measure lp2-eco-decision-ends
 
 signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
@@ -1464,6 +1492,17 @@ signoff-lp2: $(LP2_BUILD)/final.gds $(LP2_BUILD)-handoff $(LP2_BUILD)/views/abst
 signoff-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(L2E_BUILD)-handoff $(L2E_BUILD)/views/abstract.rpt \
         $(L2E_BUILD)/final.png $(L2E_BUILD)/eco_cells.png $(LP2_BUILD)/final.odb
 	signoff run $(L2E_SIGNOFF) 2>&1 | tee $(L2E_LOGS)/signoff.log
+
+# Release run from a clean checkout: the layouts three at a time, then the
+# sign-off two at a time. A sign-off run holds about 15 GB while its DRC
+# runs, and three side by side left 3.6 GB of 47 free (run 27). Memory is
+# sampled every 5 s, and the run fails when less than RELEASE_MARGIN_GB
+# stayed available.
+RELEASE_MARGIN_GB ?= 8
+
+release:
+	python3 checks/memory_watch.py --interval 5 --margin-gb $(RELEASE_MARGIN_GB) --folder build/ \
+	    --log build/release_memory.log -- bash -c '$(MAKE) -j3 gds views picture && $(MAKE) -j2 signoff'
 
 # Renews runs/signoff.csv after a change that moves the main figures
 record: record-base record-eco record-grade record-sp record-sp-eco record-lp record-lr record-lp2 record-lp2-eco
@@ -1505,13 +1544,15 @@ record-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(LP2_BUILD)/final.odb
 # early sign-off, and the same for the spare base and the low-power
 # revision, whose RTL also runs beside the base's in the lockstep test,
 # and the same for the long-range derivative beside the low-power RTL, and
-# for the second low-power revision beside the base RTL
+# for the second low-power revision beside the base RTL, and the second
+# low-power ECO revision's configuration, bench and lockstep comparisons
 ci: unit bench unreset place floorplan-check equivalence early checks eco-unit eco-bench eco-checks \
     grade-design grade-place grade-floorplan-check grade-equivalence grade-early \
     sp-design sp-place sp-floorplan-check sp-equivalence sp-early \
     lp-design lp-bench lp-lockstep lp-place lp-floorplan-check lp-equivalence lp-early \
     lr-design lr-bench lr-lockstep lr-mutant-proof lr-place lr-floorplan-check lr-equivalence lr-early \
-    lp2-design lp2-lockstep lp2-place lp2-floorplan-check lp2-equivalence lp2-early
+    lp2-design lp2-lockstep lp2-place lp2-floorplan-check lp2-equivalence lp2-early \
+    lp2-eco-design lp2-eco-bench lp2-eco-lockstep
 
 clean:
 	rm -rf $(BUILD)

@@ -238,5 +238,44 @@ class Goal(unittest.TestCase):
         self.assertEqual(code, 1)
 
 
+class Compare(unittest.TestCase):
+    def run_compare(self, layouts, names):
+        with tempfile.TemporaryDirectory() as folder:
+            for label, values in layouts.items():
+                os.makedirs(os.path.join(folder, label))
+                with open(os.path.join(folder, label, "figures.json"), "w") as handle:
+                    json.dump(values, handle)
+            out = os.path.join(folder, "compare.rpt")
+            arguments = ["compare", "--base", os.path.join(folder, "base"), "--out", out]
+            for name in names:
+                arguments += ["--layout", f"{name}={os.path.join(folder, name)}"]
+            code = glitch_power.main(arguments)
+            text = open(out).read() if os.path.exists(out) else ""
+        return code, text
+
+    def test_two_layouts_beside_the_base(self):
+        code, text = self.run_compare({"base": Goal.held_figures(24.0, 24.2), "lp2": Goal.held_figures(20.6, 20.8),
+                                       "lp2_eco": Goal.held_figures(21.0, 21.1)}, ["lp2", "lp2_eco"])
+        self.assertEqual(code, 0)
+        self.assertIn("lp2_eco", text.splitlines()[2])
+        self.assertRegex(text, r"lp2 +14\.2 +14\.0")
+        self.assertRegex(text, r"lp2_eco +12\.5 +12\.8")
+
+    def test_no_layout_fails(self):
+        code, _ = self.run_compare({"base": Goal.held_figures(24.0, 24.2)}, [])
+        self.assertEqual(code, 1)
+
+    def test_missing_min_run_fails(self):
+        eco = Goal.held_figures(21.0, 21.1)
+        del eco["runs"]["delayed_held_min"]
+        code, _ = self.run_compare({"base": Goal.held_figures(24.0, 24.2), "lp2_eco": eco}, ["lp2_eco"])
+        self.assertEqual(code, 1)
+
+    def test_name_taken_twice_fails(self):
+        code, _ = self.run_compare({"base": Goal.held_figures(24.0, 24.2), "lp2": Goal.held_figures(20.6, 20.8)},
+                                   ["lp2", "lp2"])
+        self.assertEqual(code, 1)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -113,7 +113,8 @@ foreach net $held {
 
 # New cells that land in the damping region join its group, since the
 # region is exclusive. Every base cell is locked while the new ones are
-# legalized, so none of them moves.
+# legalized. The fanout repair above may already have resized a driver and
+# shifted its neighbours by a few sites, and those count as moved.
 set region_group [$block findGroup damping]
 set region_box   [lindex [[$region_group getRegion] getBoundaries] 0]
 set new_cells {}
@@ -152,7 +153,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-puts "Base cells moved by legalization: $moved"
+puts "Base cells off their places: $moved"
 
 # Nets of the new cells are routed again
 foreach inst $new_cells {

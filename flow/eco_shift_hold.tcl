@@ -61,7 +61,22 @@ foreach pin $short {
     puts "Shift hold ECO: $shift_hold_cell before $pin"
     incr index
 }
+
+# On a frozen layout only the delay cells may move, so every other cell is
+# locked while they are legalized.
+set locked {}
+if {[env_or ECO_FROZEN 0]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match shift_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_route -end_incremental
 

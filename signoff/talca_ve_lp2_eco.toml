@@ -9,10 +9,14 @@ design  = "design_lp2_eco.json"
 #  Built views
 # ----------------------------------------------------------------------------
 
+# Trial layouts of the change stand in other folders (-D build=FOLDER).
+[vars]
+build = "build/talca_ve_lp2_eco"
+
 [files]
-synth = "build/talca_ve_lp2_eco/synth.v"
-def   = "build/talca_ve_lp2_eco/final.def"
-gds   = "build/talca_ve_lp2_eco/final.gds"
+synth = "$build/synth.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
 #  Frozen second low-power layout
