@@ -19,7 +19,7 @@ import simulator
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 WRAPPER = os.path.join(ROOT, "tb", "lockstep", "talca_ve_pair.sv")
-SUFFIXES = {"base": "_base", "lp": "_lp", "lr": "_lr"}
+SUFFIXES = {"base": "_base", "lp": "_lp", "lr": "_lr", "lp2": "_lp2", "lp2_eco": "_lp2_eco"}
 
 # The long-range derivative runs beside the low-power revision under the
 # low-power revision's bench, and its wrapper excepts the ID read data.
@@ -38,6 +38,12 @@ LP2_REVISION = os.path.join(ROOT, "design_lp2.json")
 # and lp2-eco-src must have run.
 ECO_REFERENCE = os.path.join(ROOT, "design_eco.json")
 LP2_ECO_REVISION = os.path.join(ROOT, "design_lp2_eco.json")
+
+# With the rule off, the second low-power ECO revision runs beside the
+# second low-power revision under that revision's bench, which writes
+# CTRL = 1 before its fits. The wrapper excepts bit 1 of CTRL data taken
+# before the first CTRL write after a core reset.
+RULE_OFF_WRAPPER = os.path.join(ROOT, "tb", "lockstep", "talca_ve_rule_off_pair.sv")
 
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 COMMENT_OR_STRING = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\])*"', re.DOTALL)
@@ -281,6 +287,18 @@ def excepted_counts(log_path):
     return tuple(int(count) for count in found[-1]) if found else None
 
 
+def masked_counts(log_path):
+    """CTRL reads, CTRL writes and samples that the rule-off wrapper
+    excepted, or None."""
+    try:
+        with open(log_path) as handle:
+            found = re.findall(r"LOCKSTEP compared .*, (\d+) CTRL reads and (\d+) CTRL writes masked, "
+                               r"(\d+) samples excepted", handle.read())
+    except OSError:
+        return None
+    return tuple(int(count) for count in found[-1]) if found else None
+
+
 def run_one(number, plusargs, seed, common, out, bench_top, threads, timeout):
     file_list = os.path.join(out, "run%02d.f" % number)
     log_path = os.path.join(out, "run%02d.log" % number)
@@ -307,21 +325,27 @@ def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Run the top testbench on the base and the low-power RTL side by side "
                     "(or, with --pair lr, the low-power and the long-range RTL, with --pair lp2, "
-                    "the base and the second low-power RTL, and with --pair lp2_eco, the ECO "
-                    "revision's RTL and the second low-power revision's with the same ECO) "
+                    "the base and the second low-power RTL, with --pair lp2_eco, the ECO "
+                    "revision's RTL and the second low-power revision's with the same ECO, and "
+                    "with --pair lp2_rule_off, the second low-power RTL and its ECO with the "
+                    "rule off) "
                     "and compare every output port in every clk and pclk cycle.")
-    parser.add_argument("--pair", choices=["lp", "lr", "lp2", "lp2_eco"], default="lp",
+    parser.add_argument("--pair", choices=["lp", "lr", "lp2", "lp2_eco", "lp2_rule_off"], default="lp",
                         help="lp: base against low-power; lr: low-power against long-range; "
                              "lp2: base against the second low-power revision; "
-                             "lp2_eco: ECO revision against the second low-power ECO revision")
+                             "lp2_eco: ECO revision against the second low-power ECO revision; "
+                             "lp2_rule_off: second low-power revision against its ECO under its "
+                             "own bench")
     parser.add_argument("--design", help="design description with the reference file list and the "
                                          "bench runs (design.json, design_lp.json with --pair lr, "
-                                         "design_eco.json with --pair lp2_eco)")
+                                         "design_eco.json with --pair lp2_eco, design_lp2.json "
+                                         "with --pair lp2_rule_off)")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the base RTL")
     parser.add_argument("--lp", default=os.path.join(ROOT, "rtl", "lp"),
                         help="folder of the low-power files that replace base files of the same name")
     parser.add_argument("--revision",
-                        help="design description with the revision's file list (--pair lr, lp2 or lp2_eco)")
+                        help="design description with the revision's file list "
+                             "(--pair lr, lp2, lp2_eco or lp2_rule_off)")
     parser.add_argument("--wrapper", help="pair module named talca_ve")
     parser.add_argument("--out")
     parser.add_argument("--plusargs", action="append",
@@ -333,18 +357,21 @@ def main(argv=None):
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each run")
     args = parser.parse_args(argv)
     derivative = args.pair == "lr"
-    listed = args.pair in ("lr", "lp2", "lp2_eco")
+    rule_off = args.pair == "lp2_rule_off"
+    listed = args.pair in ("lr", "lp2", "lp2_eco", "lp2_rule_off")
     if args.design is None:
-        references = {"lr": LR_REFERENCE, "lp2_eco": ECO_REFERENCE}
+        references = {"lr": LR_REFERENCE, "lp2_eco": ECO_REFERENCE, "lp2_rule_off": LP2_REVISION}
         args.design = references.get(args.pair, os.path.join(ROOT, "design.json"))
     if args.wrapper is None:
-        args.wrapper = LR_WRAPPER if derivative else WRAPPER
+        args.wrapper = {"lr": LR_WRAPPER, "lp2_rule_off": RULE_OFF_WRAPPER}.get(args.pair, WRAPPER)
     if args.revision is None:
-        args.revision = {"lp2": LP2_REVISION, "lp2_eco": LP2_ECO_REVISION}.get(args.pair, LR_REVISION)
+        revisions = {"lp2": LP2_REVISION, "lp2_eco": LP2_ECO_REVISION, "lp2_rule_off": LP2_ECO_REVISION}
+        args.revision = revisions.get(args.pair, LR_REVISION)
     if args.out is None:
-        folder = {"lp": "talca_ve_lp", "lr": "talca_ve_lr", "lp2": "talca_ve_lp2",
-                  "lp2_eco": "talca_ve_lp2_eco"}[args.pair]
-        args.out = os.path.join(ROOT, "build", folder, "lockstep")
+        folder = {"lp": "talca_ve_lp/lockstep", "lr": "talca_ve_lr/lockstep", "lp2": "talca_ve_lp2/lockstep",
+                  "lp2_eco": "talca_ve_lp2_eco/lockstep",
+                  "lp2_rule_off": "talca_ve_lp2_eco/lockstep_rule_off"}[args.pair]
+        args.out = os.path.join(ROOT, "build", folder)
 
     try:
         design = read_json(args.design)
@@ -359,7 +386,7 @@ def main(argv=None):
                 raise LockstepError("the two designs have different tops")
             base, revision, changed = derivative_lists(design, revision_design)
             models = macro_models([design, revision_design])
-            names = ("lp", "lr") if derivative else ("base", "lp")
+            names = {"lr": ("lp", "lr"), "lp2_rule_off": ("lp2", "lp2_eco")}.get(args.pair, ("base", "lp"))
         else:
             base, revision, changed = source_lists(design, args.rtl, args.lp)
             models = simulator.SRAM_MODELS
@@ -422,14 +449,23 @@ def main(argv=None):
 
     # Report
     failed = 0
+    masked = [0, 0, 0]
     for number, (plusargs, seed) in enumerate(runs, 1):
         passed, clk_cycles, pclk_cycles, reason, seconds, log_path = results[number]
         words = " ".join(plusargs)
-        counts = excepted_counts(log_path) if passed and derivative else None
-        if passed and derivative and counts is None:
+        counts = None
+        if passed and derivative:
+            counts = excepted_counts(log_path)
+        elif passed and rule_off:
+            counts = masked_counts(log_path)
+        if passed and (derivative or rule_off) and counts is None:
             passed, reason = False, "no count of excepted samples in the summary"
         if passed and derivative:
             print("  run %2d  %-76s %7d clk %7d pclk %5d early %3d ID %4.0f s"
+                  % ((number, words, clk_cycles, pclk_cycles) + counts + (seconds,)))
+        elif passed and rule_off:
+            masked = [total + count for total, count in zip(masked, counts)]
+            print("  run %2d  %-76s %7d clk %7d pclk %3d CTRL reads %3d CTRL writes %5d excepted %4.0f s"
                   % ((number, words, clk_cycles, pclk_cycles) + counts + (seconds,)))
         elif passed:
             print("  run %2d  %-76s %7d clk %7d pclk %4.0f s" % (number, words, clk_cycles, pclk_cycles, seconds))
@@ -443,6 +479,12 @@ def main(argv=None):
     if derivative:
         print("PASS lockstep: low-power and long-range RTL agree at every port in %d runs, "
               "ID read data and bit 61 before the first result aside" % len(runs))
+    elif rule_off:
+        if masked[0] == 0:
+            print("lockstep: no run read CTRL before its first CTRL write, so no CTRL read was masked")
+        print("PASS lockstep: second low-power RTL and its ECO with the rule off agree at every port in %d runs, "
+              "bit 1 of CTRL data before the first CTRL write aside "
+              "(%d CTRL reads and %d CTRL write responses, %d samples)" % ((len(runs),) + tuple(masked)))
     elif args.pair == "lp2_eco":
         print("PASS lockstep: ECO and second low-power ECO RTL agree at every port in %d runs" % len(runs))
     else:

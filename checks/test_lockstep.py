@@ -20,6 +20,10 @@ LR = os.path.join(RTL, "lr")
 SHORT_RUN = "+test=cases +cases=gates_one +seed=6"
 LP2_ECO_RTL = os.path.join(ROOT, "build", "talca_ve_lp2_eco", "src", "rtl")
 RULE_OFF_RUN = "+test=cases +cases=eco_rule_off +seed=2"
+LP2_DESIGN = os.path.join(ROOT, "design_lp2.json")
+LP2_ECO_DESIGN = os.path.join(ROOT, "design_lp2_eco.json")
+ECO_PATCH = os.path.join(ROOT, "eco", "rtl.patch")
+ENABLE_RUN = "+test=cases +cases=enable +seed=3"
 
 
 def run_check(folder, *options):
@@ -86,6 +90,45 @@ def broken_lp2_eco(folder, name, old, new):
     if listed not in design["files"]:
         raise AssertionError("%s is not in the second low-power ECO file list" % listed)
     design["files"] = [path if entry == listed else entry for entry in design["files"]]
+    revision = os.path.join(folder, "design_lp2_eco.json")
+    with open(revision, "w") as handle:
+        json.dump(design, handle)
+    return revision
+
+
+def patched_lp2_eco(folder, edits=()):
+    """Second low-power ECO design description over a flat copy of the
+    second low-power revision's files with the ECO's RTL patch applied, as
+    make lp2-eco-src builds it, and the given (file, old, new) edits, each of
+    which must match once."""
+    with open(LP2_DESIGN) as handle:
+        listed = json.load(handle)["files"]
+    source = os.path.join(folder, "src")
+    rtl = os.path.join(source, "rtl")
+    os.makedirs(rtl)
+    for path in listed:
+        shutil.copy(os.path.join(ROOT, path), rtl)
+    with open(ECO_PATCH) as handle:
+        result = subprocess.run(["patch", "-s", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", source],
+                                stdin=handle, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0:
+        raise AssertionError("the ECO patch does not apply:\n" + result.stdout)
+
+    for name, old, new in edits:
+        path = os.path.join(rtl, name)
+        with open(path) as handle:
+            text = handle.read()
+        if text.count(old) != 1:
+            raise AssertionError("the text to break is not found once in %s" % name)
+        with open(path, "w") as handle:
+            handle.write(text.replace(old, new))
+
+    with open(LP2_ECO_DESIGN) as handle:
+        design = json.load(handle)
+    names = sorted(os.path.basename(path) for path in design["files"])
+    if names != sorted(os.path.basename(path) for path in listed):
+        raise AssertionError("the ECO design lists other files than the second low-power revision")
+    design["files"] = [os.path.join(rtl, os.path.basename(path)) for path in design["files"]]
     revision = os.path.join(folder, "design_lp2_eco.json")
     with open(revision, "w") as handle:
         json.dump(design, handle)
@@ -333,6 +376,68 @@ class SecondLowPowerEcoLockstepTest(unittest.TestCase):
             with open(revision, "w") as handle:
                 json.dump(design, handle)
             result = run_check(folder, "--pair", "lp2_eco", "--revision", revision, "--plusargs", RULE_OFF_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertIn("missing derivative source", result.stdout)
+
+
+class RuleOffLockstepTest(unittest.TestCase):
+
+    def run_rule_off(self, folder, edits, plusargs):
+        revision = patched_lp2_eco(folder, edits)
+        return run_check(folder, "--pair", "lp2_rule_off", "--revision", revision, "--plusargs", plusargs)
+
+    # The case writes CTRL three times, so it shows the first write's
+    # response excepted and the later ones compared in full.
+    def test_rule_off_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_rule_off(folder, [], ENABLE_RUN)
+            self.assertEqual(result.returncode, 0, result.stdout)
+            self.assertIn("design_lp2.json against", result.stdout)
+            self.assertRegex(result.stdout, r"\+seed=3 .* [1-9]\d* clk +[1-9]\d* pclk +0 CTRL reads +1 CTRL writes "
+                                            r"+[1-9]\d* excepted")
+            self.assertIn("PASS lockstep: second low-power RTL and its ECO with the rule off agree", result.stdout)
+
+    # With IMPROVE at 0 the damping unit keeps taking the rule's decision.
+    def test_rule_taken_with_improve_off_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_rule_off(folder, [("fit_damping.sv", "assign accept = improve ? improved : lower_cost;",
+                                                 "assign accept = improved;")], SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: res_(valid|data) at ")
+            self.assertIn("FAIL lockstep: 1 of 1 runs failed", result.stdout)
+
+    def test_inverted_base_compare_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_rule_off(folder, [("fit_damping.sv", "assign lower_cost = borrow_generate[5][31];",
+                                                 "assign lower_cost = ~borrow_generate[5][31];")], SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: res_(valid|data) at ")
+            self.assertIn("FAIL lockstep: 1 of 1 runs failed", result.stdout)
+
+    # Bit 1 of CTRL after its first write is compared: the second write's
+    # response reads 0x3 against 0x1.
+    def test_improve_bit_after_write_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_rule_off(folder, [("csr.sv", "ADDR_CTRL:    read_data = {30'd0, improve_q, ctrl_q};",
+                                                 "ADDR_CTRL:    read_data = {30'd0, 1'b1, ctrl_q};")], ENABLE_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: apb_prdata at .*second low-power 0+1, ECO 0+3\b")
+
+    # Bit 1 of another register's data is compared: the closing DROPPED
+    # read returns 2 against 0.
+    def test_bit_1_outside_ctrl_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_rule_off(folder, [("csr.sv", "ADDR_DROPPED: read_data = counter_value[DROPPED];",
+                                                 "ADDR_DROPPED: read_data = counter_value[DROPPED] | 32'h2;")],
+                                       SHORT_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: apb_prdata at .*second low-power 0+, ECO 0+2\b")
+
+    def test_missing_patched_source_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            revision = patched_lp2_eco(folder)
+            os.remove(os.path.join(folder, "src", "rtl", "fit_damping.sv"))
+            result = run_check(folder, "--pair", "lp2_rule_off", "--revision", revision, "--plusargs", SHORT_RUN)
             self.assertNotEqual(result.returncode, 0, result.stdout)
             self.assertIn("missing derivative source", result.stdout)
 
