@@ -43,7 +43,7 @@ include tools/flow.mk
         lp-measure lp-layout-checks power-breakdown power-pictures hold-trace signoff-lp record-lp $(LP_BUILD)-handoff \
         lr-synth lr-place lr-route lr-model lr-profile lr-design lr-bench lr-lockstep lr-mutant-proof lr-equivalence lr-final-equivalence lr-early lr-floorplan-check \
         lr-scan-sim lr-xprop lr-unreset lr-measure lr-layout-checks signoff-lr record-lr $(LR_BUILD)-handoff \
-        lp2-eco-src lp2-eco-synth lp2-eco-route lp2-eco-design lp2-eco-bench lp2-eco-model lp2-eco-lockstep lp2-eco-equivalence lp2-eco-cells \
+        lp2-eco-src lp2-eco-synth lp2-eco-route lp2-eco-design lp2-eco-bench lp2-eco-model lp2-eco-lockstep lp2-eco-rule-off-lockstep lp2-eco-equivalence lp2-eco-cells \
         lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset lp2-eco-measure lp2-eco-decision-ends lp2-eco-layout-checks signoff-lp2-eco \
         record-lp2-eco $(L2E_BUILD)-handoff release power-gaps power-gaps-lp2-eco
 
@@ -1384,6 +1384,10 @@ lp2-eco-model: $(ECO_SRC)/patched
 lp2-eco-lockstep: $(ECO_SRC)/patched $(L2E_SRC)/patched
 	python3 checks/lockstep.py --pair lp2_eco --out $(L2E_BUILD)/lockstep
 
+# With the rule off, beside the revision's RTL under the revision's bench
+lp2-eco-rule-off-lockstep: $(L2E_SRC)/patched
+	python3 checks/lockstep.py --pair lp2_rule_off --out $(L2E_BUILD)/lockstep_rule_off
+
 # The routed netlist holds cells of both syntheses, so both give hints.
 lp2-eco-equivalence: $(L2E_BUILD)/final.odb
 	RTL_FILES="$(L2E_RTL)" $(call prove_equal,$(L2E_BUILD)/final.v,$(L2E_BUILD)/synth_stages $(LP2_BUILD)/synth_stages,$(L2E_BUILD)/equivalence)
@@ -1410,7 +1414,8 @@ lp2-eco-measure: $(L2E_BUILD)/final.gds
 	    --timing-report $(L2E_BUILD)/final_timing.rpt --damping-report $(L2E_BUILD)/signoff_damping.rpt \
 	    --damping-least-ns 0.0
 
-lp2-eco-layout-checks: lp2-eco-equivalence lp2-eco-cells lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset lp2-eco-lockstep
+lp2-eco-layout-checks: lp2-eco-equivalence lp2-eco-cells lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset lp2-eco-lockstep \
+        lp2-eco-rule-off-lockstep
 
 # The accept decision's ends beside the damping loop, the compare into
 # u_convert.less1_q and the damping unit's clock gates, on the revision's
@@ -1552,7 +1557,7 @@ ci: unit bench unreset place floorplan-check equivalence early checks eco-unit e
     lp-design lp-bench lp-lockstep lp-place lp-floorplan-check lp-equivalence lp-early \
     lr-design lr-bench lr-lockstep lr-mutant-proof lr-place lr-floorplan-check lr-equivalence lr-early \
     lp2-design lp2-lockstep lp2-place lp2-floorplan-check lp2-equivalence lp2-early \
-    lp2-eco-design lp2-eco-bench lp2-eco-lockstep
+    lp2-eco-design lp2-eco-bench lp2-eco-lockstep lp2-eco-rule-off-lockstep
 
 clean:
 	rm -rf $(BUILD)
