@@ -80,43 +80,75 @@ accumulators, fed by flops that stand in for the delay line and the front
 end's tags, synthesized as the project synthesizes, placed with a clock
 tree, and simulated for 20,000 cycles of Gaussian samples (46% of cycles
 carry a sample, never two in a row) with and without an SDF at the
-typical corner, then priced per instance. Every variant's gate sums were
-compared with the low-power revision's. The harness and its variants
-were scratch files outside the repository and were not kept, so these
-figures are estimates that only choose the block layout's changes. The
-table gives the lane's power including its feeding flops and clock tree,
-as a mean over the synthesis seeds run.
+typical corner, then priced per instance. Every run's gate sums must
+equal the golden model's and those of the low-power lane's RTL run, and
+the delayed run must annotate every cell, or the trial fails. The lane,
+its variants and the scripts are in ``trials/glitch``, and
+``make -f trials/glitch/trials.mk glitch-trials`` rebuilds the table
+below. The figures are estimates that only choose the block layout's
+changes. The table gives the lane's power including its feeding flops
+and clock tree, as a mean over the synthesis seeds run, and the spread
+of the delayed figure over those seeds.
 
-================================================  =====  =====  =====  ========  ========
-Variant                                           Seeds  Cells  Flops  No        SDF max
-                                                                       delays    (mW)
-                                                                       (mW)
-================================================  =====  =====  =====  ========  ========
-Low-power revision's lane                         3      2399   148    3.079     4.317
-Own lag-select flop                               3      2389   149    3.170     4.431
-Hand-written Baugh-Wooley rows and Wallace tree   3      3107   149    3.479     5.152
-Carry-save products into three-input              3      3422   105    2.991     5.770
-accumulators, no product registers
-As above, other lag's product held at zero        3      3499   105    3.150     5.652
-Products straight into the accumulators, no       3      2456   105    2.624     3.953
-product registers
-As above, other lag's product held at zero        5      2548   105    2.646     4.055
-Product fused with the running sum, one carry     6      2173   105    2.662     4.605
-network a lane
-Product kept whole, one adder shared by the       5      2194   105    2.610     4.122
-lane's two lags
-Low-power lane synthesized to 3.5 ns              3      2751   148    3.307     3.891
-Low-power lane, power priced at weight 4          1      2485   148    3.035     4.122
-Straight into the accumulators, power priced at   3      2520   105    2.605     3.775
-weight 1
-As above, weight 2                                3      2565   105    2.606     3.767
-================================================  =====  =====  =====  ========  ========
+=========================================================  =====  =====  =====  ========  ========  ========
+Variant                                                    Seeds  Cells  Flops  No        SDF max   SDF max
+                                                                                delays    (mW)      spread
+                                                                                (mW)                (mW)
+=========================================================  =====  =====  =====  ========  ========  ========
+Low-power revision's lane                                  3      2399   148    3.079     4.317     0.145
+Own lag-select flop                                        3      2389   149    3.170     4.431     0.051
+Hand-written Baugh-Wooley rows and Wallace tree            3      3107   149    3.479     5.152     0.140
+Carry-save products into three-input accumulators          3      3422   105    2.991     5.770     0.131
+As above, other lag's product held at zero                 3      3499   105    3.150     5.652     0.342
+Products straight into the accumulators                    3      2456   105    2.624     3.953     0.140
+As above, other lag's product held at zero                 3      2548   105    2.646     4.087     0.292
+Product fused with the running sum, one carry network      3      2173   105    2.662     4.605     0.251
+Product kept whole, one adder shared by the lane's lags    3      2192   105    2.610     4.117     0.174
+Low-power lane synthesized to 3.5 ns                       3      2751   148    3.307     3.891     0.148
+Low-power lane, power priced at weight 4                   1      2485   148    3.035     4.122     -
+Straight into the accumulators, power priced at weight 1   3      2520   105    2.605     3.775     0.168
+Straight into the accumulators, power priced at weight 2   3      2565   105    2.606     3.767     0.176
+Straight into the accumulators, synthesized to 2.5 ns      1      2837   105    2.860     3.923     -
+Straight into the accumulators, synthesized to 3.5 ns      1      2849   105    2.869     4.225     -
+Straight into the accumulators, synthesized to 5.0 ns      1      2788   105    2.838     4.084     -
+=========================================================  =====  =====  =====  ========  ========  ========
 
-A seed moves a lane's delayed figure by up to 0.15 mW. The own select
-flop shows nothing on one lane, where the select already comes from a
-nearby flop; it stays in the plan for the block, where it replaces the
-front end's fanout tree. Short path budgets for the whole lane (2.5 to
-5.0 ns) did not help the variant without product registers.
+The seeds are 0, 1 and 2, or 0 alone where one seed is given. The seeds
+move a row's delayed figure by 0.05 to 0.34 mW. The own select flop shows
+nothing on one lane, where the select already comes from a nearby flop;
+it stays in the plan for the block, where it replaces the front end's
+fanout tree. Short path budgets for the whole lane (2.5 to 5.0 ns) did
+not help the variant without product registers.
+
+The table is that of one run from a clean clone of commit 246fee3, with
+nothing else in its folder:
+
+::
+
+    make -f trials/glitch/trials.mk -j4 glitch-trials \
+        GLITCH_BUILD=/var/cache/talca/trials_check_build/glitch_trials
+
+It took 5 min 0 s for the 40 trials, each job on one thread. Every trial
+gave the same cells and power, to the last digit, as the first table's
+run of that variant and seed, which had used scratch copies of the same
+design files. Three rows still moved, because the first table counted the runs
+of two scratch folders together and took some seeds twice:
+
+============================================================  =======  =============  ======
+Variant                                                       Seeds,   SDF max (mW),  Spread
+                                                              first /  first /        (mW)
+                                                              rebuilt  rebuilt
+============================================================  =======  =============  ======
+Straight into the accumulators, other lag's product at zero   5 / 3    4.055 / 4.087  0.292
+Product fused with the running sum, one carry network         6 / 3    4.605 / 4.605  0.251
+Product kept whole, one adder shared by the lane's lags       5 / 3    4.122 / 4.117  0.174
+============================================================  =======  =============  ======
+
+No row moved by more than its seed spread, and no figure of the other
+rows moved at all. No choice of specification sections 17.3 and 17.4
+changes, and their figures stand. The three path budget rows of the
+variant without product registers are new to the table. They back the
+sentence on path budgets above and had been left out of the first table.
 
 3. Plan
 =======

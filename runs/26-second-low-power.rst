@@ -35,11 +35,55 @@ Sign-off's power comes from ``signoff run --only power`` on layouts 1, 2,
 4 and 5 and from the full run on layout 3. Setup and hold are the flow's
 final report but for layout 3 and the first two rows, which are
 sign-off's. Layout 1's RTL (hand-written Baugh-Wooley rows, a Wallace
-tree to carry-save form and three-input accumulators) was never
-committed: the one-lane trial of run record 25 showed it 1.5 mW a lane
-worse with delays, and its delayed block runs were stopped. Layouts 2 and
-3 are commits d21396c and 35c95af; layouts 4 and 5 differ from 3 in
-``LP2_POWER_WEIGHT`` alone and were built in scratch folders.
+tree to carry-save form and three-input accumulators) was not committed
+when it was laid out, because the one-lane trial of run record 25 showed
+it 1.5 mW a lane worse with delays, and its delayed block runs were
+stopped. Layouts 2 and 3 are commits d21396c and 35c95af. Layouts 4 and 5
+differ from 3 in ``LP2_POWER_WEIGHT`` alone and were built in scratch
+folders. The power figures of layouts 1, 4 and 5 (sign-off's power check
+and the held-bus runs) were run by hand on those folders, and no make
+target rebuilds them.
+
+Layout 1's RTL is now in ``trials/lp2_layouts/layout1``. Its block files
+were not kept, so it was restored from the one-lane trial's multiplier,
+carry-save tree and accumulators, with the released revision's front end
+and a top level wired to the carry-save ports. Synthesized from a clean
+clone of commit 246fee3, the restored set gives the estimate of layout
+1's first synthesis to the last digit: 38,674 cells, 4,417 of them
+registers, and 0.12 ns to spare at 8.47 ns (Tool log excerpts, section
+4, quotes the line).
+
+The commands below rebuild layouts 1, 4 and 5, each in a folder of its
+own under ``LP2_LAYOUTS`` (``build/lp2_layouts`` by default), after the
+base's synthesis, floorplan and pins where those are missing.
+
+::
+
+    make -f trials/glitch/trials.mk lp2-layout1
+    make -f trials/glitch/trials.mk lp2-layout4
+    make -f trials/glitch/trials.mk lp2-layout5
+
+All three were rerun once from the clean clone of commit 246fee3 with
+``THREADS=4``, in 1.5 minutes each. The table compares the flow's final
+report of each rebuild with that of its first build:
+
+======  ===============  ===============  ===============  ===============
+Layout  Setup (ns),      Hold (ns),       Cells, first /   Cell area
+        first /          first /          rebuilt          (um2), first /
+        rebuilt          rebuilt                           rebuilt
+======  ===============  ===============  ===============  ===============
+1       +0.123 / +0.121  +0.050 / +0.047  44,202 / 44,205  648,274 /
+                                                           648,347
+4       +0.126 / +0.126  +0.039 / +0.039  40,033 / 40,033  613,416 /
+                                                           613,416
+5       +0.176 / +0.176  +0.050 / +0.050  40,330 / 40,330  615,089 /
+                                                           615,089
+======  ===============  ===============  ===============  ===============
+
+Layouts 4 and 5 came out as first built. Layout 1 was first built before
+the scan stitch and port buffer changes of commits 13a469e and 171b985,
+which its rebuild runs, so its figures moved slightly. Sign-off's power
+and the held-bus runs were not rerun on the rebuilds.
 
 **The goal is missed.** The best layout, 3, draws 20.326 mW with delays
 and the bus held, 14.6% below the base, where 15% is the goal (20.237
@@ -181,4 +225,6 @@ of the base's and the first revision's pictures (0 to 80 mW per mm2).
   extraction, without crosstalk.
 * Layouts 4 and 5 had no delayed run at the SDF's min values and no full
   sign-off.
+* The power of layouts 1, 4 and 5 has no make target and was not rerun
+  on their rebuilds.
 * Only the workload run with seed 1 was simulated.
