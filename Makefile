@@ -517,7 +517,7 @@ bench:
 # Own tests of the model and of the project's checks, each of which is
 # also seen to fail on a bad input
 checks:
-	python3 -m pytest -q model checks
+	python3 -m pytest -q model checks trials/glitch tools/test_trial_sdf_check.py
 
 # Unit testbenches of every RTL unit
 unit:
@@ -1563,3 +1563,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# One-lane glitch trials and the second low-power revision's trial layouts
+include trials/glitch/trials.mk
