@@ -1342,6 +1342,11 @@ $(L2E_BUILD)/eco_cells.png: $(L2E_BUILD)/final.odb flow/eco_picture.py checks/ec
 	$(PYTHON_EXE) flow/eco_picture.py --def $(L2E_BUILD)/final.def --changes $(L2E_BUILD)/eco_cells.txt \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $@
 
+# The whole die, each changed cell drawn at least 12 um wide
+$(L2E_BUILD)/eco_cells_die.png: $(L2E_BUILD)/eco_cells.png
+	$(PYTHON_EXE) flow/eco_picture.py --def $(L2E_BUILD)/final.def --changes $(L2E_BUILD)/eco_cells.txt \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --region die --margin 0 --mark 12 --width 1600 --out $@
+
 $(eval $(call handoff,$(L2E_BUILD),8.47))
 
 # The ECO keeps the revision's abstract, which is the base's but for
@@ -1368,7 +1373,7 @@ lp2-eco-route: $(L2E_BUILD)/final.odb
 
 gds: $(L2E_BUILD)/final.gds
 views: $(L2E_BUILD)-handoff
-picture: $(L2E_BUILD)/final.png $(L2E_BUILD)/eco_cells.png
+picture: $(L2E_BUILD)/final.png $(L2E_BUILD)/eco_cells.png $(L2E_BUILD)/eco_cells_die.png
 
 lp2-eco-design: $(L2E_SRC)/patched
 	signoff run $(L2E_SIGNOFF) --only lock,design --out $(L2E_BUILD)/signoff_design
@@ -1495,7 +1500,7 @@ signoff-lp2: $(LP2_BUILD)/final.gds $(LP2_BUILD)-handoff $(LP2_BUILD)/views/abst
 	signoff run $(LP2_SIGNOFF) 2>&1 | tee $(LP2_LOGS)/signoff.log
 
 signoff-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(L2E_BUILD)-handoff $(L2E_BUILD)/views/abstract.rpt \
-        $(L2E_BUILD)/final.png $(L2E_BUILD)/eco_cells.png $(LP2_BUILD)/final.odb
+        $(L2E_BUILD)/final.png $(L2E_BUILD)/eco_cells.png $(L2E_BUILD)/eco_cells_die.png $(LP2_BUILD)/final.odb
 	signoff run $(L2E_SIGNOFF) 2>&1 | tee $(L2E_LOGS)/signoff.log
 
 # Release run from a clean checkout: the layouts three at a time, then the

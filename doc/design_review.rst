@@ -21,7 +21,12 @@ the low-power revision, section 15 and run record 18, was reviewed by a
 reviewer who had no part in it (DR-53 to DR-63). The long-range
 derivative, section 16 with its floorplan and timing budget, was reviewed
 in the same way (DR-64 to DR-68), and two faults came from its layout and
-sign-off runs (DR-69 and DR-70). The status column says
+sign-off runs (DR-69 and DR-70). The review of release 1.4 and the plan of
+the second low-power revision, section 17, gave DR-71 to DR-81, and its
+layout runs DR-82 and DR-83. The plan of the improvement rule's ECO on the
+second revision, section 17.7, was read by a reviewer who had no part in
+it, with its first trial layout (DR-84 to DR-89), and its bench runs found
+DR-90. The status column says
 whether that test or run exists and passes in the current tree, and
 names the run record that shows it.
 
@@ -643,8 +648,15 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        parasitics: the damping unit's enables keep 4.03 to 4.13 ns (base
        4.00 to 4.06), and ``less1_q`` keeps 1.062 ns (base 1.294). A trial
        of the rule on the revision would show whether 1.062 ns serves.
-     - Timing of the ends in run 19; no standing check.
-     - open weakness, ``less1_q`` 0.23 ns below the base
+       ``checks/decision_ends.tcl`` now times both ends on sign-off's
+       parasitics. On the second revision ``less1_q`` keeps 1.807 ns and
+       the enables 4.414 ns; with the rule made on it, 0.971 ns and
+       2.393 ns, while the loop keeps 0.695 ns (run 28).
+     - ``make lp2-eco-decision-ends`` in ``make signoff`` for the second
+       revision and its ECO; timing of the first revision's ends in run
+       19 only.
+     - judged on the second revision (run 28); the first revision's ECO
+       is not made
    * - DR-55
      - serious
      - The tree stage of the revision stopped with ``scan_en tree: 796
@@ -751,11 +763,15 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        ``talca_ve.sv``, which the revision replaces. It applies to the
        revision's files only with offsets, and the ECO targets patch only
        the base's files.
-     - None now. An ECO of the revision needs its own source copy and a
-       change script on its database.
-     - Proposed: the lockstep comparison of the ECO revision against the
-       patched revision.
-     - open weakness
+     - The ECO of the second revision applies the same patch without fuzz
+       to a flat copy of that revision's sources
+       (``build/talca_ve_lp2_eco/src``), and the base's change script runs
+       on the revision's routed database. The first revision has no ECO
+       (integration notes, section 12).
+     - ``make lp2-eco-lockstep`` against the ECO revision's RTL and
+       ``make lp2-eco-rule-off-lockstep`` against the second revision;
+       sign-off of ``talca_ve_lp2_eco`` (run 28).
+     - fixed for the second revision (run 28)
    * - DR-64
      - moderate
      - Base software may write ones above ``GATES`` bit 7. The base case
@@ -970,3 +986,93 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        chain (``g_lane[2].u_lane.step[1]`` from chain 6).
      - ``make lp2-scan-sim``; ``make lp2-floorplan-check``.
      - fixed (run 26)
+   * - DR-84
+     - moderate
+     - Nothing checked that the ECO of the second revision with the rule
+       off behaves as the second revision. Its lockstep comparison runs
+       beside the ECO revision's RTL, and only the ECO bench's four-gate
+       ``eco_rule_off`` case fits with ``CTRL.IMPROVE`` at 0. Control
+       mutant 106, the base compare's borrow from bit 2 into bit 3 stuck
+       at 0, survived the ECO bench on both ECO revisions.
+     - A lockstep comparison of the second revision and its ECO under the
+       second revision's bench, which writes ``CTRL`` = 1, comparing every
+       port in every cycle but ``CTRL`` bit 1 on a read before the first
+       ``CTRL`` write after a core reset (it resets to 1 in the ECO). The
+       case ``rule_off_low_bits`` of ``tests/cases/lp2_eco`` fits nine
+       gates with the rule off whose decisions compare costs that first
+       differ at bits 0 to 3 or are equal.
+     - ``make lp2-eco-rule-off-lockstep``; the ECO's bench, 20 of 20
+       control mutants (run 28).
+     - fixed (run 28)
+   * - DR-85
+     - moderate
+     - The scan shift check judged each chain's length and data only. With
+       ``ctrl_q`` and ``improve_q`` swapped in a copy of the ECO's chain
+       file it still passed, so a chain file that disagrees with the
+       stitched netlist would reach test unseen.
+     - The check first traces each listed flop's scan input back through
+       buffers, inverters and delay cells to the flop listed before it or
+       to the chain's scan input, and the scan output to the last flop.
+     - Every ``*-scan-sim`` target; ``checks/test_scan_shift.py`` (swapped
+       flops, broken trace). All nine routed netlists pass.
+     - fixed (run 28)
+   * - DR-86
+     - minor
+     - The routed shift-hold stage legalizes its delay cells without
+       locking other cells. On a frozen layout a pad could move a clock
+       buffer, which the frozen clock-tree check fails, or other cells,
+       which count against the ECO's 300.
+     - With ``ECO_FROZEN`` set, as for the ECO of the second revision, the
+       stage locks every other cell around legalization. The released
+       layouts do not set it and keep their sums.
+     - A trial with the shift-hold margin at 0.1 ns: four delay cells,
+       170 changed cells, sign-off ``frozen`` passes (run 28).
+     - fixed (run 28)
+   * - DR-87
+     - minor
+     - The plan estimated the damping loop at about 1.1 ns after the
+       change, but the first trial kept 0.669 ns in the flow, 2.01 ns
+       below the revision's, with an ``sg13g2_a21oi_1`` of 0.756 ns forming
+       ``improved``. The promised timing of ``less1_q`` had no target, and
+       section 17.7 did not say which damping bar applies.
+     - Section 17.7 gives the trial's figures and the ECO revision's bar
+       (not negative), in place of the second revision's 1.7 ns.
+       ``checks/decision_ends.tcl`` times ``less1_q`` and the damping
+       unit's clock-gate enables on sign-off's parasitics in ``make
+       signoff``.
+     - ``make lp2-eco-measure``, ``make lp2-eco-decision-ends`` (run 28).
+     - checked (run 28)
+   * - DR-88
+     - minor
+     - The ECO of the second revision was in no CI target, so an edit near
+       a hunk of the ECO patch in the second revision's files would show
+       only in ``make signoff``.
+     - CI runs its configuration, bench and both lockstep comparisons,
+       which apply the patch without fuzz.
+     - ``make ci``.
+     - fixed (run 28)
+   * - DR-89
+     - minor
+     - The change script's log called four cells moved by legalization
+       that the fanout repair had shifted by one to four sites beside a
+       resized driver (``rebuffer5284``), and its comment said no base
+       cell moves. The lockstep test's set-up runs ``make eco-src
+       lp2-eco-src``, which empties a shared source folder when the
+       revision's RTL is newer.
+     - The log and comment name the fanout repair. The source copy in
+       ``build/talca_ve_lp2_eco/src/tb``, which the review took for
+       unused, is read by the unreset check and stays.
+     - ``checks/eco_cells.py`` lists the four cells (run 28).
+     - fixed, the test's set-up open
+   * - DR-90
+     - minor
+     - The ECO revision's unit bench of the fit engine (``fit_unit.mk``)
+       leaves the new ``improve`` input unconnected, so it reads 0 while
+       the case script's model runs with the rule on: it fails on the ECO
+       revision's own RTL (195 errors in 7 fits). No target runs it;
+       ``eco-unit`` runs the damping unit's bench alone.
+     - None in the released patch. With ``improve`` tied and the model
+       set to match, it passes on both ECO revisions at either value and
+       fails on a halved rule margin.
+     - Run 28 (scratch copies).
+     - open weakness

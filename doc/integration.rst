@@ -387,3 +387,40 @@ power-gaps``), whose simulator drops pulses narrower than a cell's delay,
 so they may count too few glitches, the second revision's perhaps more
 than the others' (design review, DR-80).
 
+
+12. Improvement rule on a low-power revision
+============================================
+
+When the instrument team validates the improvement rule, a chip built
+with the second low-power revision takes ``talca_ve_lp2_eco``, the
+second revision with the rule made as a functional ECO on its routed
+database (block specification, section 17.7). It keeps the second
+revision's outline, pins, pin order, SRAM places, power grid, clock tree
+and constraints, so the chip's floorplan, grid and budgets stay. Its
+registers and software are the ECO revision's (section 6): ``CTRL`` bit 1
+is ``IMPROVE`` and resets to 1, word 638 of the fit program is
+``cmp.rule``, and software writes ``CTRL`` by read-modify-write. With
+``IMPROVE`` written 0 it behaves as the second revision at every port.
+
+The change adds cells on the base layers, so the chip takes every view
+of ``talca_ve_lp2_eco`` in place of the second revision's: GDS, abstract,
+timing views and parasitics. Its abstract has the second revision's
+size, pins, pin shapes and obstructions. The table below gives the
+figures that the chip's budgets read (run record 28).
+
+================================  ==================  ==================
+Figure                            Second revision     With the rule
+================================  ==================  ==================
+Sign-off's power (mW)             13.459              14.186
+Setup slack at 8.47 ns (ns)       +0.244              +0.244
+Standard cells, fill left out     39,959              40,118
+Flops, scan chain 1               4,417, 621          4,418, 622
+================================  ==================  ==================
+
+The first low-power revision has no ECO of its own. A chip that needs the
+lowest power takes the second revision (section 11), which has the same
+ports, pins, outline, function and software. A chip built with the first
+revision that needs the rule would take new masks of the base layers and
+new views either way, so it takes ``talca_ve_lp2_eco`` in their place.
+The ECO's change script and patch would serve the first revision as
+they serve the second, but no such layout is made or signed off.

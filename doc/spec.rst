@@ -1776,7 +1776,8 @@ more as in section 16.7.
 section 12, made as a functional ECO on the second revision's routed
 database, as the ECO revision is on the base's. It behaves cycle for cycle
 as the ECO revision at every port, with ``CTRL.IMPROVE`` at either value,
-and with the rule off as the second revision. It keeps the second
+and with the rule off as the second revision, except that ``CTRL`` bit 1
+reads 1 from a core reset until software first writes ``CTRL``. It keeps the second
 revision's limits, and its damping loop must not be negative at the slow
 corner on sign-off's parasitics, the bar of an ECO revision.
 
@@ -1801,17 +1802,19 @@ File                       Taken from      Change
 
 The ECO revision's change added 241 cells to the base, resized one and
 removed 15: the rule's carry-save layer and prefix tree, the select of
-``accept`` and of ``less1_q``, ``improve_q`` with its read data, and eight
-fanout buffers on base nets that the new gates loaded past the fanout
-limit of 8. The damping, compare and csr units are the same RTL in the
-second revision, so the change touches the same logic, but the
-revision's netlist differs where the rule joins it. Its synthesis prices
-power, so the base compare, its drivers into the ``accept`` fanout and
-the cost registers' buffers are other cells in other places, and the new
-gates are mapped and legalized against them. The cell count is therefore
-estimated from the ECO revision's at 150 to 250, within the limit of 300,
-and counted after the change by ``checks/eco_cells.py`` with moved,
-resized and removed cells listed.
+``accept`` and of ``less1_q``, ``improve_q`` with its read data, and
+buffers on base nets that the new gates loaded past the fanout limit of
+8. The damping, compare and csr units are the same RTL in the second
+revision, so the change touches the same logic, but the revision's
+netlist differs where the rule joins it. Its synthesis prices power, so
+the base compare, its drivers into the ``accept`` fanout and the cost
+registers' buffers are other cells in other places, and the new gates are
+mapped and legalized against them. The plan estimated 150 to 250 changed
+cells. The change made adds 162 cells, moves four, resizes one of them
+and removes three, 166 changed cells against the limit of 300 (run record
+28). Two of the added cells buffer base nets past the fanout limit, and
+the repair resized their driver ``rebuffer5284`` and shifted three
+neighbours by one to four sites.
 
 ``improve_q`` joins the clock leaf of ``ctrl_q``, which is
 ``clknet_leaf_39_clk`` in the second revision, and its reset and scan
@@ -1821,6 +1824,15 @@ clock tree stays.
 
 The rule lengthens the damping loop. The ECO revision lost 1.61 ns of it
 against the base (2.118 ns to 0.507 ns on sign-off's parasitics), so the
-second revision's 2.702 ns is estimated to fall to about 1.1 ns. The
-compare path into ``u_convert.less1_q``, which the rule also lengthens,
-is timed before and after the change on sign-off's parasitics.
+plan estimated the second revision's 2.702 ns to fall to about 1.1 ns. It
+fell to 0.695 ns, 2.007 ns less, because the cell that forms the rule's
+decision, an ``sg13g2_a21oi_1``, drives the compare unit's select about
+260 um away (0.76 ns), and the select of ``accept`` drives the decision's
+fanout through an ``sg13g2_inv_1`` where the revision had an
+``sg13g2_inv_4`` (0.38 ns against 0.13 ns). The bar of an ECO revision,
+a loop that is not negative at the slow corner, is met. The 1.7 ns of
+section 17.1 is the room that the second revision keeps for this change,
+and it does not bind the ECO itself. On sign-off's parasitics the compare
+path into ``u_convert.less1_q`` keeps 0.971 ns against 1.807 ns before the
+change, since the new select lengthens the base compare's path, and the
+damping unit's clock-gate enables keep 2.393 ns against 4.414 ns.

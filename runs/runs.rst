@@ -79,6 +79,8 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 27     35c95af   low-power, PASS      +0.111   0      +0.037   1,776     0      619,119
 27     35c95af   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
 27     35c95af   2nd low-power, PASS  +0.244   0      +0.040   2,847     0      613,149
+28     d3769a3   2nd LP ECO route     +0.135   0      +0.041   n/a       0      614,653
+28     d3769a3   2nd LP ECO, PASS     +0.244   0      +0.039   n/a       0      614,653
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -91,7 +93,10 @@ timing is the flow's (its sign-off failed the frozen check before its
 figures were kept), the second row's setup comes from sign-off's
 parasitics and its hold from the flow, and the third row is sign-off's.
 Rows marked 2nd low-power are the second low-power revision; in run 26
-the first row is the flow's and the second sign-off's. Rows marked long-range are the long-range derivative. In run 22 the
+the first row is the flow's and the second sign-off's. Rows marked 2nd LP
+ECO are the improvement rule made on the second revision's routed
+database; in run 28 the first row is the flow's and the second
+sign-off's. Rows marked long-range are the long-range derivative. In run 22 the
 first row is the flow's, the second a sign-off run without the function
 group, the third takes its setup from the flow and its hold from the
 sign-off run that missed, and the fourth is sign-off's. The records are
@@ -127,7 +132,9 @@ check, its 511-gate case and reset, and mutant 23 with more patience),
 trials, no layout run), ``26-second-low-power.rst`` (five layouts of the
 second low-power revision, its sign-off and its glitch goal) and
 ``27-release.rst`` (release 1.5 from a clean clone, all eight
-configurations). The
+configurations) and ``28-second-low-power-eco.rst`` (the improvement rule
+as an ECO on the second low-power revision, its review, change and
+sign-off). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
@@ -148,4 +155,7 @@ power-breakdown`` (``checks/power_breakdown.py``). The long-range
 derivative's final layout is ``talca_ve_lr_routed.png``, and the second
 low-power revision's is ``talca_ve_lp2_routed.png`` with its power
 density in ``talca_ve_lp2_power_density.png`` and its power breakdown in
-``talca_ve_lp2_power.rpt``.
+``talca_ve_lp2_power.rpt``. Its ECO's final layout is
+``talca_ve_lp2_eco_routed.png``, its changed cells on the die are
+``talca_ve_lp2_eco_cells.png`` (``flow/eco_picture.py``), and its power
+breakdown is ``talca_ve_lp2_eco_power.rpt``.
