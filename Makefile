@@ -1280,6 +1280,10 @@ l2e_env      = RESULTS_DIR=$(L2E_BUILD) NETLIST=$(L2E_BUILD)/synth.v REVISION_SE
 
 lp2-eco-src: $(L2E_SRC)/patched
 
+# The lockstep tests call make for both patched source folders, which must
+# already stand, since other jobs read them.
+checks: $(ECO_SRC)/patched $(L2E_SRC)/patched
+
 $(L2E_SRC)/patched: $(LP2_RTL) $(L2E_PATCH) $(ECO_SRC)/patched
 	rm -rf $(L2E_SRC)
 	mkdir -p $(L2E_SRC)/rtl $(L2E_SRC)/tb

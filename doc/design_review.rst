@@ -1059,11 +1059,13 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        cell moves. The lockstep test's set-up runs ``make eco-src
        lp2-eco-src``, which empties a shared source folder when the
        revision's RTL is newer.
-     - The log and comment name the fanout repair. The source copy in
+     - The log and comment name the fanout repair. ``make checks`` builds
+       both source folders before the tests run, so the set-up's make
+       finds nothing to do. The source copy in
        ``build/talca_ve_lp2_eco/src/tb``, which the review took for
        unused, is read by the unreset check and stays.
-     - ``checks/eco_cells.py`` lists the four cells (run 28).
-     - fixed, the test's set-up open
+     - ``checks/eco_cells.py`` lists the four cells (run 28); ``make ci``.
+     - fixed (run 28)
    * - DR-90
      - minor
      - The ECO revision's unit bench of the fit engine (``fit_unit.mk``)
