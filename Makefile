@@ -1364,8 +1364,20 @@ $(L2E_BUILD)/views/abstract.rpt: $(LP2_BUILD)/views/talca_ve_slow.lib $(L2E_BUIL
 
 # Power that sign-off leaves out, beside the revision's, reported with no
 # goal. The power bench is the base's, which writes CTRL = 1, so the rule
-# is off in these runs.
-$(eval $(call power_gaps_layout,lp2_eco,$(L2E_BUILD),runs/talca_ve_lp2_eco_power.rpt))
+# is off in these runs, and they are priced against sign-off's power of
+# the same layout under the revision's bench. The ECO's own sign-off runs
+# the ECO bench, with the rule on.
+L2E_RULE_OFF := $(L2E_BUILD)/signoff_rule_off
+
+$(L2E_RULE_OFF)/report.json: $(L2E_BUILD)/final.gds signoff/talca_ve_lp2_eco_rule_off.toml design_lp2_eco_rule_off.json
+	signoff run signoff/talca_ve_lp2_eco_rule_off.toml --only power --out $(L2E_RULE_OFF)
+
+runs/talca_ve_lp2_eco_rule_off_power.rpt: $(L2E_RULE_OFF)/report.json checks/power_breakdown.py
+	python3 checks/power_breakdown.py --instances $(L2E_RULE_OFF)/power/instances.tsv \
+	    --activity $(L2E_RULE_OFF)/activity/activity.tcl --netlist $(L2E_BUILD)/final.v \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --signoff $< --out $@
+
+$(eval $(call power_gaps_layout,lp2_eco,$(L2E_BUILD),runs/talca_ve_lp2_eco_rule_off_power.rpt))
 
 power-gaps-lp2-eco: $(foreach layout,base lp2 lp2_eco,$(GAPS_BUILD)/$(layout)/power_held/figures.json)
 	python3 checks/glitch_power.py compare --base $(GAPS_BUILD)/base/power_held \
