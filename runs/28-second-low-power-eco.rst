@@ -229,7 +229,19 @@ of its 166 cells, and the lanes are unchanged to the last toggle. The
 rule's own cost is the fit engine's extra iterations on noisy gates,
 which sign-off's figure on the ECO bench shows (14.186 mW, section 4).
 
-6. Not checked
+6. Views
+========
+
+``make views`` wrote the ECO's views, each corner's Liberty and SPEF in
+a session of its own. The three timing views have 191 pins and 319 arcs
+each, and every delay arc is faster at the fast corner than at the
+typical, and there faster than at the slow (436 delay tables compared).
+The abstract equals the second revision's in size, pins, pin shapes,
+obstructions by layer and the antenna figures of all 193 pins
+(``checks/lef_compare.py``), so a chip built with the revision keeps its
+floorplan and antenna check.
+
+7. Not checked
 ==============
 
 * The first low-power revision has no ECO, and its ``less1_q`` path with

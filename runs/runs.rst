@@ -81,6 +81,15 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 27     35c95af   2nd low-power, PASS  +0.244   0      +0.040   2,847     0      613,149
 28     d3769a3   2nd LP ECO route     +0.135   0      +0.041   n/a       0      614,653
 28     d3769a3   2nd LP ECO, PASS     +0.244   0      +0.039   n/a       0      614,653
+29     8ad0c0c   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
+29     8ad0c0c   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+29     8ad0c0c   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
+29     8ad0c0c   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
+29     8ad0c0c   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
+29     8ad0c0c   low-power, PASS      +0.111   0      +0.037   1,776     0      619,119
+29     8ad0c0c   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
+29     8ad0c0c   2nd low-power, PASS  +0.244   0      +0.040   2,847     0      613,149
+29     8ad0c0c   2nd LP ECO, PASS     +0.244   0      +0.039   n/a       0      614,653
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -132,9 +141,10 @@ check, its 511-gate case and reset, and mutant 23 with more patience),
 trials, no layout run), ``26-second-low-power.rst`` (five layouts of the
 second low-power revision, its sign-off and its glitch goal) and
 ``27-release.rst`` (release 1.5 from a clean clone, all eight
-configurations) and ``28-second-low-power-eco.rst`` (the improvement rule
+configurations), ``28-second-low-power-eco.rst`` (the improvement rule
 as an ECO on the second low-power revision, its review, change and
-sign-off). The
+sign-off) and ``29-release.rst`` (release 1.6 from a clean clone, all
+nine configurations, two sign-off runs at a time). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
