@@ -29,7 +29,7 @@ export RTL_FILES    := $(sort $(wildcard rtl/*.sv))
 include tools/flow.mk
 
 .PHONY: all model synth floorplan place route gds views picture equivalence early bench unit \
-        checks scan-sim xprop measure unreset floorplan-check signoff record ci clean FORCE \
+        checks ci-checks scan-sim xprop measure unreset floorplan-check signoff record ci clean FORCE \
         eco-src eco-route eco-model eco-bench eco-equivalence eco-cells eco-scan-sim eco-xprop eco-measure \
         eco-layout-checks eco-checks eco-unit signoff-base signoff-eco record-base record-eco $(BUILD)-handoff $(ECO_BUILD)-handoff \
         budget grade-synth grade-place grade-route grade-equivalence grade-scan-sim grade-xprop grade-measure grade-unreset \
@@ -518,6 +518,11 @@ bench:
 # also seen to fail on a bad input
 checks:
 	python3 -m pytest -q model checks trials/glitch tools/test_trial_sdf_check.py
+
+# In CI the tests run after placement, so that the scan shift test also
+# runs on the placed netlist and fails if it is missing.
+ci-checks: $(BUILD)/place.odb
+	REQUIRE_PLACED=1 python3 -m pytest -q model checks trials/glitch tools/test_trial_sdf_check.py
 
 # Unit testbenches of every RTL unit
 unit:
@@ -1282,7 +1287,7 @@ lp2-eco-src: $(L2E_SRC)/patched
 
 # The lockstep tests call make for both patched source folders, which must
 # already stand, since other jobs read them.
-checks: $(ECO_SRC)/patched $(L2E_SRC)/patched
+checks ci-checks: $(ECO_SRC)/patched $(L2E_SRC)/patched
 
 $(L2E_SRC)/patched: $(LP2_RTL) $(L2E_PATCH) $(ECO_SRC)/patched
 	rm -rf $(L2E_SRC)
@@ -1572,7 +1577,7 @@ record-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(LP2_BUILD)/final.odb
 # and the same for the long-range derivative beside the low-power RTL, and
 # for the second low-power revision beside the base RTL, and the second
 # low-power ECO revision's configuration, bench and lockstep comparisons
-ci: unit bench unreset place floorplan-check equivalence early checks eco-unit eco-bench eco-checks \
+ci: unit bench unreset place floorplan-check equivalence early ci-checks eco-unit eco-bench eco-checks \
     grade-design grade-place grade-floorplan-check grade-equivalence grade-early \
     sp-design sp-place sp-floorplan-check sp-equivalence sp-early \
     lp-design lp-bench lp-lockstep lp-place lp-floorplan-check lp-equivalence lp-early \

@@ -145,9 +145,13 @@ class ScanShiftTest(unittest.TestCase):
             result = run_check(folder, text, chain_list())
             self.assertNotEqual(result.returncode, 0, result.stdout)
 
-    @unittest.skipUnless(os.path.isfile(PLACED_NETLIST) and os.path.isfile(PLACED_CHAINS),
-                         "no placed netlist in build/talca_ve")
+    # CI sets REQUIRE_PLACED after placement, so there a missing netlist
+    # fails instead of skipping.
     def test_placed_netlist_passes(self):
+        if not (os.path.isfile(PLACED_NETLIST) and os.path.isfile(PLACED_CHAINS)):
+            if os.environ.get("REQUIRE_PLACED"):
+                self.fail("no placed netlist in build/talca_ve")
+            self.skipTest("no placed netlist in build/talca_ve")
         with tempfile.TemporaryDirectory() as folder:
             result = subprocess.run([sys.executable, CHECK, PLACED_NETLIST, PLACED_CHAINS,
                                      "--out", os.path.join(folder, "out")],
