@@ -45,6 +45,12 @@ LP2_ECO_REVISION = os.path.join(ROOT, "design_lp2_eco.json")
 # before the first CTRL write after a core reset.
 RULE_OFF_WRAPPER = os.path.join(ROOT, "tb", "lockstep", "talca_ve_rule_off_pair.sv")
 
+# The bench reads CTRL nowhere, so one run of the pair's own, after the
+# bench's runs, has the wrapper read CTRL as each case starts. Two cases
+# show the exception set again by the core reset between them.
+EARLY_READ = "+ctrl_read_first"
+RULE_OFF_RUNS = ["+test=cases +cases=drop,enable +seed=13 " + EARLY_READ]
+
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
 COMMENT_OR_STRING = re.compile(r'//[^\n]*|/\*.*?\*/|"(?:\\.|[^"\\])*"', re.DOTALL)
 TIMESCALE = re.compile(r"^\s*`timescale\s+(\S+)\s*/\s*(\S+)", re.MULTILINE)
@@ -194,13 +200,15 @@ def rename_modules(sources, suffix, folder, top):
 # Runs
 # ----------------------------------------------------------------------------
 
-def bench_runs(design, extra):
+def bench_runs(design, extra, added=()):
     bench = design.get("bench")
     if not isinstance(bench, dict):
         raise LockstepError("the design has no bench section")
     runs = extra or bench.get("plusargs")
     if not isinstance(runs, list) or not runs:
         raise LockstepError("the bench lists no runs")
+    if not extra:
+        runs = runs + list(added)
 
     clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk"]
     if len(clocks) != 1 or "period_ns" not in clocks[0]:
@@ -349,7 +357,8 @@ def main(argv=None):
     parser.add_argument("--wrapper", help="pair module named talca_ve")
     parser.add_argument("--out")
     parser.add_argument("--plusargs", action="append",
-                        help="run this plusarg line instead of the bench's list (may be repeated)")
+                        help="run this plusarg line instead of the bench's list and the pair's own runs "
+                             "(may be repeated)")
     parser.add_argument("--without-case", action="append", default=[],
                         help="take this case out of every run's case list (may be repeated)")
     parser.add_argument("--jobs", type=int, default=4, help="runs at once")
@@ -376,7 +385,7 @@ def main(argv=None):
     try:
         design = read_json(args.design)
         top = design.get("top", "talca_ve")
-        bench, runs = bench_runs(design, args.plusargs)
+        bench, runs = bench_runs(design, args.plusargs, RULE_OFF_RUNS if rule_off else ())
         left_out = []
         if args.without_case:
             runs, left_out = leave_out_cases(runs, args.without_case)
@@ -460,6 +469,8 @@ def main(argv=None):
             counts = masked_counts(log_path)
         if passed and (derivative or rule_off) and counts is None:
             passed, reason = False, "no count of excepted samples in the summary"
+        if passed and rule_off and EARLY_READ in plusargs and counts[0] == 0:
+            passed, reason = False, "%s gave no masked CTRL read" % EARLY_READ
         if passed and derivative:
             print("  run %2d  %-76s %7d clk %7d pclk %5d early %3d ID %4.0f s"
                   % ((number, words, clk_cycles, pclk_cycles) + counts + (seconds,)))

@@ -13,6 +13,11 @@ import unittest
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
+sys.path.insert(0, HERE)
+
+import lockstep  # noqa: E402
+from lockstep import RULE_OFF_RUNS, RULE_OFF_WRAPPER  # noqa: E402
+
 CHECK = os.path.join(HERE, "lockstep.py")
 RTL = os.path.join(ROOT, "rtl")
 LP = os.path.join(RTL, "lp")
@@ -24,6 +29,7 @@ LP2_DESIGN = os.path.join(ROOT, "design_lp2.json")
 LP2_ECO_DESIGN = os.path.join(ROOT, "design_lp2_eco.json")
 ECO_PATCH = os.path.join(ROOT, "eco", "rtl.patch")
 ENABLE_RUN = "+test=cases +cases=enable +seed=3"
+EARLY_READ_RUN = RULE_OFF_RUNS[0]
 
 
 def run_check(folder, *options):
@@ -94,6 +100,18 @@ def broken_lp2_eco(folder, name, old, new):
     with open(revision, "w") as handle:
         json.dump(design, handle)
     return revision
+
+
+def edited_wrapper(folder, old, new):
+    """Copy of the rule-off wrapper with one edit, which must match once."""
+    with open(RULE_OFF_WRAPPER) as handle:
+        text = handle.read()
+    if text.count(old) != 1:
+        raise AssertionError("the text to edit is not found once in the rule-off wrapper")
+    path = os.path.join(folder, os.path.basename(RULE_OFF_WRAPPER))
+    with open(path, "w") as handle:
+        handle.write(text.replace(old, new))
+    return path
 
 
 def patched_lp2_eco(folder, edits=()):
@@ -382,6 +400,18 @@ class SecondLowPowerEcoLockstepTest(unittest.TestCase):
 
 class RuleOffLockstepTest(unittest.TestCase):
 
+    # The bench's runs keep their order and words, and the early read run
+    # follows them unless --plusargs replaces the list.
+    def test_early_read_run_added(self):
+        with open(LP2_DESIGN) as handle:
+            design = json.load(handle)
+        listed = design["bench"]["plusargs"]
+        _, runs = lockstep.bench_runs(design, None, RULE_OFF_RUNS)
+        self.assertEqual([" ".join(words[:-1]) for words, _ in runs], listed + [EARLY_READ_RUN])
+        self.assertIn("+ctrl_read_first", runs[-1][0])
+        _, runs = lockstep.bench_runs(design, [SHORT_RUN], RULE_OFF_RUNS)
+        self.assertEqual(len(runs), 1)
+
     def run_rule_off(self, folder, edits, plusargs):
         revision = patched_lp2_eco(folder, edits)
         return run_check(folder, "--pair", "lp2_rule_off", "--revision", revision, "--plusargs", plusargs)
@@ -432,6 +462,49 @@ class RuleOffLockstepTest(unittest.TestCase):
                                        SHORT_RUN)
             self.assertNotEqual(result.returncode, 0, result.stdout)
             self.assertRegex(result.stdout, r"FAIL mismatch: apb_prdata at .*second low-power 0+, ECO 0+2\b")
+
+    # The pair's own run reads CTRL as each of its two cases starts, so
+    # both reads and both first write responses are excepted.
+    def test_early_read_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_rule_off(folder, [], EARLY_READ_RUN)
+            self.assertEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"\+ctrl_read_first .* [1-9]\d* clk +[1-9]\d* pclk +2 CTRL reads "
+                                            r"+2 CTRL writes +[1-9]\d* excepted")
+            self.assertNotIn("no CTRL read was masked", result.stdout)
+
+    # Without the exception the same run fails at its first CTRL read,
+    # ahead of the first write response.
+    def test_early_read_without_exception_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            wrapper = edited_wrapper(folder, "        if (!reset_value_held)\n", "        if (1'b1)\n")
+            revision = patched_lp2_eco(folder)
+            result = run_check(folder, "--pair", "lp2_rule_off", "--revision", revision, "--wrapper", wrapper,
+                               "--plusargs", EARLY_READ_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: apb_prdata \(CTRL read before its first write\) at "
+                                            r".*second low-power 0+, ECO 0+2\b")
+            self.assertIn("FAIL lockstep: 1 of 1 runs failed", result.stdout)
+
+    # The other bits of that read are compared: bit 2 copies IMPROVE.
+    def test_other_ctrl_bit_before_write_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            result = self.run_rule_off(folder, [("csr.sv", "ADDR_CTRL:    read_data = {30'd0, improve_q, ctrl_q};",
+                                                 "ADDR_CTRL:    read_data = {29'd0, improve_q, improve_q, ctrl_q};")],
+                                       EARLY_READ_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertRegex(result.stdout, r"FAIL mismatch: apb_prdata \(CTRL read before its first write\) at "
+                                            r".*second low-power 0+, ECO 0+6\b")
+
+    # A run that asks for the early read and masks none fails.
+    def test_early_read_not_made_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            wrapper = edited_wrapper(folder, '$test$plusargs("ctrl_read_first")', '$test$plusargs("ctrl_read_never")')
+            revision = patched_lp2_eco(folder)
+            result = run_check(folder, "--pair", "lp2_rule_off", "--revision", revision, "--wrapper", wrapper,
+                               "--plusargs", EARLY_READ_RUN)
+            self.assertNotEqual(result.returncode, 0, result.stdout)
+            self.assertIn("FAIL +ctrl_read_first gave no masked CTRL read", result.stdout)
 
     def test_missing_patched_source_fails(self):
         with tempfile.TemporaryDirectory() as folder:

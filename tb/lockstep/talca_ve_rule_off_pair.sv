@@ -174,6 +174,26 @@ module talca_ve #(
     endfunction
 
     // ------------------------------------------------------------------------
+    // CTRL read at the start of each case
+    // ------------------------------------------------------------------------
+
+    // The bench reads CTRL nowhere, so nothing else reaches the read side of
+    // the exception. With +ctrl_read_first a CTRL read is queued on the
+    // bench's own APB master as each case starts to play, after its core
+    // reset and ahead of the case's own accesses. The bench expects the
+    // revision's reset value 0 there, and the read is harmless to the case,
+    // whose accesses may land up to 200 cycles late.
+    localparam logic [11:0] CTRL_ADDRESS = 12'h000;
+
+    bit read_ctrl_first;
+
+    initial read_ctrl_first = $test$plusargs("ctrl_read_first");
+
+    always @(posedge talca_ve_tb.playing)
+        if (read_ctrl_first)
+            talca_ve_tb.apb_push(1'b0, CTRL_ADDRESS, 32'h0000_0000, 1'b1, 1'b1);
+
+    // ------------------------------------------------------------------------
     // Comparison
     // ------------------------------------------------------------------------
 
@@ -225,8 +245,10 @@ module talca_ve #(
         if (res_data !== eco_res_data)
             report("res_data", edge_name, res_data, eco_res_data);
         if (!prdata_equal())
-            report(reset_value_held ? "apb_prdata (CTRL before its first write)" : "apb_prdata", edge_name,
-                   64'(apb_prdata), 64'(eco_apb_prdata));
+            report(!reset_value_held ? "apb_prdata"
+                   : held_from_write ? "apb_prdata (first CTRL write response)"
+                   : "apb_prdata (CTRL read before its first write)",
+                   edge_name, 64'(apb_prdata), 64'(eco_apb_prdata));
         if (apb_pready !== eco_apb_pready)
             report("apb_pready", edge_name, 64'(apb_pready), 64'(eco_apb_pready));
         if (apb_pslverr !== eco_apb_pslverr)
