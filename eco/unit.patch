@@ -768,3 +768,142 @@
 +    end
 +
 +endmodule
+--- a/tb/unit/fit_engine_case.py
++++ b/tb/unit/fit_engine_case.py
+@@ -57,13 +57,14 @@
+     parser.add_argument("--fits", default="5,1,12", help="gate count of each fit")
+     parser.add_argument("--odd", type=float, default=0.15, help="share of odd gates")
+     parser.add_argument("--trace", help="file for the model's instruction trace")
++    parser.add_argument("--improve", type=int, choices=(0, 1), required=True)
+     parser.add_argument("output")
+     options = parser.parse_args()
+ 
+     generator = random.Random(options.seed)
+     trace = []
+-    engine = FitEngine(lags=LAGS, trace=trace)
+-    lines = []
++    engine = FitEngine(lags=LAGS, trace=trace, improve=options.improve)
++    lines = [f"I {options.improve}"]
+     for count in (int(text) for text in options.fits.split(",")):
+         lines.append(f"F {count}")
+         for gate in range(count):
+--- a/tb/unit/fit_engine_directed.py
++++ b/tb/unit/fit_engine_directed.py
+@@ -102,14 +102,15 @@
+     parser = argparse.ArgumentParser()
+     parser.add_argument("--seed", type=int, default=1)
+     parser.add_argument("--gates", type=int, default=24)
++    parser.add_argument("--improve", type=int, choices=(0, 1), required=True)
+     parser.add_argument("rom")
+     parser.add_argument("case")
+     options = parser.parse_args()
+ 
+     words = program()
+     generator = random.Random(options.seed)
+-    engine = FitEngine(program=(words, CONSTANTS), lags=LAGS, trace=[])
+-    lines = [f"F {options.gates}"]
++    engine = FitEngine(program=(words, CONSTANTS), lags=LAGS, trace=[], improve=options.improve)
++    lines = [f"I {options.improve}", f"F {options.gates}"]
+     for gate in range(options.gates):
+         lags = [(generator.randint(-2 ** 20, 2 ** 20), generator.randint(-2 ** 20, 2 ** 20)) for _ in range(LAGS)]
+         result, cycles, _ = engine.run_gate(lags, gate)
+--- a/tb/unit/fit_engine_tb.sv
++++ b/tb/unit/fit_engine_tb.sv
+@@ -13,6 +13,7 @@
+ 
+     logic                   clk;
+     logic                   rst_n;
++    logic                   improve;
+     logic                   fit_start;
+     logic [8:0]             fit_gates;
+     logic                   fit_busy;
+@@ -30,6 +31,7 @@
+         .clk         (clk),
+         .rst_n       (rst_n),
+         .test_mode   (1'b0),
++        .improve     (improve),
+         .fit_start   (fit_start),
+         .fit_gates   (fit_gates),
+         .fit_busy    (fit_busy),
+@@ -201,6 +203,7 @@
+         int    fields;
+         int    fits;
+         int    reset_checks;
++        int    rule;
+ 
+         cycle = 0;
+         errors = 0;
+@@ -216,6 +219,11 @@
+         reset_checks = 0;
+         void'($value$plusargs("full=%d", full_percent));
+         void'($value$plusargs("resets=%d", reset_checks));
++        if (!$value$plusargs("improve=%d", rule) || rule < 0 || rule > 1) begin
++            $display("FAIL no +improve=0 or +improve=1 given");
++            $fatal(1);
++        end
++        improve = 1'(rule);
+         if ($value$plusargs("writes=%s", trace_path))
+             writes_handle = $fopen(trace_path, "w");
+         if (!$value$plusargs("case=%s", path)) begin
+@@ -228,6 +236,12 @@
+             $fatal(1);
+         end
+ 
++        // The case model must have run at the IMPROVE that the engine sees
++        if ($fscanf(handle, "%s %d", tag, count) != 2 || tag != "I" || count != rule) begin
++            $display("FAIL case file %s was not made for IMPROVE %0d", path, rule);
++            $fatal(1);
++        end
++
+         rst_n = 1'b0;
+         fit_start = 1'b0;
+         fit_gates = 9'd0;
+@@ -270,10 +284,12 @@
+             $fclose(writes_handle);
+ 
+         if (results == 0 || errors != 0) begin
+-            $display("FAIL fit_engine: %0d errors, %0d results in %0d fits", errors, results, fits);
++            $display("FAIL fit_engine: %0d errors, %0d results in %0d fits, IMPROVE %0d", errors, results, fits,
++                     rule);
+             $fatal(1);
+         end
+-        $display("PASS fit_engine: %0d results in %0d fits, %0d cycles", results, fits, cycle);
++        $display("PASS fit_engine: %0d results in %0d fits, %0d cycles, IMPROVE %0d", results, fits, cycle,
++                 rule);
+         $finish;
+     end
+ 
+--- a/tb/unit/fit_unit.mk
++++ b/tb/unit/fit_unit.mk
+@@ -14,6 +14,7 @@
+ FITS         ?= 5,1,12,40
+ FULL_PERCENT ?= 30
+ RESET_CHECKS ?= 3
++IMPROVE      ?= 1
+ 
+ RTL  := $(ROOT)/rtl
+ UNIT := $(ROOT)/tb/unit
+@@ -49,17 +50,19 @@
+ # Whole engine on the generated program, results and SEND cycles
+ fit-engine:
+ 	mkdir -p $(UNIT_BUILD)
+-	$(PYTHON) $(UNIT)/fit_engine_case.py --seed $(SEED) --fits $(FITS) $(UNIT_BUILD)/engine_case.txt
++	$(PYTHON) $(UNIT)/fit_engine_case.py --seed $(SEED) --fits $(FITS) --improve $(IMPROVE) \
++	    $(UNIT_BUILD)/engine_case.txt
+ 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module fit_engine_tb -Mdir $(UNIT_BUILD)/engine \
+ 	    $(UNIT)/fit_engine_tb.sv $(ENGINE_RTL) > $(UNIT_BUILD)/engine_build.log
+-	$(UNIT_BUILD)/engine/Vfit_engine_tb +case=$(UNIT_BUILD)/engine_case.txt +full=$(FULL_PERCENT) +resets=$(RESET_CHECKS)
++	$(UNIT_BUILD)/engine/Vfit_engine_tb +case=$(UNIT_BUILD)/engine_case.txt +full=$(FULL_PERCENT) +resets=$(RESET_CHECKS) \
++	    +improve=$(IMPROVE)
+ 
+ # Whole engine on a short program of its own, with acc on WAIT and SEND
+ fit-engine-directed:
+ 	mkdir -p $(UNIT_BUILD)
+-	$(PYTHON) $(UNIT)/fit_engine_directed.py --seed $(SEED) $(UNIT_BUILD)/directed_rom.sv \
++	$(PYTHON) $(UNIT)/fit_engine_directed.py --seed $(SEED) --improve $(IMPROVE) $(UNIT_BUILD)/directed_rom.sv \
+ 	    $(UNIT_BUILD)/directed_case.txt
+ 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module fit_engine_tb -Mdir $(UNIT_BUILD)/directed \
+ 	    $(UNIT)/fit_engine_tb.sv $(ENGINE_CORE) $(UNIT_BUILD)/directed_rom.sv > $(UNIT_BUILD)/directed_build.log
+ 	$(UNIT_BUILD)/directed/Vfit_engine_tb +case=$(UNIT_BUILD)/directed_case.txt +full=$(FULL_PERCENT) \
+-	    +resets=$(RESET_CHECKS)
++	    +resets=$(RESET_CHECKS) +improve=$(IMPROVE)
