@@ -31,7 +31,7 @@ include tools/flow.mk
 .PHONY: all model synth floorplan place route gds views picture equivalence early bench unit \
         checks ci-checks scan-sim xprop measure unreset floorplan-check signoff record ci clean FORCE \
         eco-src eco-route eco-model eco-bench eco-equivalence eco-cells eco-scan-sim eco-xprop eco-measure \
-        eco-layout-checks eco-checks eco-unit signoff-base signoff-eco record-base record-eco $(BUILD)-handoff $(ECO_BUILD)-handoff \
+        eco-layout-checks eco-checks eco-unit eco-fit-engine signoff-base signoff-eco record-base record-eco $(BUILD)-handoff $(ECO_BUILD)-handoff \
         budget grade-synth grade-place grade-route grade-equivalence grade-scan-sim grade-xprop grade-measure grade-unreset \
         grade-early grade-floorplan-check grade-layout-checks grade-design grade-final-equivalence signoff-grade record-grade $(GRADE_BUILD)-handoff \
         sp-place sp-route sp-eco-route sp-trial sp-equivalence sp-final-equivalence sp-early sp-floorplan-check \
@@ -1414,6 +1414,19 @@ lp2-eco-lockstep: $(ECO_SRC)/patched $(L2E_SRC)/patched
 lp2-eco-rule-off-lockstep: $(L2E_SRC)/patched
 	python3 checks/lockstep.py --pair lp2_rule_off --out $(L2E_BUILD)/lockstep_rule_off
 
+# The fit engine's unit bench, patched to drive IMPROVE, on the RTL of both
+# ECO revisions with the rule off and on, four fits each
+ECO_FIT_BUILD := build
+ECO_FIT_RUN   := FITS=5,1,12 RESET_CHECKS=1
+
+eco-fit-engine: $(ECO_SRC)/patched $(L2E_SRC)/patched
+	for improve in 0 1; do \
+	    $(MAKE) -f $(ECO_SRC)/tb/unit/fit_unit.mk fit-engine $(ECO_FIT_RUN) IMPROVE=$$improve \
+	        UNIT_BUILD=$(abspath $(ECO_FIT_BUILD))/talca_ve_eco/fit_engine_$$improve; \
+	    $(MAKE) -f $(ECO_SRC)/tb/unit/fit_unit.mk fit-engine $(ECO_FIT_RUN) IMPROVE=$$improve \
+	        RTL=$(abspath $(L2E_SRC))/rtl UNIT_BUILD=$(abspath $(ECO_FIT_BUILD))/talca_ve_lp2_eco/fit_engine_$$improve; \
+	done
+
 # The routed netlist holds cells of both syntheses, so both give hints.
 lp2-eco-equivalence: $(L2E_BUILD)/final.odb
 	RTL_FILES="$(L2E_RTL)" $(call prove_equal,$(L2E_BUILD)/final.v,$(L2E_BUILD)/synth_stages $(LP2_BUILD)/synth_stages,$(L2E_BUILD)/equivalence)
@@ -1577,7 +1590,7 @@ record-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(LP2_BUILD)/final.odb
 # and the same for the long-range derivative beside the low-power RTL, and
 # for the second low-power revision beside the base RTL, and the second
 # low-power ECO revision's configuration, bench and lockstep comparisons
-ci: unit bench unreset place floorplan-check equivalence early ci-checks eco-unit eco-bench eco-checks \
+ci: unit bench unreset place floorplan-check equivalence early ci-checks eco-unit eco-fit-engine eco-bench eco-checks \
     grade-design grade-place grade-floorplan-check grade-equivalence grade-early \
     sp-design sp-place sp-floorplan-check sp-equivalence sp-early \
     lp-design lp-bench lp-lockstep lp-place lp-floorplan-check lp-equivalence lp-early \

@@ -1002,7 +1002,13 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        gates with the rule off whose decisions compare costs that first
        differ at bits 0 to 3 or are equal.
      - ``make lp2-eco-rule-off-lockstep``; the ECO's bench, 20 of 20
-       control mutants (run 28).
+       control mutants (run 28). The bench reads ``CTRL`` nowhere, so the
+       comparison adds a thirteenth run of its own (``+ctrl_read_first``)
+       that reads ``CTRL`` as each of its two cases starts, and both reads
+       are excepted. ``checks/test_lockstep.py`` takes the exception out,
+       and that run then fails at its first ``CTRL`` read, ahead of any
+       write response. With bit 2 of the ECO's ``CTRL`` read data copying
+       ``IMPROVE`` it fails there too.
      - fixed (run 28)
    * - DR-85
      - moderate
@@ -1073,8 +1079,13 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        the case script's model runs with the rule on: it fails on the ECO
        revision's own RTL (195 errors in 7 fits). No target runs it;
        ``eco-unit`` runs the damping unit's bench alone.
-     - None in the released patch. With ``improve`` tied and the model
-       set to match, it passes on both ECO revisions at either value and
-       fails on a halved rule margin.
-     - Run 28 (scratch copies).
-     - open weakness
+     - The ECO's unit bench patch drives ``improve`` from the plusarg
+       ``+improve``, which the bench requires, and the case scripts run
+       the model at the same value and write it at the head of the case
+       file, which the bench compares. The RTL patch is unchanged, so the
+       released layouts keep their sums.
+     - ``make eco-fit-engine`` in ``make ci``: both ECO revisions at 0
+       and 1, four fits each. ``checks/test_eco_fit_engine.py``: the rule
+       margin halved to 2^12 fails on both revisions (6 errors in 4
+       fits), and a case made for the other value fails.
+     - passes (run 31)
