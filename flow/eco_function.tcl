@@ -212,6 +212,11 @@ write_def [file join $results_dir eco.def]
 extract_corners eco_routed
 report_stage eco_routed
 
+# Added cells on the damping loop sized up, where the configuration asks
+if {[env_or ECO_SIZE_LOOP 0]} {
+    source [file join $project_root flow eco_size_loop.tcl]
+}
+
 # Limits on the extracted layout
 set limit_count [count_limit_violations [file join $results_dir eco_routed_limits.rpt]]
 puts "ECO limits: $limit_count slew, capacitance or fanout violations"
