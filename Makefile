@@ -1281,7 +1281,7 @@ L2E_PATCH   := eco/rtl.patch
 L2E_RTL     := $(sort $(addprefix $(L2E_SRC)/rtl/,$(notdir $(LP2_RTL))))
 l2e_env      = RESULTS_DIR=$(L2E_BUILD) NETLIST=$(L2E_BUILD)/synth.v REVISION_SETTINGS=$(LP2_SETTINGS) \
                BASE_RESULTS_DIR=$(LP2_BUILD) ECO_START=eco_shift ECO_NETLIST=$(L2E_BUILD)/eco_target.v ECO_FROZEN=1 \
-               RTL_FILES="$(L2E_RTL)" SYNTH_POWER_WEIGHT=$(LP2_POWER_WEIGHT)
+               ECO_SIZE_LOOP=$(L2E_SIZE_LOOP) RTL_FILES="$(L2E_RTL)" SYNTH_POWER_WEIGHT=$(LP2_POWER_WEIGHT)
 
 lp2-eco-src: $(L2E_SRC)/patched
 
@@ -1314,9 +1314,13 @@ $(L2E_BUILD)/eco_target.v: $(L2E_BUILD)/synth.v $(LP2_BUILD)/final.odb flow/eco_
 
 # The change starts from the revision's last routed checkpoint before its
 # finish. Scan shift hold is timed again after it, as in the revision.
+# The change stage also sizes up its own cells on the damping loop, which
+# the ECO revision's stage leaves at the sizes that synthesis gave.
+L2E_SIZE_LOOP := 1
+
 $(L2E_BUILD)/eco.hash: $(L2E_BUILD)/eco_target.v $(LP2_BUILD)/eco_shift.odb flow/eco_function.tcl \
-        flow/settings.tcl $(LP2_SETTINGS) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(LAYOUT_HOOKS) FORCE
-	$(call content_hash,$(filter-out FORCE,$^),)
+        flow/eco_size_loop.tcl flow/settings.tcl $(LP2_SETTINGS) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(LAYOUT_HOOKS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),ECO_SIZE_LOOP=$(L2E_SIZE_LOOP))
 
 $(L2E_BUILD)/eco.odb: $(L2E_BUILD)/eco.hash
 	@mkdir -p $(L2E_LOGS)

@@ -1824,15 +1824,20 @@ clock tree stays.
 
 The rule lengthens the damping loop. The ECO revision lost 1.61 ns of it
 against the base (2.118 ns to 0.507 ns on sign-off's parasitics), so the
-plan estimated the second revision's 2.702 ns to fall to about 1.1 ns. It
-fell to 0.695 ns, 2.007 ns less, because the cell that forms the rule's
-decision, an ``sg13g2_a21oi_1``, drives the compare unit's select about
-260 um away (0.76 ns), and the select of ``accept`` drives the decision's
-fanout through an ``sg13g2_inv_1`` where the revision had an
-``sg13g2_inv_4`` (0.38 ns against 0.13 ns). The bar of an ECO revision,
-a loop that is not negative at the slow corner, is met. The 1.7 ns of
-section 17.1 is the room that the second revision keeps for this change,
-and it does not bind the ECO itself. On sign-off's parasitics the compare
-path into ``u_convert.less1_q`` keeps 0.971 ns against 1.807 ns before the
-change, since the new select lengthens the base compare's path, and the
-damping unit's clock-gate enables keep 2.393 ns against 4.414 ns.
+plan estimated the second revision's 2.702 ns to fall to about 1.1 ns.
+With the added cells at the sizes that synthesis gave them, it fell to
+0.695 ns, 2.007 ns less, because the cell that forms the rule's decision,
+an ``sg13g2_a21oi_1``, drives the compare unit's select about 260 um away
+(0.76 ns), and the select of ``accept`` drives the decision's fanout
+through an ``sg13g2_inv_1`` where the revision had an ``sg13g2_inv_4``
+(0.38 ns against 0.13 ns). The change stage therefore sizes its own cells
+on the loop, with base cells locked (run record 30). The decision becomes
+an ``sg13g2_a21oi_2`` (0.42 ns) and the inverter an ``sg13g2_inv_4``
+(0.16 ns), and the loop keeps 1.271 ns, 1.431 ns less than the revision,
+with the same 166 changed cells. The bar of an ECO revision, a loop that
+is not negative at the slow corner, is met. The 1.7 ns of section 17.1 is
+the room that the second revision keeps for this change, and it does not
+bind the ECO itself. On sign-off's parasitics the compare path into
+``u_convert.less1_q`` keeps 0.983 ns against 1.807 ns before the change,
+since the new select lengthens the base compare's path, and the damping
+unit's clock-gate enables keep 2.939 ns against 4.414 ns.

@@ -76,7 +76,7 @@ talca_ve_lp2,timed_endpoints,19684
 talca_ve_lp2,wire_length_um,2.90813e+06
 talca_ve_lp2_eco,bench_fit_cycles,3876
 talca_ve_lp2_eco,bench_samples_dropped,0
-talca_ve_lp2_eco,cell_area_um2,614653
+talca_ve_lp2_eco,cell_area_um2,614664
 talca_ve_lp2_eco,core_area_um2,3.19489e+06
 talca_ve_lp2_eco,die_area_um2,3.28636e+06
 talca_ve_lp2_eco,excepted_endpoints,922
@@ -84,11 +84,11 @@ talca_ve_lp2_eco,exceptions,14
 talca_ve_lp2_eco,hold_slack_ns,0.039492
 talca_ve_lp2_eco,max_delays_ns,48.47
 talca_ve_lp2_eco,period_ns,8.47
-talca_ve_lp2_eco,power_mw,14.1856
-talca_ve_lp2_eco,setup_slack_ns,0.244015
+talca_ve_lp2_eco,power_mw,14.1858
+talca_ve_lp2_eco,setup_slack_ns,0.244066
 talca_ve_lp2_eco,synth_cells,35399
 talca_ve_lp2_eco,timed_endpoints,19689
-talca_ve_lp2_eco,wire_length_um,2.91583e+06
+talca_ve_lp2_eco,wire_length_um,2.91577e+06
 talca_ve_lr,bench_fit_cycles,3876
 talca_ve_lr,bench_samples_dropped,0
 talca_ve_lr,cell_area_um2,622822
