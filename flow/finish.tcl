@@ -38,6 +38,9 @@ set drc_count [check_routed_rules $drc_report]
 
 set antenna_count [check_antennas -report_file [file join $results_dir final_antenna.rpt]]
 puts "Final: $drc_count DRC violations, $antenna_count antenna violations"
+if {$drc_count > 0 || $antenna_count > 0} {
+    error "the final layout has $drc_count DRC and $antenna_count antenna violations"
+}
 
 # ----------------------------------------------------------------------------
 # Database, layout and netlist
@@ -53,6 +56,14 @@ write_verilog -remove_cells $fill_cells [file join $results_dir final.v]
 
 extract_corners final
 report_stage final
+
+# Global routing may leave setup short for the routed timing ECO, which
+# must have closed it by now.
+set final_setup [sta::worst_slack -max]
+set final_hold  [sta::worst_slack -min]
+if {$final_setup < 0.0 || $final_hold < 0.0} {
+    error [format "the final layout misses timing: setup WNS %.3f ns, hold WNS %.3f ns" $final_setup $final_hold]
+}
 
 set cell_count 0
 set cell_area 0.0

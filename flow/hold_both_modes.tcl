@@ -29,18 +29,19 @@ estimate_parasitics -global_routing
 # Slack of both modes, printed as one line each: {func_setup func_hold shift_hold}
 proc report_modes {label} {
     set func_setup [sta::worst_slack -max -scene slow]
+    set func_tns   [sta::total_negative_slack -max -scene slow]
     set func_hold  [sta::worst_slack -min -scene fast]
     set shift_hold [sta::worst_slack -min -scene shift_fast]
     set short [llength [find_timing_paths -path_delay min -scenes shift_fast -slack_max $::shift_hold_margin \
                             -group_path_count 100000 -endpoint_path_count 1]]
-    puts [format "%s: func setup WNS %.3f ns (slow), hold WNS %.3f ns, TNS %.3f ns (fast)" $label \
-              $func_setup $func_hold [sta::total_negative_slack -min -scene fast]]
+    puts [format "%s: func setup WNS %.3f ns, TNS %.3f ns (slow), hold WNS %.3f ns, TNS %.3f ns (fast)" $label \
+              $func_setup $func_tns $func_hold [sta::total_negative_slack -min -scene fast]]
     puts [format "%s: shift hold WNS %.3f ns, TNS %.3f ns (fast), %d ends under %.3f ns" $label \
               $shift_hold [sta::total_negative_slack -min -scene shift_fast] $short $::shift_hold_margin]
-    return [list $func_setup $func_hold $shift_hold]
+    return [list $func_setup $func_hold $shift_hold $func_tns]
 }
 
-lassign [report_modes hold_both_before] setup_before hold_before shift_before
+lassign [report_modes hold_both_before] setup_before hold_before shift_before tns_before
 set limits_before [count_limit_violations [file join $results_dir hold_both_before_limits.rpt]]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
@@ -137,7 +138,7 @@ foreach end $functional_ends {
 # Checks of both modes
 # ----------------------------------------------------------------------------
 
-lassign [report_modes hold_both_after] setup_after hold_after shift_after
+lassign [report_modes hold_both_after] setup_after hold_after shift_after tns_after
 foreach pin [lsort -unique $padded] {
     set path [lindex [find_timing_paths -to $pin -path_delay min -scenes shift_fast] 0]
     puts [format "hold_both: shift hold %.3f ns at %s" [get_property $path slack] [get_full_name $pin]]
@@ -163,11 +164,14 @@ if {$limits_after > $limits_before} {
 }
 
 # A padded net only trades an SCD pin or a port for the delay cell, so
-# functional slack may move by a few ps of wire and load at most.
+# functional slack may move by a few ps of wire and load at most. Setup
+# that global routing left short is closed by the routed timing ECO, so
+# only a loss fails it here, on the worst path or in total.
 set func_slack_loss 0.005
-foreach {check before after} [list setup $setup_before $setup_after hold $hold_before $hold_after] {
-    if {$after < 0.0 || $after < $before - $func_slack_loss} {
-        lappend faults [format "functional %s WNS went from %.4f to %.4f ns" $check $before $after]
+foreach {check before after} [list "setup WNS" $setup_before $setup_after "hold WNS" $hold_before $hold_after \
+                                   "setup TNS" $tns_before $tns_after] {
+    if {($check eq "hold WNS" && $after < 0.0) || $after < $before - $func_slack_loss} {
+        lappend faults [format "functional %s went from %.4f to %.4f ns" $check $before $after]
     }
 }
 if {$faults ne {}} {
