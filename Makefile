@@ -45,7 +45,10 @@ include tools/flow.mk
         lr-scan-sim lr-xprop lr-unreset lr-measure lr-layout-checks signoff-lr record-lr $(LR_BUILD)-handoff \
         lp2-eco-src lp2-eco-synth lp2-eco-route lp2-eco-design lp2-eco-bench lp2-eco-model lp2-eco-lockstep lp2-eco-rule-off-lockstep lp2-eco-equivalence lp2-eco-cells \
         lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset lp2-eco-measure lp2-eco-decision-ends lp2-eco-layout-checks signoff-lp2-eco \
-        record-lp2-eco $(L2E_BUILD)-handoff release power-gaps power-gaps-lp2-eco
+        record-lp2-eco $(L2E_BUILD)-handoff release power-gaps power-gaps-lp2-eco \
+        ar-place ar-global-route ar-route ar-design ar-equivalence ar-final-equivalence ar-early ar-floorplan-check \
+        ar-scan-sim ar-xprop ar-unreset ar-cells ar-areas ar-measure ar-layout-checks ar-trials signoff-ar record-ar \
+        $(AR_BUILD)-handoff
 
 all: gds views picture
 
@@ -1470,6 +1473,142 @@ lp2-eco-decision-ends:
 	    -threads $(THREADS) -log $(L2E_LOGS)/signoff_decision_ends.log checks/decision_ends.tcl
 
 # ----------------------------------------------------------------------------
+# Area-recovered base
+# ----------------------------------------------------------------------------
+
+# The base's netlist on a narrower die at the base's height, with the base's
+# pins in the base's order, laid out with flow/settings_ar.tcl and the
+# stages of the second low-power revision.
+AR_BUILD    := build/talca_ve_ar
+AR_LOGS     := $(AR_BUILD)/logs
+AR_SIGNOFF  := signoff/talca_ve_ar.toml
+AR_SETTINGS := flow/settings_ar.tcl
+AR_DIE_MAX  := 2793400
+AR_DIE_HEIGHT := 1054.62
+AR_DAMPING_NEED := 1.7
+ar_env       = RESULTS_DIR=$(AR_BUILD) NETLIST=$(AR_BUILD)/synth.v REVISION_SETTINGS=$(AR_SETTINGS) \
+               BASE_RESULTS_DIR=$(BUILD)
+
+# The base's RTL and synthesis give the base's netlist, so it is copied.
+$(AR_BUILD)/synth.v: $(NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(eval $(call layout_stages,$(AR_BUILD),$(ar_env),flow/settings.tcl $(AR_SETTINGS) $(BUILD)/pin_placement.tcl,$(LP2_STAGES)))
+
+$(AR_BUILD)/final.gds: $(AR_BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(AR_BUILD)/final.def --out $@ 2>&1 | tee $(AR_LOGS)/gds.log
+
+$(AR_BUILD)/views/talca_ve_%.lib: $(AR_BUILD)/final.odb flow/views.tcl
+	$(ar_env) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(AR_LOGS)/views_$*.log)
+
+$(AR_BUILD)/place.png: $(AR_BUILD)/place.odb flow/picture.tcl
+	$(ar_env) PICTURE_STAGE=place $(call draw,flow/picture.tcl,$(AR_LOGS)/picture_place.log)
+
+$(AR_BUILD)/final.png: $(AR_BUILD)/final.odb flow/picture.tcl
+	$(ar_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(AR_LOGS)/picture_final.log)
+
+$(AR_BUILD)/congestion.png: $(AR_BUILD)/global_route.odb flow/congestion_picture.py
+	$(PYTHON_EXE) flow/congestion_picture.py --def $(AR_BUILD)/place.def \
+	    --report $(AR_BUILD)/global_route_congestion.rpt --name "Talca-VE area-recovered base" --out $@
+
+$(eval $(call handoff,$(AR_BUILD),8.47))
+
+# The abstract is narrower than the base's, so only its pins' names,
+# edges and order are held to the base's.
+$(AR_BUILD)/views/abstract.rpt: $(BUILD)/views/talca_ve_slow.lib $(AR_BUILD)/views/talca_ve_slow.lib checks/lef_compare.py
+	python3 checks/lef_compare.py --base $(BUILD)/views/talca_ve.lef --other $(AR_BUILD)/views/talca_ve.lef \
+	    --name $(notdir $(AR_BUILD)) --pin-order-only > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+ar-place: $(AR_BUILD)/place.odb
+ar-global-route: $(AR_BUILD)/global_route.odb $(AR_BUILD)/congestion.png
+ar-route: $(AR_BUILD)/final.odb
+
+# The base's design file, bench and sign-off limits with the new outline
+ar-design:
+	signoff run $(AR_SIGNOFF) --only lock,design --out $(AR_BUILD)/signoff_design
+
+ar-equivalence: $(AR_BUILD)/place.odb
+	$(call prove_equal,$(AR_BUILD)/place.v,$(BUILD)/synth_stages,$(AR_BUILD)/equivalence)
+
+ar-final-equivalence: $(AR_BUILD)/final.odb
+	$(call prove_equal,$(AR_BUILD)/final.v,$(BUILD)/synth_stages,$(AR_BUILD)/equivalence_final)
+
+ar-early: $(AR_BUILD)/place.odb
+	signoff run $(AR_SIGNOFF) --early $(AR_BUILD)/place.def --out $(AR_BUILD)/signoff_early
+
+# The floorplan holds 63.4% of cells and SRAMs; scan twins add about two
+# points and placement repair up to six more.
+ar-floorplan-check: $(AR_BUILD)/place.odb $(BUILD)/place.odb
+	python3 checks/floorplan_check.py --def $(AR_BUILD)/place.def --grade-settings $(AR_SETTINGS) \
+	    --base-outline $(BUILD)/place.def --max-die-area $(AR_DIE_MAX) --utilization-band 63 71
+
+ar-scan-sim: $(AR_BUILD)/final.odb
+	python3 checks/scan_shift.py $(AR_BUILD)/final.v $(AR_BUILD)/scan_chains.txt --out $(AR_BUILD)/scan_shift \
+	    --threads $(THREADS)
+
+ar-xprop: $(AR_BUILD)/final.odb
+	python3 checks/xprop.py --netlist $(AR_BUILD)/final.v --out $(AR_BUILD)/xprop_netlist
+
+ar-unreset:
+	python3 checks/unreset_register.py --register op_q --out $(AR_BUILD)/unreset
+
+ar-cells: $(AR_BUILD)/final.odb flow/cell_counts.py
+	python3 flow/cell_counts.py $(AR_BUILD)/final.v > $(AR_BUILD)/cell_counts.rpt
+	cat $(AR_BUILD)/cell_counts.rpt
+
+# Cell area by kind and row density by region, beside the base's
+ar-areas: $(AR_BUILD)/final.odb $(BUILD)/final.odb $(AR_BUILD)/synth.v checks/area_report.py
+	python3 checks/area_report.py $(BUILD)/final.def $(AR_BUILD)/final.def --netlist $(AR_BUILD)/synth.v \
+	    > $(AR_BUILD)/areas.rpt.tmp || { cat $(AR_BUILD)/areas.rpt.tmp; rm -f $(AR_BUILD)/areas.rpt.tmp; exit 1; }
+	mv $(AR_BUILD)/areas.rpt.tmp $(AR_BUILD)/areas.rpt
+	sed -n '/side by side, um2/,$$p' $(AR_BUILD)/areas.rpt
+
+ar-measure: $(AR_BUILD)/final.gds
+	SIGNOFF_DIR=build/signoff/talca_ve_ar REPORT=$(AR_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(AR_LOGS)/signoff_damping.log checks/damping_signoff.tcl
+	$(PYTHON_EXE) checks/measure.py $(AR_BUILD)/final.def $(AR_BUILD)/final.gds --floorplan-log $(AR_LOGS)/floorplan.log \
+	    --timing-report $(AR_BUILD)/final_timing.rpt --damping-report $(AR_BUILD)/signoff_damping.rpt \
+	    --damping-least-ns $(AR_DAMPING_NEED) --die-height-um $(AR_DIE_HEIGHT) --start-utilization-pct 63.4
+
+ar-layout-checks: ar-final-equivalence ar-floorplan-check ar-scan-sim ar-xprop ar-unreset ar-cells
+
+gds: $(AR_BUILD)/final.gds
+views: $(AR_BUILD)-handoff
+picture: $(AR_BUILD)/place.png $(AR_BUILD)/final.png $(AR_BUILD)/congestion.png
+
+# Floorplan trials, judged at placement and global route. Each trial's
+# settings file sources the revision's and replaces the lane sizes.
+AR_TRIALS       := a b c
+AR_TRIAL_STAGES := $(wordlist 1,9,$(LAYOUT_STAGES))
+
+define ar_trial
+$(AR_BUILD)_trial_$(1)/synth.v: $(NETLIST)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$(eval $$(call layout_stages,$(AR_BUILD)_trial_$(1),RESULTS_DIR=$(AR_BUILD)_trial_$(1) NETLIST=$(AR_BUILD)_trial_$(1)/synth.v \
+    REVISION_SETTINGS=trials/ar/floorplan_$(1).tcl BASE_RESULTS_DIR=$(BUILD),flow/settings.tcl $(AR_SETTINGS) \
+    trials/ar/floorplan_$(1).tcl $(BUILD)/pin_placement.tcl,$(AR_TRIAL_STAGES)))
+
+$(AR_BUILD)_trial_$(1)/place.png: $(AR_BUILD)_trial_$(1)/place.odb flow/picture.tcl
+	RESULTS_DIR=$(AR_BUILD)_trial_$(1) REVISION_SETTINGS=trials/ar/floorplan_$(1).tcl PICTURE_STAGE=place \
+	    $$(call draw,flow/picture.tcl,$(AR_BUILD)_trial_$(1)/logs/picture_place.log)
+
+$(AR_BUILD)_trial_$(1)/congestion.png: $(AR_BUILD)_trial_$(1)/global_route.odb flow/congestion_picture.py
+	$(PYTHON_EXE) flow/congestion_picture.py --def $(AR_BUILD)_trial_$(1)/place.def \
+	    --report $(AR_BUILD)_trial_$(1)/global_route_congestion.rpt --name "Area-recovered trial $(1)" --out $$@
+
+ar-trial-$(1): $(AR_BUILD)_trial_$(1)/global_route.odb $(AR_BUILD)_trial_$(1)/place.png $(AR_BUILD)_trial_$(1)/congestion.png
+endef
+
+$(foreach trial,$(AR_TRIALS),$(eval $(call ar_trial,$(trial))))
+
+ar-trials: $(foreach trial,$(AR_TRIALS),ar-trial-$(trial))
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -1497,7 +1636,8 @@ measure: $(BUILD)/final.gds
 # each revision and the project's own scripts. A failing own script fails
 # the target. With make -j2 the ECO's layout and its sign-off run beside
 # the base's sign-off.
-signoff: signoff-lr signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp signoff-lp2 signoff-lp2-eco
+signoff: signoff-lr signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp signoff-lp2 signoff-lp2-eco \
+         signoff-ar
 	$(MAKE) scan-sim xprop measure unreset
 	$(MAKE) eco-layout-checks eco-measure
 	$(MAKE) grade-layout-checks grade-measure
@@ -1507,6 +1647,7 @@ signoff: signoff-lr signoff-base signoff-eco signoff-grade signoff-sp signoff-sp
 	$(MAKE) lr-layout-checks lr-measure
 	$(MAKE) lp2-layout-checks lp2-measure
 	$(MAKE) lp2-eco-layout-checks lp2-eco-measure lp2-eco-decision-ends
+	$(MAKE) ar-layout-checks ar-measure ar-areas
 
 signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
@@ -1541,6 +1682,10 @@ signoff-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(L2E_BUILD)-handoff 
         $(L2E_BUILD)/final.png $(L2E_BUILD)/eco_cells.png $(L2E_BUILD)/eco_cells_die.png $(LP2_BUILD)/final.odb
 	signoff run $(L2E_SIGNOFF) 2>&1 | tee $(L2E_LOGS)/signoff.log
 
+signoff-ar: $(AR_BUILD)/final.gds $(AR_BUILD)-handoff $(AR_BUILD)/views/abstract.rpt $(AR_BUILD)/place.png \
+        $(AR_BUILD)/final.png $(AR_BUILD)/congestion.png $(BUILD)/final.odb
+	signoff run $(AR_SIGNOFF) 2>&1 | tee $(AR_LOGS)/signoff.log
+
 # Release run from a clean checkout: the layouts three at a time, then the
 # sign-off two at a time. A sign-off run holds about 15 GB while its DRC
 # runs, and three side by side left 3.6 GB of 47 free (run 27). Memory is
@@ -1553,7 +1698,7 @@ release:
 	    --log build/release_memory.log -- bash -c '$(MAKE) -j3 gds views picture && $(MAKE) -j2 signoff'
 
 # Renews runs/signoff.csv after a change that moves the main figures
-record: record-base record-eco record-grade record-sp record-sp-eco record-lp record-lr record-lp2 record-lp2-eco
+record: record-base record-eco record-grade record-sp record-sp-eco record-lp record-lr record-lp2 record-lp2-eco record-ar
 
 record-base: $(BUILD)/final.gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
@@ -1582,6 +1727,9 @@ record-lp2: $(LP2_BUILD)/final.gds $(BUILD)/final.odb
 record-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(LP2_BUILD)/final.odb
 	signoff run $(L2E_SIGNOFF) --record 2>&1 | tee $(L2E_LOGS)/signoff_record.log
 
+record-ar: $(AR_BUILD)/final.gds $(BUILD)/final.odb
+	signoff run $(AR_SIGNOFF) --record 2>&1 | tee $(AR_LOGS)/signoff_record.log
+
 # Continuous integration: the unit testbenches, the testbench with
 # coverage and mutants, the flow through placement with its own checks,
 # equivalence of the placed netlist, the early sign-off of its
@@ -1593,14 +1741,17 @@ record-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(LP2_BUILD)/final.odb
 # revision, whose RTL also runs beside the base's in the lockstep test,
 # and the same for the long-range derivative beside the low-power RTL, and
 # for the second low-power revision beside the base RTL, and the second
-# low-power ECO revision's configuration, bench and lockstep comparisons
+# low-power ECO revision's configuration, bench and lockstep comparisons,
+# and the area-recovered base's configuration, placement, floorplan check,
+# equivalence and early sign-off
 ci: unit bench unreset place floorplan-check equivalence early ci-checks eco-unit eco-fit-engine eco-bench eco-checks \
     grade-design grade-place grade-floorplan-check grade-equivalence grade-early \
     sp-design sp-place sp-floorplan-check sp-equivalence sp-early \
     lp-design lp-bench lp-lockstep lp-place lp-floorplan-check lp-equivalence lp-early \
     lr-design lr-bench lr-lockstep lr-mutant-proof lr-place lr-floorplan-check lr-equivalence lr-early \
     lp2-design lp2-lockstep lp2-place lp2-floorplan-check lp2-equivalence lp2-early \
-    lp2-eco-design lp2-eco-bench lp2-eco-lockstep lp2-eco-rule-off-lockstep
+    lp2-eco-design lp2-eco-bench lp2-eco-lockstep lp2-eco-rule-off-lockstep \
+    ar-design ar-place ar-floorplan-check ar-equivalence ar-early
 
 clean:
 	rm -rf $(BUILD)

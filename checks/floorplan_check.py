@@ -173,7 +173,7 @@ def check_base_outline(design, base, max_die_area, faults, figures):
     figures["pin_order"] = "as the base" if ours == theirs else "differs"
 
 
-def check_outline(design, sizes, settings, faults, figures, fixed_height=False):
+def check_outline(design, sizes, settings, faults, figures, fixed_height=False, band=UTILIZATION_BAND):
     rows = design["rows"]
     if not rows:
         faults.append("no rows in the layout")
@@ -200,8 +200,8 @@ def check_outline(design, sizes, settings, faults, figures, fixed_height=False):
         area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * area / (width * height)
     figures["utilization_pct"] = "%.1f" % utilization
-    if not UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1]:
-        faults.append("utilization %.1f%% is outside %.0f%% to %.0f%%" % ((utilization,) + UTILIZATION_BAND))
+    if not band[0] <= utilization <= band[1]:
+        faults.append("utilization %.1f%% is outside %.0f%% to %.0f%%" % ((utilization,) + tuple(band)))
     return core
 
 
@@ -441,6 +441,9 @@ def main(argv=None):
     parser.add_argument("--base-outline", help="DEF of the base, whose die height and pin order along each "
                         "edge must be kept; the core's width then follows from utilization alone")
     parser.add_argument("--max-die-area", type=float, help="largest die area in um2")
+    parser.add_argument("--utilization-band", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        default=UTILIZATION_BAND, help="placed utilization in percent, for an outline "
+                        "that is not sized for 54%%")
     args = parser.parse_args(argv)
 
     for path in [args.def_file, args.settings] + [p for p in (args.grade_settings, args.base_def,
@@ -461,7 +464,11 @@ def main(argv=None):
 
     faults = []
     figures = {}
-    core = check_outline(design, sizes, settings, faults, figures, fixed_height=bool(args.base_outline))
+    if args.utilization_band[0] >= args.utilization_band[1]:
+        print("FAIL: utilization band %g to %g is empty" % tuple(args.utilization_band))
+        return 2
+    core = check_outline(design, sizes, settings, faults, figures, fixed_height=bool(args.base_outline),
+                         band=args.utilization_band)
     if args.base_outline:
         check_base_outline(design, read_def(args.base_outline), args.max_die_area, faults, figures)
     check_macros(design, sizes, settings, core, faults, figures)

@@ -186,7 +186,8 @@ def utilization_from_def(path, lef_paths):
 
 def measure_floorplan(figures, args):
     name = "utilization_first_floorplan_pct"
-    limit = "%.1f +- %.1f" % (START_UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT)
+    start = args.start_utilization_pct
+    limit = "%.1f +- %.1f" % (start, UTILIZATION_TOLERANCE_PCT)
     try:
         if args.floorplan_log and os.path.isfile(args.floorplan_log):
             value = utilization_from_log(args.floorplan_log)
@@ -197,7 +198,7 @@ def measure_floorplan(figures, args):
     except (Unparsed, OSError) as error:
         figures.fail(name, str(error))
         return
-    figures.add(name, value, "%", limit, abs(value - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT)
+    figures.add(name, value, "%", limit, abs(value - start) <= UTILIZATION_TOLERANCE_PCT)
 
 
 def default_lefs():
@@ -477,6 +478,8 @@ def main(argv=None):
     parser.add_argument("--layer-map", default=os.path.join(KIT, "libs.tech/klayout/tech/sg13g2.map"))
     parser.add_argument("--die-height-um", type=float,
                         help="die height that the outline keeps in place of the aspect ratio")
+    parser.add_argument("--start-utilization-pct", type=float, default=START_UTILIZATION_PCT,
+                        help="utilization that the first floorplan was sized for")
     parser.add_argument("--max-skew-ns", type=float)
     parser.add_argument("--max-insertion-ns", type=float)
     args = parser.parse_args(argv)

@@ -119,7 +119,7 @@ def layout(sram_b="FW", smp_location=(200, 110), extra_component=None, logic_cou
 class FloorplanCheckTest(unittest.TestCase):
 
     def run_check(self, def_text, top_layer="Metal5", grade_text=None, base_text=None, outline_text=None,
-                  max_die_area=None):
+                  max_die_area=None, band=None):
         with tempfile.TemporaryDirectory() as folder:
             def_path = os.path.join(folder, "place.def")
             lef_path = os.path.join(folder, "cells.lef")
@@ -148,6 +148,8 @@ class FloorplanCheckTest(unittest.TestCase):
                 command += ["--base-outline", outline_path]
             if max_die_area is not None:
                 command += ["--max-die-area", str(max_die_area)]
+            if band is not None:
+                command += ["--utilization-band"] + [str(value) for value in band]
             result = subprocess.run(command, capture_output=True, text=True)
         return result.returncode, result.stdout
 
@@ -240,6 +242,18 @@ class FloorplanCheckTest(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertIn("die area 35200 um2 is above 30000 um2", output)
 
+
+    def test_utilization_band_of_a_denser_outline(self):
+        code, output = self.run_check(layout(), band=(50, 70))
+        self.assertEqual(code, 0, output)
+        code, output = self.run_check(layout(), band=(63, 70))
+        self.assertEqual(code, 1, output)
+        self.assertIn("is outside 63% to 70%", output)
+
+    def test_empty_utilization_band_fails(self):
+        code, output = self.run_check(layout(), band=(70, 63))
+        self.assertEqual(code, 2, output)
+        self.assertIn("band 70 to 63 is empty", output)
 
 
 if __name__ == "__main__":

@@ -203,6 +203,13 @@ class MeasureTest(unittest.TestCase):
         self.assertNotEqual(result.returncode, 0, result.stdout)
         self.assertRegex(result.stdout, r"FAIL\s+outline_height_um\s+100\.000")
 
+    def test_start_utilization_of_a_denser_outline(self):
+        result = self.run_check()
+        self.assertRegex(result.stdout, r"PASS\s+utilization_first_floorplan_pct")
+        result = self.run_check(extra=("--start-utilization-pct", "63.4"))
+        self.assertNotEqual(result.returncode, 0, result.stdout)
+        self.assertRegex(result.stdout, r"FAIL\s+utilization_first_floorplan_pct\s+\S+\s+%\s+63\.4 \+- 0\.5")
+
     def test_truncated_timing_report_fails(self):
         with tempfile.TemporaryDirectory() as folder:
             report = os.path.join(folder, "timing.rpt")

@@ -90,7 +90,13 @@ set sram_height [expr {double([$sram_master_db getWidth]) / $dbu}]
 set lane_width  [expr {2 * $sram_width + $lane_channel}]
 set west_lanes  [expr {($lane_count + 1) / 2}]
 
-set sram_y [expr {$core_ly + $row_height * round(($core_height - $sram_height) / 2 / $row_height)}]
+# The SRAMs are centred, unless a configuration gives the height of the
+# band below them.
+if {[info exists sram_south_band]} {
+    set sram_y [expr {$core_ly + $row_height * round($sram_south_band / $row_height)}]
+} else {
+    set sram_y [expr {$core_ly + $row_height * round(($core_height - $sram_height) / 2 / $row_height)}]
+}
 
 foreach lane [lsort -integer [dict keys $lanes]] {
     set pair [lsort -dictionary [dict get $lanes $lane]]
