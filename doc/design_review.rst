@@ -26,7 +26,9 @@ the second low-power revision, section 17, gave DR-71 to DR-81, and its
 layout runs DR-82 and DR-83. The plan of the improvement rule's ECO on the
 second revision, section 17.7, was read by a reviewer who had no part in
 it, with its first trial layout (DR-84 to DR-89), and its bench runs found
-DR-90. The status column says
+DR-90. The plan of the area-recovered base, section 18, was read by a
+reviewer who had no part in it, with its floorplan trials and first full
+layout (DR-91 to DR-101). The status column says
 whether that test or run exists and passes in the current tree, and
 names the run record that shows it.
 
@@ -1089,3 +1091,128 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        margin halved to 2^12 fails on both revisions (6 errors in 4
        fits), and a case made for the other value fails.
      - passes (run 31)
+   * - DR-91
+     - serious
+     - With 20 um lane gaps, lane 1's channel (50 um of rows) held only a
+       VSS TopMetal1 strap and lane 2's only a VDD strap. The grid
+       generator added a strap of the other net in each, and the VDD one
+       ended on a Metal5 strap where two TopVia1 arrays overlapped: six
+       cuts 0.42 x 0.68 um at (687.7 to 692.3, 937.5), rule TV1.a, and
+       sign-off failed. No flow stage failed on the router's count.
+     - A 35 um lane gap puts a VDD and a VSS strap in all four channels,
+       so the generator adds none (specification section 18.3). The final
+       stage fails on any DRC or antenna violation.
+     - All 70 TopMetal1 straps of the layout run the core's full height;
+       sign-off's DRC passes (run 33). The same layout at 20 um gaps now
+       stops in the final stage: ``the final layout has 6 DRC and 0
+       antenna violations`` (run 33).
+     - fixed (run 33)
+   * - DR-92
+     - moderate
+     - Section 18.4 budgeted 186 wires across the south band at the
+       centre column's east edge. The routed layout has 431 there
+       (the base 63), global routing 9,374 tracks over its adjusted
+       capacity against the base's 2,043, because about 1,650 cells of
+       the program ROM's decoder spill into the band under lanes 2 and 3.
+       The ROM's paths set the revision's setup margin, +0.119 ns at
+       sign-off against the base's +0.484 ns.
+     - Section 18.4 now sets measured crossings beside the plan's bus
+       counts. A region for the ROM was not tried, since the layout routes
+       without a violation and no edge is short of real tracks.
+     - Run 33: 393 nets across that cut, 9,453 tracks over at global
+       route, setup +0.144 ns at sign-off.
+     - open weakness (measured)
+   * - DR-93
+     - moderate
+     - The lane channel's sum (169 wires against 174 usable tracks) left
+       no margin, ignored the supply stacks under the channel's two
+       TopMetal1 straps (about 26 tracks per vertical layer), and named
+       the read address and enable as outputs of the lane.
+     - Section 18.4 counts 105 wires into the lane and 64 out, tracks net
+       of the stacks (143 usable), and the routed nets of each channel.
+     - Run 33: 105, 137, 198 and 111 nets cross the four channels at mid
+       height, with detailed routing clean.
+     - fixed (run 33)
+   * - DR-94
+     - moderate
+     - The hold stage's relaxed guard compared the worst setup path
+       alone, so other paths could fall below it unchecked, and nothing
+       made the routed timing ECO close the setup that it left. The
+       second low-power revision shares the stage.
+     - The stage also fails on a loss of functional setup TNS of more
+       than 5 ps, and the final stage fails on negative setup or hold.
+       The second low-power revision's setup is positive there, so its
+       layout is unchanged.
+     - A hold run with a 3 ns shift margin (14,286 delay cells) fails:
+       ``functional setup WNS went from 0.2849 to -0.0088 ns ... setup
+       TNS went from 0.0000 to -0.0088 ns`` (run 33). Release 1.7 keeps
+       the released layouts' sums (run 34).
+     - fixed (run 33)
+   * - DR-95
+     - moderate
+     - The damping target of 1.7 ns was not measured on sign-off's
+       parasitics, and the first sign-off's failure was not listed.
+     - ``make ar-measure`` times the loop on sign-off's parasitics and
+       fails below 1.7 ns; it runs in ``make signoff``. The DRC failure
+       was fixed (DR-91) rather than listed.
+     - Run 33: +2.662 ns. ``checks/test_measure.py`` shows the bound
+       failing.
+     - fixed (run 33)
+   * - DR-96
+     - minor
+     - Section 18.3 said the lane logic filled the 70 um channel to about
+       half. It fills 62% to 64%.
+     - Section 18.3 gives the measured fill, and ``make ar-areas``
+       reports every region's density beside the base's.
+     - Run 33.
+     - fixed (run 33)
+   * - DR-97
+     - minor
+     - Section 18.5 gave the column's middle as 1,324.32 um, the farthest
+       east pin as 134 um beyond the column, no figure for the west pins,
+       and did not say that two sample pins lie over lane 1's SRAM.
+     - Section 18.5 gives the floorplan's middle (1,323.99 um), the pins
+       beyond each edge (54 west up to 148 um, 32 east up to 149 um) and
+       the two sample pins.
+     - Pin places of run 33.
+     - fixed (run 33)
+   * - DR-98
+     - minor
+     - Section 18 cited trials and records that did not match: two trials
+       where three were run, the base's congestion placed in the south
+       band where run record 02 places it in the column, and the rows'
+       and the SRAMs' areas confused.
+     - Section 18.3 lists the three trials and the chosen gap,
+       section 18.4 drops the wrong reference, and section 18.2 gives the
+       rows' area from the floorplan log (1,359,661 um2).
+     - Run records 32 and 33.
+     - fixed (run 33)
+   * - DR-99
+     - minor
+     - Section 18.7 said the TopMetal1 pairs carry the same current per
+       column. With 35 pairs against the base's 41.5 each carries about
+       19% more.
+     - Section 18.7 states the per-pair current, and run record 33 the
+       measured drop.
+     - Sign-off's IR check (run 33).
+     - fixed (run 33)
+   * - DR-100
+     - minor
+     - Section 18 did not say that its die limit replaces the 3:1 strip
+       and the 54% starting utilization of section 9.1.
+     - Section 18.1 says so, with the reason. The floorplan check and the
+       measurement take the revision's utilization (63% to 71% placed,
+       63.4% at the floorplan).
+     - ``make ar-floorplan-check`` and ``make ar-measure`` (run 33).
+     - fixed (run 33)
+   * - DR-101
+     - minor
+     - The first full layout's clock skew was 0.302 ns at sign-off
+       against the base's 0.212 ns, and its tree was built of 1,258 cells,
+       mostly inverters, where every other build had 920 to 1,025
+       buffers. No setting explained it.
+     - Section 18.8 and run record 33 give the measured skew and lead.
+       The final layout's tree is 1,061 buffers, as the base's; why the
+       20 um layout took inverters was not found.
+     - Run 33.
+     - open weakness (the tree's form)

@@ -5,7 +5,7 @@ Talca-VE integration notes
 1. Views
 ========
 
-Talca-VE is delivered as a hard block in eight configurations. The base
+Talca-VE is delivered as a hard block in ten configurations. The base
 revision is the frozen RTL at 118 MHz. The ECO revision adds the
 improvement rule of the block specification, section 12, as a functional
 ECO on the base's routed layout. The 133 MHz grade, ``talca_ve_133``, is
@@ -17,7 +17,10 @@ metal and via layers alone (section 14). The low-power revision,
 The long-range derivative, ``talca_ve_lr``, is the low-power revision
 with 1024x64 SRAMs for up to 512 range gates, in a wider outline
 (section 16). The second low-power revision, ``talca_ve_lp2``, is the
-base's function at 26% less power by sign-off's figure (section 17).
+base's function at 26% less power by sign-off's figure (section 17), and
+``talca_ve_lp2_eco`` makes the improvement rule on it as a functional ECO
+(section 17.7). The area-recovered base, ``talca_ve_ar``, is the base's
+RTL on a die 15% smaller at the base's height (section 18).
 ``make views`` builds every view
 that chip integration needs, for each configuration in a folder of its
 own: ``build/talca_ve/views`` for the base, ``build/talca_ve_eco/views``
@@ -25,8 +28,10 @@ for the ECO revision, ``build/talca_ve_133/views`` for the grade, and
 ``build/talca_ve_sp/views`` and ``build/talca_ve_sp_eco/views`` for the
 spare base and its change, ``build/talca_ve_lp/views`` for the
 low-power revision, ``build/talca_ve_lr/views`` for the long-range
-derivative and ``build/talca_ve_lp2/views`` for the second low-power
-revision. The files below have the same names in all eight folders.
+derivative, ``build/talca_ve_lp2/views`` and
+``build/talca_ve_lp2_eco/views`` for the second low-power revision and its
+ECO, and ``build/talca_ve_ar/views`` for the area-recovered base. The
+files below have the same names in all ten folders.
 
 ========================================  ==================================
 View                                      File
@@ -424,3 +429,60 @@ revision that needs the rule would take new masks of the base layers and
 new views either way, so it takes ``talca_ve_lp2_eco`` in their place.
 The ECO's change script and patch would serve the first revision as
 they serve the second, but no such layout is made or signed off.
+
+
+13. Area-recovered base
+=======================
+
+A chip whose floorplan needs width back takes ``talca_ve_ar``, the base's
+RTL, function, registers, software, ports, pin order, clocks, modes and
+constraints on a die 467.52 um narrower at the base's height (block
+specification, section 18). Its SRAMs, cells, clock tree, routing and
+views are its own, and its routed netlist is proven equal to the base's
+RTL. The table below gives what the chip's floorplan and budgets read
+(run record 33).
+
+===============================  ==========================================
+Item                             Value
+===============================  ==========================================
+Die                              2,648.64 x 1,054.62 um (base 3,116.16 x
+                                 1,054.62 um), 2,793,309 um2, 15.0% less
+Width freed for the chip         467.52 um
+Pins                             the base's edges, order, layers and
+                                 spacing; each pin lies 233.76 um west of
+                                 its place in the base, at the same offset
+                                 from the middle of the centre column
+Supply pins                      35 TopMetal1 pairs, 6 um wide, every 75 um
+                                 (base 41 pairs and one more VSS strap)
+Abstract                         193 pins, 261 pin shapes (base 274), the
+                                 obstructions of Metal1 to TopMetal1 over
+                                 the narrower die
+Scan chains                      the base's 8 chains, ordered by place
+                                 anew, in ``scan_chains.txt`` of its build
+                                 folder
+===============================  ==========================================
+
+The chip moves the block's neighbours together by 467.52 um, moves the
+sample bus of the receiver front end and the result, APB, clock, reset
+and test wiring of the host subsystem by 233.76 um west against the
+block's west edge, and joins the 35 supply pairs from its TopMetal2 grid
+as for the base (section 3). The block's abstract holds the base's pins,
+pin names, pin order and height (``make views``, ``abstract.rpt``, which
+checks names, edges and order), and its size, pin places and
+obstructions are its own. Its timing views are its own, written per
+corner as for the others, so the chip's budgets take its insertion delay
+and port timing from its ``.lib`` views.
+
+When the instrument team validates the improvement rule, a chip built
+with the area-recovered base needs a layout ECO of its own, since the
+ECO revision's change was made on the base's layout. The base's ECO
+patch applies to the same RTL without change, and the base's change
+script would serve it as it served the base and the second low-power
+revision, but that ECO is not made in this release. The base's ECO cost
+its damping loop 1.61 ns, and the area-recovered base keeps +2.662 ns on
+sign-off's parasitics, so the rule's change would leave about +1.05 ns,
+and sizing its own cells on the loop as the second low-power ECO does
+(specification, section 17.7) would win back part of what the base's
+change lost. The rule also changes one bit of the program ROM, whose
+decoder lies in the revision's most crowded band (specification, section
+18.4), so that ECO's routing would need the same care as its timing.

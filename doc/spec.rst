@@ -1841,3 +1841,231 @@ bind the ECO itself. On sign-off's parasitics the compare path into
 ``u_convert.less1_q`` keeps 0.983 ns against 1.807 ns before the change,
 since the new select lengthens the base compare's path, and the damping
 unit's clock-gate enables keep 2.939 ns against 4.414 ns.
+
+18. Area-recovered base
+=======================
+
+18.1 Revision and targets
+-------------------------
+
+``talca_ve_ar`` is the base revision on a narrower die. Its RTL,
+function, clocks, modes, ports and pin order are the base's, and it is
+laid out from the base's netlist. The receiver front end and the host
+subsystem fix the strip's height from either side, so the die keeps the
+base's 1,054.62 um and gives width back to the chip. Its limits are the
+base's with the die at most 2,793,400 um2, 15% below the base's
+3,286,365 um2, which is a width of at most 2,648.7 um.
+
+The outline rules of section 9.1, a strip three times as wide as tall
+sized for 54% utilization, set the base's size at RTL freeze. The
+revision replaces them with its die limit at the base's height, which
+gives a core of 2.55 to 1 at 63.4% utilization, as section 16.5 replaced
+them for the long-range derivative.
+
+The damping loop is the revision's own target. The base keeps +2.118 ns
+on sign-off's parasitics, and the improvement rule's ECO cost it
+1.61 ns, so an area-recovered base that keeps at least +1.7 ns can take
+the rule later by the same ECO.
+
+18.2 Outline
+------------
+
+The core keeps the base's height and margins, and its width is the
+widest whole number of sites whose die stays within the limit. The
+figures below use the cell area of the base's synthesis (section 9.1,
+rebuilt at release 1.6).
+
+=========================================  ====================
+Item                                       Value
+=========================================  ====================
+Standard-cell area at synthesis            518,878 um2
+SRAM area, 8 x 784.48 x 191.34 um          1,200,819 um2
+Core height, the base's                    1,031.94 um
+Core width, 5,476 sites of 0.48 um         2,628.48 um
+Die, with the base's margins               2,648.64 x 1,054.62 um
+Die area                                   2,793,309 um2, 15.0% below
+                                           the base's
+Utilization at the floorplan               63.4% (base 53.8%)
+=========================================  ====================
+
+Utilization is counted as in section 9.1, cells and SRAMs over the core.
+Rows cover 1,359,661 um2 of the core once the SRAMs and their halos are
+cut out, which holds 519,000 um2 of cells at synthesis and about
+645,000 um2 after layout (the base's layout ends at 634,630 um2), an
+average row density of 47% against the base's 35%.
+
+18.3 SRAMs and lanes
+--------------------
+
+The SRAMs keep the base's arrangement: upright lanes, lanes 0 and 1 at
+the west end and lanes 2 and 3 at the east end, set A and set B of a
+lane mirrored so that both pin edges face the lane channel with bit 0 at
+the same end, a 10 um halo, centred vertically. Laid flat, four SRAMs
+need 3,138 um of width, more than the core, and a lying pair per lane
+would leave no band for the gate sums. Only the widths between the SRAMs
+change. Three arrangements were tried at placement and global route and
+one was refined for the power grid (run record 32).
+
+==========================  ============  ============  ============  ============
+Width                       Trial A       Trial B       Trial C       Chosen
+==========================  ============  ============  ============  ============
+Lane channel                110 um        70 um         70 um         70 um
+                            (base)
+Gap between lanes           30 um (base)  20 um         20 um         35 um
+SRAMs                       centred       centred       30 um north   centred
+Centre column               597.76 um     777.76 um     777.76 um     747.76 um
+                            (base
+                            1,065.28)
+==========================  ============  ============  ============  ============
+
+Every width the SRAMs leave goes either to the channels or to the centre
+column. The centre column holds the fit engine, the front end and the
+multipliers, about 376,000 um2 of cells in the base, and it is the part
+that a narrower die squeezes hardest, so the chosen arrangement gives it
+the width and narrows the channels. A lane channel then keeps 50 um of
+rows between the halos, 39,000 um2, and the lane's registers, set select
+and their repair cells fill it to 61% to 64% after layout, against 30% to
+47% in the base (run record 33).
+
+The lane gap is set by the TopMetal1 grid (section 18.7). A channel with
+50 um of rows holds a strap of each net only where the 75 um pitch falls
+right. At a 20 um gap, lane 1's channel held only a VSS strap and lane 2's
+only a VDD strap, the grid generator added a strap of the other net in
+each, and the end of one stacked two TopVia1 arrays into a cut of the
+wrong size (design review, DR-91). At 35 um every channel holds a VDD and
+a VSS strap, at the cost of 30 um of the centre column.
+
+18.4 Channels and bands
+-----------------------
+
+The SRAMs block Metal1 to Metal4 but not Metal5, so a wire between a lane
+and the centre column runs through the lane channel and a band or, on
+Metal5, straight over the SRAMs. Tracks follow the cell grid, 0.48 um for
+vertical layers (Metal2, Metal4) and 0.42 um for horizontal ones (Metal3,
+Metal5). Global routing holds back 65% of Metal2, 50% of Metal3 and 15%
+of Metal4 and Metal5, and the Metal5 straps (section 9.3) take a further
+11% of Metal5. Each channel's two TopMetal1 straps carry a supply stack
+from Metal1 at every other rail, which blocks about 26 vertical tracks
+per layer under them. The table below sets the plan's bus counts and the
+tracks against the nets that cross each cut in the routed layout of run
+record 33.
+
+=========================  ==================  ==================  ===============
+Cut                        Buses of the plan   Tracks, raw and     Routed nets
+                                               usable              (base)
+=========================  ==================  ==================  ===============
+Along a lane channel,      105 into the lane   119 + 119 raw net   105, 137, 198
+at mid height              (four 20-bit sums,  of the stacks;      and 111 in
+                           valids, gate,       42 + 101 = 143      lanes 0 to 3
+                           write only, set,    usable
+                           read address and
+                           enable), 64 read
+                           data out
+North band at the          gate sums of lanes  292 + 292 raw;      97 (70)
+column's east edge         2 and 3, 184        146 + 221 usable
+South band at the          read data and       297 + 297 raw;      393 (60)
+column's east edge         controls of lanes   148 + 225 usable
+                           2 and 3, 154, and
+                           32 pins east of
+                           the column
+Over lane 2's set A SRAM,  none planned        1,867 raw           452, on Metal5
+Metal5
+=========================  ==================  ==================  ===============
+
+The shared buses (the read address, gate, write-only and set lines) are
+one net for all lanes, so the bus counts are an upper bound. The gate
+sums take Metal5 over the SRAMs more than the north band, which carries
+fewer nets than planned. The south band carries more than twice the plan
+at the column's east edge, because about 1,650 cells of the program ROM's
+decoder, padded as in section 9.2, spill from the column into the band
+under lanes 2 and 3 (DR-92). Global routing ends with 9,453 tracks over
+its adjusted capacity against the base's 2,043, none short of real
+tracks, and detailed routing finishes without a violation. The ROM's
+paths are the revision's worst, +0.144 ns at sign-off against the base's
++0.484 ns.
+
+18.5 Units and pins
+-------------------
+
+The pins keep the base's order, edges and spacing. Each pin keeps its
+offset from the middle of the centre column as the floorplan places it,
+1,323.99 um against the base's 1,557.75 um, so every pin moves west by
+233.76 um, a whole number of sites, as the long-range derivative's pins
+moved east (section 16.5). The 22 sample pins on the north edge then lie
+from 891.36 um to 1,376.16 um, two of them (``smp_valid``, ``smp_sos``)
+over lane 1's set B SRAM, at most 59 um west of the column. The 169 pins
+of the south edge lie from 802.56 um to 1,846.56 um: 54 under lane 1, at
+most 148 um west of the column, and 32 under lane 2, at most 149 um east
+of it. The pitch is the base's, at least 2.40 um. The front end and
+multipliers sit in the north of the column under the sample pins, and
+the fit engine, csr, result FIFO and bridge in the south, above their
+pins, as in the base.
+
+18.6 Damping region and loop
+----------------------------
+
+The damping region keeps the base's rule (section 9.2): the damping
+unit, the multiply-add's operand registers and the logic between them in
+one exclusive region of 341.28 x 177.66 um in the south half of the
+centre column, at 55% utilization, which leaves about 27,000 um2 free in
+it for the improvement rule. The loop runs inside the region, so a denser
+die around it changes only its clock arrival and the region's place. The
+plan estimated the base's +2.118 ns less up to 0.3 ns for a denser
+column, and repair keeps 2.0 ns on the loop in the flow, as in the
+low-power revisions. The loop keeps +2.662 ns on sign-off's parasitics
+(run record 33).
+
+18.7 Power grid
+---------------
+
+The grid is the base's (section 9.3) across the narrower die: Metal5
+straps every 37.8 um, TopMetal1 pairs every 75 um, and the Metal5 straps
+over the SRAMs' supply bars. The die has 35 TopMetal1 pairs against the
+base's 41.5 for about the same current, so each pair carries about 19%
+more. The static drop per rail was estimated near the base's 0.044%, far
+within the 3% limit, and sign-off measures 0.038% (0.45 mV, run record
+33).
+
+18.8 Clock tree
+---------------
+
+Each clock keeps its own tree with a fanout of at most 8 and a skew
+target of 0.15 ns, and the SRAM clocks keep their lead of about 1.0 ns
+(section 9.4). The end lanes lie about 1,100 um from the middle of the
+centre column against the base's 1,300 um, so the tree's insertion delay
+to the SRAMs was expected to be no longer than the base's. A denser
+column spreads the register arrivals more. Sign-off measures a skew of
+0.262 ns and an insertion delay of 2.19 ns on ``clk`` at the slow corner,
+against the base's 0.212 ns and 1.91 ns, so the insertion delay is longer
+than the plan expected. The least SRAM clock lead is 1.12 ns against the
+base's 0.74 ns (run record 33).
+
+18.9 Density and repair room
+----------------------------
+
+Global placement aims at the base's density of 62%. The centre column
+holds the fit engine and front end more tightly than the base's, and
+cells that do not fit spill into the bands and the channels. Repair,
+hold and clock-tree cells added about 5,000 cells and 116,000 um2 to the
+base after synthesis, and they go where their paths lie, mostly in the
+centre column and the bands. The average row density after layout of 47%
+leaves room for them, and ``make ar-areas`` reports the density of each
+region beside the base's.
+
+18.10 Flow settings
+-------------------
+
+The revision takes the base's flow with ``flow/settings_ar.tcl``. The
+settings that cost area in the base are kept, because the die's limit is
+met without them: the program ROM's five free sites on each side of its
+cells (section 9.2), the damping region at 55%, repair to a slew and
+capacitance margin of 10%, and hold repair to 0.1 ns. The revision
+changes the following:
+
+* The core is 2,628.48 x 1,031.94 um, with a lane channel of 70 um and a
+  gap of 35 um (section 18.3).
+* The base's pins are replayed 233.76 um west (section 18.5).
+* Repair keeps 2.0 ns on the damping loop, where the base kept 1.0 ns.
+* Scan shift hold is repaired in both modes after global routing, ahead
+  of detailed routing, and checked again after the timing ECO, as in the
+  second low-power revision (section 17.6).

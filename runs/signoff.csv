@@ -29,6 +29,21 @@ talca_ve_133,setup_slack_ns,0.081434
 talca_ve_133,synth_cells,34946
 talca_ve_133,timed_endpoints,21007
 talca_ve_133,wire_length_um,2.87488e+06
+talca_ve_ar,bench_fit_cycles,3876
+talca_ve_ar,bench_samples_dropped,0
+talca_ve_ar,cell_area_um2,644749
+talca_ve_ar,core_area_um2,2.71243e+06
+talca_ve_ar,die_area_um2,2.79331e+06
+talca_ve_ar,excepted_endpoints,918
+talca_ve_ar,exceptions,14
+talca_ve_ar,hold_slack_ns,0.11026
+talca_ve_ar,max_delays_ns,48.47
+talca_ve_ar,period_ns,8.47
+talca_ve_ar,power_mw,18.8729
+talca_ve_ar,setup_slack_ns,0.143602
+talca_ve_ar,synth_cells,34858
+talca_ve_ar,timed_endpoints,21007
+talca_ve_ar,wire_length_um,3.43135e+06
 talca_ve_eco,bench_fit_cycles,3876
 talca_ve_eco,bench_samples_dropped,0
 talca_ve_eco,cell_area_um2,636637
