@@ -1184,7 +1184,7 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        and the SRAMs' areas confused.
      - Section 18.3 lists the three trials and the chosen gap,
        section 18.4 drops the wrong reference, and section 18.2 gives the
-       rows' area from the floorplan log (1,359,661 um2).
+       rows' area of the final floorplan (1,335,199 um2).
      - Run records 32 and 33.
      - fixed (run 33)
    * - DR-99

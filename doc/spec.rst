@@ -1889,10 +1889,10 @@ Utilization at the floorplan               63.4% (base 53.8%)
 =========================================  ====================
 
 Utilization is counted as in section 9.1, cells and SRAMs over the core.
-Rows cover 1,359,661 um2 of the core once the SRAMs and their halos are
-cut out, which holds 519,000 um2 of cells at synthesis and about
-645,000 um2 after layout (the base's layout ends at 634,630 um2), an
-average row density of 47% against the base's 35%.
+Rows cover 1,335,199 um2 of the core once the SRAMs and their halos are
+cut out, which holds 519,000 um2 of cells at synthesis and 644,749 um2
+after layout (the base's layout ends at 634,630 um2), an average row
+density of 48% against the base's 35% (run record 33).
 
 18.3 SRAMs and lanes
 --------------------
@@ -2048,7 +2048,7 @@ holds the fit engine and front end more tightly than the base's, and
 cells that do not fit spill into the bands and the channels. Repair,
 hold and clock-tree cells added about 5,000 cells and 116,000 um2 to the
 base after synthesis, and they go where their paths lie, mostly in the
-centre column and the bands. The average row density after layout of 47%
+centre column and the bands. The average row density after layout of 48%
 leaves room for them, and ``make ar-areas`` reports the density of each
 region beside the base's.
 

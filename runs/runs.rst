@@ -90,6 +90,12 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 29     8ad0c0c   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
 29     8ad0c0c   2nd low-power, PASS  +0.244   0      +0.040   2,847     0      613,149
 29     8ad0c0c   2nd LP ECO, PASS     +0.244   0      +0.039   n/a       0      614,653
+30     5ee6409   2nd LP ECO sized     +0.244   0      +0.039   n/a       0      614,664
+32     b444c7b   ar trial A, GR       -2.462   -24.5  +0.101   19,915    n/a    n/a
+32     b444c7b   ar trial B, GR       -0.219   -0.43  +0.100   10,292    n/a    n/a
+32     b444c7b   ar trial C, GR       -0.446   -1.21  +0.100   12,858    n/a    n/a
+33     b444c7b   ar 20 um gaps, FAIL  +0.119   0      +0.087   10,292    6      642,864
+33     b444c7b   ar sign-off, PASS    +0.144   0      +0.110   10,363    0      644,749
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -168,4 +174,8 @@ density in ``talca_ve_lp2_power_density.png`` and its power breakdown in
 ``talca_ve_lp2_power.rpt``. Its ECO's final layout is
 ``talca_ve_lp2_eco_routed.png``, its changed cells on the die are
 ``talca_ve_lp2_eco_cells.png`` (``flow/eco_picture.py``), and its power
-breakdown is ``talca_ve_lp2_eco_power.rpt``.
+breakdown is ``talca_ve_lp2_eco_power.rpt``. The area-recovered base's
+final layout is ``talca_ve_ar_routed.png`` and its congestion map
+``talca_ve_ar_congestion.png`` (``flow/congestion_picture.py``), and its
+three floorplan trials are ``talca_ve_ar_trial_a_placed.png`` to
+``talca_ve_ar_trial_c_placed.png`` with their congestion maps.
