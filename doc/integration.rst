@@ -82,6 +82,12 @@ Metal-only change      as the spare base; antenna figures differ on 136 pins
 Low-power revision     as the grade; antenna figures differ on 143 pins
 Second low-power       as the grade; antenna figures differ on 153 pins
 revision
+Second low-power ECO   compared with the second low-power revision's abstract,
+                       and equal to it in every item, antenna figures included
+Area-recovered base    pin names, directions, edges and order and the height
+                       equal (checked alone, as for the long-range
+                       derivative); width 2,648.64 um, 261 pin shapes and the
+                       pin places and obstructions its own
 =====================  ==========================================================
 
 
