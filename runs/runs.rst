@@ -96,6 +96,16 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 32     b444c7b   ar trial C, GR       -0.446   -1.21  +0.100   12,858    n/a    n/a
 33     b444c7b   ar 20 um gaps, FAIL  +0.119   0      +0.087   10,292    6      642,864
 33     b444c7b   ar sign-off, PASS    +0.144   0      +0.110   10,363    0      644,749
+34     8d58b8a   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
+34     8d58b8a   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+34     8d58b8a   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
+34     8d58b8a   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
+34     8d58b8a   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
+34     8d58b8a   low-power, PASS      +0.111   0      +0.037   1,776     0      619,119
+34     8d58b8a   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
+34     8d58b8a   2nd low-power, PASS  +0.244   0      +0.040   2,847     0      613,149
+34     8d58b8a   2nd LP ECO, PASS     +0.244   0      +0.039   n/a       0      614,664
+34     8d58b8a   ar sign-off, PASS    +0.144   0      +0.110   10,363    0      644,749
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
