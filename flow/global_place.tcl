@@ -67,6 +67,53 @@ puts "Program ROM: [llength $rom_cells] cells padded by $rom_padding sites"
 set_placement_padding -instances [get_cells [lmap inst $rom_cells {$inst getName}]] \
     -left $rom_padding -right $rom_padding
 
+# A configuration that gives the ROM a region puts its decoder and its field
+# and opcode registers in an exclusive square on the damping region's north
+# edge, centred in the column. The padding counts in the region's area, since
+# the placer counts it against its density.
+if {[info exists rom_region_utilization]} {
+    set rom_members $rom_cells
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst]} {
+            continue
+        }
+        foreach pattern $rom_registers {
+            if {[string match $pattern [$inst getName]]} {
+                lappend rom_members $inst
+                break
+            }
+        }
+    }
+
+    set rom_area 0.0
+    set padding [expr {2 * $rom_padding * $site_width}]
+    foreach inst $rom_members {
+        set master [$inst getMaster]
+        set width  [to_microns [$master getWidth]]
+        if {![is_flop $inst]} {
+            set width [expr {$width + $padding}]
+        }
+        set rom_area [expr {$rom_area + $width * [to_microns [$master getHeight]]}]
+    }
+
+    set rom_side [expr {sqrt($rom_area / $rom_region_utilization)}]
+    set rom_height [expr {$row_height * ceil($rom_side / $row_height)}]
+    set rom_width  [expr {$site_width * ceil($rom_area / $rom_region_utilization / $rom_height / $site_width)}]
+    set rom_lx [expr {$site_width * round((($column_lx + $column_ux - $rom_width) / 2) / $site_width)}]
+    set rom_ly [expr {$region_ly + $region_height}]
+
+    set rom_region [odb::dbRegion_create $block program_rom]
+    odb::dbBox_create $rom_region [expr {round($rom_lx * $dbu)}] [expr {round($rom_ly * $dbu)}] \
+        [expr {round(($rom_lx + $rom_width) * $dbu)}] [expr {round(($rom_ly + $rom_height) * $dbu)}]
+    $rom_region setRegionType EXCLUSIVE
+    set rom_group [odb::dbGroup_create $rom_region program_rom]
+    foreach inst $rom_members {
+        $rom_group addInst $inst
+    }
+    puts [format "Program ROM region at (%.2f %.2f), %.2f x %.2f um, %d cells, %.0f um2 with padding" \
+              $rom_lx $rom_ly $rom_width $rom_height [llength $rom_members] $rom_area]
+}
+
 # A revision that saves power prices it in placement and repair.
 if {[info exists power_weight]} {
     source $::env(LAYOUT_HOOKS)
