@@ -119,12 +119,9 @@ The overflow falls by 39% and moves away from the lanes
 horizontal overflow is gone. Of the 5,739 tracks over, 3,813 lie in the
 ROM's own region, 2,946 of them vertical, where the decoder's address
 lines fan out, 438 in lane 1's channel and 1,149 elsewhere in the column. The
-tightest area is inside the region:
-
-::
-
-    [INFO GRT-9010] 3653 gcell edges exceed the adjusted capacity by 5739 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (1310.4, 489.6) (1339.2, 518.4) um: 108% of what detailed routing can fill; 0.3% of the die is above 100%.
+tightest area is inside the region, at (1310.4, 489.6) to (1339.2, 518.4) um,
+108% of what detailed routing can fill, and 0.3% of the die is above 100%
+(the global router's closing lines are in the tools' log excerpts, section 5).
 
 The placed picture (``runs/talca_ve_ar_trial_d_placed.png``) shows the
 region above the damping region. The ROM fills 141,300 um2 at 25% cell

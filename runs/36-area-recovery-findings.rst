@@ -101,7 +101,7 @@ Routed clock wire               0.157 m      0.170 m
 Tree latency at the tree stage  1.99-2.08    2.28-2.38
 (ns)
 Latency the buffer families     16%          26%
-add (CTS-0946)
+add, tree log
 ``clk`` insertion delay,        1.906        2.186
 sign-off (ns)
 Clock power (mW)                3.925        4.437
@@ -139,24 +139,16 @@ stage gives ``clock_tree_synthesis`` only ``-sink_clustering_size 8``
 and ``-max_skew 0.15``. The low-power revisions and the long-range
 derivative add ``-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}``,
 but the base, the area-recovered base and its trials give no cell list,
-and the tree builder's help states that the cells then are the
-libraries' buffers and inverters. Every buffer-only tree follows a
-message of the builder's own choice, and trial B's log has none:
+so the tree builder may take any of the libraries' buffers and
+inverters. Every buffer-only tree's log states the builder's own choice
+to keep to the buffer families, and trial B's log has no such line (the
+lines are in the tools' log excerpts, section 6).
 
-::
-
-    base, ar, trial A:  [INFO CTS-0934] Sign-off wants the ways from a clock to its registers alike,
-                        so the tree keeps to the families of sg13g2_buf_1. -buf_list names other cells.
-    trial C:            [INFO CTS-0934] Fewer kinds of cells cost less here, so the tree keeps to the
-                        families of sg13g2_buf_1. -buf_list names other cells.
-    trial B:            (no CTS-0934 and no CTS-0946)
-
-No log reports a characterization (the builder runs none), a root or
-sink buffer choice or a buffer list. Trial B's skew message (CTS-0911, no
-gain from skew on purpose within 18 ps) is of the same kind as trial A's,
-which still kept to buffers, so it does not tell them apart. The
-builder's help lists no verbose option for the tree, and its debug
-command has no effect, so no rerun with more output was made.
+No log reports a characterization, a root or sink buffer choice or a
+buffer list. Trial B's skew line (no gain from skew on purpose within
+18 ps) is of the same kind as trial A's, which still kept to buffers, so
+it does not tell them apart. The tree builder offers no more verbose
+output for the tree, so no rerun with more output was made.
 
 The tree's masters by level were printed from the rebuilt database and
 the chosen layout's and base's tree databases, by a read-only script in
