@@ -8,7 +8,8 @@ Both layouts are read from DEF. Filler cells are left out, because fill is
 placed again after every change. A resized cell has a new master in the
 same place, so it counts as a changed cell like an added or moved one. The
 check fails when the changed cells exceed the limit, or when a layout has
-no placed cell.
+no placed cell. Masters named by --fixed (the SRAMs) must keep every
+instance, its master and its place and orientation.
 """
 
 import argparse
@@ -51,6 +52,7 @@ def main():
     parser.add_argument("--limit", type=int, default=300, help="most cells added, moved or resized")
     parser.add_argument("--fill", default=r"sg13g2_fill_\d+", help="masters of filler cells")
     parser.add_argument("--list", help="file for the names of every changed cell")
+    parser.add_argument("--fixed", help="masters (a regular expression) whose cells must not change at all")
     args = parser.parse_args()
 
     base = read_components(args.base, args.fill)
@@ -71,6 +73,17 @@ def main():
     print(f"base cells {len(base)}, ECO cells {len(eco)} (fill left out)")
     print(f"added {len(added)}, moved {len(moved)}, resized {len(resized)}, removed {len(removed)}")
     changed = len(set(added) | set(moved) | set(resized))
+    if args.fixed:
+        held = sorted(name for name in base if re.fullmatch(args.fixed, base[name][0]))
+        if not held:
+            print(f"FAIL: no cell of the base matches the fixed masters {args.fixed}")
+            sys.exit(1)
+        broken = [name for name in held if eco.get(name) != base[name]]
+        broken += [name for name in added if re.fullmatch(args.fixed, eco[name][0])]
+        if broken:
+            print(f"FAIL: {len(broken)} cells of the fixed masters changed: {' '.join(broken[:10])}")
+            sys.exit(1)
+        print(f"fixed masters: {len(held)} cells in their places")
     if changed > args.limit:
         print(f"FAIL: {changed} cells added, moved or resized, above the limit of {args.limit}")
         sys.exit(1)

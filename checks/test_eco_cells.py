@@ -27,7 +27,7 @@ BASE = [("a", "sg13g2_inv_1", 0, 0), ("b", "sg13g2_nand2_1", 480, 0),
 
 class EcoCellsTest(unittest.TestCase):
 
-    def run_check(self, base, eco, limit):
+    def run_check(self, base, eco, limit, *extra):
         with tempfile.TemporaryDirectory() as folder:
             paths = []
             for name, components in (("base.def", base), ("eco.def", eco)):
@@ -35,7 +35,7 @@ class EcoCellsTest(unittest.TestCase):
                 with open(path, "w") as channel:
                     channel.write(layout(components))
                 paths.append(path)
-            return subprocess.run([sys.executable, CHECK, *paths, "--limit", str(limit)],
+            return subprocess.run([sys.executable, CHECK, *paths, "--limit", str(limit), *extra],
                                   capture_output=True, text=True)
 
     def test_counts_within_limit(self):
@@ -63,6 +63,31 @@ class EcoCellsTest(unittest.TestCase):
         result = self.run_check(BASE, eco, 1)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("added 1, moved 1", result.stdout)
+
+    def test_fixed_masters_in_place(self):
+        base = BASE + [("ram", "RM_IHPSG13_1P_512x64_c2_bm_bist", 48000, 0)]
+        eco = [BASE[0], ("b", "sg13g2_nand2_2", 480, 0), BASE[2], base[-1]]
+        result = self.run_check(base, eco, 5, "--fixed", "RM_IHPSG13_.*")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("fixed masters: 1 cells in their places", result.stdout)
+
+    def test_fails_on_moved_fixed_master(self):
+        base = BASE + [("ram", "RM_IHPSG13_1P_512x64_c2_bm_bist", 48000, 0)]
+        eco = BASE + [("ram", "RM_IHPSG13_1P_512x64_c2_bm_bist", 48000, 3780)]
+        result = self.run_check(base, eco, 5, "--fixed", "RM_IHPSG13_.*")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL: 1 cells of the fixed masters changed: ram", result.stdout)
+
+    def test_fails_on_removed_fixed_master(self):
+        base = BASE + [("ram", "RM_IHPSG13_1P_512x64_c2_bm_bist", 48000, 0)]
+        result = self.run_check(base, BASE, 5, "--fixed", "RM_IHPSG13_.*")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("cells of the fixed masters changed", result.stdout)
+
+    def test_fails_when_no_fixed_master_exists(self):
+        result = self.run_check(BASE, BASE, 5, "--fixed", "RM_IHPSG13_.*")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("no cell of the base matches", result.stdout)
 
     def test_fails_on_unplaced_cell(self):
         with tempfile.TemporaryDirectory() as folder:
