@@ -146,6 +146,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# New cells drawn toward their pins, where the configuration asks
+if {[env_or ECO_PLACE_REFINE 0]} {
+    source [file join $project_root flow eco_place_refine.tcl]
+}
+
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -154,6 +159,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Base cells off their places: $moved"
+set moved_max [env_or ECO_MOVED_MAX -1]
+if {$moved_max >= 0 && $moved > $moved_max} {
+    error "the ECO moved $moved base cells, more than $moved_max"
+}
 
 # Nets of the new cells are routed again
 foreach inst $new_cells {
