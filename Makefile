@@ -47,8 +47,10 @@ include tools/flow.mk
         lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset lp2-eco-measure lp2-eco-decision-ends lp2-eco-layout-checks signoff-lp2-eco \
         record-lp2-eco $(L2E_BUILD)-handoff release power-gaps power-gaps-lp2-eco \
         ar-place ar-global-route ar-route ar-design ar-equivalence ar-final-equivalence ar-early ar-floorplan-check \
-        ar-scan-sim ar-xprop ar-unreset ar-cells ar-areas ar-measure ar-layout-checks ar-trials signoff-ar record-ar \
-        $(AR_BUILD)-handoff
+        ar-scan-sim ar-xprop ar-unreset ar-cells ar-areas ar-wire-classes ar-measure ar-layout-checks ar-trials signoff-ar record-ar \
+        $(AR_BUILD)-handoff ar-eco-synth ar-eco-change ar-eco-route ar-eco-design ar-eco-early ar-eco-equivalence ar-eco-cells \
+        ar-eco-scan-sim ar-eco-xprop ar-eco-unreset ar-eco-measure ar-eco-layout-checks ar-eco-decision-ends signoff-ar-eco \
+        record-ar-eco $(AE_BUILD)-handoff ar-eco-places ar-eco-rule-off-power ar-eco-congestion ar-eco-leaf
 
 all: gds views picture
 
@@ -1566,6 +1568,16 @@ ar-areas: $(AR_BUILD)/final.odb $(BUILD)/final.odb $(AR_BUILD)/synth.v checks/ar
 	mv $(AR_BUILD)/areas.rpt.tmp $(AR_BUILD)/areas.rpt
 	sed -n '/side by side, um2/,$$p' $(AR_BUILD)/areas.rpt
 
+# Routed wire by net class, layer and region, beside the base's. The DEFs
+# are read as they stand, so this never starts a layout stage.
+ar-wire-classes: $(AR_BUILD)/wire_classes.rpt
+
+$(AR_BUILD)/wire_classes.rpt: $(BUILD)/final.def $(AR_BUILD)/final.def checks/wire_classes.py
+	python3 checks/wire_classes.py $(BUILD)/final.def $(AR_BUILD)/final.def \
+	    > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
 ar-measure: $(AR_BUILD)/final.gds
 	SIGNOFF_DIR=build/signoff/talca_ve_ar REPORT=$(AR_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
 	    -threads $(THREADS) -log $(AR_LOGS)/signoff_damping.log checks/damping_signoff.tcl
@@ -1580,8 +1592,9 @@ views: $(AR_BUILD)-handoff
 picture: $(AR_BUILD)/place.png $(AR_BUILD)/final.png $(AR_BUILD)/congestion.png
 
 # Floorplan trials, judged at placement and global route. Each trial's
-# settings file sources the revision's and replaces the lane sizes.
-AR_TRIALS       := a b c
+# settings file sources the revision's and replaces the lane sizes or adds
+# a placement region.
+AR_TRIALS       := a b c d
 AR_TRIAL_STAGES := $(wordlist 1,9,$(LAYOUT_STAGES))
 
 define ar_trial
@@ -1607,6 +1620,215 @@ endef
 $(foreach trial,$(AR_TRIALS),$(eval $(call ar_trial,$(trial))))
 
 ar-trials: $(foreach trial,$(AR_TRIALS),ar-trial-$(trial))
+
+# ----------------------------------------------------------------------------
+# ECO of the area-recovered base
+# ----------------------------------------------------------------------------
+
+# The improvement rule on the area-recovered base: the ECO revision's RTL,
+# netlist, testbench, model and cases, since the area-recovered base takes
+# the base's RTL and netlist. The change is made on the revision's routed
+# database, from its last routed checkpoint before its finish, as the
+# second low-power ECO's on its revision.
+AE_BUILD    := build/talca_ve_ar_eco
+AE_LOGS     := $(AE_BUILD)/logs
+AE_SIGNOFF  := signoff/talca_ve_ar_eco.toml
+AE_SIZE_LOOP := 1
+AE_PLACE_REFINE := 1
+AE_MOVED_MAX := 0
+ae_env       = RESULTS_DIR=$(AE_BUILD) NETLIST=$(AE_BUILD)/synth.v REVISION_SETTINGS=$(AR_SETTINGS) \
+               BASE_RESULTS_DIR=$(AR_BUILD) ECO_START=eco_shift ECO_NETLIST=$(AE_BUILD)/eco_target.v ECO_FROZEN=1 \
+               ECO_SIZE_LOOP=$(AE_SIZE_LOOP) ECO_PLACE_REFINE=$(AE_PLACE_REFINE) ECO_MOVED_MAX=$(AE_MOVED_MAX) \
+               RTL_FILES="$(eco_rtl)"
+
+# The ECO revision's RTL and synthesis give the ECO revision's netlist, so
+# it is copied.
+$(AE_BUILD)/synth.v: $(ECO_BUILD)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The target netlist takes the revision's scan flops and chain order, with
+# the new flop behind ctrl_q in its chain.
+$(AE_BUILD)/eco_target.v: $(AE_BUILD)/synth.v $(AR_BUILD)/final.odb flow/eco_netlist.py flow/settings.tcl
+	python3 flow/eco_netlist.py --netlist $(AE_BUILD)/synth.v --base $(AR_BUILD)/final.v \
+	    --chains $(AR_BUILD)/scan_chains.txt --settings flow/settings.tcl \
+	    --after 'u_csr.ctrl_q$$_DFFE_PP0P_' --out $@ --chains-out $(AE_BUILD)/scan_chains.txt
+
+# The change stage puts the new flop beside ctrl_q, draws its added cells
+# on the damping loop toward their pins and sizes them from the start
+# (specification, sections 17.7 and 19.3), and moves no cell of the
+# revision.
+$(AE_BUILD)/eco.hash: $(AE_BUILD)/eco_target.v $(AR_BUILD)/eco_shift.odb flow/eco_function.tcl \
+        flow/eco_place_refine.tcl flow/eco_size_loop.tcl flow/settings.tcl $(AR_SETTINGS) $(CONSTRAINTS) \
+        $(LAYOUT_SCRIPTS) $(LAYOUT_HOOKS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),ECO_SIZE_LOOP=$(AE_SIZE_LOOP) ECO_PLACE_REFINE=$(AE_PLACE_REFINE) ECO_MOVED_MAX=$(AE_MOVED_MAX))
+
+$(AE_BUILD)/eco.odb: $(AE_BUILD)/eco.hash
+	@mkdir -p $(AE_LOGS)
+	$(ae_env) $(call layout,flow/eco_function.tcl,$(AE_LOGS)/eco.log)
+
+$(AE_BUILD)/eco_shift.hash: $(AE_BUILD)/eco.odb flow/eco_shift_hold.tcl flow/settings.tcl $(AR_SETTINGS) \
+        $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),)
+
+$(AE_BUILD)/eco_shift.odb: $(AE_BUILD)/eco_shift.hash
+	$(ae_env) $(call layout,flow/eco_shift_hold.tcl,$(AE_LOGS)/eco_shift.log)
+
+$(AE_BUILD)/final.hash: $(AE_BUILD)/eco_shift.odb flow/finish.tcl flow/settings.tcl $(AR_SETTINGS) \
+        $(CONSTRAINTS) $(LAYOUT_SCRIPTS) FORCE
+	$(call content_hash,$(filter-out FORCE,$^),)
+
+$(AE_BUILD)/final.odb: $(AE_BUILD)/final.hash
+	$(ae_env) $(call layout,flow/finish.tcl,$(AE_LOGS)/final.log)
+
+$(AE_BUILD)/final.gds: $(AE_BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(AE_BUILD)/final.def --out $@ 2>&1 | tee $(AE_LOGS)/gds.log
+
+$(AE_BUILD)/views/talca_ve_%.lib: $(AE_BUILD)/final.odb flow/views.tcl
+	$(ae_env) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(AE_LOGS)/views_$*.log)
+
+$(AE_BUILD)/final.png: $(AE_BUILD)/final.odb flow/picture.tcl
+	$(ae_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(AE_LOGS)/picture_final.log)
+
+# The damping region with the cells that the change added, moved or resized
+$(AE_BUILD)/eco_cells.png: $(AE_BUILD)/final.odb flow/eco_picture.py checks/eco_cells.py
+	python3 checks/eco_cells.py $(AR_BUILD)/final.def $(AE_BUILD)/final.def --limit 300 --list $(AE_BUILD)/eco_cells.txt \
+	    --fixed 'RM_IHPSG13_.*'
+	$(PYTHON_EXE) flow/eco_picture.py --def $(AE_BUILD)/final.def --changes $(AE_BUILD)/eco_cells.txt \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $@
+
+# The whole die, each changed cell drawn at least 12 um wide
+$(AE_BUILD)/eco_cells_die.png: $(AE_BUILD)/eco_cells.png
+	$(PYTHON_EXE) flow/eco_picture.py --def $(AE_BUILD)/final.def --changes $(AE_BUILD)/eco_cells.txt \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --region die --margin 0 --mark 12 --width 1600 --out $@
+
+$(eval $(call handoff,$(AE_BUILD),8.47))
+
+# The ECO keeps the revision's abstract.
+$(AE_BUILD)/views/abstract.rpt: $(AR_BUILD)/views/talca_ve_slow.lib $(AE_BUILD)/views/talca_ve_slow.lib \
+        checks/lef_compare.py
+	python3 checks/lef_compare.py --base $(AR_BUILD)/views/talca_ve.lef --other $(AE_BUILD)/views/talca_ve.lef \
+	    --name $(notdir $(AE_BUILD)) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -1 $@
+
+ar-eco-synth: $(AE_BUILD)/synth.v
+ar-eco-change: $(AE_BUILD)/eco.odb
+ar-eco-route: $(AE_BUILD)/final.odb
+
+gds: $(AE_BUILD)/final.gds
+views: $(AE_BUILD)-handoff
+picture: $(AE_BUILD)/final.png $(AE_BUILD)/eco_cells.png $(AE_BUILD)/eco_cells_die.png $(AE_BUILD)/congestion.png
+
+ar-eco-design: $(ECO_SRC)/patched
+	signoff run $(AE_SIGNOFF) --only lock,design --out $(AE_BUILD)/signoff_design
+
+ar-eco-early: $(AE_BUILD)/eco.odb
+	signoff run $(AE_SIGNOFF) --early $(AE_BUILD)/eco.def --out $(AE_BUILD)/signoff_early
+
+# The routed netlist holds cells of both syntheses, so both give hints.
+ar-eco-equivalence: $(AE_BUILD)/final.odb
+	RTL_FILES="$(eco_rtl)" $(call prove_equal,$(AE_BUILD)/final.v,$(ECO_BUILD)/synth_stages $(BUILD)/synth_stages,$(AE_BUILD)/equivalence)
+
+# Added, moved and resized cells against the revision's layout, at most 300
+ar-eco-cells: $(AE_BUILD)/final.odb
+	python3 checks/eco_cells.py $(AR_BUILD)/final.def $(AE_BUILD)/final.def --limit 300 --list $(AE_BUILD)/eco_cells.txt \
+	    --fixed 'RM_IHPSG13_.*'
+
+ar-eco-scan-sim: $(AE_BUILD)/final.odb
+	python3 checks/scan_shift.py $(AE_BUILD)/final.v $(AE_BUILD)/scan_chains.txt --out $(AE_BUILD)/scan_shift \
+	    --threads $(THREADS)
+
+ar-eco-xprop: $(AE_BUILD)/final.odb $(ECO_SRC)/patched
+	python3 checks/xprop.py --rtl $(ECO_SRC)/rtl --netlist $(AE_BUILD)/final.v --out $(AE_BUILD)/xprop_netlist
+
+ar-eco-unreset: $(ECO_SRC)/patched
+	python3 checks/unreset_register.py --register op_q --source $(ECO_SRC) --out $(AE_BUILD)/unreset
+
+ar-eco-measure: $(AE_BUILD)/final.gds
+	SIGNOFF_DIR=build/signoff/talca_ve_ar_eco REPORT=$(AE_BUILD)/signoff_damping.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(AE_LOGS)/signoff_damping.log checks/damping_signoff.tcl
+	$(PYTHON_EXE) checks/measure.py $(AE_BUILD)/final.def $(AE_BUILD)/final.gds --floorplan-log $(AR_LOGS)/floorplan.log \
+	    --timing-report $(AE_BUILD)/final_timing.rpt --damping-report $(AE_BUILD)/signoff_damping.rpt \
+	    --damping-least-ns 0.0 --die-height-um $(AR_DIE_HEIGHT) --start-utilization-pct 63.4
+
+ar-eco-layout-checks: ar-eco-equivalence ar-eco-cells ar-eco-scan-sim ar-eco-xprop ar-eco-unreset
+
+# Clock arrival and slew at ctrl_q's leaf, which improve_q joins, on the
+# revision's and the ECO's sign-off parasitics, functional at the slow
+# corner and shift at the fast
+AE_LEAF := clknet_leaf_97_clk
+
+ar-eco-leaf:
+	for run in talca_ve_ar talca_ve_ar_eco; do \
+	    for view in func:slow shift:fast; do \
+	        SIGNOFF_DIR=build/signoff/$$run LEAF=$(AE_LEAF) MODE=$${view%:*} CORNER=$${view#*:} \
+	        REPORT=$(AE_BUILD)/leaf_$${run}_$${view%:*}.rpt openroad -exit -no_init -no_splash -threads $(THREADS) \
+	            -log $(AE_LOGS)/leaf_$${run}_$${view%:*}.log checks/leaf_arrival.tcl || exit 1; \
+	        cat $(AE_BUILD)/leaf_$${run}_$${view%:*}.rpt; \
+	    done; \
+	done
+
+# Changed cells by kind and place, and cell density before and after, in
+# the damping region and at the three other places that the change
+# touches (specification, section 19.2)
+AE_WINDOWS := --region damping --window "csr south band=500,0,860,136.08" \
+              --window "compare select=1060,290,1153.44,360" --window "ROM field bit=2300,40,2400,100"
+
+ar-eco-places: $(AE_BUILD)/final.odb checks/eco_places.py
+	python3 checks/eco_cells.py $(AR_BUILD)/final.def $(AE_BUILD)/final.def --limit 300 --list $(AE_BUILD)/eco_cells.txt \
+	    --fixed 'RM_IHPSG13_.*'
+	python3 checks/eco_places.py --base $(AR_BUILD)/final.def --eco $(AE_BUILD)/final.def \
+	    --changes $(AE_BUILD)/eco_cells.txt --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    --lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(AE_WINDOWS) | tee $(AE_BUILD)/eco_places.rpt
+
+# Sign-off's power of the ECO's layout under the base's bench, whose
+# workload writes CTRL = 1, so the rule is off. Reported with no goal.
+AE_RULE_OFF := $(AE_BUILD)/signoff_rule_off
+
+$(AE_RULE_OFF)/report.json: $(AE_BUILD)/final.gds signoff/talca_ve_ar_eco_rule_off.toml design_ar_eco_rule_off.json
+	signoff run signoff/talca_ve_ar_eco_rule_off.toml --only power --out $(AE_RULE_OFF)
+
+ar-eco-rule-off-power: $(AE_RULE_OFF)/report.json
+
+# The accept decision's ends beside the damping loop, on the revision's
+# and the ECO's sign-off parasitics
+ar-eco-decision-ends:
+	SIGNOFF_DIR=build/signoff/talca_ve_ar REPORT=$(AR_BUILD)/signoff_decision_ends.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(AR_LOGS)/signoff_decision_ends.log checks/decision_ends.tcl
+	SIGNOFF_DIR=build/signoff/talca_ve_ar_eco REPORT=$(AE_BUILD)/signoff_decision_ends.rpt openroad -exit -no_init -no_splash \
+	    -threads $(THREADS) -log $(AE_LOGS)/signoff_decision_ends.log checks/decision_ends.tcl
+
+# Fresh global routes of the revision's and the ECO's final placements with
+# the revision's settings, summed over the die and around the change. Both
+# reports go to the ECO's folder. The final DEFs stand for the databases,
+# so that the routed stages are not remade here.
+AE_CONGESTION_WINDOWS := --window "damping region=1153.44,181.44,1494.72,359.1" \
+                         --window "compare select=1060,290,1153.44,360" \
+                         --window "csr south band=500,0,860,136.08" \
+                         --window "ROM field bit=2300,40,2400,100" \
+                         --window "south band=0,0,2648.64,136.08"
+
+$(AE_BUILD)/revision_congestion.rpt: $(AR_BUILD)/final.def flow/eco_congestion.tcl flow/settings.tcl $(AR_SETTINGS)
+	@mkdir -p $(AE_LOGS)
+	RESULTS_DIR=$(AR_BUILD) REVISION_SETTINGS=$(AR_SETTINGS) REPORT=$@ \
+	    $(call layout,flow/eco_congestion.tcl,$(AE_LOGS)/revision_congestion.log)
+
+$(AE_BUILD)/eco_congestion.rpt: $(AE_BUILD)/final.def flow/eco_congestion.tcl flow/settings.tcl $(AR_SETTINGS)
+	@mkdir -p $(AE_LOGS)
+	RESULTS_DIR=$(AE_BUILD) REVISION_SETTINGS=$(AR_SETTINGS) REPORT=$@ \
+	    $(call layout,flow/eco_congestion.tcl,$(AE_LOGS)/eco_congestion.log)
+
+ar-eco-congestion: $(AE_BUILD)/revision_congestion.rpt $(AE_BUILD)/eco_congestion.rpt checks/congestion_windows.py
+	python3 checks/congestion_windows.py $(AE_BUILD)/revision_congestion.rpt $(AE_BUILD)/eco_congestion.rpt \
+	    --label revision --label ECO $(AE_CONGESTION_WINDOWS) > $(AE_BUILD)/congestion_windows.rpt.tmp \
+	    || { cat $(AE_BUILD)/congestion_windows.rpt.tmp; rm -f $(AE_BUILD)/congestion_windows.rpt.tmp; exit 1; }
+	mv $(AE_BUILD)/congestion_windows.rpt.tmp $(AE_BUILD)/congestion_windows.rpt
+	cat $(AE_BUILD)/congestion_windows.rpt
+
+$(AE_BUILD)/congestion.png: $(AE_BUILD)/eco_congestion.rpt flow/congestion_picture.py
+	$(PYTHON_EXE) flow/congestion_picture.py --def $(AE_BUILD)/final.def \
+	    --report $(AE_BUILD)/eco_congestion.rpt --name "Talca-VE area-recovered ECO" --out $@
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -1637,7 +1859,7 @@ measure: $(BUILD)/final.gds
 # the target. With make -j2 the ECO's layout and its sign-off run beside
 # the base's sign-off.
 signoff: signoff-lr signoff-base signoff-eco signoff-grade signoff-sp signoff-sp-eco signoff-lp signoff-lp2 signoff-lp2-eco \
-         signoff-ar
+         signoff-ar signoff-ar-eco
 	$(MAKE) scan-sim xprop measure unreset
 	$(MAKE) eco-layout-checks eco-measure
 	$(MAKE) grade-layout-checks grade-measure
@@ -1648,6 +1870,7 @@ signoff: signoff-lr signoff-base signoff-eco signoff-grade signoff-sp signoff-sp
 	$(MAKE) lp2-layout-checks lp2-measure
 	$(MAKE) lp2-eco-layout-checks lp2-eco-measure lp2-eco-decision-ends
 	$(MAKE) ar-layout-checks ar-measure ar-areas
+	$(MAKE) ar-eco-layout-checks ar-eco-measure ar-eco-decision-ends ar-eco-leaf
 
 signoff-base: $(BUILD)/final.gds $(BUILD)-handoff $(BUILD)/place.png $(BUILD)/final.png
 	signoff run $(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log
@@ -1686,6 +1909,10 @@ signoff-ar: $(AR_BUILD)/final.gds $(AR_BUILD)-handoff $(AR_BUILD)/views/abstract
         $(AR_BUILD)/final.png $(AR_BUILD)/congestion.png $(BUILD)/final.odb
 	signoff run $(AR_SIGNOFF) 2>&1 | tee $(AR_LOGS)/signoff.log
 
+signoff-ar-eco: $(ECO_SRC)/patched $(AE_BUILD)/final.gds $(AE_BUILD)-handoff $(AE_BUILD)/views/abstract.rpt \
+        $(AE_BUILD)/final.png $(AE_BUILD)/eco_cells.png $(AE_BUILD)/eco_cells_die.png $(AR_BUILD)/final.odb
+	signoff run $(AE_SIGNOFF) 2>&1 | tee $(AE_LOGS)/signoff.log
+
 # Release run from a clean checkout: the layouts three at a time, then the
 # sign-off two at a time. A sign-off run holds about 15 GB while its DRC
 # runs, and three side by side left 3.6 GB of 47 free (run 27). Memory is
@@ -1698,7 +1925,8 @@ release:
 	    --log build/release_memory.log -- bash -c '$(MAKE) -j3 gds views picture && $(MAKE) -j2 signoff'
 
 # Renews runs/signoff.csv after a change that moves the main figures
-record: record-base record-eco record-grade record-sp record-sp-eco record-lp record-lr record-lp2 record-lp2-eco record-ar
+record: record-base record-eco record-grade record-sp record-sp-eco record-lp record-lr record-lp2 record-lp2-eco record-ar \
+        record-ar-eco
 
 record-base: $(BUILD)/final.gds
 	signoff run $(SIGNOFF) --record 2>&1 | tee $(LOGS)/signoff_record.log
@@ -1730,6 +1958,9 @@ record-lp2-eco: $(L2E_SRC)/patched $(L2E_BUILD)/final.gds $(LP2_BUILD)/final.odb
 record-ar: $(AR_BUILD)/final.gds $(BUILD)/final.odb
 	signoff run $(AR_SIGNOFF) --record 2>&1 | tee $(AR_LOGS)/signoff_record.log
 
+record-ar-eco: $(ECO_SRC)/patched $(AE_BUILD)/final.gds $(AR_BUILD)/final.odb
+	signoff run $(AE_SIGNOFF) --record 2>&1 | tee $(AE_LOGS)/signoff_record.log
+
 # Continuous integration: the unit testbenches, the testbench with
 # coverage and mutants, the flow through placement with its own checks,
 # equivalence of the placed netlist, the early sign-off of its
@@ -1743,7 +1974,8 @@ record-ar: $(AR_BUILD)/final.gds $(BUILD)/final.odb
 # for the second low-power revision beside the base RTL, and the second
 # low-power ECO revision's configuration, bench and lockstep comparisons,
 # and the area-recovered base's configuration, placement, floorplan check,
-# equivalence and early sign-off
+# equivalence and early sign-off, and its ECO's configuration, change on
+# the routed revision, equivalence, cell count and early sign-off
 ci: unit bench unreset place floorplan-check equivalence early ci-checks eco-unit eco-fit-engine eco-bench eco-checks \
     grade-design grade-place grade-floorplan-check grade-equivalence grade-early \
     sp-design sp-place sp-floorplan-check sp-equivalence sp-early \
@@ -1751,7 +1983,8 @@ ci: unit bench unreset place floorplan-check equivalence early ci-checks eco-uni
     lr-design lr-bench lr-lockstep lr-mutant-proof lr-place lr-floorplan-check lr-equivalence lr-early \
     lp2-design lp2-lockstep lp2-place lp2-floorplan-check lp2-equivalence lp2-early \
     lp2-eco-design lp2-eco-bench lp2-eco-lockstep lp2-eco-rule-off-lockstep \
-    ar-design ar-place ar-floorplan-check ar-equivalence ar-early
+    ar-design ar-place ar-floorplan-check ar-equivalence ar-early \
+    ar-eco-design ar-eco-change ar-eco-equivalence ar-eco-cells ar-eco-early
 
 clean:
 	rm -rf $(BUILD)
