@@ -1636,6 +1636,7 @@ AE_SIGNOFF  := signoff/talca_ve_ar_eco.toml
 AE_SIZE_LOOP := 1
 AE_PLACE_REFINE := 1
 AE_MOVED_MAX := 0
+AE_DAMPING_NEED := 1.05
 ae_env       = RESULTS_DIR=$(AE_BUILD) NETLIST=$(AE_BUILD)/synth.v REVISION_SETTINGS=$(AR_SETTINGS) \
                BASE_RESULTS_DIR=$(AR_BUILD) ECO_START=eco_shift ECO_NETLIST=$(AE_BUILD)/eco_target.v ECO_FROZEN=1 \
                ECO_SIZE_LOOP=$(AE_SIZE_LOOP) ECO_PLACE_REFINE=$(AE_PLACE_REFINE) ECO_MOVED_MAX=$(AE_MOVED_MAX) \
@@ -1750,7 +1751,7 @@ ar-eco-measure: $(AE_BUILD)/final.gds
 	    -threads $(THREADS) -log $(AE_LOGS)/signoff_damping.log checks/damping_signoff.tcl
 	$(PYTHON_EXE) checks/measure.py $(AE_BUILD)/final.def $(AE_BUILD)/final.gds --floorplan-log $(AR_LOGS)/floorplan.log \
 	    --timing-report $(AE_BUILD)/final_timing.rpt --damping-report $(AE_BUILD)/signoff_damping.rpt \
-	    --damping-least-ns 0.0 --die-height-um $(AR_DIE_HEIGHT) --start-utilization-pct 63.4
+	    --damping-least-ns $(AE_DAMPING_NEED) --die-height-um $(AR_DIE_HEIGHT) --start-utilization-pct 63.4
 
 ar-eco-layout-checks: ar-eco-equivalence ar-eco-cells ar-eco-scan-sim ar-eco-xprop ar-eco-unreset
 

@@ -28,7 +28,9 @@ second revision, section 17.7, was read by a reviewer who had no part in
 it, with its first trial layout (DR-84 to DR-89), and its bench runs found
 DR-90. The plan of the area-recovered base, section 18, was read by a
 reviewer who had no part in it, with its floorplan trials and first full
-layout (DR-91 to DR-101). The status column says
+layout (DR-91 to DR-101). The plan of the improvement rule's ECO on the
+area-recovered base, section 19, was read in the same way with a first
+run of its change stage (DR-102 to DR-107). The status column says
 whether that test or run exists and passes in the current tree, and
 names the run record that shows it.
 
@@ -1117,11 +1119,16 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        The ROM's paths set the revision's setup margin, +0.119 ns at
        sign-off against the base's +0.484 ns.
      - Section 18.4 now sets measured crossings beside the plan's bus
-       counts. A region for the ROM was not tried, since the layout routes
-       without a violation and no edge is short of real tracks.
+       counts. The released layout keeps its placement. An exclusive
+       region for the ROM and its field and opcode registers north of
+       the damping region (``rom_region_utilization``) was tried at
+       global route and is what a respin would take.
      - Run 33: 393 nets across that cut, 9,453 tracks over at global
-       route, setup +0.144 ns at sign-off.
-     - open weakness (measured)
+       route, setup +0.144 ns at sign-off. Run 35 (trial D, global route
+       only): 5,739 tracks over, none in the band under lanes 2 and 3,
+       setup +0.650 ns after repair against +0.249 ns, least SRAM clock
+       lead 0.769 ns against 1.128 ns.
+     - open weakness (fix tried at global route, run 35, not adopted)
    * - DR-93
      - moderate
      - The lane channel's sum (169 wires against 174 usable tracks) left
@@ -1212,7 +1219,78 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        mostly inverters, where every other build had 920 to 1,025
        buffers. No setting explained it.
      - Section 18.8 and run record 33 give the measured skew and lead.
-       The final layout's tree is 1,061 buffers, as the base's; why the
-       20 um layout took inverters was not found.
-     - Run 33.
-     - open weakness (the tree's form)
+       The final layout's tree is 1,061 buffers, as the base's. Trial
+       B's tree stage, rebuilt from its make rule, gives the same 1,258
+       cells byte for byte. The base's flow names no cells for the tree,
+       so the tree builder may take the libraries' inverters. Every
+       buffer-only build logs the builder's own choice of buffer
+       families, and trial B's log has no such line. Why it was not made at
+       20 um lanes is in no log, and a cell list for the tree was not
+       tried.
+     - Run 33, run 36.
+     - open weakness (the tree's form, whose inverters come from the
+       builder's own cell choice)
+   * - DR-102
+     - moderate
+     - The first run of the area-recovered base's ECO kept +0.905 ns on
+       the damping loop at sign-off against the plan's +1.05 ns, and no
+       check held the target. Its worst path ran through an added
+       ``sg13g2_a22oi_1`` (0.621 ns, no larger size in the kit) that
+       drove the loop's next gate 97 um away and the compare select
+       170 um west.
+     - The change stage draws the loop's added cells toward their pins
+       and gives off-loop pins a buffer beside their driver, each kept
+       only where the loop gains, before the loop sizing (section 19.5).
+       ``make ar-eco-measure`` fails below 1.05 ns.
+     - Run 37: +1.162 ns at sign-off, 202 changed cells.
+     - fixed (run 37)
+   * - DR-103
+     - moderate
+     - ``improve_q`` landed 230 um from its leaf's buffer. The frozen
+       leaf's wire grew from 100 to 329 um, its slew from 0.074 to
+       0.121 ns, and its seven base sinks got their clock 44 ps later at
+       the slow corner, with no bound in the plan.
+     - The change stage puts ``improve_q`` beside ``ctrl_q`` before
+       legalizing, and section 19.3 bounds the sinks' shift at 10 ps.
+     - Run 37, ``make ar-eco-leaf``: the flop 31 um from ``ctrl_q``, the
+       sinks 9.9 to 10.7 ps later at the slow corner, 3.8 to 4.5 ps at
+       the fast corner in shift.
+     - fixed in part (bound missed by 0.7 ps)
+   * - DR-104
+     - minor
+     - ``ctrl_q``'s reset and scan enable nets held eight loads each, so
+       joining ``improve_q`` took both past the fanout limit. Repair
+       added buffers, resized ``rebuffer5938`` and moved twelve base pins
+       behind the new buffers, which section 19 did not foresee.
+     - Section 19.3 says what the repair adds, and sign-off times the
+       reset's recovery and removal in both modes.
+     - Run 37: three fanout buffers and one resize among the 202 changed
+       cells, sign-off's slack group passes.
+     - fixed (run 37)
+   * - DR-105
+     - minor
+     - Section 19 put the ROM bit's cells 1,200 um east of the column
+       (they lie about 660 um east of it), cited section 12.5 for
+       ``CTRL``'s reset value (it is section 12.4) and named a make
+       target that did not exist.
+     - Figures and citation corrected, ``make ar-eco-places`` added.
+     - Run 37, ``make ar-eco-places``.
+     - fixed (run 37)
+   * - DR-106
+     - minor
+     - The integration notes still said that the area-recovered base's
+       ECO was not made, and gave no figures for a chip that takes it.
+     - Integration notes section 13 gives the ECO's views and figures.
+     - Run 37.
+     - fixed (run 37)
+   * - DR-107
+     - minor
+     - The change stage printed the count of moved base cells and went
+       on whatever it was, so a moved cell would show only at sign-off.
+     - The stage fails when more base cells move than the configuration
+       allows (none for the area-recovered base's ECO). The netlist
+       change's own count of undecided nets is not checked by the
+       stage, and the equivalence proof covers the result.
+     - Run 37: a copy of the second low-power ECO's change, which moves
+       four base cells, stopped with the bound at 0.
+     - fixed (run 37)

@@ -5,7 +5,7 @@ Talca-VE integration notes
 1. Views
 ========
 
-Talca-VE is delivered as a hard block in ten configurations. The base
+Talca-VE is delivered as a hard block in eleven configurations. The base
 revision is the frozen RTL at 118 MHz. The ECO revision adds the
 improvement rule of the block specification, section 12, as a functional
 ECO on the base's routed layout. The 133 MHz grade, ``talca_ve_133``, is
@@ -20,8 +20,9 @@ with 1024x64 SRAMs for up to 512 range gates, in a wider outline
 base's function at 26% less power by sign-off's figure (section 17), and
 ``talca_ve_lp2_eco`` makes the improvement rule on it as a functional ECO
 (section 17.7). The area-recovered base, ``talca_ve_ar``, is the base's
-RTL on a die 15% smaller at the base's height (section 18).
-``make views`` builds every view
+RTL on a die 15% smaller at the base's height (section 18), and
+``talca_ve_ar_eco`` makes the improvement rule on it as a functional ECO
+(section 19). ``make views`` builds every view
 that chip integration needs, for each configuration in a folder of its
 own: ``build/talca_ve/views`` for the base, ``build/talca_ve_eco/views``
 for the ECO revision, ``build/talca_ve_133/views`` for the grade, and
@@ -30,8 +31,9 @@ spare base and its change, ``build/talca_ve_lp/views`` for the
 low-power revision, ``build/talca_ve_lr/views`` for the long-range
 derivative, ``build/talca_ve_lp2/views`` and
 ``build/talca_ve_lp2_eco/views`` for the second low-power revision and its
-ECO, and ``build/talca_ve_ar/views`` for the area-recovered base. The
-files below have the same names in all ten folders.
+ECO, and ``build/talca_ve_ar/views`` and ``build/talca_ve_ar_eco/views``
+for the area-recovered base and its ECO. The files below have the same
+names in all eleven folders.
 
 ========================================  ==================================
 View                                      File
@@ -88,6 +90,9 @@ Area-recovered base    pin names, directions, edges and order and the height
                        equal (checked alone, as for the long-range
                        derivative); width 2,648.64 um, 261 pin shapes and the
                        pin places and obstructions its own
+Area-recovered ECO     compared with the area-recovered base's abstract, and
+                       equal to it in every item, antenna figures included
+                       (the file is the same byte for byte)
 =====================  ==========================================================
 
 
@@ -480,15 +485,41 @@ corner as for the others, so the chip's budgets take its insertion delay
 and port timing from its ``.lib`` views.
 
 When the instrument team validates the improvement rule, a chip built
-with the area-recovered base needs a layout ECO of its own, since the
-ECO revision's change was made on the base's layout. The base's ECO
-patch applies to the same RTL without change, and the base's change
-script would serve it as it served the base and the second low-power
-revision, but that ECO is not made in this release. The base's ECO cost
-its damping loop 1.61 ns, and the area-recovered base keeps +2.662 ns on
-sign-off's parasitics, so the rule's change would leave about +1.05 ns,
-and sizing its own cells on the loop as the second low-power ECO does
-(specification, section 17.7) would win back part of what the base's
-change lost. The rule also changes one bit of the program ROM, whose
-decoder lies in the revision's most crowded band (specification, section
-18.4), so that ECO's routing would need the same care as its timing.
+with the area-recovered base takes ``talca_ve_ar_eco``, the area-recovered
+base with the rule made as a functional ECO on its routed database
+(block specification, section 19). It keeps the area-recovered base's
+outline, pins, pin order, SRAM places, power grid, clock tree and
+constraints, so the chip's floorplan, grid and budgets stay. Its
+registers and software are the ECO revision's (section 6): ``CTRL`` bit 1
+is ``IMPROVE`` and resets to 1, word 638 of the fit program is
+``cmp.rule``, and software writes ``CTRL`` by read-modify-write. With
+``IMPROVE`` written 0 it behaves as the base at every port.
+
+The change adds cells on the base layers, so the chip takes every view
+of ``talca_ve_ar_eco`` in place of the area-recovered base's: GDS, timing
+views and parasitics. Its abstract is the area-recovered base's byte for
+byte. The table below gives the figures that the chip's budgets read
+(run record 37).
+
+================================  ==================  ==================
+Figure                            Area-recovered      With the rule
+                                  base
+================================  ==================  ==================
+Sign-off's power (mW)             18.873              19.622
+Setup slack at 8.47 ns (ns)       +0.144              +0.140
+Damping loop, sign-off RC (ns)    +2.662              +1.162
+Standard cells, fill left out     40,723              40,918
+Flops, scan chain 0               4,754, 669          4,755, 670
+================================  ==================  ==================
+
+A respin of the area-recovered base could hold the program ROM's decoder
+in a placement region of its own in the centre column, which at global
+route clears the band under lanes 2 and 3, ends 5,739 tracks over the
+adjusted capacity against 9,453 and leaves setup +0.650 ns after repair
+against +0.249 ns (run record 35). It would carry one setting of the
+revision's flow. The die, pins, SRAM places and abstract would stay as
+they are, while the clock tree, insertion delay, timing views and scan
+order would be the respin's own, and its least SRAM clock lead would fall
+from 1.13 ns to about 0.77 ns. Such a layout has not been routed or
+signed off, and a chip that has taken the released layout or its ECO
+keeps them.

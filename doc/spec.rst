@@ -2040,6 +2040,14 @@ against the base's 0.212 ns and 1.91 ns, so the insertion delay is longer
 than the plan expected. The least SRAM clock lead is 1.12 ns against the
 base's 0.74 ns (run record 33).
 
+The routed layout holds 3.431 m of wire against the base's 2.851 m. Of
+the 0.58 m more, 0.465 m is on the nets of the program ROM's decoder and
+the sequencer, 0.422 m of it east of the centre column, where the decoder
+spills into the south band under lanes 2 and 3 (section 18.4). The clock
+trees' wire grows by 0.013 m only. The longer insertion delay follows
+the tree's two more levels (12 to 14 against 10 to 12), and the 0.51 mW
+more clock power its 9% more cells and 8% more wire (run record 36).
+
 18.9 Density and repair room
 ----------------------------
 
@@ -2069,3 +2077,151 @@ changes the following:
 * Scan shift hold is repaired in both modes after global routing, ahead
   of detailed routing, and checked again after the timing ECO, as in the
   second low-power revision (section 17.6).
+
+19. Improvement rule on the area-recovered base
+===============================================
+
+19.1 Revision and targets
+-------------------------
+
+``talca_ve_ar_eco`` is the area-recovered base with the improvement rule
+of section 12, made as a functional ECO on the routed database of
+``talca_ve_ar`` as released. The area-recovered base takes the base's
+RTL and netlist, so its ECO takes the ECO revision's RTL, netlist,
+testbench, model and cases unchanged, and behaves cycle for cycle as the
+ECO revision at every port. It keeps the area-recovered base's limits
+(section 18.1), and its damping loop must not be negative at the slow
+corner on sign-off's parasitics, the bar of an ECO revision.
+
+The area-recovered base keeps +2.662 ns on the loop, and the base's
+change cost the base's loop 1.61 ns, so the rule at the sizes that
+synthesis gives was estimated to leave about +1.05 ns. The change sizes
+its own cells on the loop from the start (section 17.7), so its target
+is a loop of at least +1.05 ns after sizing on sign-off's parasitics.
+
+19.2 Where the change lands
+---------------------------
+
+The change touches four places, read from the revision's routed database
+(run record 33's layout). Their density before the change is given by
+``make ar-eco-places``, cell area over the window's area with fill and
+SRAMs left out, so windows that hold halos or unrowed strips read low.
+
+=======================  =============================  ====================
+Place                    What the rule adds there       Before the change
+=======================  =============================  ====================
+Damping region           the rule's carry-save layer    55.4%
+(1,153.44 to 1,494.72    and prefix tree, the select
+by 181.44 to 359.10 um)  of ``accept``
+Compare select, west of  the select in front of         63.9%
+the region (1,060 to     ``u_convert.less1_q`` and
+1,153.44 by 290 to       the rule's decision into it
+360 um)
+``CTRL`` in the south    ``improve_q``, its read data   50.9%
+band under lane 1 (500   and write enable
+to 860 by 0 to 136 um)
+Program ROM field bit    the changed bit of word 638    39.6%
+in the south band under  (``cmp.rule``) into
+lane 3 (2,300 to 2,400   ``fields_q[0]``
+by 40 to 100 um)
+=======================  =============================  ====================
+
+The damping region leaves about 27,000 um2 free (section 18.6), more than
+the base's change needed, so the rule's compare fits in the region as in
+the base. The compare select lies in the centre column next to the
+region, where the column is densest, and takes only a few gates. The
+program ROM's decoder spilled from the column into the south band under
+lanes 2 and 3 (section 18.4), so the changed bit's cone lies about
+660 um east of the column, among the band's crowded routes. One bit of
+one word changes the decode of that field by a few gates, and its nets
+are routed again by the router's incremental passes, so the band's
+overflow is not expected to bind them. The change is judged on routed
+figures in any case: no DRC, antenna or wiring fault after the change.
+
+New cells are placed at their connections and legalized with every
+cell of the revision locked, so no cell of the revision moves, and the
+change stage fails if one does. The
+ECO revision's change added 241 cells, and the second low-power ECO's
+162, so the plan counts 150 to 250 changed cells against the limit of
+300.
+
+19.3 New register
+-----------------
+
+``improve_q`` joins the clock leaf of ``ctrl_q``, which is
+``clknet_leaf_97_clk`` in the revision (a leaf of seven registers driven
+by ``clkbuf_leaf_97_clk`` at 577.92, 83.16 um). In the scan chain it
+follows ``ctrl_q`` in chain 0, which grows from 669 to 670 flops. Every
+other sink, buffer and place of the clock tree stays. Where the
+netlist change puts a new cell near its connections, the flop would land
+about 230 um east of the leaf's buffer, towards the damping region that
+reads it, and lengthen the frozen leaf's wire under its seven sinks. The
+change stage therefore puts ``improve_q`` beside ``ctrl_q`` before it is
+legalized, and the leaf's other sinks must not arrive more than 10 ps
+later than in the revision at the slow corner (``make ar-eco-leaf``).
+The flop's own paths have more than 2 ns to spare, so the longer wire
+from it to the damping region costs nothing.
+
+``improve_q`` takes its reset and scan enable from ``ctrl_q``'s nets,
+which hold eight loads each in the revision, so the flop takes each past
+the fanout limit of 8. The change stage repairs only such nets: a buffer
+on each takes part of its loads, and a third buffers a base net that a
+new gate loads past the limit. The reset's removal and recovery are
+timed by sign-off in both modes.
+
+Its hold is timed in both modes by the change stage and by the routed
+shift-hold stage after it (section 18.10), and sign-off times the leaf's
+skew and slew with the rest of the tree. ``CTRL`` bit 1 reads 1 from a
+core reset until software first writes ``CTRL``, as in the ECO revision
+(section 12.4), and software writes ``CTRL`` by read-modify-write.
+
+19.4 Frozen layout and checks
+-----------------------------
+
+The outline, ports, pins, pin order and clock tree are held against the
+revision's routed DEF by sign-off's frozen check, with ``improve_q`` the
+one named exception. The SRAMs keep their masters, places and
+orientations, which the ECO cell count checks (``make ar-eco-cells``). At
+most 300 cells may be added, moved or resized. The routed netlist is
+proven equal to the ECO revision's RTL in full, and the scan shift,
+four-state, unreset and measurement scripts run on the layout as on the
+other ECOs.
+
+19.5 Damping loop
+-----------------
+
+The rule's compare and selects lie on the damping loop, and the netlist
+change places each new cell near its connections without regard to the
+loop. The first run of the change stage left an added
+``sg13g2_a22oi_1``, a cell the kit offers in one size only, driving the
+loop's next gate 97 um away and the compare select 170 um west, and the
+loop kept +0.905 ns on sign-off's parasitics after the sizing of section
+17.7 (DR-102). The change stage therefore works the loop in three steps,
+with every cell of the revision locked:
+
+* Each added cell on the loop's worst path is moved to the middle of its
+  pins and legalized, and the move is kept only where the loop's slack
+  on placed wires rises.
+* An added cell on the loop that also drives pins off the loop gets a
+  buffer beside it for those pins, kept on the same terms and only where
+  the worst setup slack does not fall.
+* After routing, the added cells on the loop are sized as in section
+  17.7.
+
+The buffers and resized cells are added cells, so they count once
+against the limit of 300. The change keeps +1.162 ns on the loop at
+sign-off (run record 37), 1.500 ns less than the revision, and
+``make ar-eco-measure`` fails below the target of 1.05 ns. The compare
+path into ``u_convert.less1_q`` keeps 0.738 ns against 0.966 ns, and the
+damping unit's clock-gate enables 2.159 ns against 3.518 ns.
+
+19.6 Result
+-----------
+
+The change adds 201 cells, resizes one and removes six, 202 changed cells,
+and moves no cell of the revision. Setup keeps +0.140 ns at the slow
+corner on the revision's ROM paths, hold +0.118 ns in functional mode and
++0.110 ns in scan shift at the fast corner, and the IR drop stays at
+0.038%. The leaf's base sinks get their clock up to 10.7 ps later at the
+slow corner, 0.7 ps beyond the bound of section 19.3 (DR-103). The
+abstract is the revision's byte for byte (run record 37).

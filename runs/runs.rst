@@ -106,6 +106,8 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 34     8d58b8a   2nd low-power, PASS  +0.244   0      +0.040   2,847     0      613,149
 34     8d58b8a   2nd LP ECO, PASS     +0.244   0      +0.039   n/a       0      614,664
 34     8d58b8a   ar sign-off, PASS    +0.144   0      +0.110   10,363    0      644,749
+35     639fddd   ar trial D, GR       +0.650   0      +0.100   5,940     n/a    n/a
+37     db06272   ar ECO, PASS         +0.140   0      +0.110   n/a       0      646,505
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -121,7 +123,8 @@ Rows marked 2nd low-power are the second low-power revision; in run 26
 the first row is the flow's and the second sign-off's. Rows marked 2nd LP
 ECO are the improvement rule made on the second revision's routed
 database; in run 28 the first row is the flow's and the second
-sign-off's. Rows marked long-range are the long-range derivative. In run 22 the
+sign-off's. Rows marked ar are the area-recovered base, and ar ECO the
+improvement rule made on its routed database. Rows marked long-range are the long-range derivative. In run 22 the
 first row is the flow's, the second a sign-off run without the function
 group, the third takes its setup from the flow and its hold from the
 sign-off run that missed, and the fourth is sign-off's. The records are
@@ -159,8 +162,18 @@ second low-power revision, its sign-off and its glitch goal) and
 ``27-release.rst`` (release 1.5 from a clean clone, all eight
 configurations), ``28-second-low-power-eco.rst`` (the improvement rule
 as an ECO on the second low-power revision, its review, change and
-sign-off) and ``29-release.rst`` (release 1.6 from a clean clone, all
-nine configurations, two sign-off runs at a time). The
+sign-off), ``29-release.rst`` (release 1.6 from a clean clone, all
+nine configurations, two sign-off runs at a time),
+``30-loop-sizing.rst`` (the second low-power ECO's loop cells sized),
+``31-test-set-findings.rst`` (the fit-engine bench and the rule-off
+comparison), ``32-area-recovery-floorplans.rst`` (three floorplan
+trials of the area-recovered base), ``33-area-recovered-signoff.rst``
+(its layout and sign-off), ``34-release.rst`` (release 1.7, ten
+configurations), ``35-rom-region-trial.rst`` (a region for the program
+ROM, to global route), ``36-area-recovery-findings.rst`` (the
+area-recovered base's wire by net class and the 20 um layout's clock
+tree) and ``37-area-recovered-eco.rst`` (the improvement rule as an ECO
+on the area-recovered base, its review, change and sign-off). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
@@ -188,4 +201,10 @@ breakdown is ``talca_ve_lp2_eco_power.rpt``. The area-recovered base's
 final layout is ``talca_ve_ar_routed.png`` and its congestion map
 ``talca_ve_ar_congestion.png`` (``flow/congestion_picture.py``), and its
 three floorplan trials are ``talca_ve_ar_trial_a_placed.png`` to
-``talca_ve_ar_trial_c_placed.png`` with their congestion maps.
+``talca_ve_ar_trial_c_placed.png`` with their congestion maps. Its ROM
+region trial is ``talca_ve_ar_trial_d_placed.png`` with
+``talca_ve_ar_trial_d_congestion.png``. Its ECO's final layout is
+``talca_ve_ar_eco_routed.png``, its changed cells on the die are
+``talca_ve_ar_eco_cells.png``, and ``talca_ve_ar_eco_congestion.png`` is
+the congestion of a fresh global route of its final placement
+(``make ar-eco-congestion``).

@@ -44,6 +44,21 @@ talca_ve_ar,setup_slack_ns,0.143602
 talca_ve_ar,synth_cells,34858
 talca_ve_ar,timed_endpoints,21007
 talca_ve_ar,wire_length_um,3.43135e+06
+talca_ve_ar_eco,bench_fit_cycles,3876
+talca_ve_ar_eco,bench_samples_dropped,0
+talca_ve_ar_eco,cell_area_um2,646505
+talca_ve_ar_eco,core_area_um2,2.71243e+06
+talca_ve_ar_eco,die_area_um2,2.79331e+06
+talca_ve_ar_eco,excepted_endpoints,922
+talca_ve_ar_eco,exceptions,14
+talca_ve_ar_eco,hold_slack_ns,0.109848
+talca_ve_ar_eco,max_delays_ns,48.47
+talca_ve_ar_eco,period_ns,8.47
+talca_ve_ar_eco,power_mw,19.6224
+talca_ve_ar_eco,setup_slack_ns,0.140036
+talca_ve_ar_eco,synth_cells,34935
+talca_ve_ar_eco,timed_endpoints,21012
+talca_ve_ar_eco,wire_length_um,3.4428e+06
 talca_ve_eco,bench_fit_cycles,3876
 talca_ve_eco,bench_samples_dropped,0
 talca_ve_eco,cell_area_um2,636637
