@@ -457,7 +457,7 @@ def measure_damping(figures, report_path, least_ns):
     except (Unparsed, OSError) as error:
         figures.fail(name, str(error))
         return
-    figures.add(name, value, "ns", "at least %.1f" % least_ns, value >= least_ns)
+    figures.add(name, value, "ns", "at least %g" % least_ns, value >= least_ns)
 
 
 # ----------------------------------------------------------------------------
