@@ -1568,11 +1568,10 @@ ar-areas: $(AR_BUILD)/final.odb $(BUILD)/final.odb $(AR_BUILD)/synth.v checks/ar
 	mv $(AR_BUILD)/areas.rpt.tmp $(AR_BUILD)/areas.rpt
 	sed -n '/side by side, um2/,$$p' $(AR_BUILD)/areas.rpt
 
-# Routed wire by net class, layer and region, beside the base's. The DEFs
-# are read as they stand, so this never starts a layout stage.
+# Routed wire by net class, layer and region, beside the base's
 ar-wire-classes: $(AR_BUILD)/wire_classes.rpt
 
-$(AR_BUILD)/wire_classes.rpt: $(BUILD)/final.def $(AR_BUILD)/final.def checks/wire_classes.py
+$(AR_BUILD)/wire_classes.rpt: $(BUILD)/final.odb $(AR_BUILD)/final.odb checks/wire_classes.py
 	python3 checks/wire_classes.py $(BUILD)/final.def $(AR_BUILD)/final.def \
 	    > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
@@ -1802,20 +1801,19 @@ ar-eco-decision-ends:
 
 # Fresh global routes of the revision's and the ECO's final placements with
 # the revision's settings, summed over the die and around the change. Both
-# reports go to the ECO's folder. The final DEFs stand for the databases,
-# so that the routed stages are not remade here.
+# reports go to the ECO's folder.
 AE_CONGESTION_WINDOWS := --window "damping region=1153.44,181.44,1494.72,359.1" \
                          --window "compare select=1060,290,1153.44,360" \
                          --window "csr south band=500,0,860,136.08" \
                          --window "ROM field bit=2300,40,2400,100" \
                          --window "south band=0,0,2648.64,136.08"
 
-$(AE_BUILD)/revision_congestion.rpt: $(AR_BUILD)/final.def flow/eco_congestion.tcl flow/settings.tcl $(AR_SETTINGS)
+$(AE_BUILD)/revision_congestion.rpt: $(AR_BUILD)/final.odb flow/eco_congestion.tcl flow/settings.tcl $(AR_SETTINGS)
 	@mkdir -p $(AE_LOGS)
 	RESULTS_DIR=$(AR_BUILD) REVISION_SETTINGS=$(AR_SETTINGS) REPORT=$@ \
 	    $(call layout,flow/eco_congestion.tcl,$(AE_LOGS)/revision_congestion.log)
 
-$(AE_BUILD)/eco_congestion.rpt: $(AE_BUILD)/final.def flow/eco_congestion.tcl flow/settings.tcl $(AR_SETTINGS)
+$(AE_BUILD)/eco_congestion.rpt: $(AE_BUILD)/final.odb flow/eco_congestion.tcl flow/settings.tcl $(AR_SETTINGS)
 	@mkdir -p $(AE_LOGS)
 	RESULTS_DIR=$(AE_BUILD) REVISION_SETTINGS=$(AR_SETTINGS) REPORT=$@ \
 	    $(call layout,flow/eco_congestion.tcl,$(AE_LOGS)/eco_congestion.log)
