@@ -108,6 +108,17 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 34     8d58b8a   ar sign-off, PASS    +0.144   0      +0.110   10,363    0      644,749
 35     639fddd   ar trial D, GR       +0.650   0      +0.100   5,940     n/a    n/a
 37     db06272   ar ECO, PASS         +0.140   0      +0.110   n/a       0      646,505
+38     5249c2c   sign-off, PASS       +0.484   0      +0.054   2,138     0      634,630
+38     5249c2c   ECO sign-off, PASS   +0.374   0      +0.054   n/a       0      636,637
+38     5249c2c   133 sign-off, PASS   +0.081   0      +0.069   2,030     0      647,616
+38     5249c2c   spare, PASS          +0.761   0      +0.071   1,312     0      659,801
+38     5249c2c   spare ECO, PASS      +0.437   0      +0.071   n/a       0      659,801
+38     5249c2c   low-power, PASS      +0.111   0      +0.037   1,776     0      619,119
+38     5249c2c   long-range, OPEN     +0.118   0      +0.027   2,143     0      622,822
+38     5249c2c   2nd low-power, PASS  +0.244   0      +0.040   2,847     0      613,149
+38     5249c2c   2nd LP ECO, PASS     +0.244   0      +0.039   n/a       0      614,664
+38     5249c2c   ar sign-off, PASS    +0.144   0      +0.110   10,363    0      644,749
+38     5249c2c   ar ECO, PASS         +0.140   0      +0.110   n/a       0      646,505
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -173,7 +184,9 @@ configurations), ``35-rom-region-trial.rst`` (a region for the program
 ROM, to global route), ``36-area-recovery-findings.rst`` (the
 area-recovered base's wire by net class and the 20 um layout's clock
 tree) and ``37-area-recovered-eco.rst`` (the improvement rule as an ECO
-on the area-recovered base, its review, change and sign-off). The
+on the area-recovered base, its review, change and sign-off) and
+``38-release.rst`` (release 1.8 from a clean clone, all eleven
+configurations). The
 sign-off figures of the recorded run are in ``signoff.csv``, written by
 the sign-off command. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
