@@ -38,6 +38,9 @@ module apb_bridge (
 
     logic        bridge_rst_n;
     logic        core_rst_sync_n;
+    logic        core_up_q;
+    logic        setup_end_q;
+    logic        reset_hit;
     logic        ack_sync;
     state_t      state_q;
     state_t      state_next;
@@ -81,6 +84,19 @@ module apb_bridge (
         .rst_out_n (core_rst_sync_n)
     );
 
+    // One registered copy of the sense. The sense falls at any moment, so
+    // only this flop samples it, and every decision of an access (request,
+    // state, error and read data) is taken from this copy and from the flag
+    // below, which all agree at every edge. The flop has a whole pclk period
+    // to settle before the logic behind it.
+    always_ff @(posedge pclk or negedge bridge_rst_n) begin
+        if (!bridge_rst_n) begin
+            core_up_q <= 1'b0;
+        end else begin
+            core_up_q <= core_rst_sync_n;
+        end
+    end
+
     // Reset to 1 so that after presetn the bridge waits for the real
     // acknowledge, which may still be high for an abandoned access.
     sync_2ff #(
@@ -99,21 +115,35 @@ module apb_bridge (
 
     assign start = (state_q == IDLE) && apb_psel;
 
-    // Core reset over the access. The flag starts clear at the end of the
-    // setup phase and samples the sense from the next edge on, because the
-    // sense is still low there when rst_n rose just before the setup phase.
-    // A reset that overlaps the setup phase is still caught, since its sense
-    // stays low for two more edges.
-    assign core_reset_seen_next = ~start & (core_reset_seen_q | ~core_rst_sync_n);
+    // Core reset over the access. The copy read at an edge holds the sense
+    // of the edge before, which is low when rst_n was low at any time from
+    // three edges before to one edge before. The flag starts clear at the
+    // end of the setup phase and samples the copy from the second edge
+    // after it on, so it is set when rst_n was low at the edge that began
+    // the setup phase or at any time after it, up to one edge before the
+    // edge that reads the flag.
+    always_ff @(posedge pclk or negedge bridge_rst_n) begin
+        if (!bridge_rst_n) begin
+            setup_end_q <= 1'b0;
+        end else begin
+            setup_end_q <= start;
+        end
+    end
 
-    // The request rises only at an edge where the core reset sense reads
-    // high, so the csr is then out of reset and sees the rise. A sense that
-    // falls at that very edge can split the decision between req_q and
-    // state_q, but the flag is set by the next edge in either case and every
-    // state then ends the access with an error.
+    assign core_reset_seen_next = ~start & (core_reset_seen_q | (~core_up_q & ~setup_end_q));
+
+    // A request raised at the end of the setup phase was raised with the
+    // copy high, so a low copy at any later edge of the request is a reset
+    // inside the window as well.
+    assign reset_hit = core_reset_seen_q | ~core_up_q;
+
+    // The request rises only while the copy is high and the acknowledge is
+    // low. The csr holds its acknowledge high from its reset until it has
+    // seen the request low, so a request raised here always finds the csr
+    // out of reset and shows it a rise. The request is high exactly in
+    // REQUEST.
     always_comb begin
         state_next   = state_q;
-        req_next     = req_q;
         pready_next  = 1'b0;
         pslverr_next = 1'b0;
         complete     = 1'b0;
@@ -121,8 +151,7 @@ module apb_bridge (
         case (state_q)
             IDLE: begin
                 if (apb_psel) begin
-                    if (core_rst_sync_n && !ack_sync) begin
-                        req_next   = 1'b1;
+                    if (core_up_q && !ack_sync) begin
                         state_next = REQUEST;
                     end else begin
                         state_next = WAIT;
@@ -136,23 +165,20 @@ module apb_bridge (
                     pslverr_next = 1'b1;
                     complete     = 1'b1;
                     state_next   = RESPOND;
-                end else if (core_rst_sync_n && !ack_sync) begin
-                    req_next   = 1'b1;
+                end else if (core_up_q && !ack_sync) begin
                     state_next = REQUEST;
                 end
             end
 
             REQUEST: begin
-                if (core_reset_seen_q) begin
-                    req_next     = 1'b0;
+                if (reset_hit) begin
                     pready_next  = 1'b1;
                     pslverr_next = 1'b1;
                     complete     = 1'b1;
                     state_next   = RESPOND;
                 end else if (ack_sync) begin
-                    req_next     = 1'b0;
                     pready_next  = 1'b1;
-                    pslverr_next = ack_error | ~core_rst_sync_n;
+                    pslverr_next = ack_error;
                     complete     = 1'b1;
                     state_next   = RESPOND;
                 end
@@ -163,6 +189,8 @@ module apb_bridge (
             end
         endcase
     end
+
+    assign req_next = (state_next == REQUEST);
 
     always_ff @(posedge pclk or negedge bridge_rst_n) begin
         if (!bridge_rst_n) begin
@@ -203,9 +231,9 @@ module apb_bridge (
         wdata_q <= apb_pwdata;
     end
 
-    // Read register, cleared on a core reset error. A reset whose sense
-    // falls just before the completing edge counts as well.
-    assign reset_error = core_reset_seen_q | ~core_rst_sync_n;
+    // Read register, cleared on a core reset error, from the same copy as
+    // the error itself.
+    assign reset_error = reset_hit;
 
     clock_gate u_read_gate (
         .clk         (pclk),

@@ -108,11 +108,15 @@ module csr #(
 
     assign access = req_sync & ~req_prev_q;
 
-    // Acknowledge after the holding registers
+    // Acknowledge after the holding registers. It is high from reset until
+    // the synchronized request has been seen low, and the bridge raises a
+    // request only while the acknowledge is low, so every request that the
+    // bridge raises after a core reset shows a rise here, and a request
+    // still high from before the reset is answered by nothing.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_done_q <= 1'b0;
-            ack_q         <= 1'b0;
+            ack_q         <= 1'b1;
         end else begin
             access_done_q <= access;
             ack_q         <= access_done_q | (ack_q & req_sync);
