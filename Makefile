@@ -444,7 +444,10 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 # are then compared: every delay arc must be faster at the fast corner than
 # at the typical, and there faster than at the slow. Each revision's
 # folder also gets its GDS, the SPEF of each corner and the SDC of each
-# mode.
+# mode. A mode's SDC is written out by a session on the layout, which
+# names the register nearest the mean clock arrival, and is then read from
+# its own folder with the environment's CORE_PERIOD set wrong. Its worst
+# slacks must equal those of the project's constraints.
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 
 define handoff
@@ -457,10 +460,19 @@ $(1)/views/talca_ve_typical.spef: $(1)/final.odb
 $(1)/views/talca_ve_%.spef: $(1)/final.odb
 	cp $(1)/final_$$*.spef $$@
 
-$(1)/views/talca_ve_%.sdc: constraints/%.sdc
-	@mkdir -p $$(@D)
-	sed 's/^set core_period 8.47$$$$/set core_period $(2)/' $$< > $$@
-	grep -q '^create_clock -name clk -period' $$@
+$(1)/views/talca_ve_%.sdc: $(1)/final.odb constraints/%.sdc $(CONSTRAINTS) flow/mode_view.tcl
+	$$($(2)) MODE_SDC=constraints/$$*.sdc MODE_VIEW=$$@ $$(call layout,flow/mode_view.tcl,$(3)/mode_view_$$*.log)
+
+$(1)/views/mode_%.rpt: $(1)/views/talca_ve_%.sdc $(1)/views/talca_ve_slow.lib $(1)/views/talca_ve_slow.spef \
+        checks/mode_view.py checks/mode_view_timing.tcl
+	$$($(2)) VIEW_DIR=$(1)/views MODE_SDC=constraints/$$*.sdc BUILT_TREE=1 FIGURES=$$@.project \
+	    $$(call layout,checks/mode_view_timing.tcl,$(3)/mode_timing_$$*_project.log)
+	$$($(2)) CORE_PERIOD=1.0 VIEW_DIR=$(1)/views MODE_SDC=talca_ve_$$*.sdc BUILT_TREE=0 FIGURES=$$@.view \
+	    $$(call layout,checks/mode_view_timing.tcl,$(3)/mode_timing_$$*_view.log)
+	python3 checks/mode_view.py --view $$< --source-figures $$@.project --view-figures $$@.view > $$@.tmp \
+	    || { cat $$@.tmp; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
 
 $(1)/views/corners.rpt: $(foreach corner,$(VIEW_CORNERS),$(1)/views/talca_ve_$(corner).lib) checks/view_corners.py
 	python3 checks/view_corners.py $(foreach corner,$(VIEW_CORNERS),--$(corner) $(1)/views/talca_ve_$(corner).lib) > $$@.tmp \
@@ -470,6 +482,7 @@ $(1)/views/corners.rpt: $(foreach corner,$(VIEW_CORNERS),$(1)/views/talca_ve_$(c
 
 $(1)-handoff: $(foreach corner,$(VIEW_CORNERS),$(1)/views/talca_ve_$(corner).lib $(1)/views/talca_ve_$(corner).spef) \
         $(1)/views/talca_ve.gds $(1)/views/talca_ve_func.sdc $(1)/views/talca_ve_shift.sdc $(1)/views/corners.rpt \
+        $(1)/views/mode_func.rpt $(1)/views/mode_shift.rpt \
         $(if $(filter $(BUILD),$(1)),,$(1)/views/abstract.rpt)
 endef
 
@@ -483,11 +496,11 @@ $(foreach config,$(ECO_BUILD) $(GRADE_BUILD) $(SP_BUILD) $(SPE_BUILD),\
 	    --name $(notdir $(config)) > $$@.tmp || { cat $$@.tmp; rm -f $$@.tmp; exit 1; } ; \
 	mv $$@.tmp $$@ ; tail -1 $$@))
 
-$(eval $(call handoff,$(BUILD),8.47))
-$(eval $(call handoff,$(ECO_BUILD),8.47))
-$(eval $(call handoff,$(GRADE_BUILD),$(GRADE_PERIOD)))
-$(eval $(call handoff,$(SP_BUILD),8.47))
-$(eval $(call handoff,$(SPE_BUILD),8.47))
+$(eval $(call handoff,$(BUILD),,$(LOGS)))
+$(eval $(call handoff,$(ECO_BUILD),eco_env,$(ECO_LOGS)))
+$(eval $(call handoff,$(GRADE_BUILD),grade_env,$(GRADE_LOGS)))
+$(eval $(call handoff,$(SP_BUILD),sp_env,$(SP_LOGS)))
+$(eval $(call handoff,$(SPE_BUILD),spe_env,$(SPE_LOGS)))
 
 views: $(BUILD)-handoff $(ECO_BUILD)-handoff $(GRADE_BUILD)-handoff $(SP_BUILD)-handoff $(SPE_BUILD)-handoff
 
@@ -809,7 +822,7 @@ $(LP_BUILD)/place.png: $(LP_BUILD)/place.odb flow/picture.tcl
 $(LP_BUILD)/final.png: $(LP_BUILD)/final.odb flow/picture.tcl
 	$(lp_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(LP_LOGS)/picture_final.log)
 
-$(eval $(call handoff,$(LP_BUILD),8.47))
+$(eval $(call handoff,$(LP_BUILD),lp_env,$(LP_LOGS)))
 
 $(LP_BUILD)/views/abstract.rpt: $(BUILD)/views/talca_ve_slow.lib $(LP_BUILD)/views/talca_ve_slow.lib checks/lef_compare.py
 	python3 checks/lef_compare.py --base $(BUILD)/views/talca_ve.lef --other $(LP_BUILD)/views/talca_ve.lef \
@@ -1035,7 +1048,7 @@ $(LR_BUILD)/place.png: $(LR_BUILD)/place.odb flow/picture.tcl
 $(LR_BUILD)/final.png: $(LR_BUILD)/final.odb flow/picture.tcl
 	$(lr_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(LR_LOGS)/picture_final.log)
 
-$(eval $(call handoff,$(LR_BUILD),8.47))
+$(eval $(call handoff,$(LR_BUILD),lr_env,$(LR_LOGS)))
 
 # The derivative's abstract is wider than the base's, so only its pins'
 # names, edges and order are held to the base's.
@@ -1208,7 +1221,7 @@ $(LP2_BUILD)/place.png: $(LP2_BUILD)/place.odb flow/picture.tcl
 $(LP2_BUILD)/final.png: $(LP2_BUILD)/final.odb flow/picture.tcl
 	$(lp2_env) PICTURE_STAGE=final $(call draw,flow/picture.tcl,$(LP2_LOGS)/picture_final.log)
 
-$(eval $(call handoff,$(LP2_BUILD),8.47))
+$(eval $(call handoff,$(LP2_BUILD),lp2_env,$(LP2_LOGS)))
 
 $(LP2_BUILD)/views/abstract.rpt: $(BUILD)/views/talca_ve_slow.lib $(LP2_BUILD)/views/talca_ve_slow.lib checks/lef_compare.py
 	python3 checks/lef_compare.py --base $(BUILD)/views/talca_ve.lef --other $(LP2_BUILD)/views/talca_ve.lef \
@@ -1365,7 +1378,7 @@ $(L2E_BUILD)/eco_cells_die.png: $(L2E_BUILD)/eco_cells.png
 	$(PYTHON_EXE) flow/eco_picture.py --def $(L2E_BUILD)/final.def --changes $(L2E_BUILD)/eco_cells.txt \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --region die --margin 0 --mark 12 --width 1600 --out $@
 
-$(eval $(call handoff,$(L2E_BUILD),8.47))
+$(eval $(call handoff,$(L2E_BUILD),l2e_env,$(L2E_LOGS)))
 
 # The ECO keeps the revision's abstract, which is the base's but for
 # antenna figures.
@@ -1514,7 +1527,7 @@ $(AR_BUILD)/congestion.png: $(AR_BUILD)/global_route.odb flow/congestion_picture
 	$(PYTHON_EXE) flow/congestion_picture.py --def $(AR_BUILD)/place.def \
 	    --report $(AR_BUILD)/global_route_congestion.rpt --name "Talca-VE area-recovered base" --out $@
 
-$(eval $(call handoff,$(AR_BUILD),8.47))
+$(eval $(call handoff,$(AR_BUILD),ar_env,$(AR_LOGS)))
 
 # The abstract is narrower than the base's, so only its pins' names,
 # edges and order are held to the base's.
@@ -1702,7 +1715,7 @@ $(AE_BUILD)/eco_cells_die.png: $(AE_BUILD)/eco_cells.png
 	$(PYTHON_EXE) flow/eco_picture.py --def $(AE_BUILD)/final.def --changes $(AE_BUILD)/eco_cells.txt \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --region die --margin 0 --mark 12 --width 1600 --out $@
 
-$(eval $(call handoff,$(AE_BUILD),8.47))
+$(eval $(call handoff,$(AE_BUILD),ae_env,$(AE_LOGS)))
 
 # The ECO keeps the revision's abstract.
 $(AE_BUILD)/views/abstract.rpt: $(AR_BUILD)/views/talca_ve_slow.lib $(AE_BUILD)/views/talca_ve_slow.lib \
