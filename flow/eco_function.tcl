@@ -47,8 +47,57 @@ set improve_flop [$block findInst {u_csr.improve_q$_DFFE_PP1P_}]
 if {$ctrl_flop eq "NULL" || $improve_flop eq "NULL"} {
     error "ctrl_q or improve_q is missing after the netlist change"
 }
+
+# A leaf that already drives the cells' fanout limit of 8 would break it,
+# so the flop then takes the nearest leaf of the same clock with room.
+proc leaf_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $::improve_flop} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+set leaf_limit 8
+set clock_leaf [[$ctrl_flop findITerm CLK] getNet]
+if {[leaf_loads $clock_leaf] >= $leaf_limit} {
+    set leaf_driver [[$clock_leaf getFirstOutput] getInst]
+    if {![regexp {^(clkbuf_leaf_)[0-9]+(_.*)$} [$leaf_driver getName] -> leaf_prefix leaf_suffix]} {
+        error "ctrl_q's clock leaf is full and its driver [$leaf_driver getName] is no leaf buffer"
+    }
+    lassign [$ctrl_flop getLocation] ctrl_x ctrl_y
+    set best_distance -1
+    foreach inst [$block getInsts] {
+        if {![regexp "^${leaf_prefix}\[0-9\]+[regsub -all {\W} $leaf_suffix {\\&}]\$" [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [leaf_loads $net] >= $leaf_limit} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $ctrl_x) + abs($y - $ctrl_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best_distance $distance
+            set best_leaf $net
+        }
+    }
+    if {$best_distance < 0} {
+        error "no leaf of ctrl_q's clock has room for improve_q"
+    }
+    puts [format "improve_q takes leaf %s, %.1f um from ctrl_q, since %s drives %d pins" [$best_leaf getName] \
+              [expr {$best_distance / double($dbu)}] [$clock_leaf getName] [leaf_loads $clock_leaf]]
+    set clock_leaf $best_leaf
+}
+
 foreach pin {CLK RESET_B SCE} {
-    set net   [[$ctrl_flop findITerm $pin] getNet]
+    if {$pin eq "CLK"} {
+        set net $clock_leaf
+    } else {
+        set net [[$ctrl_flop findITerm $pin] getNet]
+    }
     set iterm [$improve_flop findITerm $pin]
     set old   [$iterm getNet]
     if {$old ne $net} {
@@ -99,9 +148,22 @@ puts "Nets over the fanout limit: [llength $overloaded]"
 foreach net $overloaded {
     puts "  [$net getName]"
 }
+# Base cells are locked through the repair as well. Unlocked, the repair
+# resized a driver and shifted its neighbours by a few sites to make room
+# for its buffers.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 if {[llength $overloaded] > 0} {
     estimate_parasitics -placement
     repair_design -max_utilization 100
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 foreach net $held {
     $net setDoNotTouch 0
@@ -113,8 +175,7 @@ foreach net $held {
 
 # New cells that land in the damping region join its group, since the
 # region is exclusive. Every base cell is locked while the new ones are
-# legalized. The fanout repair above may already have resized a driver and
-# shifted its neighbours by a few sites, and those count as moved.
+# legalized.
 set region_group [$block findGroup damping]
 set region_box   [lindex [[$region_group getRegion] getBoundaries] 0]
 set new_cells {}
