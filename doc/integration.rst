@@ -133,16 +133,18 @@ the density rules out.
 
 The clocks and resets below must reach the block's south pins.
 
-===========  ==================  ==========================================
-Port         Requirement         Note
-===========  ==================  ==========================================
-``clk``      8.47 ns or longer   insertion delay about 1.9 ns at the slow
-                                 corner
-``pclk``     20 ns or longer     asynchronous to ``clk``; insertion delay
-                                 about 0.9 ns at the slow corner
-``rst_n``    60 ns at least      asynchronous assert, synchronized inside
-``presetn``  60 ns at least      asynchronous assert, synchronized inside
-===========  ==================  ==========================================
+===========  ==================================  ==========================================
+Port         Requirement                         Note
+===========  ==================================  ==========================================
+``clk``      8.47 ns or longer                   insertion delay about 1.9 ns at the slow
+                                                 corner
+``pclk``     20 ns or longer; may stop between   asynchronous to ``clk``; insertion delay
+             accesses                            about 0.9 ns at the slow corner
+``rst_n``    60 ns, and three periods of the     asynchronous assert, synchronized inside
+             slower clock
+``presetn``  60 ns, and three periods of the     asynchronous assert, synchronized inside
+             slower clock
+===========  ==================================  ==========================================
 
 The port budgets hold against the mean clock arrival at the block's
 registers (3.4 ns on samples, 3.8 ns on results and ``res_ready``, 10 ns

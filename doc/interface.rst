@@ -82,20 +82,24 @@ The APB slave follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. The
 setup phase has ``apb_psel`` high and ``apb_penable`` low. The bridge
 captures ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` at the end of the
 setup phase. Every access is passed to the core, so ``apb_pready`` stays
-low for several ``pclk`` cycles. ``apb_pready`` is high for one cycle at
-the end of each access, with ``apb_prdata`` valid for a read.
+low for several ``pclk`` cycles and rises at the latest at the ``pclk``
+edge 9 ``clk`` periods plus 6 ``pclk`` periods after the end of the setup
+phase, the ninth ``pclk`` edge at 8.47 ns and 20 ns. ``apb_pready`` is
+high for one cycle at the end of each access, with ``apb_prdata`` valid
+for a read.
 ``apb_pslverr`` is high in that cycle in these cases:
 
 * the address is not in the register map below; nothing changes and a
   read returns 0;
-* the core was in reset at any time from the end of the setup phase up to
-  the ``pclk`` edge that raises ``apb_pready``; nothing changes and a read
-  returns 0.
+* ``rst_n`` was low at the ``pclk`` edge that begins the setup phase, or
+  at any time after it up to the ``pclk`` edge before the one that raises
+  ``apb_pready``; nothing changes and a read returns 0.
 
-A core reset that is asserted after that edge, while ``apb_pready`` is
-high, cannot change the response, which comes from a register. That access
-ends with OKAY and the read data of the core before its reset, and the
-reset then clears the core's registers.
+A core reset that is asserted after that edge, in the last ``pclk`` cycle
+before ``apb_pready`` rises or while it is high, cannot change the
+response, which comes from registers. That access ends with OKAY and the
+read data of the core before its reset, and the reset then clears the
+core's registers.
 
 Byte strobes are not used, and the two lowest address bits are ignored.
 

@@ -123,10 +123,11 @@ A batch ends when its B-th shot ends. If that shot is complete, the next
 batch begins at the next start of shot. If it ended early, the start of
 shot that ended it begins the next batch.
 
-When ``CTRL.ENABLE`` is 0, a start of shot ends the current shot as usual
-but begins no shot. If that shot was the batch's last, the batch ends and
-is handed over as above. Otherwise the batch in progress is discarded
-without being counted. The next batch begins at the first start of shot
+When ``CTRL.ENABLE`` is 0, a start of shot ends the current shot, if one
+is open, as usual but begins no shot. If that shot was the batch's last,
+the batch ends and is handed over as above. Otherwise the batch in
+progress is discarded without being counted, also when its last shot had
+already completed. The next batch begins at the first start of shot
 with ``CTRL.ENABLE`` at 1. ``CTRL.ENABLE``, ``GATES`` and ``BATCH`` are read
 in the cycle after the start of shot's arrival cycle.
 
@@ -556,9 +557,13 @@ data that lands within one ``clk`` period is stable when it is read.
 
 Both request synchronizer stages in the ``csr`` and its edge register
 reset to 1, so a request that is high when the core leaves reset shows no
-rise. The bridge's acknowledge synchronizer also resets to 1, so after
-``presetn`` the bridge waits for the real acknowledge before it raises a
-new request.
+rise. The ``csr``'s acknowledge also resets to 1, and falls once the
+synchronized request is low. The bridge raises a request only while its
+synchronized acknowledge is low, so a request raised after a core reset
+always finds the ``csr`` out of reset and shows it a rise, whatever the
+ratio of the two clocks. The bridge's acknowledge synchronizer also
+resets to 1, so after ``presetn`` the bridge waits for the real
+acknowledge before it raises a new request.
 
 6.3 Resets
 ----------
@@ -566,21 +571,29 @@ new request.
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously, and
 released through a ``reset_sync`` in each domain. The bridge also senses
 ``rst_n`` through a ``reset_sync`` of its own in ``pclk``, which asserts
-at once, so even a short core reset is seen by the bridge.
+at once, so even a short core reset is seen by the bridge. One ``pclk``
+register samples that sense, and the bridge takes the request, the state,
+the error and the read data of an access from this copy alone, so they
+agree however close to an edge ``rst_n`` falls. The register has a whole
+``pclk`` period to settle before the logic behind it.
 
-=============  ==============================================  ========
+The resets clear the registers below and must be held for the minimum
+given.
+
+=============  ==============================================  ==================
 Reset          Clears                                          Minimum
-=============  ==============================================  ========
-``rst_n``      the control registers of all ``clk`` logic:     60 ns
-               batch and shot state, fit engine sequencer
-               and flags, result FIFO state, counters, CSR
-               fields, the acknowledge
-``presetn``    the bridge's control: request, state,           60 ns
-               ``apb_pready``, ``apb_pslverr``
-=============  ==============================================  ========
+=============  ==============================================  ==================
+``rst_n``      the control registers of all ``clk`` logic:     60 ns, and three
+               batch and shot state, fit engine sequencer      periods of the
+               and flags, result FIFO state, counters, CSR     slower clock
+               fields; it sets the acknowledge
+``presetn``    the bridge's control: request, state,           60 ns, and three
+               ``apb_pready``, ``apb_pslverr``                 periods of the
+                                                               slower clock
+=============  ==============================================  ==================
 
-Each minimum is three periods of ``pclk``, the slower clock that the reset
-must reach. SRAM contents, data registers of the datapath (the fit
+Each minimum is three periods of the slower of ``clk`` and ``pclk``, and at
+least 60 ns. SRAM contents, data registers of the datapath (the fit
 register file and parameter registers among them, section 3.4) and the
 data registers of the crossing are not cleared. No output depends on them
 before they are written.
@@ -589,7 +602,8 @@ A reset of one domain alone behaves as follows.
 
 * ``rst_n`` alone: an APB access that is in progress, or that starts,
   while the core is in reset completes with ``apb_pslverr`` high and has
-  no effect. A request that is still high when the core leaves reset is
+  no effect, in the window that the interface reference, section 4.1,
+  gives. A request that is still high when the core leaves reset is
   ignored until it falls. Cycle 0 is the ``clk`` cycle that begins at the
   first rising edge with ``rst_n`` high. While ``rst_n`` is asserted and
   in cycle 0, ``res_valid`` is low and no sample is taken, nor counted in
