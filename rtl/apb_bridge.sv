@@ -195,16 +195,27 @@ module apb_bridge (
     always_ff @(posedge pclk or negedge bridge_rst_n) begin
         if (!bridge_rst_n) begin
             state_q           <= IDLE;
-            req_q             <= 1'b0;
             core_reset_seen_q <= 1'b0;
             pready_q          <= 1'b0;
             pslverr_q         <= 1'b0;
         end else begin
             state_q           <= state_next;
-            req_q             <= req_next;
             core_reset_seen_q <= core_reset_seen_next;
             pready_q          <= pready_next;
             pslverr_q         <= pslverr_next;
+        end
+    end
+
+    // The request is cleared at once by the core reset sense. The copy is
+    // a cycle late, so a request raised just after rst_n fell would
+    // otherwise reach a csr that a short reset had already released. Under
+    // presetn the state holds IDLE and the copy 0, so the request falls at
+    // the next pclk edge.
+    always_ff @(posedge pclk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+            req_q <= 1'b0;
+        end else begin
+            req_q <= req_next;
         end
     end
 
