@@ -22,12 +22,13 @@ SRAM     := $(RTL)/sram_512x64.sv $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist
             $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 apb_csr_tb_FILES        := $(RTL)/apb_bridge.sv $(RTL)/csr.sv $(WRAPPERS)
+apb_reset_tb_FILES      := $(RTL)/apb_bridge.sv $(RTL)/csr.sv $(WRAPPERS)
 result_fifo_tb_FILES    := $(RTL)/result_fifo.sv $(RTL)/clock_gate.sv
 reset_sync_tb_FILES     := $(WRAPPERS)
 frontend_lanes_tb_FILES := $(RTL)/sample_frontend.sv $(RTL)/lag_multiplier.sv $(RTL)/gate_accumulator.sv \
                            $(RTL)/lane.sv $(SRAM) $(WRAPPERS)
 
-BENCHES := apb_csr_tb result_fifo_tb reset_sync_tb frontend_lanes_tb
+BENCHES := apb_csr_tb apb_reset_tb result_fifo_tb reset_sync_tb frontend_lanes_tb
 
 .PHONY: units $(BENCHES)
 
@@ -37,4 +38,4 @@ $(BENCHES):
 	mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $@ -Mdir $(UNIT_BUILD)/$@ \
 	    $(UNIT)/$@.sv $($@_FILES) > $(UNIT_BUILD)/$@_build.log
-	$(UNIT_BUILD)/$@/V$@ +seed=$(SEED)
+	$(UNIT_BUILD)/$@/V$@ +seed=$(SEED) +verilator+seed+$(SEED)

@@ -1,0 +1,803 @@
+// ----------------------------------------------------------------------------
+// apb_reset_tb.sv
+// APB bridge and csr around core reset edges
+// ----------------------------------------------------------------------------
+
+module apb_reset_tb #(
+    parameter int CLK_BOUND  = 9,
+    parameter int PCLK_BOUND = 6
+);
+
+    timeunit 1ps;
+    timeprecision 1ps;
+
+    localparam int PCLK_PERIOD = 20000;
+    localparam int PHASES      = 8;
+    localparam int RELEASES    = 8;
+    localparam int SETUP_EDGES = 4;
+    localparam int FAST_CLK    = 8470;
+
+    localparam int CLK_PERIODS [7] = '{14000, 15000, 20000, 31000, 50000, 8470, 100000};
+
+    localparam logic [11:0] ADDR_GATES  = 12'h004;
+    localparam logic [11:0] ADDR_ID     = 12'h020;
+    localparam logic [31:0] ID_VALUE    = 32'h5456_0008;
+    localparam logic [31:0] GATES_RESET = 32'h0000_00FF;
+    localparam logic [31:0] GATES_WRITE = 32'h0000_0034;
+
+    localparam int OKAY   = 0;
+    localparam int SLVERR = 1;
+    localparam int EITHER = 2;
+
+    localparam int GROUP_START      = 0;
+    localparam int GROUP_RELEASE    = 1;
+    localparam int GROUP_REPORTED   = 2;
+    localparam int GROUP_SETUP_EDGE = 3;
+    localparam int GROUP_READY_EDGE = 6;
+    localparam int GROUPS           = 9;
+
+    // ------------------------------------------------------------------------
+    // Clocks, resets and the units
+    // ------------------------------------------------------------------------
+
+    int          clk_half;
+    int          clk_period;
+    bit          clk_run;
+    logic        clk;
+    logic        pclk;
+    logic        rst_n_pin;
+    logic        presetn_pin;
+    logic        core_rst_n;
+
+    logic        apb_psel;
+    logic        apb_penable;
+    logic        apb_pwrite;
+    logic [11:0] apb_paddr;
+    logic [31:0] apb_pwdata;
+    logic [31:0] apb_prdata;
+    logic        apb_pready;
+    logic        apb_pslverr;
+
+    logic        req;
+    logic [9:0]  req_addr;
+    logic        req_write;
+    logic [11:0] req_wdata;
+    logic        ack;
+    logic [31:0] ack_rdata;
+    logic        ack_error;
+
+    logic        cfg_enable;
+    logic [7:0]  cfg_gates_m1;
+    logic [11:0] cfg_batch_m1;
+
+    reset_sync u_core_reset_sync (
+        .clk       (clk),
+        .rst_in_n  (rst_n_pin),
+        .test_mode (1'b0),
+        .rst_out_n (core_rst_n)
+    );
+
+    apb_bridge u_bridge (
+        .pclk        (pclk),
+        .presetn     (presetn_pin),
+        .core_rst_n  (rst_n_pin),
+        .test_mode   (1'b0),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_paddr   (apb_paddr[11:2]),
+        .apb_pwdata  (apb_pwdata[11:0]),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .req         (req),
+        .req_addr    (req_addr),
+        .req_write   (req_write),
+        .req_wdata   (req_wdata),
+        .ack         (ack),
+        .ack_rdata   (ack_rdata),
+        .ack_error   (ack_error)
+    );
+
+    csr u_csr (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .test_mode     (1'b0),
+        .req           (req),
+        .req_addr      (req_addr),
+        .req_write     (req_write),
+        .req_wdata     (req_wdata),
+        .ack           (ack),
+        .ack_rdata     (ack_rdata),
+        .ack_error     (ack_error),
+        .cfg_enable    (cfg_enable),
+        .cfg_gates_m1  (cfg_gates_m1),
+        .cfg_batch_m1  (cfg_batch_m1),
+        .early_pulse   (1'b0),
+        .overrun_pulse (1'b0),
+        .dropped_pulse (1'b0),
+        .batch_pulse   (1'b0),
+        .batch_open    (1'b0),
+        .fit_set       (1'b0),
+        .fit_busy      (1'b0)
+    );
+
+    // clk starts with a rising edge when clk_run is set and parks low once
+    // it is cleared, so a new period and phase can be set between cases.
+    initial begin
+        clk = 1'b0;
+        forever begin
+            wait (clk_run);
+            clk = 1'b1;
+            #(clk_half);
+            clk = 1'b0;
+            #(clk_half);
+        end
+    end
+
+    initial begin
+        pclk = 1'b0;
+        #3000;
+        forever #(PCLK_PERIOD / 2) pclk = ~pclk;
+    end
+
+    // ------------------------------------------------------------------------
+    // Bookkeeping
+    // ------------------------------------------------------------------------
+
+    int    errors;
+    int    shown_errors;
+    int    group;
+    int    group_errors [GROUPS];
+    int    group_cases [GROUPS];
+    string case_name;
+    bit    forcing;
+
+    int count_release_okay;
+    int count_release_error;
+    int count_reported;
+    int count_setup_edge [3];
+    int count_ready_edge [3];
+    int count_ready_okay;
+    int count_ready_error;
+    int count_force_held;
+    int count_extra_ready [GROUPS];
+
+    time longest_answer;
+
+    task automatic fail(input string message);
+        errors++;
+        group_errors[group]++;
+        if (errors <= shown_errors) begin
+            $display("apb_reset_tb: ERROR at %0t: %s: %s", $time, case_name, message);
+        end
+    endtask
+
+    // Core reset history on the pin
+    time core_fall [$];
+    time core_rise [$];
+
+    always @(negedge rst_n_pin) begin
+        core_fall.push_back($time);
+    end
+
+    always @(posedge rst_n_pin) begin
+        core_rise.push_back($time);
+    end
+
+    // rst_n low at any moment of [t0, t1]
+    function automatic bit core_low_within(input time t0, input time t1);
+        foreach (core_fall[i]) begin
+            time rise_time;
+            rise_time = t1 + 1;
+            foreach (core_rise[j]) begin
+                if (core_rise[j] >= core_fall[i]) begin
+                    rise_time = core_rise[j];
+                    break;
+                end
+            end
+            if (core_fall[i] <= t1 && rise_time > t0) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic bit core_fall_between(input time t0, input time t1);
+        foreach (core_fall[i]) begin
+            if (core_fall[i] >= t0 && core_fall[i] <= t1) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // csr strobes, each owned by the latest access the master began
+    int  access_id;
+    time strobe_time [$];
+    int  strobe_owner [$];
+
+    always @(posedge clk) begin
+        if (core_rst_n === 1'b1 && u_csr.access === 1'b1) begin
+            strobe_time.push_back($time);
+            strobe_owner.push_back(access_id);
+        end
+    end
+
+    time ready_rise;
+
+    always @(posedge apb_pready) begin
+        ready_rise = $time;
+    end
+
+    // Response outputs
+    bit ready_before;
+
+    always @(negedge pclk) begin
+        if (apb_pslverr === 1'b1 && apb_pready !== 1'b1) begin
+            fail("pslverr high with pready low");
+        end
+        if (apb_pready === 1'b1 && ready_before) begin
+            if (forcing) begin
+                count_extra_ready[group]++;
+            end else begin
+                fail("pready high for more than one cycle");
+            end
+        end else if (apb_pready === 1'b1 && !(apb_psel === 1'b1 && apb_penable === 1'b1)) begin
+            if (forcing) begin
+                count_extra_ready[group]++;
+            end else begin
+                fail("pready outside an access phase");
+            end
+        end
+        ready_before = (apb_pready === 1'b1);
+    end
+
+    // ------------------------------------------------------------------------
+    // APB master
+    // ------------------------------------------------------------------------
+
+    task automatic wait_edges(input int count);
+        repeat (count) @(posedge pclk);
+        #1000;
+    endtask
+
+    // Called 1 ns after the pclk edge that begins the setup phase. It returns
+    // 1 ns after the edge that ends the access, so a following call makes a
+    // back-to-back access. A hung access keeps the bus in its access phase
+    // until the next APB reset, so the bridge's own check of the master stays
+    // quiet and the later cases still run.
+    bit bus_held;
+
+    task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output bit hung,
+                              output time setup_time, output time end_time);
+        int waited;
+        int limit;
+        setup_time = $time - 1000;
+        hung       = 1'b0;
+        error      = 1'b0;
+        rdata      = 'x;
+        limit      = 3 * (CLK_BOUND * clk_period + PCLK_BOUND * PCLK_PERIOD) / PCLK_PERIOD + 20;
+
+        access_id++;
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite  = write;
+        apb_paddr   = addr;
+        apb_pwdata  = wdata;
+
+        @(posedge pclk);
+        #1000;
+        apb_penable = 1'b1;
+
+        waited = 0;
+        forever begin
+            @(posedge pclk);
+            if (apb_pready === 1'b1) begin
+                rdata = apb_prdata;
+                error = apb_pslverr;
+                break;
+            end
+            waited++;
+            if (waited > limit) begin
+                hung = 1'b1;
+                break;
+            end
+        end
+        end_time = $time;
+        if (hung) begin
+            bus_held = 1'b1;
+            return;
+        end
+
+        #1000;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+        apb_paddr   = '0;
+        apb_pwdata  = '0;
+    endtask
+
+    // Strobe checks wait for the end of the case, because a request left
+    // high can still reach the csr after its access has ended.
+    int  pending_id [$];
+    bit  pending_error [$];
+    time pending_ready [$];
+
+    // One access with its checks. expected is the outcome the case was built
+    // for, and the rule below must agree with it.
+    task automatic run_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [31:0] read_value, input int expected,
+                              output bit error, output time ready_time);
+        logic [31:0] rdata;
+        bit          hung;
+        time         setup_time;
+        time         end_time;
+        time         answer;
+        time         bound;
+        int          rule;
+
+        error      = 1'b0;
+        ready_time = 0;
+        if (bus_held) begin
+            return;
+        end
+
+        ready_rise = 0;
+        apb_access(write, addr, wdata, rdata, error, hung, setup_time, end_time);
+        ready_time = ready_rise;
+        if (hung) begin
+            fail($sformatf("%s of %h set up at %0t never ended", write ? "write" : "read", addr, setup_time));
+            return;
+        end
+        if (ready_rise <= setup_time + PCLK_PERIOD || ready_rise > end_time) begin
+            fail($sformatf("no pready edge inside the access set up at %0t", setup_time));
+            return;
+        end
+
+        // Answer time
+        answer = ready_rise - (setup_time + PCLK_PERIOD);
+        bound  = CLK_BOUND * clk_period + PCLK_BOUND * PCLK_PERIOD;
+        if (answer > bound) begin
+            fail($sformatf("%s of %h answered %0d ps after the setup phase, bound %0d ps",
+                           write ? "write" : "read", addr, answer, bound));
+        end
+        if (answer > longest_answer) begin
+            longest_answer = answer;
+        end
+
+        // Outcome rule from the rst_n history
+        if (core_low_within(setup_time, ready_rise - PCLK_PERIOD)) begin
+            rule = SLVERR;
+        end else if (core_low_within(setup_time, ready_rise - 1)) begin
+            rule = EITHER;
+        end else begin
+            rule = OKAY;
+        end
+        if (rule != expected) begin
+            fail($sformatf("case timing gives outcome %0d, built for %0d (setup %0t, pready %0t)",
+                           rule, expected, setup_time, ready_rise));
+        end
+
+        if (error) begin
+            if (rule == OKAY) begin
+                fail($sformatf("%s of %h ended with pslverr without a core reset (setup %0t, pready %0t)",
+                               write ? "write" : "read", addr, setup_time, ready_rise));
+            end
+            if (!write && rdata !== 32'd0) begin
+                fail($sformatf("read of %h with pslverr returned %h", addr, rdata));
+            end
+        end else begin
+            if (rule == SLVERR) begin
+                fail($sformatf("%s of %h completed without pslverr across a core reset (setup %0t, pready %0t)",
+                               write ? "write" : "read", addr, setup_time, ready_rise));
+            end
+            if (!write && rdata !== read_value) begin
+                fail($sformatf("read of %h returned %h, expected %h", addr, rdata, read_value));
+            end
+        end
+
+        pending_id.push_back(access_id);
+        pending_error.push_back(error);
+        pending_ready.push_back(ready_rise);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Case frame
+    // ------------------------------------------------------------------------
+
+    // Both resets are asserted, and clk is stopped and started again with
+    // the new period so that its rising edges fall phase after the reference
+    // pclk edge. presetn is released eight pclk cycles before that edge, and
+    // rst_n lead before it. A non-zero core_pulse releases rst_n with presetn
+    // and asserts it again for exactly that long.
+    task automatic prepare(input int period, input int phase, input int lead, input int core_pulse,
+                           output time reference);
+        time edge_time;
+        time start;
+        time preset_release;
+        time core_release;
+        int  minimum;
+        int  edges;
+
+        @(posedge pclk);
+        #1000;
+        core_fall.delete();
+        core_rise.delete();
+        strobe_time.delete();
+        strobe_owner.delete();
+        pending_id.delete();
+        pending_error.delete();
+        pending_ready.delete();
+        rst_n_pin   = 1'b0;
+        presetn_pin = 1'b0;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        bus_held    = 1'b0;
+
+        // New clk period
+        clk_run = 1'b0;
+        #(2 * clk_half + 1000);
+        clk_half   = period / 2;
+        clk_period = period;
+
+        // Reset lengths: 60 ns and three cycles of the slower clock
+        minimum = (period > PCLK_PERIOD) ? 3 * period : 3 * PCLK_PERIOD;
+        if (minimum < 60000) begin
+            minimum = 60000;
+        end
+        minimum += 1000;
+
+        @(posedge pclk);
+        edge_time      = $time;
+        edges          = (1000 + period + minimum + PCLK_PERIOD - 1) / PCLK_PERIOD;
+        preset_release = edge_time + edges * PCLK_PERIOD + 1000;
+        reference      = preset_release - 1000 + 8 * PCLK_PERIOD;
+        if (core_pulse > 0) begin
+            reference += ((core_pulse + PCLK_PERIOD - 1) / PCLK_PERIOD + 4) * PCLK_PERIOD;
+        end
+        core_release = reference - lead;
+        start        = reference + phase - ((reference + phase - edge_time - 1000) / period) * period;
+
+        #(start - $time);
+        clk_run = 1'b1;
+        #(preset_release - $time);
+        presetn_pin = 1'b1;
+
+        if (core_pulse > 0) begin
+            rst_n_pin = 1'b1;
+            fork
+                begin
+                    #(core_release - core_pulse - $time);
+                    rst_n_pin = 1'b0;
+                    #(core_pulse);
+                    rst_n_pin = 1'b1;
+                end
+            join_none
+        end else begin
+            fork
+                begin
+                    #(core_release - $time);
+                    rst_n_pin = 1'b1;
+                end
+            join_none
+        end
+    endtask
+
+    // Strobes and configuration at the end of a case
+    task automatic finish_case(input logic [31:0] gates_value);
+        wait fork;
+        #(12 * clk_period);
+        group_cases[group]++;
+
+        foreach (pending_id[i]) begin
+            int strobes;
+            int late;
+            strobes = 0;
+            late    = 0;
+            foreach (strobe_owner[j]) begin
+                if (strobe_owner[j] == pending_id[i]) begin
+                    strobes++;
+                    if (!core_fall_between(strobe_time[j], pending_ready[i])) begin
+                        late++;
+                    end
+                end
+            end
+            if (!pending_error[i] && strobes != 1) begin
+                fail($sformatf("access %0d completed OKAY and reached the csr %0d times", i, strobes));
+            end
+            if (pending_error[i] && late != 0) begin
+                fail($sformatf("access %0d ended with pslverr, but the csr took it after the core reset", i));
+            end
+        end
+
+        if (cfg_gates_m1 !== gates_value[7:0]) begin
+            fail($sformatf("GATES holds %h, expected %h", cfg_gates_m1, gates_value[7:0]));
+        end
+        forcing = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Access after the release of rst_n
+    // ------------------------------------------------------------------------
+
+    // setup_edge counts pclk edges from the release, 0 being the last edge
+    // before it, where rst_n is still low.
+    task automatic release_case(input int period, input int phase, input int lead, input int core_pulse,
+                                input int setup_edge, input bit with_write);
+        time         reference;
+        time         ready_time;
+        bit          error;
+        int          expected;
+        logic [31:0] gates_value;
+
+        case_name = $sformatf("clk %0d ps, phase %0d ps, release %0d ps before edge, setup at edge %0d, %s",
+                              period, phase, lead, setup_edge, with_write ? "write and read" : "read");
+        prepare(period, phase, lead, core_pulse, reference);
+        #(reference + (setup_edge - 1) * PCLK_PERIOD + 1000 - $time);
+
+        expected    = (setup_edge == 0) ? SLVERR : OKAY;
+        gates_value = GATES_RESET;
+        if (with_write) begin
+            run_access(1'b1, ADDR_GATES, GATES_WRITE, 'x, expected, error, ready_time);
+            if (expected == OKAY) begin
+                gates_value = GATES_WRITE;
+            end
+            run_access(1'b0, ADDR_GATES, 32'd0, gates_value, OKAY, error, ready_time);
+        end else begin
+            run_access(1'b0, ADDR_GATES, 32'd0, GATES_RESET, expected, error, ready_time);
+        end
+
+        if (group == GROUP_RELEASE && expected == OKAY) begin
+            count_release_okay++;
+        end else if (group == GROUP_RELEASE) begin
+            count_release_error++;
+        end
+        finish_case(gates_value);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core reset at the edge that ends a setup phase or raises pready
+    // ------------------------------------------------------------------------
+
+    // Way 1 and 2 give the two split resolutions of flops that sample a
+    // falling reset sense at that edge. A released variable keeps the forced
+    // value until its next assignment. The simulator drops the forced value
+    // of req_q at the release, so both values are written again after it.
+    task automatic force_split(input int way);
+        logic       request;
+        logic [1:0] state;
+        request = (way == 1);
+        state   = (way == 1) ? 2'd1 : 2'd2;
+
+        force u_bridge.req_q   = request;
+        force u_bridge.state_q = type(u_bridge.state_q)'(state);
+        #1;
+        release u_bridge.req_q;
+        release u_bridge.state_q;
+        u_bridge.req_q   = request;
+        u_bridge.state_q = type(u_bridge.state_q)'(state);
+        #1;
+        if (u_bridge.req_q === request && u_bridge.state_q === state) begin
+            count_force_held++;
+        end else begin
+            fail("forced split did not hold after release");
+        end
+    endtask
+
+    // at_ready selects the edge that raises pready of an undisturbed read of
+    // ID, found first with the same clock phases.
+    task automatic edge_case(input int phase, input int way, input bit at_ready);
+        time         reference;
+        time         setup_time;
+        time         fall_time;
+        time         ready_time;
+        time         ready_offset;
+        bit          error;
+        int          expected;
+
+        ready_offset = PCLK_PERIOD;
+        if (at_ready) begin
+            case_name = $sformatf("clk %0d ps, phase %0d ps, undisturbed read of ID", FAST_CLK, phase);
+            prepare(FAST_CLK, phase, 5000, 0, reference);
+            setup_time = reference + 10 * PCLK_PERIOD;
+            #(setup_time + 1000 - $time);
+            run_access(1'b0, ADDR_ID, 32'd0, ID_VALUE, OKAY, error, ready_time);
+            ready_offset = ready_time - setup_time;
+            finish_case(GATES_RESET);
+        end
+
+        case_name = $sformatf("clk %0d ps, phase %0d ps, rst_n falls before the %s edge, way %s", FAST_CLK, phase,
+                              at_ready ? "pready" : "setup end", (way == 0) ? "a" : (way == 1) ? "b" : "c");
+        prepare(FAST_CLK, phase, 5000, 0, reference);
+        setup_time = reference + 10 * PCLK_PERIOD;
+        fall_time  = setup_time + ready_offset - 10;
+        #(setup_time + 1000 - $time);
+
+        fork
+            begin
+                #(fall_time - $time);
+                rst_n_pin = 1'b0;
+                #100000;
+                rst_n_pin = 1'b1;
+            end
+            if (way != 0) begin
+                #(fall_time + 11 - $time);
+                forcing = 1'b1;
+                force_split(way);
+            end
+        join_none
+
+        expected = at_ready ? EITHER : SLVERR;
+        run_access(1'b0, ADDR_ID, 32'd0, ID_VALUE, expected, error, ready_time);
+        if (at_ready) begin
+            if (ready_time != setup_time + ready_offset) begin
+                fail($sformatf("pready rose at %0t, undisturbed read gave %0t", ready_time, setup_time + ready_offset));
+            end
+            if (error) begin
+                count_ready_error++;
+            end else begin
+                count_ready_okay++;
+            end
+        end
+
+        // Write and read 200 ns after the release
+        #(fall_time + 100000 + 200000 - $time);
+        forcing = 1'b0;
+        wait_edges(1);
+        run_access(1'b1, ADDR_GATES, GATES_WRITE, 'x, OKAY, error, ready_time);
+        run_access(1'b0, ADDR_GATES, 32'd0, GATES_WRITE, OKAY, error, ready_time);
+
+        if (at_ready) begin
+            count_ready_edge[way]++;
+        end else begin
+            count_setup_edge[way]++;
+        end
+        finish_case(GATES_WRITE);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    function automatic string ns_text(input time value);
+        return $sformatf("%0.2f ns", real'(value) / 1000.0);
+    endfunction
+
+    function automatic string clk_text(input time value, input int period);
+        return $sformatf("%0.2f", (real'(value) - real'(PCLK_BOUND * PCLK_PERIOD)) / real'(period));
+    endfunction
+
+    initial begin
+        int only_period;
+
+        errors               = 0;
+        group                = GROUP_START;
+        forcing              = 1'b0;
+        access_id            = 0;
+        ready_rise           = 0;
+        ready_before         = 1'b0;
+        count_release_okay   = 0;
+        count_release_error  = 0;
+        count_reported       = 0;
+        count_ready_okay     = 0;
+        count_ready_error    = 0;
+        count_force_held     = 0;
+        for (int i = 0; i < 3; i++) begin
+            count_setup_edge[i] = 0;
+            count_ready_edge[i] = 0;
+        end
+        for (int i = 0; i < GROUPS; i++) begin
+            group_errors[i]      = 0;
+            group_cases[i]       = 0;
+            count_extra_ready[i] = 0;
+        end
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+        apb_paddr   = '0;
+        apb_pwdata  = '0;
+        bus_held    = 1'b0;
+        case_name   = "start";
+
+        only_period  = 0;
+        shown_errors = 40;
+        void'($value$plusargs("clk_period=%d", only_period));
+        void'($value$plusargs("shown_errors=%d", shown_errors));
+
+        // With a two-state start the synchronized resets could begin low and
+        // never fall, so they are held high until the pins fall.
+        clk_half   = FAST_CLK / 2;
+        clk_period = FAST_CLK;
+        clk_run    = 1'b1;
+        force core_rst_n            = 1'b1;
+        force u_bridge.bridge_rst_n = 1'b1;
+        rst_n_pin   = 1'b1;
+        presetn_pin = 1'b1;
+        #500;
+        rst_n_pin   = 1'b0;
+        presetn_pin = 1'b0;
+        release core_rst_n;
+        release u_bridge.bridge_rst_n;
+        #100000;
+        rst_n_pin   = 1'b1;
+        presetn_pin = 1'b1;
+        wait_edges(10);
+
+        // Reported case
+        group          = GROUP_REPORTED;
+        longest_answer = 0;
+        release_case(20000, 1000, 200, 280000, 1, 1'b0);
+        count_reported++;
+        $display("apb_reset_tb: reported case, longest answer %s", ns_text(longest_answer));
+
+        // Release sweep
+        group = GROUP_RELEASE;
+        foreach (CLK_PERIODS[p]) begin
+            int period;
+            period = CLK_PERIODS[p];
+            if (only_period != 0 && period != only_period) begin
+                continue;
+            end
+            longest_answer = 0;
+            for (int phase_step = 0; phase_step < PHASES; phase_step++) begin
+                for (int release_step = 0; release_step < RELEASES; release_step++) begin
+                    for (int setup_edge = 0; setup_edge <= SETUP_EDGES; setup_edge++) begin
+                        for (int with_write = 0; with_write < 2; with_write++) begin
+                            release_case(period, 500 + phase_step * period / PHASES, 200 + release_step * 2500, 0,
+                                         setup_edge, with_write[0]);
+                        end
+                    end
+                end
+            end
+            $display("apb_reset_tb: clk %0d ps, longest answer %s, (t - %0d Tpclk)/Tclk = %s, bound %0d Tclk + %0d Tpclk",
+                     period, ns_text(longest_answer), PCLK_BOUND, clk_text(longest_answer, period),
+                     CLK_BOUND, PCLK_BOUND);
+        end
+
+        // Split resolutions at the setup end and at the pready edge
+        for (int at_ready = 0; at_ready < 2; at_ready++) begin
+            for (int way = 0; way < 3; way++) begin
+                group          = (at_ready ? GROUP_READY_EDGE : GROUP_SETUP_EDGE) + way;
+                longest_answer = 0;
+                for (int phase_step = 0; phase_step < PHASES; phase_step++) begin
+                    edge_case(500 + phase_step * FAST_CLK / PHASES, way, at_ready[0]);
+                end
+                $display("apb_reset_tb: %s edge way %s, longest answer %s, (t - %0d Tpclk)/Tclk = %s, extra pready cycles %0d",
+                         at_ready ? "pready" : "setup end", (way == 0) ? "a" : (way == 1) ? "b" : "c",
+                         ns_text(longest_answer), PCLK_BOUND, clk_text(longest_answer, FAST_CLK), count_extra_ready[group]);
+            end
+        end
+
+        // Summary
+        $display("apb_reset_tb: release cases %0d OKAY, %0d SLVERR, reported case %0d",
+                 count_release_okay, count_release_error, count_reported);
+        $display("apb_reset_tb: setup end edge cases %0d %0d %0d, pready edge cases %0d %0d %0d (%0d OKAY, %0d SLVERR)",
+                 count_setup_edge[0], count_setup_edge[1], count_setup_edge[2],
+                 count_ready_edge[0], count_ready_edge[1], count_ready_edge[2], count_ready_okay, count_ready_error);
+        $display("apb_reset_tb: forced splits held %0d", count_force_held);
+        $display("apb_reset_tb: errors by group: start %0d, release %0d/%0d cases, reported %0d/%0d",
+                 group_errors[GROUP_START], group_errors[GROUP_RELEASE], group_cases[GROUP_RELEASE],
+                 group_errors[GROUP_REPORTED], group_cases[GROUP_REPORTED]);
+        $display("apb_reset_tb: errors by group: setup end a %0d, b %0d, c %0d, pready a %0d, b %0d, c %0d",
+                 group_errors[GROUP_SETUP_EDGE], group_errors[GROUP_SETUP_EDGE + 1],
+                 group_errors[GROUP_SETUP_EDGE + 2], group_errors[GROUP_READY_EDGE],
+                 group_errors[GROUP_READY_EDGE + 1], group_errors[GROUP_READY_EDGE + 2]);
+
+        if (count_release_okay == 0 || count_release_error == 0 || count_reported == 0
+            || count_setup_edge[0] == 0 || count_setup_edge[1] == 0 || count_setup_edge[2] == 0
+            || count_ready_edge[0] == 0 || count_ready_edge[1] == 0 || count_ready_edge[2] == 0
+            || count_force_held == 0) begin
+            fail("a required case was not reached");
+        end
+
+        if (errors == 0) begin
+            $display("apb_reset_tb: PASS");
+        end else begin
+            $error("apb_reset_tb: FAIL, %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
