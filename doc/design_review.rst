@@ -30,7 +30,10 @@ DR-90. The plan of the area-recovered base, section 18, was read by a
 reviewer who had no part in it, with its floorplan trials and first full
 layout (DR-91 to DR-101). The plan of the improvement rule's ECO on the
 area-recovered base, section 19, was read in the same way with a first
-run of its change stage (DR-102 to DR-107). The status column says
+run of its change stage (DR-102 to DR-107). Two faults of the APB
+bridge's reset handling and one of the hand-off constraint views were
+reported with failing cases after release 1.8 (DR-108 to DR-110), and the
+new layouts of release 1.9 gave DR-111 and DR-112. The status column says
 whether that test or run exists and passes in the current tree, and
 names the run record that shows it.
 
@@ -1294,3 +1297,69 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
      - Run 37: a copy of the second low-power ECO's change, which moves
        four base cells, stopped with the bound at 0.
      - fixed (run 37)
+   * - DR-108
+     - major
+     - With ``clk`` slower than about 13.4 ns against a 20 ns ``pclk``, the
+       bridge could raise its request before the ``csr``'s first edge out
+       of a core reset. The ``csr`` took it for a request left from before
+       the reset, never answered it, and the APB slave hung until
+       ``presetn``.
+     - The ``csr``'s acknowledge resets to 1 and falls once the request is
+       seen low, and the bridge raises a request only while the
+       acknowledge is low (section 6.2). The first access after a core
+       reset then takes longer, and the interface reference, section 4.1,
+       gives the new answer bound.
+     - ``apb_reset_tb``, release group: 4,480 accesses in the first
+       ``pclk`` cycles after the release, ``clk`` from 8.47 to 100 ns.
+       It fails on the RTL before the fix.
+     - passes (run 39)
+   * - DR-109
+     - moderate
+     - The bridge's asynchronous ``rst_n`` sense reached the request,
+       state, flag, error and read data flops through different logic,
+       so a reset that fell at the edge ending a setup phase could leave
+       the request high with the state in ``WAIT``, and every later
+       access hung.
+     - One ``pclk`` register samples the sense and every decision is
+       taken from it, the request is high exactly in ``REQUEST``, and
+       the sense clears the request flop at once (section 6.3). The
+       SLVERR window now ends one ``pclk`` edge before the edge that
+       raises ``apb_pready``.
+     - ``apb_reset_tb``, edge group: the fall 10 ps before the edge that
+       ends the setup phase and before the edge that raises
+       ``apb_pready``, with the request and state flops forced to both
+       split resolutions. ``apb_csr_tb`` with simulator seeds 1 to 40.
+     - passes (run 39)
+   * - DR-110
+     - moderate
+     - The hand-off SDC views of both modes sourced the project's
+       ``constraints/common.sdc`` and the sign-off installation's helper,
+       and the functional view let ``CORE_PERIOD`` from the environment
+       replace the core period, so the chip could not read them.
+     - A session on each layout writes every constraint of a mode out,
+       with the reference register of the port budgets named
+       (integration notes, section 1).
+     - ``make views``: each view is read from its own folder with
+       ``CORE_PERIOD`` set to 1.0 and must give the slacks of the
+       project's constraints (``checks/mode_view.py``). The old views
+       fail it.
+     - passes (run 39)
+   * - DR-111
+     - minor
+     - In the ECO change stage the fanout repair of base nets made room
+       for its buffers by shifting base cells, three of them by up to
+       3.8 um on the new area-recovered layout, where no base cell may
+       move.
+     - Base cells are locked through the repair as well.
+     - Run 39: all four ECO stages move no base cell.
+     - fixed (run 39)
+   * - DR-112
+     - minor
+     - On the new second low-power layout ``ctrl_q``'s clock leaf already
+       drove the fanout limit of 8, so ``improve_q`` on that leaf broke
+       the limit and the ECO stage stopped.
+     - Where ``ctrl_q``'s leaf is full, ``improve_q`` takes the nearest
+       leaf of the same clock with room (specification, section 17.7).
+     - Run 39: the second low-power ECO takes ``clknet_leaf_25_clk``,
+       30 um from ``ctrl_q``, with no limit violation.
+     - fixed (run 39)

@@ -575,7 +575,10 @@ at once, so even a short core reset is seen by the bridge. One ``pclk``
 register samples that sense, and the bridge takes the request, the state,
 the error and the read data of an access from this copy alone, so they
 agree however close to an edge ``rst_n`` falls. The register has a whole
-``pclk`` period to settle before the logic behind it.
+``pclk`` period to settle before the logic behind it. The sense also
+clears the request flop at once, so no request is raised in the cycle
+before the copy falls, when a short reset may already have released the
+``csr``.
 
 The resets clear the registers below and must be held for the minimum
 given.
@@ -586,10 +589,11 @@ Reset          Clears                                          Minimum
 ``rst_n``      the control registers of all ``clk`` logic:     60 ns, and three
                batch and shot state, fit engine sequencer      periods of the
                and flags, result FIFO state, counters, CSR     slower clock
-               fields; it sets the acknowledge
-``presetn``    the bridge's control: request, state,           60 ns, and three
-               ``apb_pready``, ``apb_pslverr``                 periods of the
-                                                               slower clock
+               fields, the bridge's request; it sets the
+               acknowledge
+``presetn``    the bridge's control: state, ``apb_pready``,    60 ns, and three
+               ``apb_pslverr``, and the request at the next    periods of the
+               ``pclk`` edge                                   slower clock
 =============  ==============================================  ==================
 
 Each minimum is three periods of the slower of ``clk`` and ``pclk``, and at
