@@ -184,7 +184,7 @@ ECO_LOGS    := $(ECO_BUILD)/logs
 ECO_SIGNOFF := signoff/talca_ve_eco.toml
 eco_rtl      = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 eco_env      = RESULTS_DIR=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/synth.v BASE_RESULTS_DIR=$(BUILD) \
-               ECO_NETLIST=$(ECO_BUILD)/eco_target.v
+               ECO_NETLIST=$(ECO_BUILD)/eco_target.v ECO_SIZE_LOOP=$(ECO_SIZE_LOOP)
 
 $(ECO_BUILD)/synth.hash: $(ECO_SRC)/patched $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS) FORCE
 	$(call content_hash,$(eco_rtl) $(CONSTRAINTS) $(SYNTHESIS_SCRIPTS),LAGS=$(LAGS))
@@ -201,9 +201,14 @@ $(ECO_BUILD)/eco_target.v: $(ECO_BUILD)/synth.v $(BUILD)/final.odb flow/eco_netl
 	    --chains $(BUILD)/scan_chains.txt --settings flow/settings.tcl \
 	    --after 'u_csr.ctrl_q$$_DFFE_PP0P_' --out $@ --chains-out $(ECO_BUILD)/scan_chains.txt
 
-$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/eco_target.v $(BUILD)/eco.odb flow/eco_function.tcl \
+# The change stage sizes up its own cells on the damping loop. Without it,
+# the loop kept +0.417 ns at placement but fell to -0.269 ns once routed
+# on the base layout of release 1.9.
+ECO_SIZE_LOOP := 1
+
+$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/eco_target.v $(BUILD)/eco.odb flow/eco_function.tcl flow/eco_size_loop.tcl \
         flow/settings.tcl $(CONSTRAINTS) $(LAYOUT_SCRIPTS) $(LAYOUT_HOOKS) FORCE
-	$(call content_hash,$(filter-out FORCE,$^),)
+	$(call content_hash,$(filter-out FORCE,$^),ECO_SIZE_LOOP=$(ECO_SIZE_LOOP))
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.hash
 	@mkdir -p $(ECO_LOGS)
