@@ -19,11 +19,26 @@ module apb_reset_tb #(
 
     localparam int CLK_PERIODS [7] = '{14000, 15000, 20000, 31000, 50000, 8470, 100000};
 
+    localparam int STOP_CLKS [2]     = '{8470, 50000};
+    localparam int STOP_LENGTHS [3]  = '{2000000, 20000000, 200000000};
+    localparam int STOP_PHASES       = 4;
+    localparam int STOP_VARIANTS     = 5;
+    localparam int STOP_CASES        = 2 * 3 * STOP_PHASES * STOP_VARIANTS;
+    localparam int PRESET_CLKS [4]   = '{40000, 45000, 50000, 100000};
+    localparam int PRESET_PHASES     = 4;
+    localparam int PRESET_DELAYS     = 15;
+    localparam int PRESET_FIRST      = 151000;
+    localparam int PRESET_STEP       = 4000;
+    localparam int PRESET_SHORT      = 60000;
+    localparam int PRESET_CASES      = 4 * PRESET_PHASES * PRESET_DELAYS;
+
     localparam logic [11:0] ADDR_GATES  = 12'h004;
+    localparam logic [11:0] ADDR_BATCH  = 12'h008;
     localparam logic [11:0] ADDR_ID     = 12'h020;
     localparam logic [31:0] ID_VALUE    = 32'h5456_0008;
     localparam logic [31:0] GATES_RESET = 32'h0000_00FF;
     localparam logic [31:0] GATES_WRITE = 32'h0000_0034;
+    localparam logic [31:0] BATCH_RESET = 32'h0000_00FF;
 
     localparam int OKAY   = 0;
     localparam int SLVERR = 1;
@@ -34,7 +49,10 @@ module apb_reset_tb #(
     localparam int GROUP_REPORTED   = 2;
     localparam int GROUP_SETUP_EDGE = 3;
     localparam int GROUP_READY_EDGE = 6;
-    localparam int GROUPS           = 9;
+    localparam int GROUP_PCLK_STOP  = 9;
+    localparam int GROUP_PRESET     = 10;
+    localparam int GROUP_SHORT      = 11;
+    localparam int GROUPS           = 12;
 
     // ------------------------------------------------------------------------
     // Clocks, resets and the units
@@ -135,10 +153,30 @@ module apb_reset_tb #(
         end
     end
 
+    // pclk parks low after a falling edge while pclk_stop is set, and rises
+    // again at the moment pclk_stop is cleared.
+    bit  pclk_stop;
+    time pclk_stop_time;
+    time pclk_rise_time;
+
     initial begin
         pclk = 1'b0;
         #3000;
-        forever #(PCLK_PERIOD / 2) pclk = ~pclk;
+        forever begin
+            if (pclk_stop) begin
+                pclk_stop_time = $time;
+                wait (!pclk_stop);
+            end else begin
+                #(PCLK_PERIOD / 2);
+            end
+            pclk = 1'b1;
+            #(PCLK_PERIOD / 2);
+            pclk = 1'b0;
+        end
+    end
+
+    always @(posedge pclk) begin
+        pclk_rise_time = $time;
     end
 
     // ------------------------------------------------------------------------
@@ -162,14 +200,26 @@ module apb_reset_tb #(
     int count_ready_error;
     int count_force_held;
     int count_extra_ready [GROUPS];
+    int count_stop_pulsed;
+    int count_abandoned [GROUPS];
+    int count_completed [GROUPS];
+    int count_abandoned_strobe [GROUPS];
 
     time longest_answer;
+
+    // Misses with presetn shorter than its minimum are labelled apart and
+    // taken out of the error count at the end of their group, unless
+    // +short_preset_errors=1 is given. The task is inlined at every call, so
+    // it is kept this short. A larger main initial block is split by the
+    // simulator, and the split code does not compile.
+    bit    short_preset_errors;
+    string error_label;
 
     task automatic fail(input string message);
         errors++;
         group_errors[group]++;
         if (errors <= shown_errors) begin
-            $display("apb_reset_tb: ERROR at %0t: %s: %s", $time, case_name, message);
+            $display("apb_reset_tb: %s at %0t: %s: %s", error_label, $time, case_name, message);
         end
     endtask
 
@@ -212,15 +262,33 @@ module apb_reset_tb #(
         return 1'b0;
     endfunction
 
-    // csr strobes, each owned by the latest access the master began
-    int  access_id;
-    time strobe_time [$];
-    int  strobe_owner [$];
+    // csr strobes, each owned by the latest access the master began. With
+    // match_strobes set, the owner is the latest access of the same kind
+    // and address instead, because the strobe of a read abandoned by presetn
+    // can come after the next access has begun.
+    int         access_id;
+    int         case_first_id;
+    bit         match_strobes;
+    bit         access_write_of [int];
+    logic [9:0] access_addr_of [int];
+    time        strobe_time [$];
+    int         strobe_owner [$];
+
+    function automatic int strobe_owner_of(input logic write, input logic [9:0] addr);
+        if (match_strobes) begin
+            for (int id = access_id; id > case_first_id; id--) begin
+                if (access_write_of[id] === write && access_addr_of[id] === addr) begin
+                    return id;
+                end
+            end
+        end
+        return access_id;
+    endfunction
 
     always @(posedge clk) begin
         if (core_rst_n === 1'b1 && u_csr.access === 1'b1) begin
             strobe_time.push_back($time);
-            strobe_owner.push_back(access_id);
+            strobe_owner.push_back(strobe_owner_of(u_csr.req_write, u_csr.req_addr));
         end
     end
 
@@ -266,21 +334,31 @@ module apb_reset_tb #(
     // 1 ns after the edge that ends the access, so a following call makes a
     // back-to-back access. A hung access keeps the bus in its access phase
     // until the next APB reset, so the bridge's own check of the master stays
-    // quiet and the later cases still run.
+    // quiet and the later cases still run. An access that sees presetn
+    // asserted at an edge is abandoned, and the bus is idle 1 ns later.
     bit bus_held;
+    bit preset_fell;
+
+    always @(negedge presetn_pin) begin
+        preset_fell = 1'b1;
+    end
 
     task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error, output bit hung,
-                              output time setup_time, output time end_time);
+                              output bit abandoned, output time setup_time, output time end_time);
         int waited;
         int limit;
-        setup_time = $time - 1000;
-        hung       = 1'b0;
-        error      = 1'b0;
-        rdata      = 'x;
-        limit      = 3 * (CLK_BOUND * clk_period + PCLK_BOUND * PCLK_PERIOD) / PCLK_PERIOD + 20;
+        setup_time  = $time - 1000;
+        hung        = 1'b0;
+        abandoned   = 1'b0;
+        error       = 1'b0;
+        rdata       = 'x;
+        limit       = 3 * (CLK_BOUND * clk_period + PCLK_BOUND * PCLK_PERIOD) / PCLK_PERIOD + 20;
+        preset_fell = 1'b0;
 
         access_id++;
+        access_write_of[access_id] = write;
+        access_addr_of[access_id]  = addr[11:2];
         apb_psel    = 1'b1;
         apb_penable = 1'b0;
         apb_pwrite  = write;
@@ -294,6 +372,10 @@ module apb_reset_tb #(
         waited = 0;
         forever begin
             @(posedge pclk);
+            if (preset_fell || presetn_pin !== 1'b1) begin
+                abandoned = 1'b1;
+                break;
+            end
             if (apb_pready === 1'b1) begin
                 rdata = apb_prdata;
                 error = apb_pslverr;
@@ -324,6 +406,7 @@ module apb_reset_tb #(
     int  pending_id [$];
     bit  pending_error [$];
     time pending_ready [$];
+    bit  access_abandoned;
 
     // One access with its checks. expected is the outcome the case was built
     // for, and the rule below must agree with it.
@@ -338,15 +421,19 @@ module apb_reset_tb #(
         time         bound;
         int          rule;
 
-        error      = 1'b0;
-        ready_time = 0;
+        error            = 1'b0;
+        ready_time       = 0;
+        access_abandoned = 1'b0;
         if (bus_held) begin
             return;
         end
 
         ready_rise = 0;
-        apb_access(write, addr, wdata, rdata, error, hung, setup_time, end_time);
+        apb_access(write, addr, wdata, rdata, error, hung, access_abandoned, setup_time, end_time);
         ready_time = ready_rise;
+        if (access_abandoned) begin
+            return;
+        end
         if (hung) begin
             fail($sformatf("%s of %h set up at %0t never ended", write ? "write" : "read", addr, setup_time));
             return;
@@ -423,6 +510,7 @@ module apb_reset_tb #(
 
         @(posedge pclk);
         #1000;
+        case_first_id = access_id;
         core_fall.delete();
         core_rise.delete();
         strobe_time.delete();
@@ -515,7 +603,8 @@ module apb_reset_tb #(
         if (cfg_gates_m1 !== gates_value[7:0]) begin
             fail($sformatf("GATES holds %h, expected %h", cfg_gates_m1, gates_value[7:0]));
         end
-        forcing = 1'b0;
+        forcing       = 1'b0;
+        match_strobes = 1'b0;
     endtask
 
     // ------------------------------------------------------------------------
@@ -658,6 +747,165 @@ module apb_reset_tb #(
     endtask
 
     // ------------------------------------------------------------------------
+    // pclk stopped between accesses
+    // ------------------------------------------------------------------------
+
+    // Variant 0 has no core reset in the stop. Variants 1, 2 and 3 pulse
+    // rst_n for its minimum at the start of the stop, in its middle, and
+    // ending 1 ns before pclk restarts. Variant 4 holds rst_n low over the
+    // whole stop.
+    task automatic stop_case(input int period, input int phase, input int stop_length, input int variant);
+        time         reference;
+        time         stop_start;
+        time         restart;
+        time         fall_time;
+        time         rise_time;
+        time         ready_time;
+        bit          error;
+        int          minimum;
+        logic [31:0] written;
+        logic [31:0] gates_value;
+
+        case_name = $sformatf("clk %0d ps, phase %0d ps, pclk stopped %0d ns, variant %0d",
+                              period, phase, stop_length / 1000, variant);
+        prepare(period, phase, 5000, 0, reference);
+        #(reference + 10 * PCLK_PERIOD + 1000 - $time);
+
+        written = 32'h40 + 32'(group_cases[group] % 64);
+        run_access(1'b1, ADDR_GATES, written, 'x, OKAY, error, ready_time);
+        run_access(1'b0, ADDR_GATES, 32'd0, written, OKAY, error, ready_time);
+
+        // Stop at the first falling edge after the access
+        pclk_stop = 1'b1;
+        @(negedge pclk);
+        stop_start = $time;
+        restart    = stop_start + stop_length;
+
+        minimum = 3 * ((period > PCLK_PERIOD) ? period : PCLK_PERIOD);
+        if (minimum < 60000) begin
+            minimum = 60000;
+        end
+        case (variant)
+            1: begin
+                fall_time = stop_start + 1000;
+                rise_time = fall_time + minimum;
+            end
+            2: begin
+                fall_time = stop_start + (stop_length - minimum) / 2;
+                rise_time = fall_time + minimum;
+            end
+            3: begin
+                rise_time = restart - 1000;
+                fall_time = rise_time - minimum;
+            end
+            4: begin
+                fall_time = stop_start + 1000;
+                rise_time = restart - 1000;
+            end
+            default: begin
+                fall_time = 0;
+                rise_time = 0;
+            end
+        endcase
+
+        gates_value = written;
+        if (variant != 0) begin
+            gates_value = GATES_RESET;
+            count_stop_pulsed++;
+            fork
+                begin
+                    #(fall_time - $time);
+                    rst_n_pin = 1'b0;
+                    #(rise_time - fall_time);
+                    rst_n_pin = 1'b1;
+                end
+            join_none
+        end
+
+        #(restart - $time);
+        pclk_stop = 1'b0;
+        #1000;
+        if (pclk_rise_time != restart || pclk_stop_time != stop_start) begin
+            fail($sformatf("pclk stopped at %0t and rose at %0t, planned %0t and %0t",
+                           pclk_stop_time, pclk_rise_time, stop_start, restart));
+        end
+
+        run_access(1'b0, ADDR_GATES, 32'd0, gates_value, OKAY, error, ready_time);
+        finish_case(gates_value);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // presetn during an access
+    // ------------------------------------------------------------------------
+
+    // A read of BATCH is cut by presetn, delay after its setup phase began.
+    // The write and read of GATES begin at the first pclk edge after the
+    // release. The delays avoid pclk rising edges for the fall and, with
+    // every hold used, for the release.
+    task automatic preset_case(input int period, input int phase, input int delay, input int hold);
+        time         reference;
+        time         setup_time;
+        time         fall_time;
+        time         ready_time;
+        bit          error;
+        int          read_id;
+        int          read_strobes;
+        bit          abandoned;
+
+        case_name = $sformatf("clk %0d ps, phase %0d ps, presetn %0d ps after the setup of a read, held %0d ps",
+                              period, phase, delay, hold);
+        prepare(period, phase, 5000, 0, reference);
+        match_strobes = 1'b1;
+        setup_time    = reference + 10 * PCLK_PERIOD;
+        fall_time     = setup_time + delay;
+        #(setup_time + 1000 - $time);
+
+        fork
+            begin
+                #(fall_time - $time);
+                presetn_pin = 1'b0;
+                #(hold);
+                presetn_pin = 1'b1;
+            end
+        join_none
+
+        run_access(1'b0, ADDR_BATCH, 32'd0, BATCH_RESET, OKAY, error, ready_time);
+        read_id   = access_id;
+        abandoned = access_abandoned;
+        if (abandoned) begin
+            count_abandoned[group]++;
+        end else begin
+            count_completed[group]++;
+        end
+
+        if ($time <= fall_time) begin
+            #(fall_time + 1 - $time);
+        end
+        wait (presetn_pin === 1'b1);
+        wait_edges(1);
+        run_access(1'b1, ADDR_GATES, GATES_WRITE, 'x, OKAY, error, ready_time);
+        run_access(1'b0, ADDR_GATES, 32'd0, GATES_WRITE, OKAY, error, ready_time);
+        finish_case(GATES_WRITE);
+
+        // Abandoned read and untouched BATCH
+        read_strobes = 0;
+        foreach (strobe_owner[i]) begin
+            if (strobe_owner[i] == read_id) begin
+                read_strobes++;
+            end
+        end
+        if (read_strobes > 1) begin
+            fail($sformatf("read of BATCH reached the csr %0d times", read_strobes));
+        end
+        if (abandoned && read_strobes == 1) begin
+            count_abandoned_strobe[group]++;
+        end
+        if (cfg_batch_m1 !== BATCH_RESET[11:0]) begin
+            fail($sformatf("BATCH holds %h, expected %h", cfg_batch_m1, BATCH_RESET[11:0]));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
@@ -684,14 +932,21 @@ module apb_reset_tb #(
         count_ready_okay     = 0;
         count_ready_error    = 0;
         count_force_held     = 0;
+        count_stop_pulsed    = 0;
+        match_strobes        = 1'b0;
+        case_first_id        = 0;
+        preset_fell          = 1'b0;
         for (int i = 0; i < 3; i++) begin
             count_setup_edge[i] = 0;
             count_ready_edge[i] = 0;
         end
         for (int i = 0; i < GROUPS; i++) begin
-            group_errors[i]      = 0;
-            group_cases[i]       = 0;
-            count_extra_ready[i] = 0;
+            group_errors[i]           = 0;
+            group_cases[i]            = 0;
+            count_extra_ready[i]      = 0;
+            count_abandoned[i]        = 0;
+            count_completed[i]        = 0;
+            count_abandoned_strobe[i] = 0;
         end
         apb_psel    = 1'b0;
         apb_penable = 1'b0;
@@ -705,6 +960,9 @@ module apb_reset_tb #(
         shown_errors = 40;
         void'($value$plusargs("clk_period=%d", only_period));
         void'($value$plusargs("shown_errors=%d", shown_errors));
+        short_preset_errors = 1'b0;
+        void'($value$plusargs("short_preset_errors=%d", short_preset_errors));
+        error_label         = "ERROR";
 
         // With a two-state start the synchronized resets could begin low and
         // never fall, so they are held high until the pins fall.
@@ -770,6 +1028,12 @@ module apb_reset_tb #(
             end
         end
 
+        // pclk stops and presetn in a read
+        stop_group_run = 1'b1;
+        wait (stop_group_done);
+        preset_group_run = 1'b1;
+        wait (preset_group_done);
+
         // Summary
         $display("apb_reset_tb: release cases %0d OKAY, %0d SLVERR, reported case %0d",
                  count_release_okay, count_release_error, count_reported);
@@ -798,6 +1062,100 @@ module apb_reset_tb #(
             $error("apb_reset_tb: FAIL, %0d errors", errors);
         end
         $finish;
+    end
+
+    // The two groups below run in processes of their own, started in turn
+    // by the sequence above, to keep the main initial block under the size
+    // at which the simulator splits it.
+    bit stop_group_run;
+    bit stop_group_done;
+    bit preset_group_run;
+    bit preset_group_done;
+
+    initial begin
+        wait (stop_group_run);
+
+        // pclk stops
+        group = GROUP_PCLK_STOP;
+        foreach (STOP_CLKS[p]) begin
+            int period;
+            period         = STOP_CLKS[p];
+            longest_answer = 0;
+            for (int phase_step = 0; phase_step < STOP_PHASES; phase_step++) begin
+                foreach (STOP_LENGTHS[l]) begin
+                    for (int variant = 0; variant < STOP_VARIANTS; variant++) begin
+                        stop_case(period, 500 + phase_step * period / STOP_PHASES, STOP_LENGTHS[l], variant);
+                    end
+                end
+            end
+            $display("apb_reset_tb: pclk stop, clk %0d ps, longest answer %s, (t - %0d Tpclk)/Tclk = %s",
+                     period, ns_text(longest_answer), PCLK_BOUND, clk_text(longest_answer, period));
+        end
+
+        // Stop summary
+        if (group_cases[GROUP_PCLK_STOP] != STOP_CASES || count_stop_pulsed == 0) begin
+            fail("a required pclk stop case was not reached");
+        end
+        $display("apb_reset_tb: pclk stop cases %0d of %0d (%0d with rst_n pulsed), errors %0d",
+                 group_cases[GROUP_PCLK_STOP], STOP_CASES, count_stop_pulsed, group_errors[GROUP_PCLK_STOP]);
+        stop_group_done = 1'b1;
+    end
+
+    initial begin
+        string short_note;
+
+        wait (preset_group_run);
+
+        // presetn in a read, minimum hold and 60 ns
+        for (int short_hold = 0; short_hold < 2; short_hold++) begin
+            group       = short_hold ? GROUP_SHORT : GROUP_PRESET;
+            error_label = "ERROR";
+            if (short_hold && !short_preset_errors) begin
+                error_label = "outside the minimum";
+            end
+            foreach (PRESET_CLKS[p]) begin
+                int period;
+                int hold;
+                period         = PRESET_CLKS[p];
+                hold           = short_hold ? PRESET_SHORT : 3 * period;
+                longest_answer = 0;
+                for (int phase_step = 0; phase_step < PRESET_PHASES; phase_step++) begin
+                    for (int step = 0; step < PRESET_DELAYS; step++) begin
+                        preset_case(period, 500 + phase_step * period / PRESET_PHASES,
+                                    PRESET_FIRST + step * PRESET_STEP, hold);
+                    end
+                end
+                $display("apb_reset_tb: presetn held %0d ns, clk %0d ps, longest answer %s, (t - %0d Tpclk)/Tclk = %s",
+                         hold / 1000, period, ns_text(longest_answer), PCLK_BOUND, clk_text(longest_answer, period));
+            end
+        end
+
+        // presetn summary
+        error_label = "ERROR";
+        if (!short_preset_errors) begin
+            errors -= group_errors[GROUP_SHORT];
+        end
+        group = GROUP_PRESET;
+        if (group_cases[GROUP_PRESET] != PRESET_CASES || count_abandoned[GROUP_PRESET] == 0) begin
+            fail("a required presetn case was not reached");
+        end
+        group = GROUP_SHORT;
+        if (group_cases[GROUP_SHORT] != PRESET_CASES || count_abandoned[GROUP_SHORT] == 0) begin
+            fail("a required 60 ns presetn case was not reached");
+        end
+        $display("apb_reset_tb: presetn cases %0d of %0d (reads %0d abandoned, %0d of them taken by the csr, %0d completed), errors %0d",
+                 group_cases[GROUP_PRESET], PRESET_CASES, count_abandoned[GROUP_PRESET],
+                 count_abandoned_strobe[GROUP_PRESET], count_completed[GROUP_PRESET], group_errors[GROUP_PRESET]);
+        if (short_preset_errors) begin
+            short_note = "counted as errors";
+        end else begin
+            short_note = "outside the minimum and not counted";
+        end
+        $display("apb_reset_tb: presetn 60 ns cases %0d of %0d (reads %0d abandoned, %0d completed), misses %0d, %s",
+                 group_cases[GROUP_SHORT], PRESET_CASES, count_abandoned[GROUP_SHORT], count_completed[GROUP_SHORT],
+                 group_errors[GROUP_SHORT], short_note);
+
+        preset_group_done = 1'b1;
     end
 
 endmodule
