@@ -55,6 +55,7 @@ module apb_bridge (
     logic        start;
     logic        load_request;
     logic        reset_error;
+    logic        late_reset;
     logic        complete;
     logic        request_clk;
     logic        read_clk;
@@ -246,15 +247,22 @@ module apb_bridge (
     // the error itself.
     assign reset_error = reset_hit;
 
+    // The copy taken at the edge that raises apb_pready holds a reset that
+    // fell in the last cycle before it. That reset fails the access as
+    // well, through the outputs below while apb_pready is high, and the
+    // read register is cleared at the edge that ends that cycle, so the
+    // read data still changes only at the edge that raises apb_pready.
+    assign late_reset = pready_q & ~core_up_q;
+
     clock_gate u_read_gate (
         .clk         (pclk),
-        .enable      (complete),
+        .enable      (complete | late_reset),
         .test_enable (test_mode),
         .gated_clk   (read_clk)
     );
 
     always_ff @(posedge read_clk) begin
-        rdata_q <= ack_rdata & {32{~reset_error}};
+        rdata_q <= complete ? (ack_rdata & {32{~reset_error}}) : '0;
     end
 
     // Master holds the access phase
@@ -264,9 +272,9 @@ module apb_bridge (
     // Outputs
     // ------------------------------------------------------------------------
 
-    assign apb_prdata  = rdata_q;
+    assign apb_prdata  = rdata_q & {32{~late_reset}};
     assign apb_pready  = pready_q;
-    assign apb_pslverr = pslverr_q;
+    assign apb_pslverr = pslverr_q | late_reset;
 
     assign req       = req_q;
     assign req_addr  = addr_q;
