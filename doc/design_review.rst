@@ -1322,9 +1322,10 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        access hung.
      - One ``pclk`` register samples the sense and every decision is
        taken from it, the request is high exactly in ``REQUEST``, and
-       the sense clears the request flop at once (section 6.3). The
-       SLVERR window now ends one ``pclk`` edge before the edge that
-       raises ``apb_pready``.
+       the sense clears the request flop at once. The copy taken at the
+       edge that raises ``apb_pready`` fails the access through the
+       outputs, so the SLVERR window still ends at that edge (section
+       6.3).
      - ``apb_reset_tb``, edge group: the fall 10 ps before the edge that
        ends the setup phase and before the edge that raises
        ``apb_pready``, with the request and state flops forced to both

@@ -62,6 +62,18 @@ than at the typical one, and there faster than at the slow one. The views
 are written from constraints without the driving cell of the ports, so
 that no port driver is counted into the arcs.
 
+The constraints of each mode are written out by a session on the
+configuration's own layout, so each file stands alone: it sources no
+other file, reads no environment variable and calls no procedure. The
+port budgets count from the register whose clock arrives nearest the
+mean at the slow corner, and the view names that register as the
+reference pin of each port delay. ``make views`` reads each view from its
+own folder with ``CORE_PERIOD`` set to 1.0 in the environment and
+compares worst setup and hold slacks between ports and both clocks,
+total negative slack and clock periods with those of the project's
+constraints (``checks/mode_view.py``, reports ``views/mode_func.rpt``
+and ``views/mode_shift.rpt``). They must be equal.
+
 ``make views`` also holds the abstract of every configuration that takes
 the base's place to the base's abstract (``checks/lef_compare.py``,
 report ``views/abstract.rpt``): the size, the pins, the shapes of each

@@ -92,14 +92,13 @@ for a read.
 * the address is not in the register map below; nothing changes and a
   read returns 0;
 * ``rst_n`` was low at the ``pclk`` edge that begins the setup phase, or
-  at any time after it up to the ``pclk`` edge before the one that raises
+  at any time after it up to the ``pclk`` edge that raises
   ``apb_pready``; nothing changes and a read returns 0.
 
-A core reset that is asserted after that edge, in the last ``pclk`` cycle
-before ``apb_pready`` rises or while it is high, cannot change the
-response, which comes from registers. That access ends with OKAY and the
-read data of the core before its reset, and the reset then clears the
-core's registers.
+A core reset that is asserted after that edge, while ``apb_pready`` is
+high, cannot change the response, which comes from registers. That access
+ends with OKAY and the read data of the core before its reset, and the
+reset then clears the core's registers.
 
 Byte strobes are not used, and the two lowest address bits are ignored.
 

@@ -575,10 +575,12 @@ at once, so even a short core reset is seen by the bridge. One ``pclk``
 register samples that sense, and the bridge takes the request, the state,
 the error and the read data of an access from this copy alone, so they
 agree however close to an edge ``rst_n`` falls. The register has a whole
-``pclk`` period to settle before the logic behind it. The sense also
-clears the request flop at once, so no request is raised in the cycle
-before the copy falls, when a short reset may already have released the
-``csr``.
+``pclk`` period to settle before the logic behind it. The copy taken at
+the edge that raises ``apb_pready`` covers a reset in the cycle before
+it, and fails the access through ``apb_pslverr`` and ``apb_prdata``
+while ``apb_pready`` is high. The sense also clears the request flop at
+once, so no request is raised in the cycle before the copy falls, when a
+short reset may already have released the ``csr``.
 
 The resets clear the registers below and must be held for the minimum
 given.
