@@ -107,6 +107,22 @@ foreach pin {CLK RESET_B SCE} {
     }
 }
 
+# The netlist change may give a base cell's name to a gate of other
+# function and place it near its new pins, off the site grid. Such a cell
+# is legalized as a new one, and counts as moved below.
+set replaced {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_places $name] && [dict get $base_places $name] ne [$inst getLocation]} {
+        dict unset base_places $name
+        lappend replaced $name
+    }
+}
+puts "Base names placed again by the netlist change: [llength $replaced]"
+foreach name $replaced {
+    puts "  $name"
+}
+
 # Nets that lost every pin go with their wires
 set empty_nets 0
 foreach net [$block getNets] {
@@ -219,6 +235,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
+incr moved [llength $replaced]
 puts "Base cells off their places: $moved"
 set moved_max [env_or ECO_MOVED_MAX -1]
 if {$moved_max >= 0 && $moved > $moved_max} {
