@@ -1772,10 +1772,12 @@ ar-eco-measure: $(AE_BUILD)/final.gds
 
 ar-eco-layout-checks: ar-eco-equivalence ar-eco-cells ar-eco-scan-sim ar-eco-xprop ar-eco-unreset
 
-# Clock arrival and slew at ctrl_q's leaf, which improve_q joins, on the
+# Clock arrival and slew at the leaf that improve_q joins, on the
 # revision's and the ECO's sign-off parasitics, functional at the slow
-# corner and shift at the fast
-AE_LEAF := clknet_leaf_97_clk
+# corner and shift at the fast. ctrl_q's own leaf, clknet_leaf_63_clk,
+# already drives eight pins in this layout, so the change stage gives
+# improve_q the nearest leaf with room.
+AE_LEAF := clknet_leaf_35_clk
 
 ar-eco-leaf:
 	for run in talca_ve_ar talca_ve_ar_eco; do \

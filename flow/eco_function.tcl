@@ -50,6 +50,24 @@ if {$ctrl_flop eq "NULL" || $improve_flop eq "NULL"} {
 
 # A leaf that already drives the cells' fanout limit of 8 would break it,
 # so the flop then takes the nearest leaf of the same clock with room.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 proc leaf_loads {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -63,9 +81,9 @@ proc leaf_loads {net} {
 set leaf_limit 8
 set clock_leaf [[$ctrl_flop findITerm CLK] getNet]
 if {[leaf_loads $clock_leaf] >= $leaf_limit} {
-    set leaf_driver [[$clock_leaf getFirstOutput] getInst]
-    if {![regexp {^(clkbuf_leaf_)[0-9]+(_.*)$} [$leaf_driver getName] -> leaf_prefix leaf_suffix]} {
-        error "ctrl_q's clock leaf is full and its driver [$leaf_driver getName] is no leaf buffer"
+    set leaf_driver [net_driver $clock_leaf]
+    if {$leaf_driver eq "NULL" || ![regexp {^(clkbuf_leaf_)[0-9]+(_.*)$} [$leaf_driver getName] -> leaf_prefix leaf_suffix]} {
+        error "ctrl_q's clock leaf [$clock_leaf getName] is full and has no leaf buffer for a driver"
     }
     lassign [$ctrl_flop getLocation] ctrl_x ctrl_y
     set best_distance -1
@@ -73,7 +91,7 @@ if {[leaf_loads $clock_leaf] >= $leaf_limit} {
         if {![regexp "^${leaf_prefix}\[0-9\]+[regsub -all {\W} $leaf_suffix {\\&}]\$" [$inst getName]]} {
             continue
         }
-        set net [[$inst findITerm X] getNet]
+        set net [output_net $inst]
         if {$net eq "NULL" || [leaf_loads $net] >= $leaf_limit} {
             continue
         }

@@ -94,15 +94,31 @@ proc pin_middle {inst} {
 # New flop on its clock leaf
 # ----------------------------------------------------------------------------
 
-# improve_q joins ctrl_q's clock leaf, so it is put beside ctrl_q, where
-# the leaf's wire and the arrival at the leaf's other sinks stay as they
-# were.
-$improve_flop setLocation {*}[$ctrl_flop getLocation]
+# improve_q is put beside the sink of its clock leaf nearest ctrl_q, which
+# is ctrl_q itself when the flop joined ctrl_q's leaf. There the leaf's
+# wire and the arrival at the leaf's other sinks stay as they were.
+lassign [$ctrl_flop getLocation] ctrl_x ctrl_y
+set anchor   $ctrl_flop
+set anchor_distance -1
+foreach iterm [[[$improve_flop findITerm CLK] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || $sink eq $improve_flop} {
+        continue
+    }
+    lassign [$sink getLocation] x y
+    set distance [expr {abs($x - $ctrl_x) + abs($y - $ctrl_y)}]
+    if {$anchor_distance < 0 || $distance < $anchor_distance} {
+        set anchor_distance $distance
+        set anchor $sink
+    }
+}
+$improve_flop setLocation {*}[$anchor getLocation]
 join_region $improve_flop
 legalize_new_cells
 lassign [$improve_flop getLocation] flop_x flop_y
-lassign [$ctrl_flop getLocation] ctrl_x ctrl_y
-puts [format "Place refine: improve_q %.2f um from ctrl_q" \
+lassign [$anchor getLocation] anchor_x anchor_y
+puts [format "Place refine: improve_q %.2f um from %s, %.2f um from ctrl_q" \
+          [expr {(abs($flop_x - $anchor_x) + abs($flop_y - $anchor_y)) / double($dbu)}] [$anchor getName] \
           [expr {(abs($flop_x - $ctrl_x) + abs($flop_y - $ctrl_y)) / double($dbu)}]]
 
 # ----------------------------------------------------------------------------
