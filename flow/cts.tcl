@@ -42,8 +42,10 @@ foreach term [$block getBTerms] {
         incr port_buffers
 
         # scan_in is constant in functional mode, and repair would take its
-        # buffer away again as one that drives a constant.
-        if {[string match scan_in* [$term getName]]} {
+        # buffer away again as one that drives a constant. The reset ports'
+        # buffers lie on the reset bound's paths, and timing repair took
+        # the base's rst_n buffer away to gain time there.
+        if {[string match scan_in* [$term getName]] || [$term getName] in {rst_n presetn}} {
             set_dont_touch $buffer
         }
     }
