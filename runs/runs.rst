@@ -119,6 +119,17 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 38     5249c2c   2nd LP ECO, PASS     +0.244   0      +0.039   n/a       0      614,664
 38     5249c2c   ar sign-off, PASS    +0.144   0      +0.110   10,363    0      644,749
 38     5249c2c   ar ECO, PASS         +0.140   0      +0.110   n/a       0      646,505
+39     f10c66f   sign-off, PASS       +0.172   0      +0.039   2,247     0      636,820
+39     f10c66f   ECO sign-off, PASS   +0.168   0      +0.039   n/a       0      638,678
+39     f10c66f   133 sign-off, PASS   +0.087   0      +0.034   2,717     0      646,162
+39     f10c66f   spare, PASS          +0.743   0      +0.063   2,223     0      661,715
+39     f10c66f   spare ECO, PASS      +0.445   0      +0.060   n/a       0      661,715
+39     f10c66f   low-power, PASS      +0.129   0      +0.005   1,089     0      619,717
+39     f10c66f   long-range, OPEN     +0.136   0      +0.064   2,290     0      622,446
+39     f10c66f   2nd low-power, PASS  +0.149   0      +0.051   1,305     0      613,300
+39     f10c66f   2nd LP ECO, PASS     +0.063   0      +0.051   n/a       0      615,383
+39     f10c66f   ar sign-off, PASS    +0.193   0      +0.047   2,659     0      637,914
+39     f10c66f   ar ECO, PASS         +0.181   0      +0.047   n/a       0      639,522
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -186,9 +197,14 @@ area-recovered base's wire by net class and the 20 um layout's clock
 tree) and ``37-area-recovered-eco.rst`` (the improvement rule as an ECO
 on the area-recovered base, its review, change and sign-off) and
 ``38-release.rst`` (release 1.8 from a clean clone, all eleven
-configurations). The
-sign-off figures of the recorded run are in ``signoff.csv``, written by
-the sign-off command. The pictures are written by ``make picture``:
+configurations) and ``39-release.rst`` (the APB bridge's reset mend, the
+self-contained SDC views and release 1.9, all eleven configurations laid
+out again). The sign-off figures of the recorded run are in
+``signoff.csv``, written by the sign-off command. The layout pictures,
+the ECOs' changed cells, the area-recovered congestion maps and the
+spare pictures are those of release 1.9 (run 39); the power density
+pictures, power breakdowns and spare reports are of the runs that name
+them and were not made again. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
 region of the ECO revision with its added cells in red
 (``talca_ve_eco_cells.png``) by ``flow/eco_picture.py``. The grade's final
