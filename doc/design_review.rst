@@ -1253,12 +1253,13 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        leaf's wire grew from 100 to 329 um, its slew from 0.074 to
        0.121 ns, and its seven base sinks got their clock 44 ps later at
        the slow corner, with no bound in the plan.
-     - The change stage puts ``improve_q`` beside ``ctrl_q`` before
-       legalizing, and section 19.3 bounds the sinks' shift at 10 ps.
-     - Run 37, ``make ar-eco-leaf``: the flop 31 um from ``ctrl_q``, the
-       sinks 9.9 to 10.7 ps later at the slow corner, 3.8 to 4.5 ps at
-       the fast corner in shift.
-     - fixed in part (bound missed by 0.7 ps)
+     - The change stage puts ``improve_q`` beside the sink of its leaf
+       nearest ``ctrl_q`` before legalizing, and section 19.3 bounds the
+       sinks' shift at 10 ps.
+     - Run 37, ``make ar-eco-leaf``: the sinks 9.9 to 10.7 ps later at
+       the slow corner. Run 39, on ``clknet_leaf_35_clk``: 4.3 to 4.5 ps
+       at the slow corner, 1.9 to 2.1 ps at the fast corner in shift.
+     - fixed (run 39)
    * - DR-104
      - minor
      - ``ctrl_q``'s reset and scan enable nets held eight loads each, so
@@ -1349,18 +1350,25 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
      - minor
      - In the ECO change stage the fanout repair of base nets made room
        for its buffers by shifting base cells, three of them by up to
-       3.8 um on the new area-recovered layout, where no base cell may
-       move.
-     - Base cells are locked through the repair as well.
-     - Run 39: all four ECO stages move no base cell.
+       3.8 um on a new area-recovered layout, where no base cell may
+       move. Base names that the netlist change gave to gates of another
+       function were also held as base cells, off the site grid.
+     - Base cells are locked through the repair, and a base name that
+       the netlist change places again is legalized as a new cell and
+       counted as moved.
+     - Run 39: the second low-power and area-recovered ECOs move no base
+       cell, and the ECO revision's two such names are counted.
      - fixed (run 39)
    * - DR-112
      - minor
-     - On the new second low-power layout ``ctrl_q``'s clock leaf already
-       drove the fanout limit of 8, so ``improve_q`` on that leaf broke
-       the limit and the ECO stage stopped.
+     - On a new second low-power layout, and then on the final
+       area-recovered one, ``ctrl_q``'s clock leaf already drove the
+       fanout limit of 8, so ``improve_q`` on that leaf broke the limit
+       and the ECO stage stopped.
      - Where ``ctrl_q``'s leaf is full, ``improve_q`` takes the nearest
-       leaf of the same clock with room (specification, section 17.7).
-     - Run 39: the second low-power ECO takes ``clknet_leaf_25_clk``,
-       30 um from ``ctrl_q``, with no limit violation.
+       leaf of the same clock with room and is placed beside that
+       leaf's sink nearest ``ctrl_q`` (specification, section 19.3).
+     - Run 39: the area-recovered ECO takes ``clknet_leaf_35_clk`` with
+       no limit violation, and the leaf's other sinks come 4.3 to 4.5 ps
+       later.
      - fixed (run 39)

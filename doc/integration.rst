@@ -89,12 +89,12 @@ Configuration          Abstract against the base's
 ECO revision           equal in every item, antenna figures included (the file
                        is the same byte for byte)
 133 MHz grade          size, 193 pins, 274 pin shapes and the obstructions of
-                       Metal1 to TopMetal1 equal; antenna figures differ on 145
+                       Metal1 to TopMetal1 equal; antenna figures differ on 134
                        pins
-Spare base             as the grade; antenna figures differ on 136 pins
-Metal-only change      as the spare base; antenna figures differ on 136 pins
-Low-power revision     as the grade; antenna figures differ on 143 pins
-Second low-power       as the grade; antenna figures differ on 153 pins
+Spare base             as the grade; antenna figures differ on 139 pins
+Metal-only change      as the spare base; antenna figures differ on 139 pins
+Low-power revision     as the grade; antenna figures differ on 148 pins
+Second low-power       as the grade; antenna figures differ on 142 pins
 revision
 Second low-power ECO   compared with the second low-power revision's abstract,
                        and equal to it in every item, antenna figures included
@@ -148,10 +148,10 @@ The clocks and resets below must reach the block's south pins.
 ===========  ==================================  ==========================================
 Port         Requirement                         Note
 ===========  ==================================  ==========================================
-``clk``      8.47 ns or longer                   insertion delay about 1.9 ns at the slow
+``clk``      8.47 ns or longer                   insertion delay about 1.8 ns at the slow
                                                  corner
 ``pclk``     20 ns or longer; may stop between   asynchronous to ``clk``; insertion delay
-             accesses                            about 0.9 ns at the slow corner
+             accesses                            about 0.8 ns at the slow corner
 ``rst_n``    60 ns, and three periods of the     asynchronous assert, synchronized inside
              slower clock
 ``presetn``  60 ns, and three periods of the     asynchronous assert, synchronized inside
@@ -170,7 +170,7 @@ registers.
 In functional use ``test_mode``, ``scan_en`` and every ``scan_in`` must
 be held at 0, which the block's constraints assume. In scan shift both
 clocks run at 40 ns with ``test_mode`` and ``scan_en`` at 1 and both
-resets held inactive. There are 8 chains. Chain 7 holds the 67 ``pclk``
+resets held inactive. There are 8 chains. Chain 7 holds the 69 ``pclk``
 flops and chains 0 to 6 the 4,687 ``clk`` flops, 669 or 670 each. The
 order of every chain is written by the flow to ``scan_chains.txt`` in
 each revision's build folder. In the ECO revision chain 1 holds 671
@@ -191,12 +191,14 @@ Item                           Base revision               ECO revision
 Accept rule of the fit         T < S                       T + 2^13 < S while
                                                            ``IMPROVE`` is 1
 Fit program word 638           ``cmp``                     ``cmp.rule``
-Flops, scan chain 1            4,754, 670                  4,755, 671
-Standard cells                 39,690                      39,916
+Flops, scan chain 1            4,756, 670                  4,757, 671
+Standard cells                 39,896                      40,099
 =============================  ==========================  ==========================
 
-The ECO revision added 241 cells, resized 1 and removed 15, and moved no
-cell of the base, so 242 cells changed against the limit of 300. Its new cells lie in the damping region and beside the csr, the
+The ECO revision adds 211 cells and removes 8 (run record 39). Two base
+cells whose names the netlist change gives to new gates of another
+function are placed again, so they count as moved and resized, and 213
+cells change against the limit of 300. Its new cells lie in the damping region and beside the csr, the
 compare unit and the program ROM. Every view of the ECO revision replaces
 the base's as a whole. Nothing else changes at the ports: with
 ``IMPROVE`` written 0 the ECO revision behaves as the base.
@@ -239,7 +241,7 @@ ports, pins, pin order, outline, SRAM places and power grid, and carries
 950 spare cells in 68 clusters (block specification, section 14). Its
 netlist, placement, clock tree and routing are its own, so its timing
 views, parasitics and power are its own too, and its scan chains hold 33
-spare flops more than the base's (4,787 flops). A chip that may later need
+spare flops more than the base's (4,789 flops). A chip that may later need
 a functional change without a full mask set takes the spare base in place
 of the base revision. Both hold the same software, and the spare base
 behaves as the base at its ports.
@@ -298,19 +300,19 @@ cycle at every port, its registers, software, ports, pins, pin order,
 outline, SRAM places, power grid and constraints (block specification,
 section 15). Its RTL, netlist, placement, clock tree and routing are its
 own, so its timing views, parasitics and power are its own too. Its scan
-chains hold 4,589 flops, 165 fewer than the base's, in the same 8 chains
-(646 flops in each ``clk`` chain and 67 in the ``pclk`` chain). Its
+chains hold 4,591 flops, 165 fewer than the base's, in the same 8 chains
+(646 flops in each ``clk`` chain and 69 in the ``pclk`` chain). Its
 abstract has the base's size, pins, pin shapes and obstructions; the
-antenna figures differ on 143 pins, so the chip's antenna check takes its
+antenna figures differ on 148 pins, so the chip's antenna check takes its
 own abstract.
 
-At the workload, at the typical corner, it takes 14.85 mW against the
-base's 18.11 mW (sign-off run of run record 19). The static drop inside
-the block, fed over all its TopMetal1 pins, is 0.64 mV (0.054%). Its
-clock insertion delay at the slow corner is about 1.8 ns, and its ``clk``
-registers are 0.35 ns apart in clock arrival against the base's 0.24 ns,
-which its ``.lib`` views carry. Its setup slack at 8.47 ns is +0.111 ns
-and its damping loop keeps 2.405 ns, so the improvement rule could be
+At the workload, at the typical corner, it takes 14.81 mW against the
+base's 18.18 mW (sign-off run of run record 39). The static drop inside
+the block, fed over all its TopMetal1 pins, is 0.54 mV (0.045%). Its clock
+insertion delay at the slow corner is about 1.8 ns, and its ``clk``
+registers are 0.37 ns apart in clock arrival against the base's 0.33 ns,
+which its ``.lib`` views carry. Its setup slack at 8.47 ns is +0.129 ns
+and its damping loop keeps 2.671 ns, so the improvement rule could be
 added to it by an ECO as to the base; no such ECO has been made.
 
 The configurations serve these needs:
@@ -360,7 +362,7 @@ Host result rate                 one result in 8,400 cycles (71 us) or
 Clock insertion delay, slow      about 2.5 ns on ``clk``, 0.6 ns on
                                  ``pclk``
 Scan chains                      7 chains of 648 ``clk`` flops and one of
-                                 67 ``pclk`` flops
+                                 69 ``pclk`` flops
 ===============================  ==========================================
 
 Software written for the base runs on the derivative unchanged when it
@@ -381,27 +383,29 @@ revision has (block specification, section 17). Its lanes add each lag
 product into the gate sums in the cycle that forms it, without product
 registers, and its synthesis prices power. Its RTL, netlist, placement,
 clock tree and routing are its own, and so are its timing views,
-parasitics and power. Its scan chains hold 4,417 flops in the same 8
-chains (621 or 622 flops in each ``clk`` chain and 67 in the ``pclk``
+parasitics and power. Its scan chains hold 4,419 flops in the same 8
+chains (621 or 622 flops in each ``clk`` chain and 69 in the ``pclk``
 chain). Its abstract has the base's size, pins, pin shapes and
-obstructions; the antenna figures differ on 153 pins, so the chip's
+obstructions; the antenna figures differ on 142 pins, so the chip's
 antenna check takes its own abstract.
 
 The table below compares the two low-power revisions with the base at the
-workload (run record 26).
+workload. The sign-off figures are those of release 1.9 (run record 39).
+The figures with delays come from the layouts of release 1.5 (run record
+26) and were not measured again on the later layouts.
 
 ================================  ============  ============  ============
 Figure                            Base          First         Second
 ================================  ============  ============  ============
-Sign-off's power, no delays (mW)  18.11         14.85         13.46
+Sign-off's power, no delays (mW)  18.18         14.81         13.45
 With delays and the sample bus    23.81         21.50         20.33
-held (mW)
+held, release 1.5 (mW)
 Saving with delays and the bus                  9.7%          14.6%
-held
-Clock arrival at the registers,   1.88 to 2.12  1.66 to 2.01  1.83 to 2.19
+held, release 1.5
+Clock arrival at the registers,   1.72 to 2.05  1.66 to 2.03  1.65 to 2.00
 slow (ns)
-Setup slack at 8.47 ns (ns)       +0.484        +0.111        +0.244
-Damping loop slack (ns)           +2.118        +2.405        +2.702
+Setup slack at 8.47 ns (ns)       +0.172        +0.129        +0.149
+Damping loop slack (ns)           +1.829        +2.671        +3.038
 ================================  ============  ============  ============
 
 A chip that needs the lowest power at 118 MHz takes the second revision
@@ -436,15 +440,15 @@ The change adds cells on the base layers, so the chip takes every view
 of ``talca_ve_lp2_eco`` in place of the second revision's: GDS, abstract,
 timing views and parasitics. Its abstract has the second revision's
 size, pins, pin shapes and obstructions. The table below gives the
-figures that the chip's budgets read (run record 28).
+figures that the chip's budgets read (run record 39).
 
 ================================  ==================  ==================
 Figure                            Second revision     With the rule
 ================================  ==================  ==================
-Sign-off's power (mW)             13.459              14.186
-Setup slack at 8.47 ns (ns)       +0.244              +0.244
-Standard cells, fill left out     39,959              40,118
-Flops, scan chain 1               4,417, 621          4,418, 622
+Sign-off's power (mW)             13.446              14.180
+Setup slack at 8.47 ns (ns)       +0.149              +0.063
+Standard cells, fill left out     40,209              40,436
+Flops, scan chain 1               4,419, 621          4,420, 622
 ================================  ==================  ==================
 
 The first low-power revision has no ECO of its own. A chip that needs the
@@ -513,27 +517,25 @@ The change adds cells on the base layers, so the chip takes every view
 of ``talca_ve_ar_eco`` in place of the area-recovered base's: GDS, timing
 views and parasitics. Its abstract is the area-recovered base's byte for
 byte. The table below gives the figures that the chip's budgets read
-(run record 37).
+(run record 39).
 
 ================================  ==================  ==================
 Figure                            Area-recovered      With the rule
                                   base
 ================================  ==================  ==================
-Sign-off's power (mW)             18.873              19.622
-Setup slack at 8.47 ns (ns)       +0.144              +0.140
-Damping loop, sign-off RC (ns)    +2.662              +1.162
-Standard cells, fill left out     40,723              40,918
-Flops, scan chain 0               4,754, 669          4,755, 670
+Sign-off's power (mW)             18.530              19.269
+Setup slack at 8.47 ns (ns)       +0.193              +0.181
+Damping loop, sign-off RC (ns)    +2.601              +1.501
+Standard cells, fill left out     40,401              40,575
+Flops, scan chain 1               4,756, 670          4,757, 671
 ================================  ==================  ==================
 
-A respin of the area-recovered base could hold the program ROM's decoder
-in a placement region of its own in the centre column, which at global
-route clears the band under lanes 2 and 3, ends 5,739 tracks over the
-adjusted capacity against 9,453 and leaves setup +0.650 ns after repair
-against +0.249 ns (run record 35). It would carry one setting of the
-revision's flow. The die, pins, SRAM places and abstract would stay as
-they are, while the clock tree, insertion delay, timing views and scan
-order would be the respin's own, and its least SRAM clock lead would fall
-from 1.13 ns to about 0.77 ns. Such a layout has not been routed or
-signed off, and a chip that has taken the released layout or its ECO
-keeps them.
+On the layout of release 1.7 a placement region of its own for the
+program ROM's decoder in the centre column cleared the band under lanes 2
+and 3 at global route, ended 5,739 tracks over the adjusted capacity
+against 9,453 and left setup +0.650 ns after repair against +0.249 ns,
+for a least SRAM clock lead of about 0.77 ns against 1.13 ns (run record
+35). The layout of release 1.9 ends 2,659 tracks over at global route
+without it, and the trial was not repeated on it. Such a region would be
+one setting of the revision's flow, and the die, pins, SRAM places and
+abstract would stay. A layout with it has not been routed or signed off.

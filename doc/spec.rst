@@ -955,8 +955,10 @@ the pins, the SRAM placement and the clock tree are frozen. The new flop
 joins the clock leaf of ``ctrl_q`` and its scan chain, directly after
 ``ctrl_q``, so that chain is one flop longer. At most 300 cells may be
 added or moved. A resized cell takes a new master in its place, so it is
-counted with them. The ECO changes 242 cells (241 added, 1 resized, none
-moved) and removes 15.
+counted with them. In release 1.9 the ECO changes 213 cells and removes
+8: 211 are added, and two base cells whose names the netlist change
+gives to new gates of another function are placed again, so they count
+as moved and resized.
 
 13. Speed grade at 133 MHz
 ==========================
@@ -1280,9 +1282,11 @@ accumulators 2 to 5 have medians of 29 to 112 um, with at most 9% of their
 cells beyond 150 um. The spare base holds only 5 tie-high spares, so every
 unit but the damping unit has a median above 150 um to a free one, and a
 constant 1 comes from a spare inverter instead (section 14.2). The
-metal-only change takes 229 of its 248 spares from the damping region and
-the band around it, and its own spare report lists the same ten units. A later metal-only change in any of them would
-take its gates from spares that far away.
+metal-only change of release 1.2 took 229 of its 248 spares from the
+damping region and the band around it, and its own spare report lists
+the same ten units (run record 16); on the layout of release 1.9 it uses
+255 spares (run record 39). A later metal-only change in any of those
+units would take its gates from spares that far away.
 
 15. Low-power revision
 ======================
@@ -1830,17 +1834,18 @@ netlist differs where the rule joins it. Its synthesis prices power, so
 the base compare, its drivers into the ``accept`` fanout and the cost
 registers' buffers are other cells in other places, and the new gates are
 mapped and legalized against them. The plan estimated 150 to 250 changed
-cells. The change made adds 162 cells, moves four, resizes one of them
-and removes three, 166 changed cells against the limit of 300 (run record
-28). Two of the added cells buffer base nets past the fanout limit, and
-the repair resized their driver ``rebuffer5284`` and shifted three
-neighbours by one to four sites.
+cells. On the layout of release 1.9 the change adds 241 cells and
+removes 14, 241 changed cells against the limit of 300, and moves no
+base cell (run record 39). Five of the added cells buffer base nets past
+the fanout limit, with every base cell locked through that repair.
 
 ``improve_q`` joins the clock leaf of ``ctrl_q``, which is
-``clknet_leaf_39_clk`` in the second revision, and its reset and scan
-enable nets. In the scan chain it follows ``ctrl_q`` in chain 1, which
-grows from 621 to 622 flops. Every other sink, buffer and place of the
-clock tree stays.
+``clknet_leaf_57_clk`` in the second revision of release 1.9, and its
+reset and scan enable nets. Where that leaf already drives 8 pins, the
+fanout limit, the flop takes the nearest leaf of the same clock with
+room instead (section 19.3). In the scan chain it follows ``ctrl_q`` in
+chain 1, which grows from 621 to 622 flops. Every other sink, buffer and
+place of the clock tree stays.
 
 The rule lengthens the damping loop. The ECO revision lost 1.61 ns of it
 against the base (2.118 ns to 0.507 ns on sign-off's parasitics), so the
@@ -1853,8 +1858,9 @@ through an ``sg13g2_inv_1`` where the revision had an ``sg13g2_inv_4``
 (0.38 ns against 0.13 ns). The change stage therefore sizes its own cells
 on the loop, with base cells locked (run record 30). The decision becomes
 an ``sg13g2_a21oi_2`` (0.42 ns) and the inverter an ``sg13g2_inv_4``
-(0.16 ns), and the loop keeps 1.271 ns, 1.431 ns less than the revision,
-with the same 166 changed cells. The bar of an ECO revision, a loop that
+(0.16 ns), and the loop kept 1.271 ns, 1.431 ns less than the revision,
+with the same 166 changed cells. On the layout of release 1.9 the loop
+keeps 1.955 ns against the revision's 3.038 ns (run record 39). The bar of an ECO revision, a loop that
 is not negative at the slow corner, is met. The 1.7 ns of section 17.1 is
 the room that the second revision keeps for this change, and it does not
 bind the ECO itself. On sign-off's parasitics the compare path into
@@ -2168,19 +2174,23 @@ ECO revision's change added 241 cells, and the second low-power ECO's
 19.3 New register
 -----------------
 
-``improve_q`` joins the clock leaf of ``ctrl_q``, which is
-``clknet_leaf_97_clk`` in the revision (a leaf of seven registers driven
-by ``clkbuf_leaf_97_clk`` at 577.92, 83.16 um). In the scan chain it
-follows ``ctrl_q`` in chain 0, which grows from 669 to 670 flops. Every
-other sink, buffer and place of the clock tree stays. Where the
-netlist change puts a new cell near its connections, the flop would land
-about 230 um east of the leaf's buffer, towards the damping region that
-reads it, and lengthen the frozen leaf's wire under its seven sinks. The
-change stage therefore puts ``improve_q`` beside ``ctrl_q`` before it is
-legalized, and the leaf's other sinks must not arrive more than 10 ps
-later than in the revision at the slow corner (``make ar-eco-leaf``).
-The flop's own paths have more than 2 ns to spare, so the longer wire
-from it to the damping region costs nothing.
+``improve_q`` joins the clock leaf of ``ctrl_q`` where that leaf drives
+fewer than 8 pins, the cells' fanout limit, and otherwise the nearest
+leaf of the same clock with room. In release 1.9 ``ctrl_q``'s leaf,
+``clknet_leaf_63_clk``, drives 8 pins, so the flop takes
+``clknet_leaf_35_clk``, whose buffer is 68.9 um from ``ctrl_q``. In the
+scan chain it follows ``ctrl_q`` in chain 1, which grows from 670 to 671
+flops. Every other sink, buffer and place of the clock tree stays. Where
+the netlist change puts a new cell near its connections, the flop would
+land towards the damping region that reads it and lengthen the frozen
+leaf's wire under its other sinks. The change stage therefore puts
+``improve_q`` beside the sink of its leaf nearest ``ctrl_q`` (``ctrl_q``
+itself when it shares that leaf, and in release 1.9 the batch clock
+gate, 7.6 um away) before it is legalized, and the leaf's other sinks
+must not arrive more than 10 ps later than in the revision at the slow
+corner (``make ar-eco-leaf``). The flop's own paths have more than 2 ns
+to spare, so the longer wire from it to the damping region costs
+nothing.
 
 ``improve_q`` takes its reset and scan enable from ``ctrl_q``'s nets,
 which hold eight loads each in the revision, so the flop takes each past
@@ -2229,19 +2239,21 @@ with every cell of the revision locked:
   17.7.
 
 The buffers and resized cells are added cells, so they count once
-against the limit of 300. The change keeps +1.162 ns on the loop at
-sign-off (run record 37), 1.500 ns less than the revision, and
-``make ar-eco-measure`` fails below the target of 1.05 ns. The compare
-path into ``u_convert.less1_q`` keeps 0.738 ns against 0.966 ns, and the
-damping unit's clock-gate enables 2.159 ns against 3.518 ns.
+against the limit of 300. On the layout of release 1.9 the change keeps
++1.501 ns on the loop at sign-off, 1.100 ns less than the revision's
++2.601 ns (run record 39), and ``make ar-eco-measure`` fails below the
+target of 1.05 ns. The compare path into ``u_convert.less1_q`` keeps
+1.002 ns against 1.287 ns, and the damping unit's clock-gate enables
+3.216 ns against 4.019 ns.
 
 19.6 Result
 -----------
 
-The change adds 201 cells, resizes one and removes six, 202 changed cells,
-and moves no cell of the revision. Setup keeps +0.140 ns at the slow
-corner on the revision's ROM paths, hold +0.118 ns in functional mode and
-+0.110 ns in scan shift at the fast corner, and the IR drop stays at
-0.038%. The leaf's base sinks get their clock up to 10.7 ps later at the
-slow corner, 0.7 ps beyond the bound of section 19.3 (DR-103). The
-abstract is the revision's byte for byte (run record 37).
+On the layout of release 1.9 the change adds 175 cells and removes one,
+175 changed cells, and moves no cell of the revision. Setup keeps
++0.181 ns at the slow corner against the revision's +0.193 ns, hold
++0.047 ns in both modes at the fast corner, and the IR drop stays at
+0.044%. The other sinks of the leaf that ``improve_q`` joins get their
+clock 4.3 to 4.5 ps later at the slow corner, inside the bound of
+section 19.3 (DR-103). The abstract is the revision's byte for byte (run
+record 39).
