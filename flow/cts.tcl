@@ -176,6 +176,98 @@ estimate_parasitics -placement
 report_sram_clocks [file join $results_dir cts_sram_clock_built.rpt]
 
 # ----------------------------------------------------------------------------
+# Room on the ECO's clock leaf
+# ----------------------------------------------------------------------------
+
+# The planned functional ECO adds one flop on the clock leaf of
+# eco_leaf_register, and the tree is frozen from then on. Where the builder
+# filled that leaf to the fanout limit, one of its other register sinks
+# moves to another leaf of clk with room: the pair of sink and leaf buffer
+# that lie nearest each other. Leaves that drive tree buffers are passed
+# over, since their sinks get the clock later.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc is_tree_cell {inst} {
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+set eco_register [$block findInst $eco_leaf_register]
+if {$eco_register eq "NULL"} {
+    error "no register $eco_leaf_register for the ECO's clock leaf"
+}
+set eco_leaf [[$eco_register findITerm CLK] getNet]
+if {$eco_leaf eq "NULL"} {
+    error "$eco_leaf_register has no clock net"
+}
+set eco_leaf_sinks [clock_sinks $eco_leaf]
+if {[llength $eco_leaf_sinks] >= $cts_cluster_size} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {$net eq $eco_leaf || ![regexp {^clknet_leaf_[0-9]+_clk$} [$net getName]]} {
+            continue
+        }
+        set sinks [clock_sinks $net]
+        if {[llength $sinks] >= $cts_cluster_size} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^clkbuf_leaf_[0-9]+_clk$} [$driver getName]]} {
+            continue
+        }
+        set feeds_tree 0
+        foreach iterm $sinks {
+            incr feeds_tree [is_tree_cell [$iterm getInst]]
+        }
+        if {!$feeds_tree} {
+            lappend leaves [list $net {*}[$driver getLocation]]
+        }
+    }
+    set best ""
+    set best_distance -1
+    foreach iterm $eco_leaf_sinks {
+        set inst [$iterm getInst]
+        if {$inst eq $eco_register || [is_tree_cell $inst] || [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best [list $iterm $net]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no sink of [$eco_leaf getName] can move to another leaf of clk"
+    }
+    lassign $best iterm net
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "ECO leaf room: %s moved from %s to %s, %.1f um from its buffer" \
+              [[$iterm getInst] getName] [$eco_leaf getName] [$net getName] [to_microns $best_distance]]
+    estimate_parasitics -placement
+}
+puts [format "ECO leaf %s of %s: %d pins" [$eco_leaf getName] $eco_leaf_register [llength [clock_sinks $eco_leaf]]]
+if {[llength [clock_sinks $eco_leaf]] >= $cts_cluster_size} {
+    error "[$eco_leaf getName] leaves no room for the ECO's flop"
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------
 

@@ -48,66 +48,19 @@ if {$ctrl_flop eq "NULL" || $improve_flop eq "NULL"} {
     error "ctrl_q or improve_q is missing after the netlist change"
 }
 
-# A leaf that already drives the cells' fanout limit of 8 would break it,
-# so the flop then takes the nearest leaf of the same clock with room.
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-proc leaf_loads {net} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getInst] ne $::improve_flop} {
-            incr loads
-        }
-    }
-    return $loads
-}
-
+# The flop joins ctrl_q's clock leaf, which the base's tree leaves at
+# least one pin below the cells' fanout limit of 8 (cts.tcl). A full leaf
+# stops the change, since the tree is frozen.
 set leaf_limit 8
 set clock_leaf [[$ctrl_flop findITerm CLK] getNet]
-if {[leaf_loads $clock_leaf] >= $leaf_limit} {
-    set leaf_driver [net_driver $clock_leaf]
-    if {$leaf_driver eq "NULL" || ![regexp {^(clkbuf_leaf_)[0-9]+(_.*)$} [$leaf_driver getName] -> leaf_prefix leaf_suffix]} {
-        error "ctrl_q's clock leaf [$clock_leaf getName] is full and has no leaf buffer for a driver"
+set leaf_loads 0
+foreach iterm [$clock_leaf getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $improve_flop} {
+        incr leaf_loads
     }
-    lassign [$ctrl_flop getLocation] ctrl_x ctrl_y
-    set best_distance -1
-    foreach inst [$block getInsts] {
-        if {![regexp "^${leaf_prefix}\[0-9\]+[regsub -all {\W} $leaf_suffix {\\&}]\$" [$inst getName]]} {
-            continue
-        }
-        set net [output_net $inst]
-        if {$net eq "NULL" || [leaf_loads $net] >= $leaf_limit} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $ctrl_x) + abs($y - $ctrl_y)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-            set best_distance $distance
-            set best_leaf $net
-        }
-    }
-    if {$best_distance < 0} {
-        error "no leaf of ctrl_q's clock has room for improve_q"
-    }
-    puts [format "improve_q takes leaf %s, %.1f um from ctrl_q, since %s drives %d pins" [$best_leaf getName] \
-              [expr {$best_distance / double($dbu)}] [$clock_leaf getName] [leaf_loads $clock_leaf]]
-    set clock_leaf $best_leaf
+}
+if {$leaf_loads >= $leaf_limit} {
+    error "ctrl_q's clock leaf [$clock_leaf getName] drives $leaf_loads pins, leaving no room for improve_q"
 }
 
 foreach pin {CLK RESET_B SCE} {

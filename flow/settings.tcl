@@ -148,6 +148,11 @@ set damping_utilization  0.55
 set cts_cluster_size     8
 set cts_max_skew         0.15
 
+# The planned functional ECO adds one flop on this register's clock leaf
+# (block specification, section 12.5), so the tree leaves that leaf at
+# least one pin below the fanout limit.
+set eco_leaf_register    {u_csr.ctrl_q$_DFFE_PP0P_}
+
 # Port buffer, and the cells that already count as one
 set port_buffer_cell     sg13g2_buf_4
 set port_buffer_pattern  {^sg13g2_(buf|dlygate)}
