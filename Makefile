@@ -29,6 +29,7 @@ export RTL_FILES    := $(sort $(wildcard rtl/*.sv))
 include tools/flow.mk
 
 .PHONY: all model synth floorplan place route gds views picture equivalence early bench unit \
+        eco-leaf-join sp-eco-leaf-join lp2-eco-leaf-join ar-eco-leaf-join \
         checks ci-checks scan-sim xprop measure unreset floorplan-check signoff record ci clean FORCE \
         eco-src eco-route eco-model eco-bench eco-equivalence eco-cells eco-scan-sim eco-xprop eco-measure \
         eco-layout-checks eco-checks eco-unit eco-fit-engine signoff-base signoff-eco record-base record-eco $(BUILD)-handoff $(ECO_BUILD)-handoff \
@@ -596,7 +597,12 @@ eco-measure: $(ECO_BUILD)/final.gds
 	    --timing-report $(ECO_BUILD)/final_timing.rpt --damping-report $(ECO_BUILD)/signoff_damping.rpt \
 	    --damping-least-ns 0.0
 
-eco-layout-checks: eco-equivalence eco-cells eco-scan-sim eco-xprop
+# The new flop on ctrl_q's clock leaf, within the fanout limit
+# (specification, section 12.5)
+eco-leaf-join: $(ECO_BUILD)/final.odb checks/eco_leaf.py
+	python3 checks/eco_leaf.py join --def $(ECO_BUILD)/final.def --register '$(CTRL_FLOP)' --flop '$(IMPROVE_FLOP)'
+
+eco-layout-checks: eco-equivalence eco-cells eco-scan-sim eco-xprop eco-leaf-join
 
 # ----------------------------------------------------------------------------
 # Speed grade checks
@@ -774,8 +780,13 @@ sp-flop-check: $(SP_BUILD)/final.odb
 	python3 flow/spare_change.py flop --def $(SP_BUILD)/final.def --register '$(CTRL_FLOP)'
 
 sp-layout-checks: sp-final-equivalence sp-scan-sim sp-xprop sp-unreset $(SP_BUILD)/spares.rpt sp-flop-check
+# The spare flop that became the new register stays on ctrl_q's leaf.
+sp-eco-leaf-join: $(SPE_BUILD)/final.odb $(SPE_BUILD)/spare_flop.txt checks/eco_leaf.py
+	python3 checks/eco_leaf.py join --def $(SPE_BUILD)/final.def --register '$(CTRL_FLOP)' \
+	    --flop "$$(cat $(SPE_BUILD)/spare_flop.txt)"
+
 sp-eco-layout-checks: sp-eco-equivalence sp-eco-scan-sim sp-eco-xprop sp-eco-unreset $(SPE_BUILD)/spares.rpt \
-        $(SPE_BUILD)/masks.rpt
+        $(SPE_BUILD)/masks.rpt sp-eco-leaf-join
 
 # ----------------------------------------------------------------------------
 # Low-power revision
@@ -1480,8 +1491,11 @@ lp2-eco-measure: $(L2E_BUILD)/final.gds
 	    --timing-report $(L2E_BUILD)/final_timing.rpt --damping-report $(L2E_BUILD)/signoff_damping.rpt \
 	    --damping-least-ns 0.0
 
+lp2-eco-leaf-join: $(L2E_BUILD)/final.odb checks/eco_leaf.py
+	python3 checks/eco_leaf.py join --def $(L2E_BUILD)/final.def --register '$(CTRL_FLOP)' --flop '$(IMPROVE_FLOP)'
+
 lp2-eco-layout-checks: lp2-eco-equivalence lp2-eco-cells lp2-eco-scan-sim lp2-eco-xprop lp2-eco-unreset lp2-eco-lockstep \
-        lp2-eco-rule-off-lockstep
+        lp2-eco-rule-off-lockstep lp2-eco-leaf-join
 
 # The accept decision's ends beside the damping loop, the compare into
 # u_convert.less1_q and the damping unit's clock gates, on the revision's
@@ -1770,24 +1784,26 @@ ar-eco-measure: $(AE_BUILD)/final.gds
 	    --timing-report $(AE_BUILD)/final_timing.rpt --damping-report $(AE_BUILD)/signoff_damping.rpt \
 	    --damping-least-ns $(AE_DAMPING_NEED) --die-height-um $(AR_DIE_HEIGHT) --start-utilization-pct 63.4
 
-ar-eco-layout-checks: ar-eco-equivalence ar-eco-cells ar-eco-scan-sim ar-eco-xprop ar-eco-unreset
+ar-eco-leaf-join: $(AE_BUILD)/final.odb checks/eco_leaf.py
+	python3 checks/eco_leaf.py join --def $(AE_BUILD)/final.def --register '$(CTRL_FLOP)' --flop '$(IMPROVE_FLOP)'
 
-# Clock arrival and slew at the leaf that improve_q joins, on the
-# revision's and the ECO's sign-off parasitics, functional at the slow
-# corner and shift at the fast. ctrl_q's own leaf, clknet_leaf_63_clk,
-# already drives eight pins in this layout, so the change stage gives
-# improve_q the nearest leaf with room.
-AE_LEAF := clknet_leaf_35_clk
+ar-eco-layout-checks: ar-eco-equivalence ar-eco-cells ar-eco-scan-sim ar-eco-xprop ar-eco-unreset ar-eco-leaf-join
 
+# Clock arrival and slew at ctrl_q's clock leaf, which improve_q joins, on
+# the revision's and the ECO's sign-off parasitics, functional at the slow
+# corner and shift at the fast. The revision's sinks may arrive at most
+# 10 ps later in the ECO at the slow corner (specification, section 19.3).
 ar-eco-leaf:
 	for run in talca_ve_ar talca_ve_ar_eco; do \
 	    for view in func:slow shift:fast; do \
-	        SIGNOFF_DIR=build/signoff/$$run LEAF=$(AE_LEAF) MODE=$${view%:*} CORNER=$${view#*:} \
+	        SIGNOFF_DIR=build/signoff/$$run LEAF_REGISTER='$(CTRL_FLOP)' MODE=$${view%:*} CORNER=$${view#*:} \
 	        REPORT=$(AE_BUILD)/leaf_$${run}_$${view%:*}.rpt openroad -exit -no_init -no_splash -threads $(THREADS) \
 	            -log $(AE_LOGS)/leaf_$${run}_$${view%:*}.log checks/leaf_arrival.tcl || exit 1; \
 	        cat $(AE_BUILD)/leaf_$${run}_$${view%:*}.rpt; \
 	    done; \
 	done
+	python3 checks/eco_leaf.py shift --before $(AE_BUILD)/leaf_talca_ve_ar_func.rpt \
+	    --after $(AE_BUILD)/leaf_talca_ve_ar_eco_func.rpt --bound-ps 10
 
 # Changed cells by kind and place, and cell density before and after, in
 # the damping region and at the three other places that the change

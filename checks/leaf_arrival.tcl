@@ -5,14 +5,14 @@
 # Environment
 #   SIGNOFF_DIR   the sign-off run's folder, holding layout/ and parasitics/
 #   PLATFORM_DIR  kit platform folder
-#   LEAF          clock leaf net
+#   LEAF_REGISTER register whose clock leaf is read
 #   MODE          func or shift
 #   CORNER        slow or fast
 #   REPORT        table to write
 
 set signoff_dir  $::env(SIGNOFF_DIR)
 set platform_dir $::env(PLATFORM_DIR)
-set leaf         $::env(LEAF)
+set register     $::env(LEAF_REGISTER)
 set mode         $::env(MODE)
 set corner       $::env(CORNER)
 set sram_master  RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -46,10 +46,15 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set net   [$block findNet $leaf]
-if {$net eq "NULL"} {
-    error "clock leaf $leaf not found"
+set inst  [$block findInst $register]
+if {$inst eq "NULL"} {
+    error "register $register not found"
 }
+set net [[$inst findITerm CLK] getNet]
+if {$net eq "NULL"} {
+    error "register $register has no clock net"
+}
+set leaf [$net getName]
 
 set driver ""
 set rows {}
