@@ -16,49 +16,49 @@ talca_ve,timed_endpoints,21016
 talca_ve,wire_length_um,2.83723e+06
 talca_ve_133,bench_fit_cycles,3876
 talca_ve_133,bench_samples_dropped,0
-talca_ve_133,cell_area_um2,646162
+talca_ve_133,cell_area_um2,651691
 talca_ve_133,core_area_um2,3.19489e+06
 talca_ve_133,die_area_um2,3.28636e+06
 talca_ve_133,excepted_endpoints,918
 talca_ve_133,exceptions,14
-talca_ve_133,hold_slack_ns,0.034317
+talca_ve_133,hold_slack_ns,0.014795
 talca_ve_133,max_delays_ns,47.5
 talca_ve_133,period_ns,7.5
-talca_ve_133,power_mw,20.5773
-talca_ve_133,setup_slack_ns,0.087368
+talca_ve_133,power_mw,20.6073
+talca_ve_133,setup_slack_ns,0.09625
 talca_ve_133,synth_cells,35162
 talca_ve_133,timed_endpoints,21016
-talca_ve_133,wire_length_um,2.88845e+06
+talca_ve_133,wire_length_um,2.88956e+06
 talca_ve_ar,bench_fit_cycles,3876
 talca_ve_ar,bench_samples_dropped,0
-talca_ve_ar,cell_area_um2,637914
+talca_ve_ar,cell_area_um2,644580
 talca_ve_ar,core_area_um2,2.71243e+06
 talca_ve_ar,die_area_um2,2.79331e+06
 talca_ve_ar,excepted_endpoints,918
 talca_ve_ar,exceptions,14
-talca_ve_ar,hold_slack_ns,0.047262
+talca_ve_ar,hold_slack_ns,0.053525
 talca_ve_ar,max_delays_ns,48.47
 talca_ve_ar,period_ns,8.47
-talca_ve_ar,power_mw,18.5304
-talca_ve_ar,setup_slack_ns,0.193104
+talca_ve_ar,power_mw,18.5727
+talca_ve_ar,setup_slack_ns,0.393427
 talca_ve_ar,synth_cells,34948
 talca_ve_ar,timed_endpoints,21016
-talca_ve_ar,wire_length_um,2.90905e+06
+talca_ve_ar,wire_length_um,2.91997e+06
 talca_ve_ar_eco,bench_fit_cycles,3876
 talca_ve_ar_eco,bench_samples_dropped,0
-talca_ve_ar_eco,cell_area_um2,639522
+talca_ve_ar_eco,cell_area_um2,646204
 talca_ve_ar_eco,core_area_um2,2.71243e+06
 talca_ve_ar_eco,die_area_um2,2.79331e+06
 talca_ve_ar_eco,excepted_endpoints,922
 talca_ve_ar_eco,exceptions,14
-talca_ve_ar_eco,hold_slack_ns,0.047262
+talca_ve_ar_eco,hold_slack_ns,0.05367
 talca_ve_ar_eco,max_delays_ns,48.47
 talca_ve_ar_eco,period_ns,8.47
-talca_ve_ar_eco,power_mw,19.2692
-talca_ve_ar_eco,setup_slack_ns,0.180802
+talca_ve_ar_eco,power_mw,19.311
+talca_ve_ar_eco,setup_slack_ns,0.384463
 talca_ve_ar_eco,synth_cells,35005
 talca_ve_ar_eco,timed_endpoints,21021
-talca_ve_ar_eco,wire_length_um,2.91771e+06
+talca_ve_ar_eco,wire_length_um,2.92824e+06
 talca_ve_eco,bench_fit_cycles,3876
 talca_ve_eco,bench_samples_dropped,0
 talca_ve_eco,cell_area_um2,638678
