@@ -130,6 +130,17 @@ Run    Commit    Stage reached        WNS      TNS    Hold     Overflow  DRC    
 39     f10c66f   2nd LP ECO, PASS     +0.063   0      +0.051   n/a       0      615,383
 39     f10c66f   ar sign-off, PASS    +0.193   0      +0.047   2,659     0      637,914
 39     f10c66f   ar ECO, PASS         +0.181   0      +0.047   n/a       0      639,522
+40     6dbef5e   sign-off, PASS       +0.172   0      +0.039   2,247     0      636,820
+40     6dbef5e   ECO sign-off, PASS   +0.168   0      +0.039   n/a       0      638,678
+40     6dbef5e   133 sign-off, PASS   +0.096   0      +0.015   2,376     0      651,691
+40     6dbef5e   spare, PASS          +0.743   0      +0.063   2,223     0      661,715
+40     6dbef5e   spare ECO, PASS      +0.445   0      +0.060   n/a       0      661,715
+40     6dbef5e   low-power, PASS      +0.129   0      +0.005   1,089     0      619,717
+40     6dbef5e   long-range, OPEN     +0.136   0      +0.064   2,290     0      622,446
+40     6dbef5e   2nd low-power, PASS  +0.149   0      +0.051   1,305     0      613,300
+40     6dbef5e   2nd LP ECO, PASS     +0.063   0      +0.051   n/a       0      615,383
+40     6dbef5e   ar sign-off, PASS    +0.393   0      +0.054   2,723     0      644,580
+40     6dbef5e   ar ECO, PASS         +0.384   0      +0.054   n/a       0      646,204
 =====  ========  ===================  =======  =====  =======  ========  =====  ===========
 
 Rows marked ECO are the ECO revision, laid out on the base's routed
@@ -199,10 +210,11 @@ on the area-recovered base, its review, change and sign-off) and
 ``38-release.rst`` (release 1.8 from a clean clone, all eleven
 configurations) and ``39-release.rst`` (the APB bridge's reset mend, the
 self-contained SDC views and release 1.9, all eleven configurations laid
-out again). The sign-off figures of the recorded run are in
+out again) and ``40-release.rst`` (room on ``ctrl_q``'s clock leaf in
+every revision's tree, and release 1.10 from a clean clone). The sign-off figures of the recorded run are in
 ``signoff.csv``, written by the sign-off command. The layout pictures,
 the ECOs' changed cells, the area-recovered congestion maps and the
-spare pictures are those of release 1.9 (run 39); the power density
+spare pictures are those of release 1.10 (run 40); the power density
 pictures, power breakdowns and spare reports are of the runs that name
 them and were not made again. The pictures are written by ``make picture``:
 the placed and the final layouts by ``flow/picture.tcl``, and the damping
