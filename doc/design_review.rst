@@ -33,7 +33,8 @@ area-recovered base, section 19, was read in the same way with a first
 run of its change stage (DR-102 to DR-107). Two faults of the APB
 bridge's reset handling and one of the hand-off constraint views were
 reported with failing cases after release 1.8 (DR-108 to DR-110), and the
-new layouts of release 1.9 gave DR-111 and DR-112. The status column says
+new layouts of release 1.9 gave DR-111 and DR-112. Release 1.10 mends
+DR-112 in the clock tree, and its layout gave DR-113. The status column says
 whether that test or run exists and passes in the current tree, and
 names the run record that shows it.
 
@@ -1253,13 +1254,14 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        leaf's wire grew from 100 to 329 um, its slew from 0.074 to
        0.121 ns, and its seven base sinks got their clock 44 ps later at
        the slow corner, with no bound in the plan.
-     - The change stage puts ``improve_q`` beside the sink of its leaf
-       nearest ``ctrl_q`` before legalizing, and section 19.3 bounds the
-       sinks' shift at 10 ps.
-     - Run 37, ``make ar-eco-leaf``: the sinks 9.9 to 10.7 ps later at
-       the slow corner. Run 39, on ``clknet_leaf_35_clk``: 4.3 to 4.5 ps
-       at the slow corner, 1.9 to 2.1 ps at the fast corner in shift.
-     - fixed (run 39)
+     - The change stage puts ``improve_q`` beside ``ctrl_q`` before
+       legalizing, and section 19.3 bounds the sinks' shift at 10 ps,
+       which ``make ar-eco-leaf`` checks on ``ctrl_q``'s leaf.
+     - Run 37: the sinks 9.9 to 10.7 ps later at the slow corner. Run 40,
+       on ``ctrl_q``'s leaf ``clknet_leaf_63_clk``: 4.7 to 5.1 ps at the
+       slow corner, 2.1 to 2.6 ps at the fast corner in shift. The check
+       fails on a bound of 4 ps.
+     - fixed (run 40)
    * - DR-104
      - minor
      - ``ctrl_q``'s reset and scan enable nets held eight loads each, so
@@ -1365,10 +1367,33 @@ DR-27 and DR-28 were found later, in the ECO's layout runs.
        area-recovered one, ``ctrl_q``'s clock leaf already drove the
        fanout limit of 8, so ``improve_q`` on that leaf broke the limit
        and the ECO stage stopped.
-     - Where ``ctrl_q``'s leaf is full, ``improve_q`` takes the nearest
-       leaf of the same clock with room and is placed beside that
-       leaf's sink nearest ``ctrl_q`` (specification, section 19.3).
-     - Run 39: the area-recovered ECO takes ``clknet_leaf_35_clk`` with
-       no limit violation, and the leaf's other sinks come 4.3 to 4.5 ps
-       later.
-     - fixed (run 39)
+     - Every revision's tree leaves ``ctrl_q``'s leaf at least one pin
+       below the limit (specification, section 9.4). The change stage
+       stops on a full leaf, and each ECO's leaf check
+       (``checks/eco_leaf.py``) fails where the new flop is on another
+       leaf or the leaf drives more than 8 pins.
+     - Run 40: the area-recovered base's tree moves one sink off
+       ``clknet_leaf_63_clk``, and ``improve_q`` joins it at 8 pins. The
+       leaf check fails on release 1.9's area-recovered ECO, whose flop
+       took ``clknet_leaf_35_clk``, and the change stage stops on a base
+       whose leaf was filled again; all four ECOs pass.
+     - fixed (run 40)
+   * - DR-113
+     - moderate
+     - The tree stage leaves room on ``ctrl_q``'s leaf by moving one
+       sink to the nearest leaf buffer with room, by distance alone. In
+       the area-recovered base of release 1.10 that leaf,
+       ``clknet_leaf_10_clk``, 167.6 um away, also clocks a clock gate
+       and lies a level up the tree, so ``u_frontend.gate_index[4]`` gets
+       its clock at 1.52 ns at the slow corner against 1.78 to 2.09 ns
+       for every other ``clk`` register. The skew on ``clk`` rises from
+       0.280 to 0.540 ns, and the flop's clock slew is 133 ps at the
+       typical corner against the limit of 150 ps. The layout holds
+       1,396 hold buffers against release 1.9's 562: 833 come from the
+       routed timing stage's 0.1 ns margin at lane 0's SRAM inputs, and
+       2 lie in the moved flop's fanout cone.
+     - A choice that weighs the leaf's arrival, a sibling of
+       ``ctrl_q``'s leaf first, is not made in release 1.10.
+     - Run 40: sign-off's clocks, timing and electrical checks pass
+       (+0.393 ns setup, +0.054 ns hold).
+     - open

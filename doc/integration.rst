@@ -89,7 +89,7 @@ Configuration          Abstract against the base's
 ECO revision           equal in every item, antenna figures included (the file
                        is the same byte for byte)
 133 MHz grade          size, 193 pins, 274 pin shapes and the obstructions of
-                       Metal1 to TopMetal1 equal; antenna figures differ on 134
+                       Metal1 to TopMetal1 equal; antenna figures differ on 132
                        pins
 Spare base             as the grade; antenna figures differ on 139 pins
 Metal-only change      as the spare base; antenna figures differ on 139 pins
@@ -195,7 +195,7 @@ Flops, scan chain 1            4,756, 670                  4,757, 671
 Standard cells                 39,896                      40,099
 =============================  ==========================  ==========================
 
-The ECO revision adds 211 cells and removes 8 (run record 39). Two base
+The ECO revision adds 211 cells and removes 8 (run record 40). Two base
 cells whose names the netlist change gives to new gates of another
 function are placed again, so they count as moved and resized, and 213
 cells change against the limit of 300. Its new cells lie in the damping region and beside the csr, the
@@ -307,7 +307,7 @@ antenna figures differ on 148 pins, so the chip's antenna check takes its
 own abstract.
 
 At the workload, at the typical corner, it takes 14.81 mW against the
-base's 18.18 mW (sign-off run of run record 39). The static drop inside
+base's 18.18 mW (sign-off run of run record 40). The static drop inside
 the block, fed over all its TopMetal1 pins, is 0.54 mV (0.045%). Its clock
 insertion delay at the slow corner is about 1.8 ns, and its ``clk``
 registers are 0.37 ns apart in clock arrival against the base's 0.33 ns,
@@ -390,7 +390,7 @@ obstructions; the antenna figures differ on 142 pins, so the chip's
 antenna check takes its own abstract.
 
 The table below compares the two low-power revisions with the base at the
-workload. The sign-off figures are those of release 1.9 (run record 39).
+workload. The sign-off figures are those of release 1.10 (run record 40).
 The figures with delays come from the layouts of release 1.5 (run record
 26) and were not measured again on the later layouts.
 
@@ -440,7 +440,7 @@ The change adds cells on the base layers, so the chip takes every view
 of ``talca_ve_lp2_eco`` in place of the second revision's: GDS, abstract,
 timing views and parasitics. Its abstract has the second revision's
 size, pins, pin shapes and obstructions. The table below gives the
-figures that the chip's budgets read (run record 39).
+figures that the chip's budgets read (run record 40).
 
 ================================  ==================  ==================
 Figure                            Second revision     With the rule
@@ -517,16 +517,16 @@ The change adds cells on the base layers, so the chip takes every view
 of ``talca_ve_ar_eco`` in place of the area-recovered base's: GDS, timing
 views and parasitics. Its abstract is the area-recovered base's byte for
 byte. The table below gives the figures that the chip's budgets read
-(run record 39).
+(run record 40).
 
 ================================  ==================  ==================
 Figure                            Area-recovered      With the rule
                                   base
 ================================  ==================  ==================
-Sign-off's power (mW)             18.530              19.269
-Setup slack at 8.47 ns (ns)       +0.193              +0.181
-Damping loop, sign-off RC (ns)    +2.601              +1.501
-Standard cells, fill left out     40,401              40,575
+Sign-off's power (mW)             18.573              19.311
+Setup slack at 8.47 ns (ns)       +0.393              +0.384
+Damping loop, sign-off RC (ns)    +2.743              +1.531
+Standard cells, fill left out     41,245              41,422
 Flops, scan chain 1               4,756, 670          4,757, 671
 ================================  ==================  ==================
 
@@ -535,7 +535,7 @@ program ROM's decoder in the centre column cleared the band under lanes 2
 and 3 at global route, ended 5,739 tracks over the adjusted capacity
 against 9,453 and left setup +0.650 ns after repair against +0.249 ns,
 for a least SRAM clock lead of about 0.77 ns against 1.13 ns (run record
-35). The layout of release 1.9 ends 2,659 tracks over at global route
+35). The layout of release 1.10 ends 2,723 tracks over at global route
 without it, and the trial was not repeated on it. Such a region would be
 one setting of the revision's flow, and the die, pins, SRAM places and
 abstract would stay. A layout with it has not been routed or signed off.

@@ -728,7 +728,13 @@ and a skew target of 0.15 ns. The SRAM clock pins are taken off the tree
 before it is built and then hung on an earlier net of the ``clk`` tree,
 each through its own buffer, so that the SRAMs are clocked ahead of the
 lane registers that drive and capture them. This closes hold into the
-SRAM inputs and adds to the read path. The SRAM lead and the tree's
+SRAM inputs and adds to the read path. The functional ECO adds one flop
+on ``ctrl_q``'s leaf (section 12.5), and the tree is frozen from then
+on, so every revision's tree leaves that leaf at least one pin below the
+limit: where the builder fills it, the register sink of the leaf that
+lies nearest another leaf buffer of ``clk`` with room moves to that leaf
+before timing repair. The choice weighs distance alone, not the other
+leaf's clock arrival (design review, DR-113). The SRAM lead and the tree's
 insertion delay and skew are reported for each stage and recorded in the
 run records. Every register group with an enable is clocked through an
 instantiated clock gate, which takes ``test_mode`` on its test enable.
@@ -952,10 +958,13 @@ parasitics, against +2.118 ns in the base revision (run 07).
 
 The revision is a functional ECO on the routed base layout. The outline,
 the pins, the SRAM placement and the clock tree are frozen. The new flop
-joins the clock leaf of ``ctrl_q`` and its scan chain, directly after
-``ctrl_q``, so that chain is one flop longer. At most 300 cells may be
+joins the clock leaf of ``ctrl_q``, which the revision's tree leaves
+room for (section 9.4), and its scan chain, directly after ``ctrl_q``,
+so that chain is one flop longer. The change stage stops where the leaf
+is full, and ``make eco-leaf-join`` fails where the flop is on another
+leaf or the leaf drives more than 8 pins. At most 300 cells may be
 added or moved. A resized cell takes a new master in its place, so it is
-counted with them. In release 1.9 the ECO changes 213 cells and removes
+counted with them. In release 1.10 the ECO changes 213 cells and removes
 8: 211 are added, and two base cells whose names the netlist change
 gives to new gates of another function are placed again, so they count
 as moved and resized.
@@ -1284,8 +1293,8 @@ unit but the damping unit has a median above 150 um to a free one, and a
 constant 1 comes from a spare inverter instead (section 14.2). The
 metal-only change of release 1.2 took 229 of its 248 spares from the
 damping region and the band around it, and its own spare report lists
-the same ten units (run record 16); on the layout of release 1.9 it uses
-255 spares (run record 39). A later metal-only change in any of those
+the same ten units (run record 16); on the layout of release 1.10 it uses
+255 spares (run record 40). A later metal-only change in any of those
 units would take its gates from spares that far away.
 
 15. Low-power revision
@@ -1834,16 +1843,16 @@ netlist differs where the rule joins it. Its synthesis prices power, so
 the base compare, its drivers into the ``accept`` fanout and the cost
 registers' buffers are other cells in other places, and the new gates are
 mapped and legalized against them. The plan estimated 150 to 250 changed
-cells. On the layout of release 1.9 the change adds 241 cells and
+cells. On the layout of release 1.10 the change adds 241 cells and
 removes 14, 241 changed cells against the limit of 300, and moves no
-base cell (run record 39). Five of the added cells buffer base nets past
+base cell (run record 40). Five of the added cells buffer base nets past
 the fanout limit, with every base cell locked through that repair.
 
 ``improve_q`` joins the clock leaf of ``ctrl_q``, which is
-``clknet_leaf_57_clk`` in the second revision of release 1.9, and its
-reset and scan enable nets. Where that leaf already drives 8 pins, the
-fanout limit, the flop takes the nearest leaf of the same clock with
-room instead (section 19.3). In the scan chain it follows ``ctrl_q`` in
+``clknet_leaf_57_clk`` in the second revision, and its reset and scan
+enable nets. The revision's tree leaves that leaf room for the flop
+(section 9.4), and ``make lp2-eco-leaf-join`` fails where the flop is on
+another leaf. In the scan chain it follows ``ctrl_q`` in
 chain 1, which grows from 621 to 622 flops. Every other sink, buffer and
 place of the clock tree stays.
 
@@ -1859,8 +1868,8 @@ through an ``sg13g2_inv_1`` where the revision had an ``sg13g2_inv_4``
 on the loop, with base cells locked (run record 30). The decision becomes
 an ``sg13g2_a21oi_2`` (0.42 ns) and the inverter an ``sg13g2_inv_4``
 (0.16 ns), and the loop kept 1.271 ns, 1.431 ns less than the revision,
-with the same 166 changed cells. On the layout of release 1.9 the loop
-keeps 1.955 ns against the revision's 3.038 ns (run record 39). The bar of an ECO revision, a loop that
+with the same 166 changed cells. On the layout of release 1.10 the loop
+keeps 1.955 ns against the revision's 3.038 ns (run record 40). The bar of an ECO revision, a loop that
 is not negative at the slow corner, is met. The 1.7 ns of section 17.1 is
 the room that the second revision keeps for this change, and it does not
 bind the ECO itself. On sign-off's parasitics the compare path into
@@ -2064,7 +2073,9 @@ column spreads the register arrivals more. Sign-off measures a skew of
 0.262 ns and an insertion delay of 2.19 ns on ``clk`` at the slow corner,
 against the base's 0.212 ns and 1.91 ns, so the insertion delay is longer
 than the plan expected. The least SRAM clock lead is 1.12 ns against the
-base's 0.74 ns (run record 33).
+base's 0.74 ns (run record 33). In release 1.10 the sink moved off
+``ctrl_q``'s leaf (section 19.3) gets its clock 0.25 ns ahead of every
+other ``clk`` register, and the skew is 0.540 ns (DR-113, run record 40).
 
 The routed layout holds 3.431 m of wire against the base's 2.851 m. Of
 the 0.58 m more, 0.465 m is on the nets of the program ROM's decoder and
@@ -2174,30 +2185,33 @@ ECO revision's change added 241 cells, and the second low-power ECO's
 19.3 New register
 -----------------
 
-``improve_q`` joins the clock leaf of ``ctrl_q`` where that leaf drives
-fewer than 8 pins, the cells' fanout limit, and otherwise the nearest
-leaf of the same clock with room. In release 1.9 ``ctrl_q``'s leaf,
-``clknet_leaf_63_clk``, drives 8 pins, so the flop takes
-``clknet_leaf_35_clk``, whose buffer is 68.9 um from ``ctrl_q``. In the
-scan chain it follows ``ctrl_q`` in chain 1, which grows from 670 to 671
-flops. Every other sink, buffer and place of the clock tree stays. Where
-the netlist change puts a new cell near its connections, the flop would
-land towards the damping region that reads it and lengthen the frozen
-leaf's wire under its other sinks. The change stage therefore puts
-``improve_q`` beside the sink of its leaf nearest ``ctrl_q`` (``ctrl_q``
-itself when it shares that leaf, and in release 1.9 the batch clock
-gate, 7.6 um away) before it is legalized, and the leaf's other sinks
-must not arrive more than 10 ps later than in the revision at the slow
-corner (``make ar-eco-leaf``). The flop's own paths have more than 2 ns
-to spare, so the longer wire from it to the damping region costs
+``improve_q`` joins the clock leaf of ``ctrl_q``, which the revision's
+tree leaves at least one pin below the fanout limit of 8 (section 9.4).
+In the revision of release 1.10 the tree builder filled that leaf,
+``clknet_leaf_63_clk``, to 8 pins, so the clock tree stage moved
+``u_frontend.gate_index[4]`` to ``clknet_leaf_10_clk``, the nearest leaf
+buffer with room, 167.6 um from the flop, which also clocks a clock gate
+(DR-113). The leaf keeps 7 pins, and the new flop makes 8. The change stage stops where the leaf is full, and
+``make ar-eco-leaf-join`` fails where the flop is on another leaf. In the
+scan chain the flop follows ``ctrl_q`` in chain 1, which grows from 670
+to 671 flops. Every other sink, buffer and place of the clock tree stays.
+
+Where the netlist change puts a new cell near its connections, the flop
+would land towards the damping region that reads it and lengthen the
+frozen leaf's wire under its other sinks. The change stage therefore
+puts ``improve_q`` beside ``ctrl_q`` before it is legalized (3.78 um
+away in release 1.10), and the leaf's other sinks must not arrive more
+than 10 ps later than in the revision at the slow corner: ``make
+ar-eco-leaf`` fails past that bound. The flop's own paths have more than
+2 ns to spare, so the longer wire from it to the damping region costs
 nothing.
 
 ``improve_q`` takes its reset and scan enable from ``ctrl_q``'s nets,
-which hold eight loads each in the revision, so the flop takes each past
-the fanout limit of 8. The change stage repairs only such nets: a buffer
-on each takes part of its loads, and a third buffers a base net that a
-new gate loads past the limit. The reset's removal and recovery are
-timed by sign-off in both modes.
+which drive 6 and 7 pins in the revision of release 1.10, so the flop
+takes neither past the fanout limit of 8. The change stage buffers any
+net that a new pin takes past the limit, with the revision's cells
+locked, and in release 1.10 it found none. The reset's removal and
+recovery are timed by sign-off in both modes.
 
 Its hold is timed in both modes by the change stage and by the routed
 shift-hold stage after it (section 18.10), and sign-off times the leaf's
@@ -2239,21 +2253,21 @@ with every cell of the revision locked:
   17.7.
 
 The buffers and resized cells are added cells, so they count once
-against the limit of 300. On the layout of release 1.9 the change keeps
-+1.501 ns on the loop at sign-off, 1.100 ns less than the revision's
-+2.601 ns (run record 39), and ``make ar-eco-measure`` fails below the
+against the limit of 300. On the layout of release 1.10 the change keeps
++1.531 ns on the loop at sign-off, 1.212 ns less than the revision's
++2.743 ns (run record 40), and ``make ar-eco-measure`` fails below the
 target of 1.05 ns. The compare path into ``u_convert.less1_q`` keeps
-1.002 ns against 1.287 ns, and the damping unit's clock-gate enables
-3.216 ns against 4.019 ns.
+0.961 ns against 1.248 ns, and the damping unit's clock-gate enables
+3.298 ns against 4.091 ns.
 
 19.6 Result
 -----------
 
-On the layout of release 1.9 the change adds 175 cells and removes one,
-175 changed cells, and moves no cell of the revision. Setup keeps
-+0.181 ns at the slow corner against the revision's +0.193 ns, hold
-+0.047 ns in both modes at the fast corner, and the IR drop stays at
-0.044%. The other sinks of the leaf that ``improve_q`` joins get their
-clock 4.3 to 4.5 ps later at the slow corner, inside the bound of
+On the layout of release 1.10 the change adds 178 cells and removes one,
+178 changed cells, and moves no cell of the revision. Setup keeps
++0.384 ns at the slow corner against the revision's +0.393 ns, hold
++0.054 ns at the fast corner in shift mode, as in the revision, and the
+IR drop stays at 0.045%. The other sinks of ``ctrl_q``'s leaf get their
+clock 4.7 to 5.1 ps later at the slow corner, inside the bound of
 section 19.3 (DR-103). The abstract is the revision's byte for byte (run
-record 39).
+record 40).
